@@ -1,0 +1,21 @@
+include = "signoff/arran_ttr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/arran_ttr/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/arran_ttr/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/arran_ttr/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
