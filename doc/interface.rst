@@ -226,7 +226,7 @@ room, so each channel is supplied at its own rate.
    * - disabled, restarting, or absent (``ks_chan`` at or above ``NUM_CHANNELS``)
      - accepted, counted in ``KS_DROPPED`` and dropped
    * - any, while ``sec_rst_n`` or ``core_rst_n`` is asserted, or while the
-     link restart after a reset runs
+       link restart after a reset runs
      - not accepted, ``ks_ready`` and every ``ks_room`` bit are low
 
 Time outputs
@@ -557,10 +557,14 @@ running channel that needs a word from an empty region keeps its current word,
 sets its ``CHAN_UNDERRUN`` bit and loses its valid bit. A disabled channel holds
 its NCOs and accumulators.
 
+After a sample loss the next dump covers an unknown number of samples and may
+have wrapped. The channel is no longer valid by then, so the host discards it.
+
 The valid bit of a channel is set only by the host, through ``CHAN_VALID``,
 after it has reacquired the channel. It is cleared by a restart, an underrun, a
-disable, and by any sample loss (a ring overflow, an ``smp_rst_n`` or a
-``sec_rst_n``), and every valid bit is cleared by ``core_rst_n``.
+disable, by any sample loss (a ring overflow or an ``smp_rst_n``), and by a
+keystream loss (a ``sec_rst_n``), and every valid bit is cleared by
+``core_rst_n``.
 
 Epoch walk
 ----------
@@ -574,7 +578,10 @@ channel order.
    ``P = latched_phase + behind * CODE_RATE`` (48-bit, wrapping), where
    ``behind`` is the epoch's last sample index less the last applied index,
    modulo 2,048. The carrier phase is extrapolated the same way.
-2. The epoch time is ``t = latched_tod - 71 ns`` and
+2. The epoch time is ``t = latched_tod - 47 ns``, the time of the ``smp_clk``
+   edge that registers the first sample of the next epoch (two ``smp_clk`` and
+   three ``core_clk`` periods from the epoch's last sample to the latch, less
+   one ``smp_clk`` period), so that ``t`` and ``P`` refer to the same sample.
    ``dt = t - PRED_REF`` in nanoseconds, saturated to a signed 32-bit value.
 3. The prediction is ``PRED_PHASE + ((PRED_RATE * dt) >>> 5)`` (48-bit,
    wrapping), and the residual is ``P`` less the prediction, taken as a signed
@@ -598,7 +605,8 @@ With *n* accepted channels and their residual sum *S*, the mean is
    * - fewer
      - holdover: ``CENTRE`` and ``INTEGRATOR`` held; ``STEER = INTEGRATOR``;
        ``GATE = min(GATE + GATE_STEP, GATE_MAX)``; one holdover record
-   * - no strobe for ``3.5 * EPOCH_LEN`` core cycles since the last walk or reset
+   * - no strobe for ``3.5 * L`` core cycles since the last walk or reset, where
+       ``L`` is the larger of ``EPOCH_LEN`` now and at the last walk
      - a timer walk: the holdover update without history records, repeated at
        that interval
 
@@ -687,9 +695,12 @@ Where requests meet
        are raised and every valid bit is cleared
    * - sample ring empty
      - the reader waits and counts ``WAIT_CYCLES``
-   * - epoch strobe while a walk runs
-     - cannot happen at the minimum epoch length; a strobe edge seen during a
-       walk is ignored and no strobe is lost or made by a reset
+   * - epoch strobe while a strobe walk runs
+     - cannot happen at the minimum epoch length; a tick edge seen during a
+       strobe walk is ignored, and no strobe is made or lost by a reset
+   * - epoch strobe while a timer walk runs
+     - the timer walk is cancelled before its update and leaves no record, and
+       the strobe walk starts at once
 
 Resets
 ------

@@ -1,0 +1,229 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+had only the requirements and the plan. They worked concrete cases through it
+and recomputed its budgets, and reported only faults that they could show with
+a failing case. Every fix below is in the specification or the interface.
+
+The last column says whether the covering test or run has been made. No bench
+run, flow run or sign-off run has been made yet, so every row reads "planned".
+
+.. list-table:: Review of the plan
+   :header-rows: 1
+   :widths: 5 7 30 30 18 10
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+     - status
+   * - R1
+     - high
+     - The residual was the measured phase less the prediction, with no time
+       of day in it, so the steering word never reached the measurement. With
+       core_clk 1 ppm slow and smp_clk exact, every residual stays at zero
+       while the time of day loses 1 us per second.
+     - The time of day and its fraction are latched on the epoch strobe and
+       referred back to the epoch sample by the fixed latency, and the host's
+       prediction is evaluated at that time. The 7.27 ns synchroniser spread
+       is carried in the time-error budget.
+     - bench run ``test=steering``, with core_clk offset against the model
+     - planned
+   * - R2
+     - high
+     - Keystream region counts cannot be Gray and wrap at 80. A reflected Gray
+       count modulo 160 changes three bits from 159 to 0. Modulo 256 with the
+       address as the count modulo 80, counts 240 to 255 alias words 0 to 15
+       and overwrite unread words about 550 us into a run.
+     - Free-running eight-bit Gray counts measure occupancy only, and each side
+       keeps a binary address that wraps at 80.
+     - bench run ``test=keystream``, a region kept full across many address
+       wraps with every chip checked
+     - planned
+   * - R3
+     - high
+     - The outlier gate is centred on the filter's prediction, which holdover
+       freezes. After an outage (1e-10 for 1,000 s gives 100 ns) or after a
+       core reset, every good residual falls outside the gate and holdover
+       never ends.
+     - In holdover the gate widens by a host-set step per epoch up to a
+       maximum. On exit the prediction is re-seeded from the accepted mean.
+       The core leaves reset in holdover at the widest gate, and the host can
+       force a re-seed.
+     - bench run ``test=holdover``, with outage, drift beyond the gate and
+       reacquisition, and first lock after a core reset
+     - planned
+   * - R4
+     - high
+     - One region that cannot take a word stops the whole link. A disabled
+       channel's region fills, its next word waits in the skid buffer with
+       ``ks_ready`` low, and the other eleven regions run dry within 250 us.
+       A word for an absent channel (12 to 15 at four lanes) does the same.
+     - Words for disabled or absent channels are accepted, counted and
+       dropped. A lane never reads past the synchronised write count and
+       flags an underrun. A per-channel restart clears a region through a
+       crossing handshake.
+     - bench runs ``test=keystream`` (disable mid-stream, absent channel,
+       starved channel) and ``test=restart``
+     - planned
+   * - R5
+     - high
+     - The epoch toggle makes false strobes on resets. A core reset alone with
+       the smp toggle at 1 fires a strobe after release. An smp reset clears
+       the toggle, which is an edge. An smp reset one cycle after a tick makes
+       a 24 ns pulse that is seen as two strobes within one walk.
+     - The receiver's edge register is loaded from the synchroniser when
+       either side leaves reset, and edges are ignored while the smp side is
+       in reset and while a walk runs. Every toggle crossing follows the same
+       rule.
+     - bench runs ``test=epoch_resets``, ``test=resets_alone`` and
+       ``test=resets_min`` (seeds 1 and 2), each reset alone in mid-traffic
+       and in each cycle of the tick crossing
+     - planned
+   * - R6
+     - medium
+     - The epoch length register drove an smp_clk counter with no crossing and
+       took effect mid-epoch. A change from 40,920 to 4,096 at count 10,000
+       runs 69,632 samples and overflows the 20-bit accumulators. A length
+       that is not a multiple of 8 breaks word alignment.
+     - The length crosses as held data with a synchronised toggle and takes
+       effect at the next epoch boundary. Writes are clamped to multiples of 8
+       from 1,024 to 40,920.
+     - bench run ``test=epoch_len``, with changes mid-epoch and at a boundary
+       and out-of-range writes
+     - planned
+   * - R7
+     - medium
+     - Chains stitched by placement let a synchroniser's first stage drive a
+       neighbour's scan input or a ``scan_out``, which fails the crossings
+       check after layout. There are about 215 first stages at four lanes.
+     - Each synchroniser is stitched as one unit in stage order, and no chain
+       or hop ends on a stage other than the last.
+     - signoff crossings check on the routed netlist, and the scan-plan check
+       in CI (``scripts/check_plan.tcl``)
+     - planned
+   * - R8
+     - medium
+     - The throughput figure taken as core cycles over samples is always
+       137.5 / 40.92 = 3.36 and cannot show the lanes' cost.
+     - Busy and waiting cycles are counted apart. The figure is busy cycles
+       per sample, with a limit of 3.0, and the ring's peak fill is reported.
+     - ``FIGURE core_cycles_per_sample`` from the ``test=workload`` run,
+       against the locked goal
+     - planned
+   * - R9
+     - high
+     - The floorplan had no place for a fifth lane, though the lane count may
+       be 3 to 5. The west column leaves about 200 um per lane band, and a
+       fifth lane needs about 420 um more height.
+     - At five lanes a row with KS4 over lane 4 is added to the top of the
+       west column. At three lanes KS3 and lane 3 are dropped. The outline is
+       derived only after the lane count is fixed.
+     - cell count of the first synthesis and the floorplan run record in
+       ``runs/``
+     - planned
+   * - R10
+     - medium
+     - Utilisation was taken over the core less the keep-out, while the flow
+       and signoff divide by the whole core. The outline then read 51.3% in
+       signoff, and the CI check and signoff disagreed.
+     - Utilisation is counted as signoff counts it, over the whole core. A
+       54% core is near 1,690 x 1,300 um, and the middle column's vertical
+       tracks are recounted.
+     - floorplan check in CI and the signoff placement figures
+     - planned
+   * - R11
+     - medium
+     - The block is a level of the chip, so a 3% drop in the block leaves
+       nothing for the chip's grid.
+     - None in the limit. The repository has one level and the requirement
+       states 3% for this block. The integration notes give the block's
+       measured drop and the strap landing rule, so that the chip can budget
+       its share.
+     - signoff ir figure, quoted in the integration notes
+     - planned
+   * - R12
+     - medium
+     - Routing could start at -0.36 ns placed slack. On this kit setup reads
+       about 0.6 ns worse at global routing, so the design would reach
+       detailed routing near -1 ns.
+     - The -5% gate is for RTL fixes at placement only. Detailed routing
+       starts when the repaired post-tree setup slack is non-negative with
+       about 0.3 ns in hand and global routing has no overflow.
+     - the runs table and run records in ``runs/``
+     - planned
+
+A later review of the plan found five more cases. Their fixes are in the
+specification and the interface.
+
+.. list-table:: Later review of the plan
+   :header-rows: 1
+   :widths: 5 7 30 30 18 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - 1
+     - high
+     - One common ``ks_ready`` starves the fastest channel. A word for a full
+       region holds the link, so a source that serves the channels in turn
+       can send no faster than the slowest channel frees words. A channel 1%
+       faster than the slowest uses up its 80-word region after about 8,000
+       of its words (25 ms) and underruns.
+     - Registered per-channel ``ks_room`` outputs, high while a region holds
+       at most 76 of its 80 words, which leaves a 4-word margin. The security
+       module sends only to channels that show room.
+     - bench run ``test=keystream``
+     - planned
+   * - 2
+     - high
+     - Channels that lost the signal still steer the time scale. After a ring
+       overflow, an smp reset or an underrun a channel's NCOs run on without
+       its samples or chips, and its residual can still fall inside the gate,
+       most easily at the widest gate in holdover.
+     - A per-channel valid bit, cleared by a ring flush, any sample loss, an
+       underrun, a restart or a disable, and set by the host after it has
+       reacquired the channel. Only valid channels are accepted.
+     - bench runs ``test=overflow``, ``test=restart`` and
+       ``test=resets_alone``
+     - planned
+   * - 3
+     - high
+     - Holdover never starts when epoch ticks stop. With ``smp_clk`` stopped
+       no walk runs, ``STEER`` keeps its last value with its proportional
+       term, nothing is logged and ``STATUS`` still shows lock.
+     - A core_clk timer of 3.5 x ``EPOCH_LEN`` cycles since the last walk or
+       reset runs the holdover update and logs a record with bit 63 set, and
+       repeats at that interval while no strobe arrives.
+     - bench run ``test=holdover``
+     - planned
+   * - 4
+     - high
+     - The core cannot tell which sample ends the epoch. The tick crosses
+       alone while the ring holds a varying number of words, so the lanes
+       would dump at a sample that is off by the ring's fill, up to 2,048
+       samples.
+     - The packer holds the ring address of the word that holds the epoch's
+       last sample in smp_clk and crosses it with the tick toggle as held
+       data. The reader marks that word, and the lanes dump after its last
+       sample.
+     - bench runs ``test=steering`` and ``test=epoch_len``
+     - planned
+   * - 5
+     - high
+     - A keystream restart clears the two counts at different times. While
+       one side has cleared and the other has not, the occupancy reads as a
+       wrong value, so the link can write into unread words or the lane can
+       read words that were never written.
+     - A handshake in which each side stops, clears and acknowledges before
+       either resumes, and neither side uses the other's count while a clear
+       is in flight. It serves host restarts and the restart of every region
+       after a core reset or a sec reset alone.
+     - bench runs ``test=restart``, ``test=resets_alone`` and
+       ``test=resets_min`` (seeds 1 and 2)
+     - planned
