@@ -206,8 +206,8 @@ A word is transferred on a rising ``sec_clk`` edge with ``ks_valid`` and
 can take a word in the next cycle, so a source that sees it high may send one
 word in that cycle.
 
-``ks_room[c]`` is a register output, high when channel *c*'s region holds at
-most 76 of its 80 words, counting words already accepted for it and not yet
+``ks_room[c]`` is a register output, high when channel *c* is enabled and its
+region holds at most 76 of its 80 words, counting words already accepted for it and not yet
 written. A source that sends only to channels that show room never blocks the
 link, since at most two words for one channel can be in flight when its room
 bit falls. The security module is expected to serve every channel that shows
@@ -550,12 +550,16 @@ word into the current one and fetches a new next word.
 At the epoch's last sample each channel's accumulators are copied into its
 ``DUMP_*`` registers and cleared, after that sample has been added.
 
-A channel is enabled by ``CHAN_ENABLE``. After a restart or when it is first
-enabled, it waits until its region holds two words, loads them as current and
-next, and then runs from ``CODE_START`` with the carrier phase at zero. A
-running channel that needs a word from an empty region keeps its current word,
-sets its ``CHAN_UNDERRUN`` bit and loses its valid bit. A disabled channel holds
-its NCOs and accumulators.
+A channel is enabled by ``CHAN_ENABLE``. After a restart or whenever it is
+enabled, it clears its accumulators, waits until its region holds two words,
+loads them as current and next, and then runs from ``CODE_START`` with the
+carrier phase at zero and the previous word's last chip taken as +1. A running
+channel that needs a word from an empty region keeps its current word as both
+current and next, lets its code phase run on, sets its ``CHAN_UNDERRUN`` bit and
+loses its valid bit. A disabled channel holds its NCOs, accumulators and dumps
+and does not dump. A restarting channel dumps zeros. Refilling the next word
+takes about four core cycles, so a sustained code rate of 16 chips per sample
+or more underruns. The nominal rate is 0.25 chip per sample.
 
 After a sample loss the next dump covers an unknown number of samples and may
 have wrapped. The channel is no longer valid by then, so the host discards it.
@@ -578,10 +582,13 @@ channel order.
    ``P = latched_phase + behind * CODE_RATE`` (48-bit, wrapping), where
    ``behind`` is the epoch's last sample index less the last applied index,
    modulo 2,048. The carrier phase is extrapolated the same way.
-2. The epoch time is ``t = latched_tod - 47 ns``, the time of the ``smp_clk``
-   edge that registers the first sample of the next epoch (two ``smp_clk`` and
-   three ``core_clk`` periods from the epoch's last sample to the latch, less
-   one ``smp_clk`` period), so that ``t`` and ``P`` refer to the same sample.
+2. The epoch time is ``t = latched_tod - 26 ns``, the time of the ``smp_clk``
+   edge that registers the first sample of the next epoch, so that ``t`` and
+   ``P`` refer to the same sample. The latched time of day is the one in the
+   strobe cycle, and 26 ns is the mean delay from that ``smp_clk`` edge, at
+   which the tick toggles, to the ``core_clk`` edge that raises the strobe.
+   The synchroniser spreads single epochs by one ``core_clk`` period around
+   that mean.
    ``dt = t - PRED_REF`` in nanoseconds, saturated to a signed 32-bit value.
 3. The prediction is ``PRED_PHASE + ((PRED_RATE * dt) >>> 5)`` (48-bit,
    wrapping), and the residual is ``P`` less the prediction, taken as a signed
