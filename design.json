@@ -81,9 +81,20 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "timescale": "1ns/1ps",
+    "timescale": "1ns/1fs",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=resets_alone",
+      "+test=resets_min +seed=1",
+      "+test=resets_min +seed=2",
+      "+test=keystream",
+      "+test=restart",
+      "+test=overflow",
+      "+test=holdover",
+      "+test=steering",
+      "+test=epoch_len",
+      "+test=epoch_resets"
     ]
   },
   "spec": "doc/spec.rst",

@@ -407,6 +407,8 @@ module arran_ttr #(
     ) u_reg_axi (
         .bus_clk       (bus_clk),
         .bus_rst_n     (bus_rst_sync_n),
+        .core_rst_n    (core_rst_n),
+        .test_mode     (test_mode),
         .s_axi_awaddr  (s_axi_awaddr),
         .s_axi_awvalid (s_axi_awvalid),
         .s_axi_awready (s_axi_awready),

@@ -179,9 +179,10 @@ module core_regs #(
         return {value[15:3], 3'b000};
     endfunction
 
-    typedef enum logic [1:0] {
+    typedef enum logic [2:0] {
         READ_IDLE,
         READ_SELECT,
+        READ_COMBINE,
         READ_MEMORY,
         READ_HOLD
     } read_state_t;
@@ -225,6 +226,9 @@ module core_regs #(
     logic [NUM_CHANNELS-1:0][15:0] pred_phase_high;
     logic [5:0][19:0]              selected_dump;
     logic [31:0]                   channel_word;
+    logic                          read_tod_time;
+    logic [31:0]                   global_word_held;
+    logic [31:0]                   channel_word_held;
     logic [31:0]                   read_word;
     logic [31:0]                   tod_ns_captured;
     logic [31:0]                   history_high;
@@ -554,10 +558,11 @@ module core_regs #(
         end
     end
 
+    // The register map is too wide to select in one cycle, so the global and channel words are held first
     always_comb begin
-        read_word = channel_word;
+        read_word = channel_word_held;
         if (read_global) begin
-            read_word = global_word;
+            read_word = global_word_held;
         end else if (read_address[13:11] == 3'b010) begin
             read_word = history_high;
         end else if (read_address[13:11] == 3'b011) begin
@@ -577,6 +582,9 @@ module core_regs #(
             store_read_log     <= 1'b0;
             store_read_entry   <= '0;
             tod_ns_captured    <= '0;
+            read_tod_time      <= 1'b0;
+            global_word_held   <= '0;
+            channel_word_held  <= '0;
             history_high       <= '0;
             log_high           <= '0;
         end else begin
@@ -588,7 +596,8 @@ module core_regs #(
             end else begin
                 case (read_state)
                     READ_IDLE: begin
-                        read_address <= read_addr;
+                        read_address  <= read_addr;
+                        read_tod_time <= (read_addr[13:10] == 4'd0) & (read_addr[9:2] == REG_TOD_SEC);
                         if (read_window & ~read_addr[2]) begin
                             store_read_request <= 1'b1;
                             store_read_log     <= read_addr[11];
@@ -599,12 +608,17 @@ module core_regs #(
                         end
                     end
                     READ_SELECT: begin
+                        global_word_held  <= global_word;
+                        channel_word_held <= channel_word;
+                        read_state        <= READ_COMBINE;
+                        if (read_tod_time) begin
+                            tod_ns_captured <= {2'd0, tod_ns};
+                        end
+                    end
+                    READ_COMBINE: begin
                         read_data  <= read_word;
                         read_done  <= 1'b1;
                         read_state <= READ_HOLD;
-                        if (read_global & (read_address[9:2] == REG_TOD_SEC)) begin
-                            tod_ns_captured <= {2'd0, tod_ns};
-                        end
                     end
                     READ_MEMORY: begin
                         // A done in the request cycle belongs to a read abandoned earlier

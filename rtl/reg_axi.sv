@@ -9,6 +9,8 @@ module reg_axi #(
 ) (
     input  logic        bus_clk,
     input  logic        bus_rst_n,
+    input  logic        core_rst_n,
+    input  logic        test_mode,
 
     // AXI4-Lite
     input  logic [13:0] s_axi_awaddr,
@@ -84,7 +86,23 @@ module reg_axi #(
     logic        write_data_held_next;
     logic        read_finish;
     logic        write_finish;
+    logic        core_alive;
+    logic        arready_held;
+    logic        awready_held;
+    logic        wready_held;
     logic [1:0]  unused_address_bits;
+
+    // The raw core reset clears the ready outputs at once, before the core's own state reaches this side
+    reset_synchroniser u_core_reset (
+        .clk        (bus_clk),
+        .rst_n      (core_rst_n),
+        .test_mode  (test_mode),
+        .rst_sync_n (core_alive)
+    );
+
+    assign s_axi_arready = arready_held & core_alive;
+    assign s_axi_awready = awready_held & core_alive;
+    assign s_axi_wready  = wready_held & core_alive;
 
     // The core's reset is asserted asynchronously, so its state is synchronised here
     synchroniser #(
@@ -112,16 +130,16 @@ module reg_axi #(
             write_addr      <= '0;
             write_data      <= '0;
             write_strobe    <= '0;
-            s_axi_arready   <= 1'b0;
-            s_axi_awready   <= 1'b0;
-            s_axi_wready    <= 1'b0;
+            arready_held    <= 1'b0;
+            awready_held    <= 1'b0;
+            wready_held     <= 1'b0;
         end else begin
             read_held       <= read_held_next;
             write_addr_held <= write_addr_held_next;
             write_data_held <= write_data_held_next;
-            s_axi_arready   <= core_up_sync & ~read_held_next;
-            s_axi_awready   <= core_up_sync & ~write_addr_held_next;
-            s_axi_wready    <= core_up_sync & ~write_data_held_next;
+            arready_held    <= core_up_sync & ~read_held_next;
+            awready_held    <= core_up_sync & ~write_addr_held_next;
+            wready_held     <= core_up_sync & ~write_data_held_next;
             if (s_axi_arvalid & s_axi_arready) begin
                 read_addr <= s_axi_araddr[13:2];
             end

@@ -1,0 +1,177 @@
+Arran-TTR verification
+======================
+
+We verify ``arran_ttr`` with one self-checking testbench, ``arran_ttr_tb``, and
+a reference model, ``arran_model_pkg``. Both are written from the interface
+specification alone, without looking at the RTL, so a fault in the RTL and a
+misreading of the specification show up as a disagreement that someone has to
+resolve. The testbench builds with Verilator (``--binary --timing``) and runs
+once for each entry of ``bench.plusargs`` in ``design.json``. A run ends with
+``BENCH PASS`` or with ``BENCH FAIL`` followed by the name of the failed check.
+
+How the testbench works
+-----------------------
+
+The testbench drives all four clocks at their nominal periods, with
+``bus_clk`` at half the ``core_clk`` rate and its rising edges on those of
+``core_clk``. Its own inputs reach the DUT half a nanosecond after the edge
+that the testbench drives them on, so that no clock edge sees a race between
+testbench and RTL. The time scale is 1 ns with a 1 fs precision, because the
+steering run offsets ``core_clk`` by a few parts per million.
+
+The stimulus has three parts:
+
+* A sample generator that sums, for every enabled channel, the code chips of
+  that channel's keystream and a carrier, adds noise and quantises the result
+  to the 2-bit sample code. Once a channel's first record is read, the
+  generator lines its signal up one eighth of a chip behind the channel, so
+  prompt correlations are large. Every sample is logged with the time of the
+  ``smp_clk`` edge that registers it.
+* A keystream source that feeds each channel from a word sequence of its own,
+  either to the channels that show ``ks_room`` or round robin regardless of
+  room. It can also send words for disabled and absent channels.
+* An AXI4-Lite master with one request queue, used by every host action.
+
+The checks compare the DUT against the model at every epoch. After each walk
+the testbench reads the interrupt status, the dumps and residuals of every
+channel, the walk's history block, the filter registers and any new holdover
+log records. The model then does the following:
+
+* Runs each channel over the logged samples of the epoch and compares the six
+  dumps, the code phase and the carrier phase of the history record. After a
+  restart it works out from the recorded phase how many samples the channel
+  has run, and checks that the first dump covers only those samples.
+* Finds, at the first epoch, which ``smp_clk`` edge is sample 0 of the epoch
+  grid. The specification leaves this to the reset synchroniser, so the
+  testbench tries the few possible edges and keeps the one for which every
+  channel matches. From then on the grid is fixed until ``smp_rst_n``.
+* Recomputes every residual from the recorded phase and the predictions it
+  wrote, for the time of day latched in the strobe cycle, and checks the gate,
+  the accepted channels, the mean, the PI update, holdover and the gate
+  widening against the filter table of the specification.
+* Counts walks against the epochs that ended, so that a spurious or lost epoch
+  record fails the run.
+
+Two further checks run in the background. The time scale is checked in every
+``core_clk`` cycle: ``ts_tod`` must follow the nominal increment plus the
+steering word, wrap its nanoseconds at 10\ :sup:`9` and agree with
+``ts_pps``. Each ``ts_steer`` pulse must belong to a walk, and the new
+steering word takes effect from that pulse. The ready outputs of the AXI slave
+and of the keystream link are checked against the resets.
+
+Every run prints ``FIGURE steer_latency_ns``, the worst time from the
+``smp_clk`` edge that registers an epoch's last sample to ``ts_steer``. The
+workload run also prints ``FIGURE core_cycles_per_sample``, which is
+``BUSY_CYCLES`` over ``SAMPLES`` across two full 1 ms epochs.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 60 22
+
+   * - run
+     - what it checks
+     - findings covered
+   * - ``workload``
+     - every channel tracking over two full epochs of 40,920 samples after a
+       short start, all dumps and records against the model, status counters,
+       large prompt correlations; gives the activity for power
+     - R8
+   * - ``registers``
+     - reset values of every register, RW registers and byte strobes,
+       read-only registers, W1C, W1S, self-clearing ``CTRL``, ``SLVERR`` on
+       unmapped addresses, ``EPOCH_LEN`` rounding and clamping, a write and a
+       read of one register in the same cycle, write address and data apart
+       with a read between them, ``TOD_LOAD`` across a second boundary, the
+       high word kept by the last low-word read of a record window
+     - R6
+   * - ``resets_alone``
+     - each of ``bus_rst_n``, ``sec_rst_n``, ``smp_rst_n`` and ``core_rst_n``
+       alone in mid-traffic, an AXI read or keystream word presented in the
+       first cycle after the reset ends, what each reset clears, ready outputs
+       low during reset, two ``core_rst_n`` pulses on successive epochs
+     - R5, second review case 4
+   * - ``resets_min`` (seeds 1 and 2)
+     - resets of 100 ns alone and together from a random channel set, noise
+       and residuals, then in cycles of the epoch tick crossing, of a channel
+       restart handshake, of a ring word write and of a keystream count update;
+       the two seeds take alternate cycles
+     - R2, R4, R5
+   * - ``keystream``
+     - channels with code rates from 1/64 to 4 chips per sample served by
+       room with no underrun, four regions kept full round robin across many
+       address wraps with every chip checked, words for a disabled channel and
+       for absent channels accepted and counted, ``ks_room`` falling at 77
+       words, a word for a full region held with ``ks_ready`` low, a starved
+       channel underrunning and losing its valid bit
+     - R2, R4, second review case 1
+   * - ``restart``
+     - host restarts of running channels mid-epoch with the link busy, no
+       underrun elsewhere, the restarted channel's next dump covering only the
+       samples since it ran again
+     - R4, second review case 5
+   * - ``overflow``
+     - ``core_clk`` stopped until the sample ring overflows, ``RING_OVERFLOW``,
+       ``SMP_LOST``, valid bits cleared, ``RING_PEAK``, recovery
+     - R8
+   * - ``holdover``
+     - outliers rejected by the gate, holdover with the integrator held and
+       the gate widening per epoch, a drift beyond the gate and reacquisition,
+       a forced re-seed, channels left out after ``smp_rst_n`` until the host
+       sets them valid, timer walks with bit 63 set while ``smp_clk`` is
+       stopped and steering equal to the integrator, first lock after
+       ``core_rst_n`` from ``GATE_MAX``
+     - R3, second review cases 2 and 3
+   * - ``steering``
+     - ``core_clk`` 50 ppm slow, predictions written as a code rate in time of
+       day, the PI loop pulling the time of day in against the model
+     - R1
+   * - ``epoch_len``
+     - ``EPOCH_LEN`` changed mid-epoch, from long to short, just before and
+       just after a boundary, out of range and not a multiple of 8; a
+       ``core_rst_n`` pulse mid-epoch leaves the epoch grid where it was
+     - R6, second review case 4
+   * - ``epoch_resets``
+     - each reset in cycles of the epoch tick crossing, from one ``core_clk``
+       cycle before the edge of the last sample to ten after it; no spurious
+       or lost epoch record
+     - R5
+
+A failure message starts with the requirement or finding it checks, for
+example ``R5: spurious epoch record`` or ``R4: link blocked``.
+
+Running the testbench
+---------------------
+
+The sign-off run uses the file lists in ``design.json``::
+
+    signoff run signoff/arran_ttr.toml --only lock,design,bench
+
+For a local run, compile the RTL files, then the model and the testbench, with
+``+define+FUNCTIONAL``, the kit's behavioural SRAM models, a behavioural model
+of ``sg13g2_slgcp_1`` and ``--timescale 1ns/1fs``, and start the binary from
+the repository root with ``+test=NAME`` (and ``+seed=N``). ``+trace_axi``
+prints the AXI signals at every ``bus_clk`` edge.
+
+What is not covered
+-------------------
+
+* Scan shift and ``test_mode``: ``scan_en``, ``test_mode`` and ``scan_in`` are
+  held low in every run. R7 is left to the crossings check and the scan-plan
+  check, and R9 to R12 to the physical flow.
+* Four-state behaviour: Verilator simulates two states, so unknown outputs
+  after reset are left to the short Icarus run.
+* Saturation corners of the filter (32-bit saturation of the integrator and
+  steering word, a mean of many channels near the 32-bit limits) are in the
+  model but no run drives residuals that large.
+* A host write of a prediction in the cycle the walk reads it, and a host
+  read of a record window in a cycle the writer uses, happen only by chance.
+* Carrier rates are multiples of 2\ :sup:`16`, so the carrier phase of a
+  history record is the whole phase. Code rates in the runs are at most 4
+  chips per sample.
+* The nanosecond wrap into seconds is reached only through ``TOD_LOAD``,
+  since no run lasts a second.
+* ``CHAN_VALID`` writes are made only for channels that are enabled and
+  running.
