@@ -202,11 +202,11 @@ A word is transferred on a rising ``sec_clk`` edge with ``ks_valid`` and
 ``ks_ready`` both high. ``ks_chan`` selects the channel. Chip *n* of a word
 (0 first) is bit *n* of ``ks_data``, and chip bit 0 means +1, 1 means -1.
 
-``ks_ready`` is a register output. It is high when the two-entry skid buffer
+``ks_ready`` is driven from registers alone. It is high when the two-entry skid buffer
 can take a word in the next cycle, so a source that sees it high may send one
 word in that cycle.
 
-``ks_room[c]`` is a register output, high when channel *c* is enabled and its
+``ks_room[c]`` is driven from registers alone, high when channel *c* is enabled and its
 region holds at most 76 of its 80 words, counting words already accepted for it and not yet
 written. A source that sends only to channels that show room never blocks the
 link, since at most two words for one channel can be in flight when its room
@@ -613,7 +613,7 @@ With *n* accepted channels and their residual sum *S*, the mean is
      - holdover: ``CENTRE`` and ``INTEGRATOR`` held; ``STEER = INTEGRATOR``;
        ``GATE = min(GATE + GATE_STEP, GATE_MAX)``; one holdover record
    * - no strobe for ``3.5 * L`` core cycles since the last walk or reset, where
-       ``L`` is the larger of ``EPOCH_LEN`` now and at the last walk
+       ``L`` is the largest of ``EPOCH_LEN`` now and at the last two walks
      - a timer walk: the holdover update without history records, repeated at
        that interval
 

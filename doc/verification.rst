@@ -17,7 +17,14 @@ The testbench drives all four clocks at their nominal periods, with
 ``core_clk``. Its own inputs reach the DUT half a nanosecond after the edge
 that the testbench drives them on, so that no clock edge sees a race between
 testbench and RTL. The time scale is 1 ns with a 1 fs precision, because the
-steering run offsets ``core_clk`` by a few parts per million.
+steering run offsets ``core_clk`` by a fraction of a per cent.
+
+Every run starts with all four resets high and the clocks running for 150 ns,
+which is more than five periods of the slowest clock. Only then are the resets
+asserted together, held for at least 100 ns and released. The first assertion
+is then a falling edge at every reset synchroniser, which the registers behind
+clock gates need to take their reset values. No output is judged before that
+first assertion.
 
 The stimulus has three parts:
 
@@ -48,7 +55,10 @@ log records. The model then does the following:
 * Recomputes every residual from the recorded phase and the predictions it
   wrote, for the time of day latched in the strobe cycle, and checks the gate,
   the accepted channels, the mean, the PI update, holdover and the gate
-  widening against the filter table of the specification.
+  widening against the filter table of the specification. Once the epoch grid
+  is known, the latched time of day must be one loaded by a ``core_clk`` edge
+  26 ns after the ``smp_clk`` edge that registers the first sample of the next
+  epoch, give or take half a ``core_clk`` period and 1.5 ns.
 * Counts walks against the epochs that ended, so that a spurious or lost epoch
   record fails the run.
 
@@ -67,6 +77,10 @@ workload run also prints ``FIGURE core_cycles_per_sample``, which is
 Runs
 ----
 
+Every run except the workload uses short epochs of 1,024 samples and the
+fewest epochs that show its checks, because the sign-off checks repeat the
+runs many times and the twelve together must stay within 40 s.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 60 22
@@ -80,7 +94,7 @@ Runs
        large prompt correlations; gives the activity for power
      - R8
    * - ``registers``
-     - reset values of every register, RW registers and byte strobes,
+     - within one epoch of 4,096 samples, reset values of every register, RW registers and byte strobes,
        read-only registers, W1C, W1S, self-clearing ``CTRL``, ``SLVERR`` on
        unmapped addresses, ``EPOCH_LEN`` rounding and clamping, a write and a
        read of one register in the same cycle, write address and data apart
@@ -89,20 +103,24 @@ Runs
      - R6
    * - ``resets_alone``
      - each of ``bus_rst_n``, ``sec_rst_n``, ``smp_rst_n`` and ``core_rst_n``
-       alone in mid-traffic, an AXI read or keystream word presented in the
+       alone for the minimum 100 ns in mid-traffic, an AXI read or keystream word presented in the
        first cycle after the reset ends, what each reset clears, ready outputs
        low during reset, two ``core_rst_n`` pulses on successive epochs
      - R5, second review case 4
    * - ``resets_min`` (seeds 1 and 2)
-     - resets of 100 ns alone and together from a random channel set, noise
-       and residuals, then in cycles of the epoch tick crossing, of a channel
-       restart handshake, of a ring word write and of a keystream count update;
-       the two seeds take alternate cycles
+     - every reset together for 100 ns from a random channel set, noise and
+       residuals, then 100 ns resets in the cycles of a channel restart
+       handshake (``sec_rst_n`` and ``core_rst_n``, 0 to 9 core cycles after
+       the write), of a ring word write (``smp_rst_n`` 0 to 3 and
+       ``core_rst_n`` 0 to 5 core cycles after the word's last sample) and of
+       a keystream count update (``sec_rst_n`` 0 to 3 link cycles after a
+       word); seed 1 takes the even cycles and seed 2 the odd ones
      - R2, R4, R5
    * - ``keystream``
      - channels with code rates from 1/64 to 4 chips per sample served by
-       room with no underrun, four regions kept full round robin across many
-       address wraps with every chip checked, words for a disabled channel and
+       room with no underrun, four regions kept full round robin for at least
+       336 words (four region wraps and a wrap of the 8-bit count) with every
+       chip checked, words for a disabled channel and
        for absent channels accepted and counted, ``ks_room`` falling at 77
        words, a word for a full region held with ``ks_ready`` low, a starved
        channel underrunning and losing its valid bit
@@ -125,18 +143,25 @@ Runs
        ``core_rst_n`` from ``GATE_MAX``
      - R3, second review cases 2 and 3
    * - ``steering``
-     - ``core_clk`` 50 ppm slow, predictions written as a code rate in time of
-       day, the PI loop pulling the time of day in against the model
+     - ``core_clk`` 500 ppm slow, predictions written as a code rate in time
+       of day, the PI loop pulling the time of day in against the model: over
+       the last five of ten epochs the mean time error is within 8 ns and the
+       steering word within 30% of what the offset needs
      - R1
    * - ``epoch_len``
      - ``EPOCH_LEN`` changed mid-epoch, from long to short, just before and
        just after a boundary, out of range and not a multiple of 8; a
-       ``core_rst_n`` pulse mid-epoch leaves the epoch grid where it was
+       ``core_rst_n`` pulse mid-epoch leaves the epoch grid where it was.
+       Lengths are counted on the epoch grid, because a timer walk may come
+       in a long epoch when a shorter length is written between its start and
+       the walk of the epoch before it
      - R6, second review case 4
    * - ``epoch_resets``
-     - each reset in cycles of the epoch tick crossing, from one ``core_clk``
-       cycle before the edge of the last sample to ten after it; no spurious
-       or lost epoch record
+     - 100 ns resets in the epoch tick crossing, counted in ``core_clk``
+       cycles from the edge of an epoch's last sample: ``core_rst_n`` in every
+       cycle from -1 to 8, ``smp_rst_n`` at -1, 2, 5 and 8 (one in each
+       ``smp_clk`` cycle around the tick), ``bus_rst_n`` at -1 and 5 and
+       ``sec_rst_n`` at 0 and 6; no spurious or lost epoch record
      - R5
 
 A failure message starts with the requirement or finding it checks, for
@@ -171,6 +196,10 @@ What is not covered
 * Carrier rates are multiples of 2\ :sup:`16`, so the carrier phase of a
   history record is the whole phase. Code rates in the runs are at most 4
   chips per sample.
+* After a sample reset in the sweeps, the channels are restarted so that
+  their first records fix the epoch grid again at the next walk. Channels
+  that run on across a sample loss are covered by ``resets_alone`` and
+  ``holdover``.
 * The nanosecond wrap into seconds is reached only through ``TOD_LOAD``,
   since no run lasts a second.
 * ``CHAN_VALID`` writes are made only for channels that are enabled and

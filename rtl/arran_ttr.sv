@@ -62,6 +62,9 @@ module arran_ttr #(
     logic bus_rst_sync_n;
     logic smp_rst_sync_n;
     logic sec_rst_sync_n;
+    logic core_alive_sec;
+    logic                    front_ks_ready;
+    logic [NUM_CHANNELS-1:0] front_ks_room;
 
     // Front end configuration and status
     logic [15:0]                        epoch_len;
@@ -189,6 +192,17 @@ module arran_ttr #(
         .rst_sync_n (sec_rst_sync_n)
     );
 
+    // The raw core reset closes the link at once, since the link's own view of the core arrives a few sec_clk cycles later
+    reset_synchroniser u_core_reset_link (
+        .clk        (sec_clk),
+        .rst_n      (core_rst_n),
+        .test_mode  (test_mode),
+        .rst_sync_n (core_alive_sec)
+    );
+
+    assign ks_ready = front_ks_ready & core_alive_sec;
+    assign ks_room = front_ks_room & {NUM_CHANNELS{core_alive_sec}};
+
     // Front end
     rx_front #(
         .NUM_LANES (NUM_LANES)
@@ -203,8 +217,8 @@ module arran_ttr #(
         .ks_valid              (ks_valid),
         .ks_chan               (ks_chan),
         .ks_data               (ks_data),
-        .ks_ready              (ks_ready),
-        .ks_room               (ks_room),
+        .ks_ready              (front_ks_ready),
+        .ks_room               (front_ks_room),
         .core_clk              (core_clk),
         .core_rst_n            (core_rst_sync_n),
         .epoch_len             (epoch_len),

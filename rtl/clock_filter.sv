@@ -150,6 +150,8 @@ module clock_filter #(
     logic                          timer_walk;
     logic [15:0]                   timer_len;
     logic [15:0]                   walk_epoch_len;
+    logic [15:0]                   previous_epoch_len;
+    logic [15:0]                   walk_len_longer;
     logic [3:0]                    block;
     logic [31:0]                   gate_walk;
     logic [29:0]                   latched_ns;
@@ -253,13 +255,17 @@ module clock_filter #(
 
     // Timer walk after 3.5 epoch lengths of core cycles without a walk
     // A new length reaches the sample counter only at the next boundary, so the timer takes the longer of the two.
-    assign timer_len = (epoch_len > walk_epoch_len) ? epoch_len : walk_epoch_len;
+    // A write that lands between a boundary and its walk shows at the walk after next, so two walks' lengths are kept.
+    assign walk_len_longer = (walk_epoch_len > previous_epoch_len) ? walk_epoch_len : previous_epoch_len;
+    assign timer_len = (epoch_len > walk_len_longer) ? epoch_len : walk_len_longer;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            walk_epoch_len <= EPOCH_LEN_RESET;
+            walk_epoch_len     <= EPOCH_LEN_RESET;
+            previous_epoch_len <= EPOCH_LEN_RESET;
         end else if (walk_start) begin
-            walk_epoch_len <= epoch_len;
+            walk_epoch_len     <= epoch_len;
+            previous_epoch_len <= walk_epoch_len;
         end
     end
 

@@ -12,6 +12,10 @@ module arran_ttr_tb;
     localparam int CYCLE_LOG = 1 << 18;
     localparam int OFFSET_RANGE = 9;
     localparam logic [47:0] TRACK_DELAY = 48'h0100_0000;
+    localparam real POWER_UP_NS = 150.0;
+    localparam real STEERING_PPM = 500.0;
+    localparam int STEERING_EPOCHS = 10;
+    localparam real STROBE_DELAY = 26.0;
 
     // Register map
     localparam logic [13:0] REG_ID = 14'h000;
@@ -75,9 +79,9 @@ module arran_ttr_tb;
     // Ports
 
     logic        core_clk = 1'b0;
-    logic        core_rst_n = 1'b0;
+    logic        core_rst_n = 1'b1;
     logic        bus_clk = 1'b0;
-    logic        bus_rst_n = 1'b0;
+    logic        bus_rst_n = 1'b1;
     logic [13:0] s_axi_awaddr = '0;
     logic        s_axi_awvalid = 1'b0;
     logic        s_axi_awready;
@@ -97,11 +101,11 @@ module arran_ttr_tb;
     logic        s_axi_rready = 1'b0;
     logic        irq;
     logic        smp_clk = 1'b0;
-    logic        smp_rst_n = 1'b0;
+    logic        smp_rst_n = 1'b1;
     logic [1:0]  smp_i = '0;
     logic [1:0]  smp_q = '0;
     logic        sec_clk = 1'b0;
-    logic        sec_rst_n = 1'b0;
+    logic        sec_rst_n = 1'b1;
     logic        ks_valid = 1'b0;
     logic [3:0]  ks_chan = '0;
     logic [31:0] ks_data = '0;
@@ -272,6 +276,9 @@ module arran_ttr_tb;
 
     // Reset bookkeeping
 
+    bit judging = 1'b0;
+    longint first_judged_cycle = 0;
+
     realtime smp_release_time = 0.0;
     realtime core_reset_start = -1.0e9;
     realtime core_reset_end = -1.0e9;
@@ -393,7 +400,7 @@ module arran_ttr_tb;
             @(posedge sec_clk);
             accepted = ks_valid && ks_ready;
 
-            if (!sec_rst_n || !core_rst_n) begin
+            if (judging && (!sec_rst_n || !core_rst_n)) begin
                 if (ks_ready)
                     fail("resets: no transfer in reset", "ks_ready high while the link or the core is in reset");
                 if ((ks_room & all_channels()) != '0)
@@ -487,7 +494,7 @@ module arran_ttr_tb;
                 last_core_reset_cycle = cycles_logged;
             reset_window_log[slot] = (cycles_logged - last_core_reset_cycle <= 3);
             cycle_time[slot] = $realtime;
-            if (ts_steer === 1'b1)
+            if (ts_steer === 1'b1 && judging)
                 steer_pulses.push_back($realtime);
             cycles_logged++;
         end
@@ -589,6 +596,10 @@ module arran_ttr_tb;
         bit any_alive;
         slot = int'(cycle % CYCLE_LOG);
         observed = tod_log[slot];
+        if (!judging || cycle < first_judged_cycle) begin
+            tod_checked++;
+            return;
+        end
 
         if (steer_log[int'((cycle + 1) % CYCLE_LOG)] === 1'b1 && tod_synced)
             resolve_pulse(cycle + 1);
@@ -675,6 +686,8 @@ module arran_ttr_tb;
               or posedge s_axi_bvalid or negedge s_axi_rready or negedge s_axi_bready or negedge bus_rst_n or negedge core_rst_n);
             #1.0;
             @(posedge bus_clk);
+            if (!judging)
+                continue;
             if ((!bus_rst_n || !core_rst_n) && (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1))
                 fail("resets: no transfer in reset", "an AXI ready output is high while bus_rst_n or core_rst_n is asserted");
             if (!bus_rst_n && (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1))
@@ -1151,6 +1164,20 @@ module arran_ttr_tb;
             tx_on[c] = 1'b1;
         endfunction
 
+        // Each logged time of day was loaded at the edge before the one that logged it
+        function automatic real tod_real_at(realtime when);
+            for (longint cycle = cycles_logged - 1; cycle > 0 && cycle > cycles_logged - CYCLE_LOG + 16; cycle--) begin
+                int slot;
+                realtime loaded;
+                slot = int'(cycle % CYCLE_LOG);
+                loaded = cycle_time[int'((cycle - 1) % CYCLE_LOG)];
+                if (loaded <= when)
+                    return real'(tod_log[slot][63:32]) * 1.0e9 + real'(tod_log[slot][29:0]) + (when - loaded) * (1.0 - core_ppm * 1.0e-6);
+            end
+            fail("bench", "no time of day logged before the requested time");
+            return 0.0;
+        endfunction
+
         task automatic read_pair(logic [13:0] base, int entry, output logic [63:0] value);
             logic [31:0] low;
             logic [31:0] high;
@@ -1404,6 +1431,18 @@ module arran_ttr_tb;
                             end
                         end
                     end
+
+                    // A channel whose restart had not yet begun at the strobe still shows its old run
+                    if (checkable[c]) begin
+                        bit started;
+                        started = 1'b0;
+                        foreach (offset_candidates[i])
+                            started |= (result[c][offset_candidates[i]] != null);
+                        if (!started) begin
+                            checkable[c] = 1'b0;
+                            first_dumps_checked--;
+                        end
+                    end
                 end
                 if (!checkable[c])
                     continue;
@@ -1522,12 +1561,23 @@ module arran_ttr_tb;
             begin
                 realtime sample_edge;
                 int slot;
+                realtime next_edge;
+                realtime spread;
                 sample_edge = sample_time(last);
-                for (longint cycle = cycles_logged - 1; cycle >= 0 && cycle > cycles_logged - CYCLE_LOG + 16; cycle--) begin
+                next_edge = sample_time(last + 1);
+                spread = core_period / 2.0 + 1.5;
+                for (longint cycle = cycles_logged - 1; cycle > 0 && cycle > cycles_logged - CYCLE_LOG + 16; cycle--) begin
+                    realtime loaded;
+                    bit in_window;
                     slot = int'(cycle % CYCLE_LOG);
+                    loaded = cycle_time[int'((cycle - 1) % CYCLE_LOG)];
                     if (cycle_time[slot] < sample_edge - 2.0 * SMP_PERIOD)
                         break;
-                    if (cycle_time[slot] <= sample_edge + LATENCY_LIMIT + 2.0 * SMP_PERIOD) begin
+                    if (grid_locked)
+                        in_window = (loaded >= next_edge + STROBE_DELAY - spread) && (loaded <= next_edge + STROBE_DELAY + spread);
+                    else
+                        in_window = (cycle_time[slot] <= sample_edge + LATENCY_LIMIT + 2.0 * SMP_PERIOD);
+                    if (in_window) begin
                         int dt;
                         dt = epoch_dt(longint'(tod_log[slot][63:32]), longint'(tod_log[slot][29:0]),
                                       longint'(pred_ref_seconds), longint'(pred_ref_nanoseconds));
@@ -1733,6 +1783,14 @@ module arran_ttr_tb;
             end
         endtask
 
+        // Walks until the grid has the given number of further epochs; a timer walk may come between them
+        task automatic run_grid_epochs(int count);
+            int target;
+            target = epoch_start.size() + count;
+            while (epoch_start.size() < target)
+                run_epochs(1);
+        endtask
+
         task automatic hold_reset(string which, realtime length_ns);
             $display("note: %s reset for %0.1f ns at %0.1f ns", which, length_ns, $realtime);
             case (which)
@@ -1843,13 +1901,14 @@ module arran_ttr_tb;
             end
         endfunction
 
-        // The first record after a sample loss may be extrapolated from a stale sample index, so it is skipped
+        // The first record after a sample loss may be extrapolated from a stale sample index, so it is skipped.
+        // A channel still awaiting its first record may have run across the loss, so it resynchronises too.
         function automatic void mark_samples_lost();
             for (int c = 0; c < num_channels; c++) begin
                 valid_expected[c] = 1'b0;
                 valid_uncertain[c] = 1'b1;
                 resync_skip[c] = 1;
-                if (channel_mode[c] == MODE_TRACK)
+                if (channel_mode[c] == MODE_TRACK || channel_mode[c] == MODE_AWAIT)
                     channel_mode[c] = MODE_RESYNC;
             end
         endfunction
@@ -1886,7 +1945,13 @@ module arran_ttr_tb;
             wait_link_ready();
         endtask
 
+        // Resets start high so that every synchroniser settles and the first assertion is a falling edge
         task automatic release_core_side();
+            if (!judging) begin
+                #(POWER_UP_NS);
+                judging = 1'b1;
+                first_judged_cycle = cycles_logged;
+            end
             core_rst_n = 1'b0;
             bus_rst_n = 1'b0;
             smp_rst_n = 1'b0;
@@ -1917,9 +1982,14 @@ module arran_ttr_tb;
                 restart_channels(channels_on);
         endtask
 
-        // Sets residual targets and marks tracked channels valid after their first record
+        // Marks tracked channels valid after their first record, within the given number of epochs
         task automatic acquire(logic [MAX_CHANNELS-1:0] mask, int epochs);
-            run_epochs(epochs);
+            int done;
+            done = 0;
+            do begin
+                run_epochs(1);
+                done++;
+            end while (done < epochs && ((tracking_mask() & mask) != mask || !grid_locked));
             for (int c = 0; c < num_channels; c++)
                 if (mask[c] && channel_mode[c] != MODE_TRACK)
                     fail("channel start", $sformatf("channel %0d not tracking after %0d epochs", c, epochs));
@@ -2148,6 +2218,17 @@ module arran_ttr_tb;
             epochs_done = 0;
         endtask
 
+        // After a sample reset, restarted channels give first records that fix the epoch grid again
+        task automatic relock_after_smp_reset(logic [MAX_CHANNELS-1:0] mask, bit walk_may_come, bit walk_must_come);
+            smp_reset_settle(walk_may_come, walk_must_come);
+            restart_channels(mask);
+            run_epochs(1);
+            if (!grid_locked)
+                run_epochs(1);
+            if (!grid_locked)
+                fail("channel processing: alignment", "the epoch grid did not lock again after smp_rst_n");
+        endtask
+
         task automatic reacquire(logic [MAX_CHANNELS-1:0] mask);
             int tries;
             tries = 0;
@@ -2163,8 +2244,8 @@ module arran_ttr_tb;
 
         task automatic standard_start(int length, logic [MAX_CHANNELS-1:0] mask);
             bring_up(length, mask);
-            acquire(mask, 2);
-            run_epochs(2);
+            acquire(mask, 3);
+            run_epochs(1);
             if (filter.holdover && $countones(mask) >= filter.effective_min_channels())
                 fail("holdover: lock", "the filter did not lock with every channel accepted");
         endtask
@@ -2196,7 +2277,7 @@ module arran_ttr_tb;
                         fail("resets: bus_rst_n", $sformatf("first read after bus_rst_n answered %0d with %08h", response, value));
                     stop_traffic();
                     expect_read(REG_EPOCH_LEN, epoch_len_register, 32'hFFFF_FFFF, "resets: bus_rst_n keeps the core");
-                    run_epochs(2);
+                    run_epochs(1);
                 end
                 "sec": begin
                     fork
@@ -2293,9 +2374,12 @@ module arran_ttr_tb;
             realtime cleared;
             longint edges_at_clear;
             real expected_samples;
-            standard_start(1024, all_channels());
+            bring_up(1024, all_channels());
+            acquire(all_channels(), 3);
             write_register(REG_EPOCH_LEN, 40920);
             run_epochs(1);
+            if (filter.holdover)
+                fail("holdover: lock", "the filter did not lock with every channel accepted");
             write_register(REG_CTRL, 32'h4);
             cleared = $realtime;
             edges_at_clear = core_edges;
@@ -2487,10 +2571,10 @@ module arran_ttr_tb;
             check_reset_values();
             standard_start(1024, MAX_CHANNELS'('h00F));
 
-            // Quiet long epochs for the register checks
-            $display("note: Quiet long epochs for the register checks");
-            write_register(REG_EPOCH_LEN, 8192);
-            run_epochs(2);
+            // One long epoch for the register checks, so that no walk comes between them
+            $display("note: One long epoch for the register checks");
+            write_register(REG_EPOCH_LEN, 4096);
+            run_epochs(1);
 
             // RW registers and byte strobes
             $display("note: RW registers and byte strobes");
@@ -2538,7 +2622,7 @@ module arran_ttr_tb;
             axi_write(REG_EPOCH_LEN, 32'h0000_1000, 4'b0010, response);
             note_register_write(REG_EPOCH_LEN, 32'h0000_1000, 4'b0010);
             expect_read(REG_EPOCH_LEN, epoch_len_register, 32'hFFFF_FFFF, "registers: byte strobes");
-            write_register(REG_EPOCH_LEN, 8192);
+            write_register(REG_EPOCH_LEN, 4096);
 
             // Read-only registers and the record windows ignore writes
             $display("note: Read-only registers and the record windows ignore writes");
@@ -2646,8 +2730,9 @@ module arran_ttr_tb;
             write_register(REG_IRQ_STATUS, 32'h7F);
             underrun_allowed = '0;
 
-            // Interrupt status W1C against the next walk
+            // Interrupt status W1C against the next walk, after which epochs are short again
             $display("note: Interrupt status W1C against the next walk");
+            write_register(REG_EPOCH_LEN, 1024);
             wait_walk(real'(epoch_len_register) * SMP_PERIOD * 2.0 + 50_000.0);
             read_register(REG_IRQ_STATUS, value);
             if (!value[IRQ_EPOCH])
@@ -2694,20 +2779,17 @@ module arran_ttr_tb;
             if (record[63:48] != 16'(epoch_count_seen))
                 fail("records: window atomicity", $sformatf("entry %0d holds walk %0d after walk %0d", 16 * block + 15, record[63:48], epoch_count_seen));
 
-            // Back to short epochs
-            $display("note: Back to short epochs");
-            write_register(REG_EPOCH_LEN, 1024);
-            run_epochs(3);
+            run_epochs(1);
             check_tod_read();
         endtask
 
         task automatic test_resets_alone();
             standard_start(1024, MAX_CHANNELS'('h0FF));
-            reset_alone("bus", 200.0);
-            reset_alone("sec", 200.0);
-            reset_alone("smp", 200.0);
-            reset_alone("core", 200.0);
-            reset_alone("core", 200.0);
+            reset_alone("bus", 100.0);
+            reset_alone("sec", 100.0);
+            reset_alone("smp", 100.0);
+            reset_alone("core", 100.0);
+            reset_alone("core", 100.0);
         endtask
 
         // Reset start swept over the cycles after the sample_edge that registers an epoch's last sample
@@ -2738,8 +2820,7 @@ module arran_ttr_tb;
                         must = (start >= end_time + 3.0 * SMP_PERIOD);
                         hold_reset("smp", 100.0);
                         mark_samples_lost();
-                        smp_reset_settle(may, must);
-                        reacquire(mask & chan_enable_register);
+                        relock_after_smp_reset(mask & chan_enable_register, may, must);
                     end
                     "sec": begin
                         hold_reset("sec", 100.0);
@@ -2790,7 +2871,6 @@ module arran_ttr_tb;
                     end while (busy != 0);
                 end
             end
-            reacquire(mask);
         endtask
 
         // Resets in each cycle around a ring word write or a keystream count update
@@ -2800,11 +2880,10 @@ module arran_ttr_tb;
                 word_end = ((smp_edges - grid_base_edge - grid_offset + 24) / 8) * 8 + 7;
                 case (which)
                     "smp": begin
-                        wait_until(sample_time(word_end) + real'(step) * SMP_PERIOD + 1.0);
+                        wait_until(sample_time(word_end) + real'(step) * core_period + 1.0);
                         hold_reset("smp", 100.0);
                         mark_samples_lost();
-                        smp_reset_settle(1'b0, 1'b0);
-                        reacquire(mask);
+                        relock_after_smp_reset(mask, 1'b0, 1'b0);
                     end
                     "core": begin
                         wait_until(sample_time(word_end) + real'(step) * core_period + 1.0);
@@ -2828,12 +2907,10 @@ module arran_ttr_tb;
                     default: fail("bench", {"unknown reset ", which});
                 endcase
             end
-            reacquire(mask);
         endtask
 
         task automatic test_resets_min();
             logic [MAX_CHANNELS-1:0] mask;
-            string order [4];
             int parity;
             parity = (seed % 2 == 0) ? 1 : 0;
             mask = MAX_CHANNELS'($urandom | 32'h0F1) & all_channels();
@@ -2842,23 +2919,14 @@ module arran_ttr_tb;
             noise_level = $urandom_range(2, 6);
             #(real'($urandom_range(0, 2000)) / 10.0);
             standard_start(1024, mask);
-
-            order = '{"bus", "sec", "smp", "core"};
-            order.shuffle();
-            foreach (order[i])
-                reset_alone(order[i], 100.0);
             resets_together(100.0, mask);
 
-            sweep_epoch_crossing("smp", 2 * parity - 1, 10, 4, mask);
-            sweep_epoch_crossing("core", parity, 11, 4, mask);
-            configure_after_reset(1024, mask);
-            restart_channels(mask);
+            sweep_restart_handshake("sec", parity, 9, 2, mask);
+            sweep_restart_handshake("core", parity, 9, 2, mask);
+            sweep_gray_pointers("smp", parity, 3, 2, mask);
+            sweep_gray_pointers("sec", parity, 3, 2, mask);
+            sweep_gray_pointers("core", parity, 5, 2, mask);
             reacquire(mask);
-            sweep_restart_handshake("sec", parity, 7, 4, mask);
-            sweep_restart_handshake("core", parity + 2, 7, 4, mask);
-            sweep_gray_pointers("smp", parity * 4, 7, 8, mask);
-            sweep_gray_pointers("sec", parity, 3, 4, mask);
-            sweep_gray_pointers("core", parity * 3, 11, 6, mask);
         endtask
 
         task automatic test_keystream();
@@ -2884,18 +2952,19 @@ module arran_ttr_tb;
             disabled = 7;
             bring_up(1024, MAX_CHANNELS'('hFF));
             idle = num_channels - 1;
-            acquire(MAX_CHANNELS'('hFF), 2);
-            run_epochs(2);
+            acquire(MAX_CHANNELS'('hFF), 3);
+            run_epochs(1);
 
             // Regions of channels 0 to 3 kept full round robin across many address wraps
             $display("note: Regions of channels 0 to 3 kept full round robin across many address wraps");
             for (int c = 4; c < MAX_CHANNELS; c++)
                 source_by_room[c] = 1'b1;
             source_mode = SOURCE_ROUND_ROBIN;
-            run_epochs(5);
+            value = 32'(source_index[0]);
+            run_epochs(3);
             source_mode = SOURCE_BY_ROOM;
-            if (source_index[0] < 3 * 256)
-                fail("R2: region wraps", $sformatf("only %0d words reached channel 0", source_index[0]));
+            if (source_index[0] - int'(value) < 256 + 80)
+                fail("R2: region wraps", $sformatf("only %0d words reached channel 0 with its region kept full", source_index[0] - int'(value)));
 
             // A disabled channel and absent channels do not block the link
             $display("note: A disabled channel and absent channels do not block the link");
@@ -2953,7 +3022,7 @@ module arran_ttr_tb;
             source_limit[idle] = 32'h7FFF_FFFF;
             if (source_index[idle] <= 2 + 80)
                 fail("keystream: full region", "the link never resumed after the lane freed a word");
-            run_epochs(2);
+            run_epochs(1);
 
             // A starved channel underruns, loses its valid bit and nothing else stops
             $display("note: A starved channel underruns, loses its valid bit and nothing else stops");
@@ -3065,8 +3134,8 @@ module arran_ttr_tb;
                 residual_target[c] = (c - 4) * 2000;
             bring_up(1024, mask);
             write_register(REG_GATE_STEP, 32'h0010_0000);
-            acquire(mask, 2);
-            run_epochs(2);
+            acquire(mask, 3);
+            run_epochs(1);
 
             // Outliers are rejected by the gate and the filter stays in lock
             $display("note: Outliers are rejected by the gate and the filter stays in lock");
@@ -3098,7 +3167,7 @@ module arran_ttr_tb;
             if (!filter.holdover)
                 fail("R3: drift beyond the gate", "a jump did not start holdover");
             write_register(REG_CTRL, 32'h2);
-            run_epochs(2);
+            run_epochs(1);
             if (filter.holdover)
                 fail("R3: RESEED", "a walk gated with GATE_MAX did not end holdover");
 
@@ -3107,9 +3176,9 @@ module arran_ttr_tb;
             hold_reset("smp", 200.0);
             mark_samples_lost();
             smp_reset_settle(1'b0, 1'b0);
-            run_epochs(2);
+            run_epochs(1);
             if (!filter.holdover)
-                fail("valid bits: smp_rst_n", "channels counted previous the host set them valid");
+                fail("valid bits: smp_rst_n", "channels counted before the host set them valid");
             reacquire(mask);
             if (filter.holdover)
                 fail("valid bits: smp_rst_n", "no lock after the host set the channels valid");
@@ -3119,7 +3188,7 @@ module arran_ttr_tb;
             allow_timer_walks = 1'b1;
             timer_before = timer_walks_seen;
             smp_clock_run = 1'b0;
-            poll_timer_walks(90_000.0);
+            poll_timer_walks(85_000.0);
             if (timer_walks_seen - timer_before < 3)
                 fail("holdover: timer walk", $sformatf("%0d timer walks in 120 us without epoch ticks", timer_walks_seen - timer_before));
             check_register(REG_STEER, filter.steer, "holdover: timer walk STEER");
@@ -3143,10 +3212,8 @@ module arran_ttr_tb;
 
         task automatic test_steering();
             logic [MAX_CHANNELS-1:0] mask;
-            int reference_sample;
             realtime reference_time;
             real reference_tod;
-            int next_end;
             int next_length;
             int alternative;
             real errors [$];
@@ -3156,24 +3223,19 @@ module arran_ttr_tb;
             real expected_steer;
             longint reference_ns;
             mask = MAX_CHANNELS'('h0FF);
-            core_ppm = 50.0;
+            core_ppm = STEERING_PPM;
             for (int c = 0; c < num_channels; c++)
                 residual_target[c] = 0;
-            standard_start(1024, mask);
+            bring_up(1024, mask);
             write_register(REG_GATE_BASE, 32'h0800_0000);
             write_register(REG_GAINS, 32'h0000_0201);
+            acquire(mask, 2);
+            run_epochs(1);
 
-            // Predictions in time of day, referred to the end of the next epoch
-            $display("note: Predictions in time of day, referred to the end of the next epoch");
-            next_end = current_epoch_end();
-            reference_sample = next_end;
-            reference_time = sample_time(next_end);
-            begin
-                int slot;
-                slot = int'((cycles_logged - 1) % CYCLE_LOG);
-                reference_tod = real'(tod_log[slot][63:32]) * 1.0e9 + real'(tod_log[slot][29:0])
-                                + (reference_time - cycle_time[slot]) * (1.0 - core_ppm * 1.0e-6);
-            end
+            // Predictions in time of day, referred to the first sample of the next epoch
+            $display("note: Predictions in time of day, referred to the first sample of the next epoch");
+            reference_time = sample_time(current_epoch_end() + 1);
+            reference_tod = tod_real_at(reference_time);
             reference_ns = longint'(reference_tod);
             write_register(REG_PRED_REF_SEC, 32'(reference_ns / 1_000_000_000));
             write_register(REG_PRED_REF_NS, 32'(reference_ns % 1_000_000_000));
@@ -3190,30 +3252,18 @@ module arran_ttr_tb;
 
             // Let the loop pull the time of day in, and record its error at each epoch sample
             $display("note: Let the loop pull the time of day in, and record its error at each epoch sample");
-            for (int n = 0; n < 16; n++) begin
-                int last;
+            for (int n = 0; n < STEERING_EPOCHS; n++) begin
                 realtime sample_edge;
-                real tod;
-                int slot;
                 run_epochs(1);
-                last = epoch_start[$] + epoch_length[$] - 1;
-                sample_edge = edge_time[bench_edge(last, grid_offset)];
-                tod = 0.0;
-                for (longint cycle = cycles_logged - 1; cycle > cycles_logged - 20000; cycle--) begin
-                    slot = int'(cycle % CYCLE_LOG);
-                    if (cycle_time[slot] <= sample_edge) begin
-                        tod = real'(tod_log[slot][63:32]) * 1.0e9 + real'(tod_log[slot][29:0]);
-                        break;
-                    end
-                end
-                errors.push_back((tod - reference_tod) - (sample_edge - reference_time));
+                sample_edge = sample_time(epoch_start[$] + epoch_length[$]);
+                errors.push_back(tod_real_at(sample_edge) - reference_tod - (sample_edge - reference_time));
                 steers.push_back(real'(filter.steer));
             end
             if (filter.holdover)
                 fail("R1: steering", "the filter lost lock while steering");
             mean_error = 0.0;
             mean_steer = 0.0;
-            for (int n = 11; n < 16; n++) begin
+            for (int n = STEERING_EPOCHS - 5; n < STEERING_EPOCHS; n++) begin
                 mean_error += errors[n] / 5.0;
                 mean_steer += steers[n] / 5.0;
             end
@@ -3237,7 +3287,7 @@ module arran_ttr_tb;
             $display("note: Change mid-epoch: the epoch in progress keeps its length");
             wait_until(sample_time(epoch_start[$] + epoch_length[$] + 400));
             write_register(REG_EPOCH_LEN, 2048);
-            run_epochs(2);
+            run_grid_epochs(2);
             if (epoch_length[$] != 2048 || epoch_length[$ - 1] != 1024)
                 fail("R6: EPOCH_LEN at the next boundary", "lengths did not follow the register");
 
@@ -3245,7 +3295,7 @@ module arran_ttr_tb;
             $display("note: Long to short at count 1,500: no epoch runs past the old length");
             wait_until(sample_time(epoch_start[$] + epoch_length[$] + 1500));
             write_register(REG_EPOCH_LEN, 1024);
-            run_epochs(2);
+            run_grid_epochs(2);
             if (epoch_length[$] != 1024 || epoch_length[$ - 1] != 2048)
                 fail("R6: EPOCH_LEN at the next boundary", "a shorter length cut the epoch in progress");
 
@@ -3257,7 +3307,7 @@ module arran_ttr_tb;
                 end_sample = current_epoch_end();
                 wait_until(sample_time(end_sample) + real'(n) * SMP_PERIOD - 60.0);
                 write_register(REG_EPOCH_LEN, value);
-                run_epochs(3);
+                run_grid_epochs(3);
                 if (epoch_length[$] != value)
                     fail("R6: EPOCH_LEN at the next boundary", $sformatf("epoch of %0d samples after writing %0d", epoch_length[$], value));
             end
@@ -3270,12 +3320,12 @@ module arran_ttr_tb;
             expect_read(REG_EPOCH_LEN, 1024, 32'hFFFF_FFFF, "R6: EPOCH_LEN multiple of 8");
             write_register(REG_EPOCH_LEN, 1100);
             expect_read(REG_EPOCH_LEN, 1096, 32'hFFFF_FFFF, "R6: EPOCH_LEN multiple of 8");
-            run_epochs(2);
+            run_grid_epochs(2);
             if (epoch_length[$] != 1096)
                 fail("R6: EPOCH_LEN multiple of 8", "an unaligned length was not rounded down");
             write_register(REG_EPOCH_LEN, 12);
             expect_read(REG_EPOCH_LEN, 1024, 32'hFFFF_FFFF, "R6: EPOCH_LEN clamp");
-            run_epochs(1);
+            run_grid_epochs(1);
 
             // A core reset mid-epoch does not move the epoch grid
             $display("note: A core reset mid-epoch does not move the epoch grid");
@@ -3293,10 +3343,10 @@ module arran_ttr_tb;
             logic [MAX_CHANNELS-1:0] mask;
             mask = MAX_CHANNELS'('h0FF);
             standard_start(1024, mask);
-            sweep_epoch_crossing("bus", -1, 9, 5, mask);
-            sweep_epoch_crossing("sec", 0, 10, 5, mask);
-            sweep_epoch_crossing("smp", -1, 10, 2, mask);
-            sweep_epoch_crossing("core", -1, 10, 1, mask);
+            sweep_epoch_crossing("bus", -1, 5, 6, mask);
+            sweep_epoch_crossing("sec", 0, 6, 6, mask);
+            sweep_epoch_crossing("smp", -1, 8, 3, mask);
+            sweep_epoch_crossing("core", -1, 8, 1, mask);
             configure_after_reset(1024, mask);
             restart_channels(mask);
             reacquire(mask);
