@@ -224,11 +224,11 @@ module core_regs #(
     logic [3:0]                    read_channel;
     logic [31:0]                   global_word;
     logic [NUM_CHANNELS-1:0][15:0] pred_phase_high;
-    logic [5:0][19:0]              selected_dump;
+    logic [NUM_CHANNELS-1:0][31:0] field_word;
+    logic [NUM_CHANNELS-1:0][31:0] field_word_held;
     logic [31:0]                   channel_word;
     logic                          read_tod_time;
     logic [31:0]                   global_word_held;
-    logic [31:0]                   channel_word_held;
     logic [31:0]                   read_word;
     logic [31:0]                   tod_ns_captured;
     logic [31:0]                   history_high;
@@ -534,33 +534,34 @@ module core_regs #(
         endcase
     end
 
-    assign selected_dump = dump[read_channel];
-
-    always_comb begin
-        channel_word = '0;
-        if (read_channel_region) begin
+    // Field select within each channel, next to that channel's registers
+    for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_field
+        always_comb begin
+            field_word[c] = '0;
             case (read_address[5:2])
-                CH_CARRIER_RATE:  channel_word = carrier_rate[read_channel];
-                CH_CODE_RATE:     channel_word = code_rate[read_channel];
-                CH_CODE_START:    channel_word = code_start[read_channel];
-                CH_PRED_PHASE_LO: channel_word = pred_phase_low[read_channel];
-                CH_PRED_PHASE_HI: channel_word = {16'd0, pred_phase_high[read_channel]};
-                CH_PRED_RATE:     channel_word = pred_rate[read_channel];
-                CH_DUMP_IE:       channel_word = 32'($signed(selected_dump[0]));
-                CH_DUMP_QE:       channel_word = 32'($signed(selected_dump[1]));
-                CH_DUMP_IP:       channel_word = 32'($signed(selected_dump[2]));
-                CH_DUMP_QP:       channel_word = 32'($signed(selected_dump[3]));
-                CH_DUMP_IL:       channel_word = 32'($signed(selected_dump[4]));
-                CH_DUMP_QL:       channel_word = 32'($signed(selected_dump[5]));
-                CH_RESIDUAL:      channel_word = residual[read_channel];
-                default:          channel_word = '0;
+                CH_CARRIER_RATE:  field_word[c] = carrier_rate[c];
+                CH_CODE_RATE:     field_word[c] = code_rate[c];
+                CH_CODE_START:    field_word[c] = code_start[c];
+                CH_PRED_PHASE_LO: field_word[c] = pred_phase_low[c];
+                CH_PRED_PHASE_HI: field_word[c] = {16'd0, pred_phase_high[c]};
+                CH_PRED_RATE:     field_word[c] = pred_rate[c];
+                CH_DUMP_IE:       field_word[c] = 32'($signed(dump[c][0]));
+                CH_DUMP_QE:       field_word[c] = 32'($signed(dump[c][1]));
+                CH_DUMP_IP:       field_word[c] = 32'($signed(dump[c][2]));
+                CH_DUMP_QP:       field_word[c] = 32'($signed(dump[c][3]));
+                CH_DUMP_IL:       field_word[c] = 32'($signed(dump[c][4]));
+                CH_DUMP_QL:       field_word[c] = 32'($signed(dump[c][5]));
+                CH_RESIDUAL:      field_word[c] = residual[c];
+                default:          field_word[c] = '0;
             endcase
         end
     end
 
-    // The register map is too wide to select in one cycle, so the global and channel words are held first
+    assign channel_word = read_channel_region ? field_word_held[read_channel] : 32'd0;
+
+    // The register map is too wide to select in one cycle, so the global word and each channel's field are held first
     always_comb begin
-        read_word = channel_word_held;
+        read_word = channel_word;
         if (read_global) begin
             read_word = global_word_held;
         end else if (read_address[13:11] == 3'b010) begin
@@ -584,7 +585,7 @@ module core_regs #(
             tod_ns_captured    <= '0;
             read_tod_time      <= 1'b0;
             global_word_held   <= '0;
-            channel_word_held  <= '0;
+            field_word_held    <= '0;
             history_high       <= '0;
             log_high           <= '0;
         end else begin
@@ -608,8 +609,8 @@ module core_regs #(
                         end
                     end
                     READ_SELECT: begin
-                        global_word_held  <= global_word;
-                        channel_word_held <= channel_word;
+                        global_word_held <= global_word;
+                        field_word_held  <= field_word;
                         read_state        <= READ_COMBINE;
                         if (read_tod_time) begin
                             tod_ns_captured <= {2'd0, tod_ns};
