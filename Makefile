@@ -1,0 +1,102 @@
+# Build of arran_ttr: flow stages, sign-off runs and plan checks
+#
+# A stage runs again only when the content of one of its inputs changes. Each stage keeps a
+# checksum list of its inputs, rewritten only when it differs, and copies it into its done
+# file, so the next stage sees a new checksum exactly when this one ran on new inputs.
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+NUM_CORES    ?= 8
+
+ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+          FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+RESULTS = build/flow/results/ihp-sg13g2/arran_ttr/$(FLOW_VARIANT)
+STAMPS  = build/flow/stamps/$(FLOW_VARIANT)
+PLACED  = $(RESULTS)/3_place.odb
+
+RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+FLOW_SETTINGS    = flow/config.mk flow/strict_sdc.tcl constraints/func.sdc
+SYNTH_INPUTS     = $(RTL) design.json $(FLOW_SETTINGS)
+FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(FLOW_SETTINGS) flow/netlist.tcl flow/floorplan.tcl flow/macro_place.tcl \
+                   flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl flow/make_tracks.tcl \
+                   flow/fastroute.tcl flow/timing_check.tcl
+PLACE_INPUTS     = $(STAMPS)/floorplan.done $(FLOW_SETTINGS) flow/io_pins.tcl flow/global_place_check.tcl \
+                   flow/place_check.tcl flow/pdn_check.tcl \
+                   flow/timing_check.tcl
+CTS_INPUTS       = $(STAMPS)/place.done $(FLOW_SETTINGS) flow/cts.tcl
+ROUTE_INPUTS     = $(STAMPS)/cts.done $(FLOW_SETTINGS)
+GDS_INPUTS       = $(STAMPS)/route.done $(FLOW_SETTINGS)
+
+.PHONY: all synth floorplan place cts route gds bench early check-plan picture FORCE
+
+all: gds
+
+# Input checksums, rewritten only when they differ
+$(STAMPS)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+INPUTS_synth     = $(SYNTH_INPUTS)
+INPUTS_floorplan = $(FLOORPLAN_INPUTS)
+INPUTS_place     = $(PLACE_INPUTS)
+INPUTS_cts       = $(CTS_INPUTS)
+INPUTS_route     = $(ROUTE_INPUTS)
+INPUTS_gds       = $(GDS_INPUTS)
+
+$(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done
+$(STAMPS)/place.inputs: $(STAMPS)/floorplan.done
+$(STAMPS)/cts.inputs: $(STAMPS)/place.done
+$(STAMPS)/route.inputs: $(STAMPS)/cts.done
+$(STAMPS)/gds.inputs: $(STAMPS)/route.done
+
+# Flow stages
+synth: $(STAMPS)/synth.done
+$(STAMPS)/synth.done: $(STAMPS)/synth.inputs
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $< $@
+
+floorplan: $(STAMPS)/floorplan.done
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
+	$(ORFS) do-floorplan
+	cp $< $@
+
+place: $(STAMPS)/place.done
+$(STAMPS)/place.done: $(STAMPS)/place.inputs
+	$(ORFS) do-place
+	cp $< $@
+
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.done: $(STAMPS)/cts.inputs
+	$(ORFS) do-cts
+	cp $< $@
+
+route: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/route.inputs
+	$(ORFS) do-route
+	cp $< $@
+
+gds: $(STAMPS)/gds.done
+$(STAMPS)/gds.done: $(STAMPS)/gds.inputs
+	$(ORFS) do-finish do-gds
+	cp $< $@
+
+# Sign-off runs
+bench:
+	signoff run signoff/arran_ttr.toml --only lock,design,bench --out build/signoff_bench
+
+early: $(STAMPS)/place.done
+	signoff run signoff/arran_ttr.toml --early $(PLACED) --out build/signoff_early
+
+# Floorplan and scan plan held against the placed design
+check-plan: $(STAMPS)/place.done
+	FLOW_RESULTS=$(RESULTS) FLOW_REPORTS=build/flow/reports/ihp-sg13g2/arran_ttr/$(FLOW_VARIANT) \
+	    openroad -no_init -exit -threads 4 scripts/check_plan.tcl
+
+# Layout picture for the run records
+picture: build/picture/arran_ttr_placed.png
+build/picture/arran_ttr_placed.png: $(STAMPS)/place.done scripts/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DB=$(CURDIR)/$(PLACED) PICTURE_PNG=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit -threads 4 scripts/picture.tcl

@@ -1,0 +1,121 @@
+# Functional mode of arran_ttr
+
+# Core and bus clocks
+create_clock -name core_clk -period 7.2727 [get_ports core_clk]
+set_clock_uncertainty -setup 0.2182 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# bus_clk is core_clk divided by two in the chip's clock controller with rising edges aligned, so
+# the two are timed together: bus-to-core and core-to-bus paths get one core period.
+create_clock -name bus_clk -period 14.5454 -waveform {0 7.2727} [get_ports bus_clk]
+set_clock_uncertainty -setup 0.4364 [get_clocks bus_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks bus_clk]
+
+# Sample clock from the RF front end
+create_clock -name smp_clk -period 24.4379 [get_ports smp_clk]
+set_clock_uncertainty -setup 0.7332 [get_clocks smp_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks smp_clk]
+
+# Keystream link clock from the security module
+create_clock -name sec_clk -period 20.0 [get_ports sec_clk]
+set_clock_uncertainty -setup 0.6 [get_clocks sec_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks sec_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Scan shift is off in functional mode
+set_case_analysis 0 [get_ports scan_en]
+# Test mode is off, so the reset synchronisers and clock gates work
+set_case_analysis 0 [get_ports test_mode]
+
+# Drivers, loads and derates
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [get_ports *]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+
+# Samples, west edge
+set smp_edge [at_mean_arrival smp_clk]
+set smp_inputs [get_ports {smp_i[*] smp_q[*]}]
+set_input_delay -max 10.0 {*}$smp_edge $smp_inputs
+set_input_delay -min 0.0 {*}$smp_edge $smp_inputs
+
+# Keystream link, south edge
+set sec_edge [at_mean_arrival sec_clk]
+set ks_inputs [get_ports {ks_valid ks_chan[*] ks_data[*]}]
+set ks_outputs [get_ports {ks_ready ks_room[*]}]
+set_input_delay -max 10.0 {*}$sec_edge $ks_inputs
+set_input_delay -min 0.0 {*}$sec_edge $ks_inputs
+set_output_delay -max 9.0 {*}$sec_edge $ks_outputs
+set_output_delay -min 0.0 {*}$sec_edge $ks_outputs
+
+# AXI4-Lite and interrupt, north edge
+set bus_edge [at_mean_arrival bus_clk]
+set host_inputs [get_ports -filter "direction == input" {s_axi_*}]
+set host_outputs [get_ports -filter "direction == output" {s_axi_* irq}]
+set_input_delay -max 8.0 {*}$bus_edge $host_inputs
+set_input_delay -min 0.0 {*}$bus_edge $host_inputs
+set_output_delay -max 8.0 {*}$bus_edge $host_outputs
+set_output_delay -min 0.0 {*}$bus_edge $host_outputs
+
+# Time of day, east edge
+set core_edge [at_mean_arrival core_clk]
+set time_outputs [get_ports {ts_tod[*] ts_pps ts_steer}]
+set_output_delay -max 3.5 {*}$core_edge $time_outputs
+set_output_delay -min 0.0 {*}$core_edge $time_outputs
+
+# Scan ports, north edge, under the functional budget of the core clock
+set_input_delay -max 8.0 {*}$core_edge [get_ports {scan_in[*]}]
+set_input_delay -min 0.0 {*}$core_edge [get_ports {scan_in[*]}]
+set_output_delay -max 8.0 {*}$core_edge [get_ports {scan_out[*]}]
+set_output_delay -min 0.0 {*}$core_edge [get_ports {scan_out[*]}]
+
+# Asynchronous resets
+
+# core_rst_n is asserted asynchronously and released through the core_clk reset synchroniser, so only its length is bounded
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports core_rst_n]
+# core_rst_n has no hold relation to core_clk, since assertion is asynchronous
+set_false_path -hold -from [get_ports core_rst_n]
+
+# bus_rst_n is asserted asynchronously and released through the bus_clk reset synchroniser, so only its length is bounded
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports bus_rst_n]
+# bus_rst_n has no hold relation to bus_clk, since assertion is asynchronous
+set_false_path -hold -from [get_ports bus_rst_n]
+
+# smp_rst_n is asserted asynchronously and released through the smp_clk reset synchroniser, so only its length is bounded
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports smp_rst_n]
+# smp_rst_n has no hold relation to smp_clk, since assertion is asynchronous
+set_false_path -hold -from [get_ports smp_rst_n]
+
+# sec_rst_n is asserted asynchronously and released through the sec_clk reset synchroniser, so only its length is bounded
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports sec_rst_n]
+# sec_rst_n has no hold relation to sec_clk, since assertion is asynchronous
+set_false_path -hold -from [get_ports sec_rst_n]
+
+# Crossings between asynchronous clocks
+
+# core_clk to smp_clk: the ring read pointer crosses as a Gray count, and the epoch length as held data behind a toggle, so the path is bounded to 7 ns
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk]
+# core_clk to smp_clk: the receiving synchroniser absorbs any hold relation
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks smp_clk]
+
+# smp_clk to core_clk: the ring write pointer crosses as a Gray count, and the epoch tick as a toggle, so the path is bounded to 7 ns
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk]
+# smp_clk to core_clk: the receiving synchroniser absorbs any hold relation
+set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks core_clk]
+
+# core_clk to sec_clk: the keystream read counts cross as Gray counts, and channel restarts as toggles, so the path is bounded to 7 ns
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks sec_clk]
+# core_clk to sec_clk: the receiving synchroniser absorbs any hold relation
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks sec_clk]
+
+# sec_clk to core_clk: the keystream write counts and the dropped-word count cross as Gray counts, so the path is bounded to 7 ns
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks sec_clk] -to [get_clocks core_clk]
+# sec_clk to core_clk: the receiving synchroniser absorbs any hold relation
+set_false_path -hold -from [get_clocks sec_clk] -to [get_clocks core_clk]

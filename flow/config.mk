@@ -1,0 +1,75 @@
+# OpenROAD-flow-scripts settings for arran_ttr on IHP SG13G2
+
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+export DESIGN_NAME     = arran_ttr
+export DESIGN_NICKNAME = arran_ttr
+export PLATFORM        = ihp-sg13g2
+export WORK_HOME       = $(PROJECT)/build/flow
+export NUM_CORES      ?= 8
+
+# Sources, as design.json lists them
+export VERILOG_FILES ?= $(addprefix $(PROJECT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT)/design.json'))['files']))"))
+export SDC_FILE       = $(PROJECT)/constraints/func.sdc
+export ARRAN_SDC      = $(SDC_FILE)
+export PLATFORM_TCL   = $(PROJECT)/flow/strict_sdc.tcl
+export ARRAN_FLOW     = $(PROJECT)/flow
+
+# Memories
+SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS  = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS  = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+# Corners: slow for setup, fast for hold, typical for power
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS         = -noabc
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan: 54% of the core holds the synthesised cells and macros, keep-out included
+export CORE_UTILIZATION    = 54
+export CORE_ASPECT_RATIO   = 0.769231
+export CORE_MARGIN         = 20
+export PRE_FLOORPLAN_TCL   = $(PROJECT)/flow/netlist.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT)/flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/macro_place.tcl
+export TAPCELL_TCL         = $(PROJECT)/flow/tapcell.tcl
+export PDN_TCL             = $(PROJECT)/flow/pdn.tcl
+export POST_PDN_TCL        = $(PROJECT)/flow/pdn_check.tcl
+export MAKE_TRACKS         = $(PROJECT)/flow/make_tracks.tcl
+export FASTROUTE_TCL       = $(PROJECT)/flow/fastroute.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL   = $(PROJECT)/flow/io_pins.tcl
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT)/flow/global_place_check.tcl
+export POST_DETAIL_PLACE_TCL  = $(PROJECT)/flow/place_check.tcl
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100
+export SETUP_SLACK_MARGIN     = 0.0
+export HOLD_SLACK_MARGIN      = 0.06
+
+# Clock tree: the kit's fanout limit of 8 binds the leaves
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT)/flow/cts.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2

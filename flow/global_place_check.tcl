@@ -1,0 +1,2 @@
+# Constraint checks on the globally placed design
+source $::env(ARRAN_FLOW)/timing_check.tcl

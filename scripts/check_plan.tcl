@@ -1,0 +1,359 @@
+# Placed arran_ttr against its floorplan and scan plan
+
+set results $::env(FLOW_RESULTS)
+set reports $::env(FLOW_REPORTS)
+set failures {}
+set notes {}
+
+proc fail {message} {
+    lappend ::failures $message
+    puts "FAIL $message"
+}
+
+proc pass {message} {
+    puts "ok   $message"
+}
+
+read_db $results/3_place.odb
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_x1 [expr {[$core xMin] / $dbu}]
+set core_y1 [expr {[$core yMin] / $dbu}]
+set core_x2 [expr {[$core xMax] / $dbu}]
+set core_y2 [expr {[$core yMax] / $dbu}]
+set core_width [expr {$core_x2 - $core_x1}]
+set core_height [expr {$core_y2 - $core_y1}]
+
+# Flow settings
+set settings {}
+set stream [open flow/config.mk]
+foreach line [split [read $stream] "\n"] {
+    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+        dict set settings $name $value
+    }
+}
+close $stream
+foreach {name expected} {CORE_UTILIZATION 54 MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5} {
+    if {![dict exists $settings $name] || [dict get $settings $name] ne $expected} {
+        fail "flow setting $name is not $expected"
+    } else {
+        pass "flow setting $name = $expected"
+    }
+}
+set ratio [expr {1.0 / [dict get $settings CORE_ASPECT_RATIO]}]
+if {abs($ratio - 1.3) > 0.005} {
+    fail "flow setting CORE_ASPECT_RATIO gives $ratio:1, not 1.3:1"
+} else {
+    pass "flow setting CORE_ASPECT_RATIO gives [format %.3f $ratio]:1"
+}
+
+# Outline and starting utilisation: synthesised cells, buffers aside, and macros over the whole core
+set outline [expr {$core_width / $core_height}]
+if {abs($outline - 1.3) > 0.01} {
+    fail [format "core outline %.1f x %.1f um is %.3f:1, not 1.3:1" $core_width $core_height $outline]
+} else {
+    pass [format "core outline %.1f x %.1f um, %.3f:1" $core_width $core_height $outline]
+}
+set synth_area 0.0
+set buffer_area 0.0
+set stream [open $reports/synth_stat.txt]
+foreach line [split [read $stream] "\n"] {
+    regexp {Chip area for module '\\arran_ttr': ([0-9.]+)} $line -> synth_area
+    if {[regexp {^\s+(\d+)\s+\S+\s+(sg13g2_buf_\d+)\s*$} $line -> count cell]} {
+        set master [[ord::get_db] findMaster $cell]
+        set buffer_area [expr {$buffer_area + $count * [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+    }
+}
+close $stream
+if {$synth_area == 0.0} {
+    fail "no chip area read from $reports/synth_stat.txt"
+}
+set utilisation [expr {100.0 * ($synth_area - $buffer_area) / ($core_width * $core_height)}]
+if {abs($utilisation - 54.0) > 1.0} {
+    fail [format "starting utilisation %.2f%%, not 54%%" $utilisation]
+} else {
+    pass [format "starting utilisation %.2f%% (%.0f um2 of cells and macros)" $utilisation [expr {$synth_area - $buffer_area}]]
+}
+
+# Key-fuse keep-out
+set keepout [list [$core xMin] [$core yMin] [expr {[$core xMin] + round(380.0 * $dbu)}] [expr {[$core yMin] + round(300.0 * $dbu)}]]
+lassign $keepout keep_x1 keep_y1 keep_x2 keep_y2
+
+proc covers_keepout {box} {
+    lassign $::keepout x1 y1 x2 y2
+    return [expr {[$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2}]
+}
+
+proc enters_keepout {x1 y1 x2 y2} {
+    lassign $::keepout keep_x1 keep_y1 keep_x2 keep_y2
+    return [expr {$x1 < $keep_x2 && $x2 > $keep_x1 && $y1 < $keep_y2 && $y2 > $keep_y1}]
+}
+
+set placement_blocked 0
+foreach blockage [$block getBlockages] {
+    if {[covers_keepout [$blockage getBBox]] && ![$blockage isSoft]} {
+        set placement_blocked 1
+    }
+}
+if {$placement_blocked} {
+    pass "placement blockage over the keep-out"
+} else {
+    fail "no hard placement blockage covers the keep-out"
+}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set blocked 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq $layer && [covers_keepout $box]} {
+            set blocked 1
+        }
+    }
+    if {$blocked} {
+        pass "routing blockage over the keep-out on $layer"
+    } else {
+        fail "no routing blockage covers the keep-out on $layer"
+    }
+}
+set intruders {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[enters_keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        lappend intruders [$inst getName]
+    }
+}
+if {[llength $intruders] > 0} {
+    fail "[llength $intruders] instances inside the keep-out, such as [lindex $intruders 0]"
+} else {
+    pass "no instance inside the keep-out"
+}
+set supply_metal 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} {
+                set via [$wire getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$wire getBlockVia]
+                }
+                set layer [$via getBottomLayer]
+            } else {
+                set layer [$wire getTechLayer]
+            }
+            if {[$layer getName] ni {Metal1 Metal2 Metal3 Metal4 Metal5}} continue
+            if {[enters_keepout [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]} {
+                incr supply_metal
+            }
+        }
+    }
+}
+if {$supply_metal > 0} {
+    fail "$supply_metal supply shapes on Metal1 to Metal5 inside the keep-out"
+} else {
+    pass "no Metal1 to Metal5 supply metal inside the keep-out"
+}
+
+# Pin sides
+set sides {
+    smp_* west
+    ks_* south
+    sec_clk south
+    sec_rst_n south
+    s_axi_* north
+    irq north
+    scan_* north
+    test_mode north
+    core_clk north
+    core_rst_n north
+    bus_clk north
+    bus_rst_n north
+    ts_* east
+}
+set north_pins {}
+set misplaced 0
+set checked 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set side ""
+    foreach {pattern planned} $sides {
+        if {[string match $pattern $name]} {
+            set side $planned
+            break
+        }
+    }
+    if {$side eq ""} {
+        fail "port $name has no planned edge"
+        continue
+    }
+    set pins [$bterm getBPins]
+    if {[llength $pins] == 0 || [[lindex $pins 0] getPlacementStatus] in {NONE UNPLACED}} {
+        fail "port $name is not placed"
+        continue
+    }
+    set box [[lindex $pins 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set distance [dict create \
+        west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+        south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+    set edge [lindex [lsort -stride 2 -index 1 -real $distance] 0]
+    incr checked
+    if {$edge ne $side} {
+        fail "port $name is on the $edge edge, planned $side"
+        incr misplaced
+    } elseif {$side eq "south" && $x / $dbu < 400.0} {
+        fail [format "port %s at x = %.1f um, west of 400 um" $name [expr {$x / $dbu}]]
+        incr misplaced
+    }
+    if {$edge eq "north"} {
+        lappend north_pins [list $x $name]
+    }
+}
+set north_order {}
+foreach pin [lsort -real -index 0 $north_pins] {
+    lappend north_order [lindex $pin 1]
+}
+set core_position [lsearch -exact $north_order core_clk]
+set bus_position [lsearch -exact $north_order bus_clk]
+set between [lrange $north_order [expr {min($core_position, $bus_position) + 1}] [expr {max($core_position, $bus_position) - 1}]]
+if {[llength [lsearch -all -inline -not -regexp $between {^(core|bus)_rst_n$}]] > 0} {
+    fail "core_clk and bus_clk are not side by side: $between between them"
+}
+if {$misplaced == 0} {
+    pass "$checked ports on their planned edges"
+}
+
+# Macros: columns, order from the bottom, orientation and pin edges
+set plan {
+    {lane[^0-9.]*0\M}  RM_IHPSG13_2P_256x32_c2_bm_bist west 1 MX
+    {ring}             RM_IHPSG13_2P_256x32_c2_bm_bist west 2 MX
+    {lane[^0-9.]*2\M}  RM_IHPSG13_2P_256x32_c2_bm_bist west 3 R0
+    {lane[^0-9.]*1\M}  RM_IHPSG13_2P_256x32_c2_bm_bist east 1 MX
+    {hist}             RM_IHPSG13_1P_256x64_c2_bm_bist east 2 MX
+    {hold|log}         RM_IHPSG13_1P_256x64_c2_bm_bist east 3 R0
+    {lane[^0-9.]*3\M}  RM_IHPSG13_2P_256x32_c2_bm_bist east 4 R0
+}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set lanes {}
+foreach inst $macros {
+    if {[regexp {lane[^0-9.]*([0-9]+)} [$inst getName] -> lane]} {
+        lappend lanes $lane
+    }
+}
+set lanes [lsort -integer -unique $lanes]
+if {$lanes ni {{0 1 2} {0 1 2 3}}} {
+    fail "keystream buffers of lanes $lanes, planned lanes 0 to 2 or 0 to 3"
+}
+if {[llength $macros] != [llength $lanes] + 3} {
+    fail "[llength $macros] macros, planned [expr {[llength $lanes] + 3}] at [llength $lanes] lanes"
+}
+if {[llength $lanes] == 3} {
+    puts "note three lanes: KS3 and lane 3 are dropped from the east column"
+    set plan [lrange $plan 0 end-5]
+}
+set columns [dict create west {} east {}]
+foreach {pattern master column position orient} $plan {
+    set found {}
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        fail "[llength $found] macros match $pattern, planned one"
+        continue
+    }
+    set inst [lindex $found 0]
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne $orient} {
+        fail "macro $name is [$inst getOrient], planned $orient"
+    }
+    set flush [expr {$column eq "west" ? abs([$box xMin] - [$core xMin]) : abs([$core xMax] - [$box xMax])}]
+    if {$flush > round(1.0 * $dbu)} {
+        fail "macro $name is not in the $column column"
+    }
+    set pin_y {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            lappend pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2.0}]
+        }
+    }
+    set middle [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set facing [expr {[tcl::mathfunc::min {*}$pin_y] > $middle ? "up" : ([tcl::mathfunc::max {*}$pin_y] < $middle ? "down" : "both")}]
+    set planned_facing [expr {$orient eq "MX" ? "up" : "down"}]
+    if {$facing ne $planned_facing} {
+        fail "macro $name has its pins $facing, planned $planned_facing"
+    }
+    dict lappend columns $column [list $position [$box yMin] [$box yMax] $facing $name]
+    pass [format "macro %s %s at %.1f %.1f, pins %s" $name [$inst getOrient] [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] $facing]
+}
+dict for {column stack} $columns {
+    set previous {}
+    foreach entry [lsort -integer -index 0 $stack] {
+        lassign $entry position bottom top facing name
+        if {$previous ne ""} {
+            lassign $previous previous_position previous_bottom previous_top previous_facing previous_name
+            if {$bottom < $previous_top} {
+                fail "macro $name is not above $previous_name in the $column column"
+            } elseif {$previous_facing eq "up" && $facing eq "down" && ($bottom - $previous_top) / $dbu < 60.0} {
+                fail [format "channel between %s and %s is %.1f um, under 60 um" $previous_name $name [expr {($bottom - $previous_top) / $dbu}]]
+            }
+        } elseif {$column eq "west" && $bottom < $keep_y2} {
+            fail "macro $name is not above the keep-out"
+        }
+        set previous $entry
+    }
+}
+
+# Scan chains, once stitched
+set stitched 0
+foreach bterm [$block getBTerms] {
+    if {[string match "scan_in*" [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set stitched 1
+            }
+        }
+    }
+}
+if {!$stitched} {
+    puts "note scan chains are not stitched yet, chain checks skipped"
+} else {
+    set chain_faults 0
+    foreach inst [$block getInsts] {
+        if {![regexp {stage1} [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set prefix [string range [$inst getName] 0 [expr {[string last stage1 [$inst getName]] - 1}]]
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                if {[string first $prefix [[$load getInst] getName]] != 0} {
+                    fail "synchroniser first stage [$inst getName] drives [[$load getInst] getName]"
+                    incr chain_faults
+                }
+            }
+            foreach port [[$iterm getNet] getBTerms] {
+                fail "scan chain ends on synchroniser first stage [$inst getName] at [$port getName]"
+                incr chain_faults
+            }
+        }
+    }
+    if {$chain_faults == 0} {
+        pass "no chain or hop ends on a synchroniser first stage"
+    }
+}
+
+if {[llength $failures] > 0} {
+    puts "check_plan: [llength $failures] misses"
+    exit 1
+}
+puts "check_plan: placed design matches the floorplan and scan plan"
