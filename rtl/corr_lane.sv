@@ -77,6 +77,17 @@ module corr_lane (
     logic [15:0]           sel_code_phase;
     logic [31:26]          sel_code_chip;
     logic [15:0]           sel_code_word;
+    logic [15:0]           sel_code_high;
+    logic [15:0]           sel_carrier_high;
+    logic [15:0]           s2_code_word_held;
+    logic [15:0]           s2_code_high_held;
+    logic [15:0]           s2_carrier_high_held;
+    logic                  code_high_generate;
+    logic                  code_high_propagate;
+    logic [15:0]           unused_code_high_sum;
+    logic                  s2_code_high_generate;
+    logic                  s2_code_high_propagate;
+    logic                  unused_code_high_carry;
     logic [15:0]           sel_carrier_phase;
     logic [31:29]          sel_octant;
     logic [31:0]           sel_code_rate;
@@ -235,8 +246,10 @@ module corr_lane (
                 sel_code_phase    = code_phase[1][15:0];
                 sel_code_chip     = code_phase[1][31:26];
                 sel_code_word     = code_phase[1][47:32];
+                sel_code_high     = code_phase[1][31:16];
                 sel_carrier_phase = carrier_phase[1][15:0];
                 sel_octant        = carrier_phase[1][31:29];
+                sel_carrier_high  = carrier_phase[1][31:16];
                 sel_code_rate     = code_rate[1];
                 sel_carrier_rate  = carrier_rate[1];
                 sel_current_word  = current_word[1];
@@ -249,8 +262,10 @@ module corr_lane (
                 sel_code_phase    = code_phase[2][15:0];
                 sel_code_chip     = code_phase[2][31:26];
                 sel_code_word     = code_phase[2][47:32];
+                sel_code_high     = code_phase[2][31:16];
                 sel_carrier_phase = carrier_phase[2][15:0];
                 sel_octant        = carrier_phase[2][31:29];
+                sel_carrier_high  = carrier_phase[2][31:16];
                 sel_code_rate     = code_rate[2];
                 sel_carrier_rate  = carrier_rate[2];
                 sel_current_word  = current_word[2];
@@ -263,8 +278,10 @@ module corr_lane (
                 sel_code_phase    = code_phase[0][15:0];
                 sel_code_chip     = code_phase[0][31:26];
                 sel_code_word     = code_phase[0][47:32];
+                sel_code_high     = code_phase[0][31:16];
                 sel_carrier_phase = carrier_phase[0][15:0];
                 sel_octant        = carrier_phase[0][31:29];
+                sel_carrier_high  = carrier_phase[0][31:16];
                 sel_code_rate     = code_rate[0];
                 sel_carrier_rate  = carrier_rate[0];
                 sel_current_word  = current_word[0];
@@ -288,6 +305,20 @@ module corr_lane (
         .sum       (code_low_sum),
         .carry_out (code_low_carry)
     );
+
+    // The upper half's carry out is found here as generate and propagate, so
+    // that the word move in stage 2 waits for no adder.
+    lane_adder #(
+        .WIDTH (16)
+    ) u_code_high_carry (
+        .a         (sel_code_high),
+        .b         (sel_code_rate[31:16]),
+        .carry_in  (1'b0),
+        .sum       (unused_code_high_sum),
+        .carry_out (code_high_generate)
+    );
+
+    assign code_high_propagate = &(sel_code_high ^ sel_code_rate[31:16]);
 
     // The incremented word count is registered, so that stage 2 only selects
     // it with the fraction's carry.
@@ -340,6 +371,11 @@ module corr_lane (
             s2_index          <= '0;
             s2_code_low       <= '0;
             s2_code_carry     <= 1'b0;
+            s2_code_high_generate  <= 1'b0;
+            s2_code_high_propagate <= 1'b0;
+            s2_code_word_held      <= '0;
+            s2_code_high_held      <= '0;
+            s2_carrier_high_held   <= '0;
             s2_code_rate      <= '0;
             s2_code_word_next <= '0;
             s2_carrier_low    <= '0;
@@ -359,6 +395,11 @@ module corr_lane (
             s2_index          <= slot_index;
             s2_code_low       <= code_low_sum;
             s2_code_carry     <= code_low_carry;
+            s2_code_high_generate  <= code_high_generate;
+            s2_code_high_propagate <= code_high_propagate;
+            s2_code_word_held      <= sel_code_word;
+            s2_code_high_held      <= sel_code_high;
+            s2_carrier_high_held   <= sel_carrier_high;
             s2_code_rate      <= sel_code_rate[31:16];
             s2_code_word_next <= code_word_next;
             s2_carrier_low    <= carrier_low_sum;
@@ -368,24 +409,20 @@ module corr_lane (
     end
 
     // Stage 2 NCO high halves
-    // The channel's upper phase bits have not changed since stage 1, so they
-    // are read here.
+    // The next word can arrive between the stages, so its valid flag is read here.
+    assign s2_code_phase    = {s2_code_word_held, s2_code_high_held};
+    assign s2_carrier_phase = s2_carrier_high_held;
+
     always_comb begin
         case (s2_channel)
             2'd1: begin
-                s2_code_phase    = code_phase[1][47:16];
-                s2_carrier_phase = carrier_phase[1][31:16];
-                s2_next_valid    = next_valid[1];
+                s2_next_valid = next_valid[1];
             end
             2'd2: begin
-                s2_code_phase    = code_phase[2][47:16];
-                s2_carrier_phase = carrier_phase[2][31:16];
-                s2_next_valid    = next_valid[2];
+                s2_next_valid = next_valid[2];
             end
             default: begin
-                s2_code_phase    = code_phase[0][47:16];
-                s2_carrier_phase = carrier_phase[0][31:16];
-                s2_next_valid    = next_valid[0];
+                s2_next_valid = next_valid[0];
             end
         endcase
     end
@@ -397,8 +434,10 @@ module corr_lane (
         .b         (s2_code_rate),
         .carry_in  (s2_code_carry),
         .sum       (code_high_sum),
-        .carry_out (step_carry)
+        .carry_out (unused_code_high_carry)
     );
+
+    assign step_carry = s2_code_high_generate | (s2_code_carry & s2_code_high_propagate);
 
     lane_adder #(
         .WIDTH (16)
