@@ -691,7 +691,10 @@ Where requests meet
    * - host write of a rate during an epoch
      - used from the channel's next sample
    * - host write of ``EPOCH_LEN`` during an epoch
-     - carried to the sample domain and applied at the next epoch boundary
+     - carried to the sample domain and applied at the next epoch boundary.
+       Two writes in one epoch, a longer one and then a shorter one between
+       the boundary and its walk, can leave the timer on the shorter length
+       for one epoch, which then gives one timer walk.
    * - host restart of a running channel during an epoch
      - the channel stops at once and its accumulators are cleared; its next
        dump covers only the samples since it ran again

@@ -67,12 +67,23 @@ Two further checks run in the background. The time scale is checked in every
 steering word, wrap its nanoseconds at 10\ :sup:`9` and agree with
 ``ts_pps``. Each ``ts_steer`` pulse must belong to a walk, and the new
 steering word takes effect from that pulse. The ready outputs of the AXI slave
-and of the keystream link are checked against the resets.
+and of the keystream link are checked against the resets. After every reset,
+``ks_ready`` must not rise more than 300 ns before ``STATUS`` shows the link
+restart done, since the link accepts nothing while it restarts.
 
 Every run prints ``FIGURE steer_latency_ns``, the worst time from the
 ``smp_clk`` edge that registers an epoch's last sample to ``ts_steer``. The
 workload run also prints ``FIGURE core_cycles_per_sample``, which is
-``BUSY_CYCLES`` over ``SAMPLES`` across two full 1 ms epochs.
+``BUSY_CYCLES`` over ``SAMPLES`` across two full 1 ms epochs. The counters are
+cleared before those epochs. After them the testbench stops ``smp_clk``, which
+it drives itself, waits until two successive reads of ``SAMPLES`` and
+``BUSY_CYCLES`` agree, and only then takes the figure. Counters read while
+samples flow come from different cycles, and their ratio then reads slightly
+above the true one. The run fails when the figure is above 3.0 (R8), and also
+when it is below 3.0, since each lane serves its three channels one per
+cycle. ``SAMPLES`` must be within 24 of the samples registered since the
+clear, and ``BUSY_CYCLES`` plus ``WAIT_CYCLES`` must account for every core
+cycle since the clear to within 64.
 
 Runs
 ----
@@ -90,8 +101,9 @@ runs many times and the twelve together must stay within 40 s.
      - findings covered
    * - ``workload``
      - every channel tracking over two full epochs of 40,920 samples after a
-       short start, all dumps and records against the model, status counters,
-       large prompt correlations; gives the activity for power
+       short start, all dumps and records against the model, status counters
+       read with ``smp_clk`` stopped, large prompt correlations; gives the
+       activity for power
      - R8
    * - ``registers``
      - within one epoch of 4,096 samples, reset values of every register, RW registers and byte strobes,
@@ -105,7 +117,9 @@ runs many times and the twelve together must stay within 40 s.
      - each of ``bus_rst_n``, ``sec_rst_n``, ``smp_rst_n`` and ``core_rst_n``
        alone for the minimum 100 ns in mid-traffic, an AXI read or keystream word presented in the
        first cycle after the reset ends, what each reset clears, ready outputs
-       low during reset, two ``core_rst_n`` pulses on successive epochs
+       low during reset, two ``core_rst_n`` pulses on successive epochs, and
+       ``bus_rst_n`` in each of the first seven bus cycles of a read and of a
+       write with no response to the abandoned transfer afterwards
      - R5, second review case 4
    * - ``resets_min`` (seeds 1 and 2)
      - every reset together for 100 ns from a random channel set, noise and
@@ -126,16 +140,19 @@ runs many times and the twelve together must stay within 40 s.
        channel underrunning and losing its valid bit
      - R2, R4, second review case 1
    * - ``restart``
-     - host restarts of running channels mid-epoch with the link busy, no
-       underrun elsewhere, the restarted channel's next dump covering only the
-       samples since it ran again
+     - host restarts of every channel mid-epoch, one slot of every lane at a
+       time, with the link busy, no underrun elsewhere, each restarted
+       channel tracking again and its next dump covering only the samples
+       since it ran again
      - R4, second review case 5
    * - ``overflow``
      - ``core_clk`` stopped until the sample ring overflows, ``RING_OVERFLOW``,
        ``SMP_LOST``, valid bits cleared, ``RING_PEAK``, recovery
      - R8
    * - ``holdover``
-     - outliers rejected by the gate, holdover with the integrator held and
+     - epoch strobes 20 to 70 ns into a timer walk, which cancel it with no
+       record and leave the filter in lock, outliers rejected by the gate,
+       holdover with the integrator held and
        the gate widening per epoch, a drift beyond the gate and reacquisition,
        a forced re-seed, channels left out after ``smp_rst_n`` until the host
        sets them valid, timer walks with bit 63 set while ``smp_clk`` is
@@ -152,9 +169,10 @@ runs many times and the twelve together must stay within 40 s.
      - ``EPOCH_LEN`` changed mid-epoch, from long to short, just before and
        just after a boundary, out of range and not a multiple of 8; a
        ``core_rst_n`` pulse mid-epoch leaves the epoch grid where it was.
-       Lengths are counted on the epoch grid, because a timer walk may come
-       in a long epoch when a shorter length is written between its start and
-       the walk of the epoch before it
+       After the start no timer walk is allowed, because the timer takes the
+       longest of the lengths now and at the last two walks. The write just
+       after a boundary lands before that boundary's walk, which an older
+       timer that kept only the last walk's length turned into a timer walk
      - R6, second review case 4
    * - ``epoch_resets``
      - 100 ns resets in the epoch tick crossing, counted in ``core_clk``
@@ -195,7 +213,9 @@ What is not covered
   read of a record window in a cycle the writer uses, happen only by chance.
 * Carrier rates are multiples of 2\ :sup:`16`, so the carrier phase of a
   history record is the whole phase. Code rates in the runs are at most 4
-  chips per sample.
+  chips per sample. Outside the keystream and steering runs each channel's
+  code rate is 0.25 chip per sample raised by 0.2% to 2.7%, with low
+  bits set, so the carries of the fraction adders are used.
 * After a sample reset in the sweeps, the channels are restarted so that
   their first records fix the epoch grid again at the next walk. Channels
   that run on across a sample loss are covered by ``resets_alone`` and

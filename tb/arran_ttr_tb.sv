@@ -375,6 +375,7 @@ module arran_ttr_tb;
     int source_stall_worst = 0;
     bit source_word_is_extra = 1'b0;
     int source_last_accept_in_reset = 0;
+    realtime ks_ready_open = -1.0;
 
     function automatic logic [MAX_CHANNELS-1:0] all_channels();
         return MAX_CHANNELS'((1 << num_channels) - 1);
@@ -406,6 +407,11 @@ module arran_ttr_tb;
                 if ((ks_room & all_channels()) != '0)
                     fail("resets: no transfer in reset", $sformatf("ks_room %03h while the link or the core is in reset", ks_room));
             end
+
+            if (!sec_rst_n || !core_rst_n)
+                ks_ready_open = -1.0;
+            else if (ks_ready && ks_ready_open < 0.0)
+                ks_ready_open = $realtime;
 
             if (ks_valid && !ks_ready)
                 source_stall_cycles++;
@@ -1783,14 +1789,6 @@ module arran_ttr_tb;
             end
         endtask
 
-        // Walks until the grid has the given number of further epochs; a timer walk may come between them
-        task automatic run_grid_epochs(int count);
-            int target;
-            target = epoch_start.size() + count;
-            while (epoch_start.size() < target)
-                run_epochs(1);
-        endtask
-
         task automatic hold_reset(string which, realtime length_ns);
             $display("note: %s reset for %0.1f ns at %0.1f ns", which, length_ns, $realtime);
             case (which)
@@ -1916,12 +1914,17 @@ module arran_ttr_tb;
         task automatic wait_link_ready();
             logic [31:0] status;
             int polls;
+            realtime asked;
             polls = 0;
             do begin
+                asked = $realtime;
                 read_register(REG_STATUS, status);
                 polls++;
                 if (polls > 500)
                     fail("keystream: link restart", "STATUS link ready never set after reset");
+                // The link's view of the restart reaches STATUS a few cycles after ks_ready, so a margin is left
+                if (!status[1] && ks_ready_open >= 0.0 && asked > ks_ready_open + 300.0)
+                    fail("keystream: link restart", $sformatf("ks_ready high from %0.1f ns while STATUS shows the restart running at %0.1f ns", ks_ready_open, asked));
             end while (!status[1]);
         endtask
 
@@ -2371,9 +2374,12 @@ module arran_ttr_tb;
             logic [31:0] busy;
             logic [31:0] waiting;
             logic [31:0] samples;
-            realtime cleared;
+            logic [31:0] previous_samples;
+            logic [31:0] previous_busy;
             longint edges_at_clear;
-            real expected_samples;
+            int samples_at_clear;
+            int samples_registered;
+            int polls;
             bring_up(1024, all_channels());
             acquire(all_channels(), 3);
             write_register(REG_EPOCH_LEN, 40920);
@@ -2381,20 +2387,41 @@ module arran_ttr_tb;
             if (filter.holdover)
                 fail("holdover: lock", "the filter did not lock with every channel accepted");
             write_register(REG_CTRL, 32'h4);
-            cleared = $realtime;
             edges_at_clear = core_edges;
+            samples_at_clear = smp_edges;
             run_epochs(2);
-            read_register(REG_SAMPLES, samples);
-            read_register(REG_BUSY_CYCLES, busy);
+
+            // Stop smp_clk and let the ring drain before reading the counters, because reads taken while samples
+            // flow come from different cycles. The bench drives every clock, so the pause is its own choice.
+            smp_clock_run = 1'b0;
+            samples_registered = smp_edges - samples_at_clear;
+            polls = 0;
+            do begin
+                previous_samples = samples;
+                previous_busy = busy;
+                read_register(REG_SAMPLES, samples);
+                read_register(REG_BUSY_CYCLES, busy);
+                polls++;
+                if (polls > 20)
+                    fail("R8: status counters", "SAMPLES and BUSY_CYCLES still change with smp_clk stopped");
+            end while (polls < 2 || samples != previous_samples || busy != previous_busy);
             read_register(REG_WAIT_CYCLES, waiting);
-            expected_samples = ($realtime - cleared) / SMP_PERIOD;
-            if (real'(samples) > expected_samples + 40.0 || real'(samples) < expected_samples - 600.0)
-                fail("R8: status counters", $sformatf("SAMPLES %0d after %0.0f sample periods", samples, expected_samples));
+            smp_clock_run = 1'b1;
+            if (int'(samples) > samples_registered + 24 || int'(samples) < samples_registered - 24)
+                fail("R8: status counters", $sformatf("SAMPLES %0d with %0d samples registered since the clear", samples, samples_registered));
+            if (longint'(busy) > 3 * longint'(samples))
+                fail("R8: core cycles per sample", $sformatf("BUSY_CYCLES %0d for %0d samples, more than 3.0 per sample", busy, samples));
+            // Three channels share each lane, one per cycle, so fewer than three busy cycles per sample miss slot cycles
+            if (longint'(busy) < 3 * longint'(samples))
+                fail("R8: status counters", $sformatf("BUSY_CYCLES %0d for %0d samples, fewer than the three slot cycles per sample", busy, samples));
+            // Every cycle since the clear either issued a slot or waited for the ring
             if (longint'(busy) + longint'(waiting) > core_edges - edges_at_clear + 8)
                 fail("R8: status counters", $sformatf("BUSY_CYCLES %0d plus WAIT_CYCLES %0d exceed %0d core cycles", busy, waiting, core_edges - edges_at_clear));
+            if (longint'(busy) + longint'(waiting) < core_edges - edges_at_clear - 64)
+                fail("R8: status counters", $sformatf("BUSY_CYCLES %0d plus WAIT_CYCLES %0d leave out cycles of %0d", busy, waiting, core_edges - edges_at_clear));
             if (prompt_large < num_channels)
                 fail("channel processing: tracking", $sformatf("only %0d channel epochs had a large prompt correlation", prompt_large));
-            $display("note: %0d samples, %0d busy and %0d waiting core cycles", samples, busy, waiting);
+            $display("note: %0d samples (%0d registered), %0d busy and %0d waiting of %0d core cycles", samples, samples_registered, busy, waiting, core_edges - edges_at_clear);
             $display("FIGURE core_cycles_per_sample %0.4f", real'(busy) / real'(samples));
         endtask
 
@@ -2783,8 +2810,41 @@ module arran_ttr_tb;
             check_tod_read();
         endtask
 
+        // bus_rst_n in each bus cycle of a read and of a write; the slave must answer nothing that was abandoned
+        task automatic bus_reset_in_transfers();
+            for (int write = 0; write < 2; write++) begin
+                for (int step = 0; step < 7; step++) begin
+                    logic [31:0] value;
+                    fork
+                        begin
+                            logic [31:0] data;
+                            logic [1:0] response;
+                            if (write)
+                                axi_write(REG_IRQ_ENABLE, 32'h1, 4'hF, response);
+                            else
+                                axi_read(REG_ID, data, response);
+                        end
+                    join_none
+                    if (write)
+                        wait (s_axi_awvalid);
+                    else
+                        wait (s_axi_arvalid);
+                    repeat (step) @(posedge bus_clk);
+                    #1.0;
+                    hold_reset("bus", 100.0);
+                    wait (axi_completed == axi_issued);
+                    repeat (4) @(posedge bus_clk);
+                    read_register(REG_ID, value);
+                    if (value != {16'h4154, 8'h01, 8'(num_lanes)})
+                        fail("resets: bus_rst_n", $sformatf("first read after bus_rst_n in a transfer returned %08h", value));
+                end
+            end
+            expect_read(REG_IRQ_ENABLE, 32'h1, 32'hFFFF_FFFF, "resets: bus_rst_n keeps the core");
+        endtask
+
         task automatic test_resets_alone();
             standard_start(1024, MAX_CHANNELS'('h0FF));
+            bus_reset_in_transfers();
             reset_alone("bus", 100.0);
             reset_alone("sec", 100.0);
             reset_alone("smp", 100.0);
@@ -3042,21 +3102,26 @@ module arran_ttr_tb;
 
         task automatic test_restart();
             standard_start(1024, all_channels());
+
+            // Every channel restarted once, one slot of every lane at a time
             for (int n = 0; n < 3; n++) begin
-                int c;
-                c = (n * 5 + 2) % num_channels;
+                logic [MAX_CHANNELS-1:0] mask;
+                mask = '0;
+                for (int c = n; c < num_channels; c += 3)
+                    mask[c] = 1'b1;
                 wait_until(sample_time(epoch_start[$] + epoch_length[$] + 300 + 150 * n));
                 source_stall_worst = 0;
-                restart_channels(MAX_CHANNELS'(1 << c));
+                restart_channels(mask);
                 run_epochs(1);
-                if (channel_mode[c] != MODE_TRACK)
-                    fail("channel restart", $sformatf("channel %0d not tracking after its restart", c));
-                set_valid(MAX_CHANNELS'(1 << c));
+                for (int c = n; c < num_channels; c += 3)
+                    if (channel_mode[c] != MODE_TRACK)
+                        fail("channel restart", $sformatf("channel %0d not tracking after its restart", c));
+                set_valid(mask);
                 if (source_stall_worst > 40)
                     fail("R4: link blocked", $sformatf("ks_ready low for %0d cycles during a restart", source_stall_worst));
             end
             run_epochs(1);
-            if (first_dumps_checked < num_channels + 3)
+            if (first_dumps_checked < 2 * num_channels)
                 fail("channel restart", "too few first dumps after a restart were checked");
         endtask
 
@@ -3136,6 +3201,28 @@ module arran_ttr_tb;
             write_register(REG_GATE_STEP, 32'h0010_0000);
             acquire(mask, 3);
             run_epochs(1);
+
+            // Epoch strobes a few cycles into a timer walk cancel it and leave the filter in lock
+            $display("note: Epoch strobes a few cycles into a timer walk cancel it and leave the filter in lock");
+            allow_timer_walks = 1'b0;
+            for (int n = 0; n < 3; n++) begin
+                int end_sample;
+                realtime pause_edge;
+                realtime pause;
+                end_sample = current_epoch_end();
+                if (sample_time(end_sample - 100) < $realtime + 200.0)
+                    fail("bench", "no time left to stretch the epoch");
+                pause_edge = sample_time(end_sample - 100);
+                pause = 3.5 * real'(epoch_len_register) * core_period - real'(epoch_len_register) * SMP_PERIOD + 20.0 + 25.0 * real'(n);
+                wait_until(pause_edge + 1.0);
+                smp_clock_run = 1'b0;
+                #(SMP_PERIOD / 2.0 - 1.0 + pause);
+                smp_clock_run = 1'b1;
+                run_epochs(1);
+                if (filter.holdover)
+                    fail("where requests meet: strobe in a timer walk", "the filter left lock");
+            end
+            allow_timer_walks = 1'b1;
 
             // Outliers are rejected by the gate and the filter stays in lock
             $display("note: Outliers are rejected by the gate and the filter stays in lock");
@@ -3225,6 +3312,8 @@ module arran_ttr_tb;
             mask = MAX_CHANNELS'('h0FF);
             core_ppm = STEERING_PPM;
             for (int c = 0; c < num_channels; c++)
+                planned_code_rate[c] = 32'h0200_0000;
+            for (int c = 0; c < num_channels; c++)
                 residual_target[c] = 0;
             bring_up(1024, mask);
             write_register(REG_GATE_BASE, 32'h0800_0000);
@@ -3281,13 +3370,15 @@ module arran_ttr_tb;
             int end_sample;
             mask = MAX_CHANNELS'('h03F);
             standard_start(1024, mask);
-            allow_timer_walks = 1'b1;
+
+            // The timer takes the longest of the lengths now and at the last two walks, so no change below makes a timer walk
+            allow_timer_walks = 1'b0;
 
             // Change mid-epoch: the epoch in progress keeps its length
             $display("note: Change mid-epoch: the epoch in progress keeps its length");
             wait_until(sample_time(epoch_start[$] + epoch_length[$] + 400));
             write_register(REG_EPOCH_LEN, 2048);
-            run_grid_epochs(2);
+            run_epochs(2);
             if (epoch_length[$] != 2048 || epoch_length[$ - 1] != 1024)
                 fail("R6: EPOCH_LEN at the next boundary", "lengths did not follow the register");
 
@@ -3295,7 +3386,7 @@ module arran_ttr_tb;
             $display("note: Long to short at count 1,500: no epoch runs past the old length");
             wait_until(sample_time(epoch_start[$] + epoch_length[$] + 1500));
             write_register(REG_EPOCH_LEN, 1024);
-            run_grid_epochs(2);
+            run_epochs(2);
             if (epoch_length[$] != 1024 || epoch_length[$ - 1] != 2048)
                 fail("R6: EPOCH_LEN at the next boundary", "a shorter length cut the epoch in progress");
 
@@ -3307,7 +3398,7 @@ module arran_ttr_tb;
                 end_sample = current_epoch_end();
                 wait_until(sample_time(end_sample) + real'(n) * SMP_PERIOD - 60.0);
                 write_register(REG_EPOCH_LEN, value);
-                run_grid_epochs(3);
+                run_epochs(3);
                 if (epoch_length[$] != value)
                     fail("R6: EPOCH_LEN at the next boundary", $sformatf("epoch of %0d samples after writing %0d", epoch_length[$], value));
             end
@@ -3320,12 +3411,12 @@ module arran_ttr_tb;
             expect_read(REG_EPOCH_LEN, 1024, 32'hFFFF_FFFF, "R6: EPOCH_LEN multiple of 8");
             write_register(REG_EPOCH_LEN, 1100);
             expect_read(REG_EPOCH_LEN, 1096, 32'hFFFF_FFFF, "R6: EPOCH_LEN multiple of 8");
-            run_grid_epochs(2);
+            run_epochs(2);
             if (epoch_length[$] != 1096)
                 fail("R6: EPOCH_LEN multiple of 8", "an unaligned length was not rounded down");
             write_register(REG_EPOCH_LEN, 12);
             expect_read(REG_EPOCH_LEN, 1024, 32'hFFFF_FFFF, "R6: EPOCH_LEN clamp");
-            run_grid_epochs(1);
+            run_epochs(1);
 
             // A core reset mid-epoch does not move the epoch grid
             $display("note: A core reset mid-epoch does not move the epoch grid");
@@ -3336,7 +3427,7 @@ module arran_ttr_tb;
                 if (!grid_locked || grid_offset != offset_before)
                     fail("epoch grid: core_rst_n", "dumps after a core reset match a shifted epoch grid");
             end
-            allow_timer_walks = 1'b0;
+            allow_timer_walks = 1'b1;
         endtask
 
         task automatic test_epoch_resets();
@@ -3382,8 +3473,8 @@ module arran_ttr_tb;
             if (latency_samples == 0)
                 fail("steering latency", "no epoch was measured");
             $display("FIGURE steer_latency_ns %0.3f", worst_latency);
-            $display("note: %0d walks, %0d dumps (%0d first dumps after a restart), %0d cycles of ts_tod checked, %0d AXI reads, %0d writes",
-                     walks_checked, dumps_checked, first_dumps_checked, tod_checked, axi_reads, axi_writes);
+            $display("note: %0d walks, %0d timer walks, %0d dumps (%0d first dumps after a restart), %0d cycles of ts_tod checked, %0d AXI reads, %0d writes",
+                     walks_checked, timer_walks_seen, dumps_checked, first_dumps_checked, tod_checked, axi_reads, axi_writes);
             $display("BENCH PASS");
             $finish;
         endtask
@@ -3429,7 +3520,7 @@ module arran_ttr_tb;
             source_generation[c] = 0;
             source_index[c] = 0;
             source_extra_pending[c] = 0;
-            planned_code_rate[c] = 32'h0200_0000;
+            planned_code_rate[c] = 32'h0200_0000 + 32'(c + 1) * 32'h0001_2345;
         end
         for (int c = 0; c < 16; c++)
             source_limit[c] = 32'h7FFF_FFFF;
