@@ -1,8 +1,4 @@
-# Build of arran_ttr: flow stages, sign-off runs and plan checks
-#
-# A stage runs again only when the content of one of its inputs changes. Each stage keeps a
-# checksum list of its inputs, rewritten only when it differs, and copies it into its done
-# file, so the next stage sees a new checksum exactly when this one ran on new inputs.
+# arran_ttr flow stages, sign-off runs and plan checks
 
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
@@ -28,11 +24,12 @@ CTS_INPUTS       = $(STAMPS)/place.done $(FLOW_SETTINGS) flow/cts.tcl
 ROUTE_INPUTS     = $(STAMPS)/cts.done $(FLOW_SETTINGS)
 GDS_INPUTS       = $(STAMPS)/route.done $(FLOW_SETTINGS)
 
-.PHONY: all synth floorplan place cts route gds bench early check-plan picture FORCE
+.PHONY: all synth floorplan place cts route gds bench mutants signoff ci lane-count early check-plan picture FORCE
 
 all: gds
 
-# Input checksums, rewritten only when they differ
+# Input checksums, rewritten only when they differ. A stage copies its list into its done
+# file, so the next stage reruns exactly when this one ran on new inputs, whatever the dates.
 $(STAMPS)/%.inputs: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(INPUTS_$*) > $@.new
@@ -85,6 +82,21 @@ $(STAMPS)/gds.done: $(STAMPS)/gds.inputs
 # Sign-off runs
 bench:
 	signoff run signoff/arran_ttr.toml --only lock,design,bench --out build/signoff_bench
+
+mutants:
+	signoff run signoff/arran_ttr.toml --only mutants --out build/signoff_mutants -j 8
+
+# Every stage to GDS, then the whole sign-off run
+signoff: gds
+	signoff run signoff/arran_ttr.toml -j 8
+
+# Landing check, the test command of the README
+ci:
+	bash scripts/ci.sh
+
+# Trial synthesis cell counts for the lane-count decision
+lane-count:
+	for lanes in 3 4 5; do bash scripts/lane_count.sh $$lanes; done
 
 early: $(STAMPS)/place.done
 	signoff run signoff/arran_ttr.toml --early $(PLACED) --out build/signoff_early

@@ -6,8 +6,10 @@ had only the requirements and the plan. They worked concrete cases through it
 and recomputed its budgets, and reported only faults that they could show with
 a failing case. Every fix below is in the specification or the interface.
 
-The last column says whether the covering test or run has been made. No bench
-run, flow run or sign-off run has been made yet, so every row reads "planned".
+The last column says whether the covering test or run has been made and what
+it gave. Bench figures are from ``signoff run --only lock,design,bench`` at
+commit ``0a2344f``, where all twelve runs pass. The design has been placed but
+not routed, so the rows that need a routed layout still read "planned".
 
 .. list-table:: Review of the plan
    :header-rows: 1
@@ -30,7 +32,7 @@ run, flow run or sign-off run has been made yet, so every row reads "planned".
        prediction is evaluated at that time. The 7.27 ns synchroniser spread
        is carried in the time-error budget.
      - bench run ``test=steering``, with core_clk offset against the model
-     - planned
+     - passes (``test=steering``: 500 ppm offset, mean error -0.25 ns)
    * - R2
      - high
      - Keystream region counts cannot be Gray and wrap at 80. A reflected Gray
@@ -41,7 +43,7 @@ run, flow run or sign-off run has been made yet, so every row reads "planned".
        keeps a binary address that wraps at 80.
      - bench run ``test=keystream``, a region kept full across many address
        wraps with every chip checked
-     - planned
+     - passes
    * - R3
      - high
      - The outlier gate is centred on the filter's prediction, which holdover
@@ -54,7 +56,7 @@ run, flow run or sign-off run has been made yet, so every row reads "planned".
        force a re-seed.
      - bench run ``test=holdover``, with outage, drift beyond the gate and
        reacquisition, and first lock after a core reset
-     - planned
+     - passes
    * - R4
      - high
      - One region that cannot take a word stops the whole link. A disabled
@@ -67,7 +69,7 @@ run, flow run or sign-off run has been made yet, so every row reads "planned".
        crossing handshake.
      - bench runs ``test=keystream`` (disable mid-stream, absent channel,
        starved channel) and ``test=restart``
-     - planned
+     - passes
    * - R5
      - high
      - The epoch toggle makes false strobes on resets. A core reset alone with
@@ -81,7 +83,7 @@ run, flow run or sign-off run has been made yet, so every row reads "planned".
      - bench runs ``test=epoch_resets``, ``test=resets_alone`` and
        ``test=resets_min`` (seeds 1 and 2), each reset alone in mid-traffic
        and in each cycle of the tick crossing
-     - planned
+     - passes
    * - R6
      - medium
      - The epoch length register drove an smp_clk counter with no crossing and
@@ -93,7 +95,7 @@ run, flow run or sign-off run has been made yet, so every row reads "planned".
        from 1,024 to 40,920.
      - bench run ``test=epoch_len``, with changes mid-epoch and at a boundary
        and out-of-range writes
-     - planned
+     - passes
    * - R7
      - medium
      - Chains stitched by placement let a synchroniser's first stage drive a
@@ -103,7 +105,7 @@ run, flow run or sign-off run has been made yet, so every row reads "planned".
        or hop ends on a stage other than the last.
      - signoff crossings check on the routed netlist, and the scan-plan check
        in CI (``scripts/check_plan.tcl``)
-     - planned
+     - planned: chains are not stitched yet
    * - R8
      - medium
      - The throughput figure taken as core cycles over samples is always
@@ -112,7 +114,7 @@ run, flow run or sign-off run has been made yet, so every row reads "planned".
        per sample, with a limit of 3.0, and the ring's peak fill is reported.
      - ``FIGURE core_cycles_per_sample`` from the ``test=workload`` run,
        against the locked goal
-     - planned
+     - passes: 3.0 busy cycles per sample
    * - R9
      - high
      - The floorplan had no place for a fifth lane, though the lane count may
@@ -123,7 +125,7 @@ run, flow run or sign-off run has been made yet, so every row reads "planned".
        derived only after the lane count is fixed.
      - cell count of the first synthesis and the floorplan run record in
        ``runs/``
-     - planned
+     - done: three lanes, KS3 and lane 3 dropped (runs, lane count record)
    * - R10
      - medium
      - Utilisation was taken over the core less the keep-out, while the flow
@@ -133,7 +135,7 @@ run, flow run or sign-off run has been made yet, so every row reads "planned".
        54% core is near 1,690 x 1,300 um, and the middle column's vertical
        tracks are recounted.
      - floorplan check in CI and the signoff placement figures
-     - planned
+     - done: 54.49% over the whole core in run P5, counted as signoff counts it
    * - R11
      - medium
      - The block is a level of the chip, so a 3% drop in the block leaves
@@ -143,7 +145,7 @@ run, flow run or sign-off run has been made yet, so every row reads "planned".
        measured drop and the strap landing rule, so that the chip can budget
        its share.
      - signoff ir figure, quoted in the integration notes
-     - planned
+     - planned: no routed layout yet
    * - R12
      - medium
      - Routing could start at -0.36 ns placed slack. On this kit setup reads
@@ -153,7 +155,7 @@ run, flow run or sign-off run has been made yet, so every row reads "planned".
        starts when the repaired post-tree setup slack is non-negative with
        about 0.3 ns in hand and global routing has no overflow.
      - the runs table and run records in ``runs/``
-     - planned
+     - followed: no run has reached detailed routing
 
 A later review of the plan found five more cases. Their fixes are in the
 specification and the interface.
@@ -179,7 +181,7 @@ specification and the interface.
        at most 76 of its 80 words, which leaves a 4-word margin. The security
        module sends only to channels that show room.
      - bench run ``test=keystream``
-     - planned
+     - passes
    * - 2
      - high
      - Channels that lost the signal still steer the time scale. After a ring
@@ -191,7 +193,7 @@ specification and the interface.
        reacquired the channel. Only valid channels are accepted.
      - bench runs ``test=overflow``, ``test=restart`` and
        ``test=resets_alone``
-     - planned
+     - passes
    * - 3
      - high
      - Holdover never starts when epoch ticks stop. With ``smp_clk`` stopped
@@ -201,7 +203,7 @@ specification and the interface.
        reset runs the holdover update and logs a record with bit 63 set, and
        repeats at that interval while no strobe arrives.
      - bench run ``test=holdover``
-     - planned
+     - passes
    * - 4
      - high
      - The core cannot tell which sample ends the epoch. The tick crosses
@@ -213,7 +215,7 @@ specification and the interface.
        data. The reader marks that word, and the lanes dump after its last
        sample.
      - bench runs ``test=steering`` and ``test=epoch_len``
-     - planned
+     - passes
    * - 5
      - high
      - A keystream restart clears the two counts at different times. While
@@ -226,4 +228,4 @@ specification and the interface.
        after a core reset or a sec reset alone.
      - bench runs ``test=restart``, ``test=resets_alone`` and
        ``test=resets_min`` (seeds 1 and 2)
-     - planned
+     - passes

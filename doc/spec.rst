@@ -77,10 +77,13 @@ memories over AXI4-Lite on the north edge.
      - core_clk
      - measurement history and holdover log, host reads in free cycles
 
-The lane count ``NUM_LANES`` is the block's sizing parameter. Four lanes are
+The lane count ``NUM_LANES`` is the block's sizing parameter. Four lanes were
 planned, and three to five are accepted. It is set after the first synthesis to
 bring the placed cell count nearest 31,000, and channels per lane stay at three.
-The rest of this document assumes four lanes unless it says otherwise.
+The first synthesis gave 56,766 cells at three lanes, 67,404 at four and 78,602
+at five (the lane count record in runs), so the block is built with three
+lanes. Where this document describes the plan at four lanes it says so, and
+the three-lane floorplan drops KS3 and lane 3.
 
 Lane pipeline
 -------------
@@ -568,7 +571,11 @@ the whole core with the keep-out included.
      - 2,199,000, near 1,690 x 1,300 um
 
 The outline is recomputed from the first synthesis, once that has fixed the
-lane count, and is fixed at RTL freeze.
+lane count, and is fixed at RTL freeze. At three lanes the flow's synthesis
+gave 1,159,284 um2 of cells and the six macros take 571,428 um2, so the core is
+2,034.7 x 1,561.1 um at 54.49% starting utilisation (placement run P5). The
+figures above are the plan's and are kept to show how the outline was first
+sized.
 
 The key-fuse bank of the security module takes a 380 x 300 um keep-out at the
 south-west corner. It carries a placement blockage and routing blockages on

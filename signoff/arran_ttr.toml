@@ -19,3 +19,11 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Own checks, each planted with a fault that it must catch
+[[fault]]
+name = "ring_macro_flipped"
+build = "openroad -no_init -exit tests/faults/flip_macro.tcl"
+command = "make check-plan"
+says = "planned MX"
+needs = ["build/flow/results/ihp-sg13g2/arran_ttr/base/3_place.odb"]

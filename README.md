@@ -1,0 +1,83 @@
+# Arran-TTR
+
+Arran-TTR is the keyed-code time-transfer receiver of a secure timing
+reference, built as one flat hard macro (`arran_ttr`) on IHP SG13G2 at
+137.5 MHz. It packs 2-bit I and Q samples at 40.92 MS/s into a sample ring,
+correlates them in three time-shared lanes of three channels each against an
+encrypted keystream, measures every channel's code and carrier phase at each
+1 ms epoch, and steers a 64-bit time of day and a 1PPS output with a PI loop.
+A host reaches it over AXI4-Lite, and a security module fills its keystream
+buffers over a valid/ready link. The block holds six SRAM macros (the sample
+ring, three keystream buffers, the measurement history and the holdover log)
+and runs on four clocks in two modes, `func` and `shift`.
+
+![Placed layout](runs/arran_ttr_placed.png)
+
+The picture is the placed design of run P5 (placement density, macros and the
+key-fuse keep-out at the south-west corner).
+
+## Targets and measured results
+
+The design is **not signed off**. It has been placed but not yet routed, so
+the sign-off timing, clock, power and layout figures do not exist yet.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| Busy core cycles per sample | at most 3.0 | 3.0 | bench `test=workload`, `0a2344f` |
+| Epoch tick to steering word | at most 417.75 ns | 235.3 ns (worst run) | bench, all twelve runs, `0a2344f` |
+| Placed setup slack, slow corner, func | at least -0.36 ns | -0.90 ns (missed) | P5, `a36be90` |
+| Starting utilisation, outline | 54%, 1.3:1 | 54.49%, core 2,034.7 x 1,561.1 um | P5, `a36be90` |
+| Setup and hold, both modes, slow and fast | at least 0 | not measured | not routed |
+| Hold buffers and delay cells | at most 8% of cell area | not measured | not routed |
+| RTL lines and branches covered | at least 90% | 99.5% and 97.6% | `signoff --only coverage`, `0a2344f` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants`, `0a2344f` |
+| Clock skew per domain | at most 0.6 ns | not measured | no clock tree yet |
+| Clock insertion delay | at most 2.7 ns | not measured | no clock tree yet |
+| core_clk and bus_clk insertion difference | at most 0.3 ns | not measured | no clock tree yet |
+| Static IR drop per rail | at most 3% | not measured | not routed |
+| TopMetal2 spacing beside wide lines | 5 um | not measured | no own check yet |
+
+Open items stand in `signoff/pending`, each with its figure or reason.
+
+## Using the repository
+
+The project needs these tools, all installed on the build machine:
+`signoff` (the project's sign-off command), OpenROAD and
+OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with the slang frontend,
+Verilator, Icarus Verilog, KLayout and Python 3. Only `signoff` decides
+whether the design is signed off. The test command, which `.ci/run` calls, is
+
+    make ci
+
+It runs the testbench and the mutants through `signoff run --only
+lock,design,bench,mutants`, the flow through global placement, the placed
+design against the floorplan and scan plan (`scripts/check_plan.tcl`), and
+`signoff run --early` on the placed database. It ends with a line
+`ci: N passed, N failed`.
+
+| target | what it does |
+|---|---|
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | one flow stage each, rerun only when an input's content changes |
+| `make bench` | the testbench on the RTL through `signoff` |
+| `make mutants` | the mutant runs through `signoff` |
+| `make early` | constraints against the limits on the placed database |
+| `make check-plan` | the placed design against the floorplan and scan plan |
+| `make picture` | the placed layout picture |
+| `make lane-count` | trial synthesis at three, four and five lanes |
+| `make signoff` | every stage to GDS, then the whole `signoff` run |
+
+Build results go to `build/`, which is never committed.
+
+## Where things are
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/`, `model/` | self-checking testbench and its reference model |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | ORFS configuration and our hook scripts |
+| `scripts/` | plan check, layout picture, lane count, landing check |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `doc/` | specification, interface, verification plan, review table, integration notes |
+| `runs/` | run table, run records and the layout picture |
+| `tests/` | faults planted to show that our own checks fail |
