@@ -572,8 +572,8 @@ the whole core with the keep-out included.
 
 The outline is recomputed from the first synthesis, once that has fixed the
 lane count, and is fixed at RTL freeze. At three lanes the flow's synthesis
-gave 1,159,284 um2 of cells and the six macros take 571,428 um2, so the core is
-2,034.7 x 1,561.1 um at 54.49% starting utilisation (placement run P5). The
+gave 1,170,059 um2 of cells and the six macros take 571,428 um2, so the core is
+2,041.0 x 1,564.9 um at 54.52% starting utilisation (placement run P6). The
 figures above are the plan's and are kept to show how the outline was first
 sized.
 

@@ -72,7 +72,44 @@ the carry from stage 1, and only then could the carry out move the next word
 into the current one across 64 registers. Stage 1 now finds the upper half's
 generate and propagate, so the word move waits for no adder, and the upper
 phase bits are held from stage 1 rather than selected again (``cbbf5ed``).
-The P6 run on that commit is the next row of the runs table.
+
+P6: placed timing met
+---------------------
+
+On ``cbbf5ed`` no setup endpoint fails at placement:
+
+.. code-block:: text
+
+   detailed place report_worst_slack
+   worst slack max 0.02
+   detailedplace__timing__setup__tns 0
+   detailedplace__design__instance__count__stdcell 82005
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - run
+     - WNS (ns)
+     - TNS (ns)
+     - failing endpoints
+   * - P2, one-cycle register read
+     - -1.02
+     - -17.08
+     - 74
+   * - P5, read path split, lane word move slow
+     - -0.90
+     - -63.92
+     - 154
+   * - P6, lane carry from stage 1
+     - +0.015
+     - 0.00
+     - 0
+
+This meets the placement gate of -0.36 ns with 0.38 ns to spare, but it is
+ideal-clock slack with placement parasitics. The plan expects setup to read
+about 0.6 ns worse at global route, so the tree and its repair still have to
+find margin before detailed routing may start. Hold before the tree reads
+-0.61 ns and is not repaired at this stage.
 
 Not checked in these runs: hold, the clock tree, routing and the ``shift``
 mode. Scan flops were in (every flop replaced), clock gates were in, and the

@@ -71,6 +71,16 @@ reach.
      - not run
      - not run
      - 1,986,582 um2, core 2,034.7 x 1,561.1 um, 54.49%
+   * - P6
+     - ``cbbf5ed``
+     - 3
+     - placement
+     - +0.015
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 2,000,250 um2 (82,005 cells), core 2,041.0 x 1,564.9 um, 54.52%
 
-Records: ``lane_count.rst`` (the lane count), ``placement.rst`` (P1 to P5 and
+Records: ``lane_count.rst`` (the lane count), ``placement.rst`` (P1 to P6 and
 what each changed), ``flow_checks.rst`` (our own flow checks on bad inputs).

@@ -13,7 +13,7 @@ and runs on four clocks in two modes, `func` and `shift`.
 
 ![Placed layout](runs/arran_ttr_placed.png)
 
-The picture is the placed design of run P5 (placement density, macros and the
+The picture is the placed design of run P6 (placement density, macros and the
 key-fuse keep-out at the south-west corner).
 
 ## Targets and measured results
@@ -23,14 +23,14 @@ the sign-off timing, clock, power and layout figures do not exist yet.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| Busy core cycles per sample | at most 3.0 | 3.0 | bench `test=workload`, `0a2344f` |
-| Epoch tick to steering word | at most 417.75 ns | 235.3 ns (worst run) | bench, all twelve runs, `0a2344f` |
-| Placed setup slack, slow corner, func | at least -0.36 ns | -0.90 ns (missed) | P5, `a36be90` |
-| Starting utilisation, outline | 54%, 1.3:1 | 54.49%, core 2,034.7 x 1,561.1 um | P5, `a36be90` |
+| Busy core cycles per sample | at most 3.0 | 3.0 | bench `test=workload`, `fbb0d83` |
+| Epoch tick to steering word | at most 417.75 ns | 235.3 ns (worst run) | bench, all twelve runs, `fbb0d83` |
+| Placed setup slack, slow corner, func | at least -0.36 ns | +0.015 ns | P6, `cbbf5ed` |
+| Starting utilisation, outline | 54%, 1.3:1 | 54.52%, core 2,041.0 x 1,564.9 um (1.304:1) | P6, `cbbf5ed` |
 | Setup and hold, both modes, slow and fast | at least 0 | not measured | not routed |
 | Hold buffers and delay cells | at most 8% of cell area | not measured | not routed |
-| RTL lines and branches covered | at least 90% | 99.5% and 97.6% | `signoff --only coverage`, `0a2344f` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants`, `0a2344f` |
+| RTL lines and branches covered | at least 90% | 99.5% and 97.6% | `signoff --only coverage`, `fbb0d83` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants`, `fbb0d83` |
 | Clock skew per domain | at most 0.6 ns | not measured | no clock tree yet |
 | Clock insertion delay | at most 2.7 ns | not measured | no clock tree yet |
 | core_clk and bus_clk insertion difference | at most 0.3 ns | not measured | no clock tree yet |
