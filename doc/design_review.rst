@@ -135,7 +135,7 @@ not routed, so the rows that need a routed layout still read "planned".
        54% core is near 1,690 x 1,300 um, and the middle column's vertical
        tracks are recounted.
      - floorplan check in CI and the signoff placement figures
-     - done: 54.52% over the whole core in run P6, counted as signoff counts it
+     - done: 54.20% over the whole core in run P6, counted as signoff counts it
    * - R11
      - medium
      - The block is a level of the chip, so a 3% drop in the block leaves

@@ -572,8 +572,9 @@ the whole core with the keep-out included.
 
 The outline is recomputed from the first synthesis, once that has fixed the
 lane count, and is fixed at RTL freeze. At three lanes the flow's synthesis
-gave 1,170,059 um2 of cells and the six macros take 571,428 um2, so the core is
-2,041.0 x 1,564.9 um at 54.52% starting utilisation (placement run P6). The
+gave 1,159,834 um2 of cells and the six macros take 571,428 um2, so the core is
+2,041.0 x 1,564.9 um at 54.20% starting utilisation (placement run P6, as the
+plan check counts it). The
 figures above are the plan's and are kept to show how the outline was first
 sized.
 

@@ -105,6 +105,15 @@ On ``cbbf5ed`` no setup endpoint fails at placement:
      - 0.00
      - 0
 
+``scripts/check_plan.tcl`` passes on the P6 database: outline 2,041.0 x
+1,564.9 um (1.304:1), starting utilisation 54.20% (1,731,262 um2 of
+synthesised cells and macros over the whole core), keep-out with its
+placement and Metal1 to Metal5 routing blockages and no cell or supply metal
+in it, 254 ports on their planned edges, and the six macros in their columns
+and orientations. The floorplan hook's own print gives 54.52%, because it
+counts the cells in the floorplan database, while the plan check counts the
+synthesis report less ABC's buffers.
+
 This meets the placement gate of -0.36 ns with 0.38 ns to spare, but it is
 ideal-clock slack with placement parasitics. The plan expects setup to read
 about 0.6 ns worse at global route, so the tree and its repair still have to

@@ -26,7 +26,7 @@ the sign-off timing, clock, power and layout figures do not exist yet.
 | Busy core cycles per sample | at most 3.0 | 3.0 | bench `test=workload`, `fbb0d83` |
 | Epoch tick to steering word | at most 417.75 ns | 235.3 ns (worst run) | bench, all twelve runs, `fbb0d83` |
 | Placed setup slack, slow corner, func | at least -0.36 ns | +0.015 ns | P6, `cbbf5ed` |
-| Starting utilisation, outline | 54%, 1.3:1 | 54.52%, core 2,041.0 x 1,564.9 um (1.304:1) | P6, `cbbf5ed` |
+| Starting utilisation, outline | 54%, 1.3:1 | 54.20%, core 2,041.0 x 1,564.9 um (1.304:1) | P6, `cbbf5ed`, `scripts/check_plan.tcl` |
 | Setup and hold, both modes, slow and fast | at least 0 | not measured | not routed |
 | Hold buffers and delay cells | at most 8% of cell area | not measured | not routed |
 | RTL lines and branches covered | at least 90% | 99.5% and 97.6% | `signoff --only coverage`, `fbb0d83` |
