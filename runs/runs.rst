@@ -82,5 +82,6 @@ reach.
      - not run
      - 2,000,250 um2 (82,005 cells), core 2,041.0 x 1,564.9 um, 54.52%
 
-Records: ``lane_count.rst`` (the lane count), ``placement.rst`` (P1 to P6 and
-what each changed), ``flow_checks.rst`` (our own flow checks on bad inputs).
+The records beside this table are "Lane count from the first synthesis",
+"Placement runs" (P1 to P6 and what each changed) and "Flow and plan checks on
+bad inputs".

@@ -37,7 +37,13 @@ the sign-off timing, clock, power and layout figures do not exist yet.
 | Static IR drop per rail | at most 3% | not measured | not routed |
 | TopMetal2 spacing beside wide lines | 5 um | not measured | no own check yet |
 
-Open items stand in `signoff/pending`, each with its figure or reason.
+What is closed: the specification, the RTL at full size with three lanes,
+the testbench (twelve runs, all passing), coverage and mutants, and placement
+on the designed floorplan with setup met at the slow corner. What is open:
+scan chains are replaced but not stitched, Metal5 stripes cross only the
+macros and not the standard-cell area, and there is no clock tree, routing or
+GDS yet, so the RTL is not frozen. Open items stand in `signoff/pending`, each
+with its figure or reason.
 
 ## Using the repository
 
