@@ -24,7 +24,7 @@ CTS_INPUTS       = $(STAMPS)/place.done $(FLOW_SETTINGS) flow/cts.tcl
 ROUTE_INPUTS     = $(STAMPS)/cts.done $(FLOW_SETTINGS)
 GDS_INPUTS       = $(STAMPS)/route.done $(FLOW_SETTINGS)
 
-.PHONY: all synth floorplan place cts route gds bench mutants signoff ci lane-count early check-plan picture FORCE
+.PHONY: all synth floorplan place cts route gds bench mutants signoff ci lane-count early check-plan check-tm2 picture FORCE
 
 all: gds
 
@@ -105,6 +105,10 @@ early: $(STAMPS)/place.done
 check-plan: $(STAMPS)/place.done
 	FLOW_RESULTS=$(RESULTS) FLOW_REPORTS=build/flow/reports/ihp-sg13g2/arran_ttr/$(FLOW_VARIANT) \
 	    openroad -no_init -exit -threads 4 scripts/check_plan.tcl
+
+# TopMetal2 spacing beside wide lines, on the placed database until there is a final one
+check-tm2: $(STAMPS)/place.done
+	CHECK_DB=$(PLACED) openroad -no_init -exit -threads 4 scripts/check_tm2_spacing.tcl
 
 # Layout picture for the run records
 picture: build/picture/arran_ttr_placed.png

@@ -40,3 +40,11 @@ planted by the ``faults`` check of a whole ``signoff`` run.
    * - plan check, missing input
      - no placed database
      - exit 1
+   * - TopMetal2 spacing (``scripts/check_tm2_spacing.tcl``)
+     - the P6 database with an 8 um TopMetal2 line added 3 um from a VSS strap
+       over 200 um (``tests/faults/tm2_close.tcl``)
+     - "VSS and VSS are 3.00 um apart over a run of 200.0 um", exit 1
+
+On the unchanged P6 database the TopMetal2 check finds 124 shapes, none wider
+than 5 um (the straps are 5.0 um wide at a 50 um pitch), so no pair falls
+under the rule and it reports 0 misses.

@@ -28,6 +28,7 @@ step place make place
 
 # Placed design against the floorplan and scan plan, and the constraints against the limits
 step plan make check-plan
+step tm2 make check-tm2
 step early make early
 
 echo "ci: $passed passed, $failed failed"

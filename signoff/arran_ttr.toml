@@ -27,3 +27,10 @@ build = "openroad -no_init -exit tests/faults/flip_macro.tcl"
 command = "make check-plan"
 says = "planned MX"
 needs = ["build/flow/results/ihp-sg13g2/arran_ttr/base/3_place.odb"]
+
+[[fault]]
+name = "topmetal2_line_too_close"
+build = "openroad -no_init -exit tests/faults/tm2_close.tcl"
+command = "make check-tm2"
+says = "um apart over a run of"
+needs = ["build/flow/results/ihp-sg13g2/arran_ttr/base/3_place.odb"]

@@ -35,7 +35,7 @@ the sign-off timing, clock, power and layout figures do not exist yet.
 | Clock insertion delay | at most 2.7 ns | not measured | no clock tree yet |
 | core_clk and bus_clk insertion difference | at most 0.3 ns | not measured | no clock tree yet |
 | Static IR drop per rail | at most 3% | not measured | not routed |
-| TopMetal2 spacing beside wide lines | 5 um | not measured | no own check yet |
+| TopMetal2 spacing beside wide lines | 5 um | 0 misses in 124 shapes (no line wider than 5 um) | `scripts/check_tm2_spacing.tcl` on P6, grid only |
 
 What is closed: the specification, the RTL at full size with three lanes,
 the testbench (twelve runs, all passing), coverage and mutants, and placement
@@ -57,7 +57,8 @@ whether the design is signed off. The test command, which `.ci/run` calls, is
 
 It runs the testbench and the mutants through `signoff run --only
 lock,design,bench,mutants`, the flow through global placement, the placed
-design against the floorplan and scan plan (`scripts/check_plan.tcl`), and
+design against the floorplan and scan plan (`scripts/check_plan.tcl`), the
+TopMetal2 spacing rule on its grid (`scripts/check_tm2_spacing.tcl`), and
 `signoff run --early` on the placed database. It ends with a line
 `ci: N passed, N failed`.
 
@@ -68,6 +69,7 @@ design against the floorplan and scan plan (`scripts/check_plan.tcl`), and
 | `make mutants` | the mutant runs through `signoff` |
 | `make early` | constraints against the limits on the placed database |
 | `make check-plan` | the placed design against the floorplan and scan plan |
+| `make check-tm2` | TopMetal2 spacing beside lines wider than 5 um |
 | `make picture` | the placed layout picture |
 | `make lane-count` | trial synthesis at three, four and five lanes |
 | `make signoff` | every stage to GDS, then the whole `signoff` run |
