@@ -20,11 +20,11 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(FLOW_SETTINGS) flow/netlist.tcl flow
 PLACE_INPUTS     = $(STAMPS)/floorplan.done $(FLOW_SETTINGS) flow/io_pins.tcl flow/global_place_check.tcl \
                    flow/place_check.tcl flow/pdn_check.tcl \
                    flow/timing_check.tcl
-CTS_INPUTS       = $(STAMPS)/place.done $(FLOW_SETTINGS) flow/cts.tcl
-ROUTE_INPUTS     = $(STAMPS)/cts.done $(FLOW_SETTINGS)
+CTS_INPUTS       = $(STAMPS)/place.done $(FLOW_SETTINGS) flow/scan_stitch.tcl flow/cts.tcl
+ROUTE_INPUTS     = $(STAMPS)/cts.done $(FLOW_SETTINGS) flow/route_check.tcl
 GDS_INPUTS       = $(STAMPS)/route.done $(FLOW_SETTINGS)
 
-.PHONY: all synth floorplan place cts route gds bench mutants signoff ci lane-count early check-plan check-tm2 picture FORCE
+.PHONY: all synth floorplan place cts route gds bench mutants signoff ci lane-count early check-plan check-chains check-tm2 picture FORCE
 
 all: gds
 
@@ -101,9 +101,13 @@ lane-count:
 early: $(STAMPS)/place.done
 	signoff run signoff/arran_ttr.toml --early $(PLACED) --out build/signoff_early
 
-# Floorplan and scan plan held against the placed design
+# Floorplan and scan plan held against the placed design, and the chains against the tree's
 check-plan: $(STAMPS)/place.done
 	FLOW_RESULTS=$(RESULTS) FLOW_REPORTS=build/flow/reports/ihp-sg13g2/arran_ttr/$(FLOW_VARIANT) \
+	    openroad -no_init -exit -threads 4 scripts/check_plan.tcl
+
+check-chains: $(STAMPS)/cts.done
+	FLOW_RESULTS=$(RESULTS) FLOW_REPORTS=build/flow/reports/ihp-sg13g2/arran_ttr/$(FLOW_VARIANT) PLAN_STAGE=4_cts \
 	    openroad -no_init -exit -threads 4 scripts/check_plan.tcl
 
 # TopMetal2 spacing beside wide lines, on the placed database until there is a final one

@@ -32,7 +32,8 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Drivers, loads and derates
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
-set_load 0.020 [get_ports *]
+# A load on a supply port crashes the timer once the grid has made those ports, so only signal ports get one
+set_load 0.020 [concat [all_inputs] [all_outputs]]
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -63,13 +63,18 @@ export TNS_END_PERCENT        = 100
 export SETUP_SLACK_MARGIN     = 0.0
 export HOLD_SLACK_MARGIN      = 0.06
 
-# Clock tree: the kit's fanout limit of 8 binds the leaves
+# Scan chains are stitched on the placed design, ahead of the clock tree
+export PRE_CTS_TCL = $(PROJECT)/flow/scan_stitch.tcl
+
+# Clock tree: the kit's fanout limit of 8 binds the leaves. Repeaters every 100 um put nine
+# levels on the core tree's trunk and 3.9 ns of insertion delay, so they stand 400 um apart.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 400
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT)/flow/cts.tcl
 
 # Routing
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/route_check.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2

@@ -1,7 +1,122 @@
-# Port budgets move to the built tree, then timing repair
+# Trees to one insertion delay, port budgets on the built tree, then timing repair
 
+# Propagated clocks, and port budgets from the mean arrival on the built tree. The SDC loads
+# every port, and a load on the grid's supply ports crashes the timer, so they are left out.
 set ::clock_tree_built 1
+rename ::set_load ::arran_set_load
+proc ::set_load {args} {
+    set ports {}
+    foreach port [lindex $args end] {
+        if {[get_property $port direction] ni {power ground}} {
+            lappend ports $port
+        }
+    }
+    ::arran_set_load {*}[lrange $args 0 end-1] $ports
+}
 read_sdc $::env(ARRAN_SDC)
+rename ::set_load {}
+rename ::arran_set_load ::set_load
 estimate_parasitics -placement
+
+# Earliest and latest rising arrival over a tree's clock pins, from the timer's own report
+proc clock_latency {clock corner} {
+    set file $::env(REPORTS_DIR)/cts_latency_${clock}_${corner}.rpt
+    report_clock_latency -clocks $clock -scenes $corner > $file
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    if {![regexp -line {^\s*([-0-9.]+)\s+([-0-9.]+) latency$} $text -> early late]} {
+        error "No latency for $clock at $corner in $file"
+    }
+    return [list $early $late]
+}
+
+# Buffers in series between a clock port and its tree
+proc delay_root {clock count} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_2]
+    set port [$block findBTerm $clock]
+    set core [$block getCoreArea]
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 10000)}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 10000)}]
+    for {set index 0} {$index < $count} {incr index} {
+        set net [$port getNet]
+        set suffix 0
+        while {[$block findInst "${clock}_root_delay_$suffix"] ne "NULL"} {
+            incr suffix
+        }
+        set name "${clock}_root_delay_$suffix"
+        set buffer [odb::dbInst_create $block $master $name]
+        set tree [odb::dbNet_create $block $name]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $tree
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $tree
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+    estimate_parasitics -placement
+}
+
+# The core tree is the deepest, so its mid-point arrival is the insertion target, and the other
+# trees get their delay from buffers at the root. The first buffer takes over the port's wire, so
+# the delay of one buffer is measured on the second.
+set corner [lindex $::env(CORNERS) 0]
+set clocks {core_clk bus_clk smp_clk sec_clk}
+proc mid_latency {clock corner} {
+    lassign [clock_latency $clock $corner] early late
+    return [expr {($early + $late) / 2.0}]
+}
+set target [mid_latency core_clk $corner]
+puts [format "Insertion target %.3f ns at corner %s" $target $corner]
+foreach clock [lrange $clocks 1 end] {
+    if {$target - [mid_latency $clock $corner] < 0.1} continue
+    delay_root $clock 1
+    set first [mid_latency $clock $corner]
+    delay_root $clock 1
+    set latency [mid_latency $clock $corner]
+    set step [expr {$latency - $first}]
+    if {$step < 0.03} {
+        error [format "A root buffer on %s adds only %.3f ns" $clock $step]
+    }
+    set count [expr {int(round(($target - $latency) / $step))}]
+    if {$count > 0} {
+        delay_root $clock $count
+    }
+}
+
+# Insertion delay and skew of each tree at each corner
+foreach corner $::env(CORNERS) {
+    foreach clock $clocks {
+        lassign [clock_latency $clock $corner] early late
+        puts [format "Clock %-8s corner %-5s latency %.3f to %.3f ns, skew %.3f ns" $clock $corner $early $late [expr {$late - $early}]]
+    }
+}
+
+# Setup and hold at both corners, then legal places and supplies for the new cells
 repair_timing_helper
 detailed_placement
+global_connect
+
+# Global routing gives up the tree's non-default rules one net at a time under congestion, with
+# thirty more passes after each, so the trunks take the default rule from the start.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+estimate_parasitics -placement
+report_wns -max
+report_tns -max
+report_worst_slack -min
+foreach corner $::env(CORNERS) {
+    puts "Setup and hold at corner $corner"
+    report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
+    report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
+}
+report_checks -path_delay max -scenes [lindex $::env(CORNERS) 0] -sort_by_slack -group_path_count 20 \
+    -endpoint_path_count 1 -format full_clock_expanded -fields {fanout capacitance slew} \
+    > $::env(REPORTS_DIR)/4_cts_setup_paths.rpt

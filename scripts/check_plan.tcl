@@ -14,7 +14,9 @@ proc pass {message} {
     puts "ok   $message"
 }
 
-read_db $results/3_place.odb
+# The chains are stitched ahead of the clock tree, so they are checked on that stage's database
+set stage [expr {[info exists ::env(PLAN_STAGE)] ? $::env(PLAN_STAGE) : "3_place"}]
+read_db $results/$stage.odb
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
@@ -315,40 +317,197 @@ dict for {column stack} $columns {
 }
 
 # Scan chains, once stitched
-set stitched 0
-foreach bterm [$block getBTerms] {
-    if {[string match "scan_in*" [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-        foreach iterm [[$bterm getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                set stitched 1
+
+# A buffer, inverter or delay cell passes a chain or a clock straight through
+proc through_cell {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+        return ""
+    }
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+        if {[$iterm isInputSignal]} {
+            lappend inputs $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            lappend outputs $iterm
+        }
+    }
+    if {[llength $inputs] == 1 && [llength $outputs] == 1} {
+        return [lindex $outputs 0]
+    }
+    return ""
+}
+
+# Sequential pins and ports that a net reaches through buffers
+proc net_sinks {net} {
+    set sinks {}
+    foreach port [$net getBTerms] {
+        if {[$port getIoType] eq "OUTPUT"} {
+            lappend sinks $port
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set output [through_cell [$iterm getInst]]
+        if {$output ne ""} {
+            if {[$output getNet] ne "NULL"} {
+                lappend sinks {*}[net_sinks [$output getNet]]
+            }
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# Clock port behind a clock pin, through the tree's buffers and the clock gates
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set ports [$net getBTerms]
+        if {[llength $ports] > 0} {
+            return [[lindex $ports 0] getName]
+        }
+        set next "NULL"
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set inst [$driver getInst]
+            set gate_input [$inst findITerm CLK]
+            if {$gate_input ne "NULL" && [$inst findITerm GCLK] ne "NULL"} {
+                set next [$gate_input getNet]
+            } elseif {[through_cell $inst] ne ""} {
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [[$input getMTerm] getSigType] in {SIGNAL CLOCK}} {
+                        set next [$input getNet]
+                    }
+                }
             }
         }
+        set net $next
+    }
+    return ""
+}
+
+set stage_pattern {^(.*)\.(stage1|stage2|q)((?:\\\[[0-9]+\\\])?)\$[^.]*$}
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} {
+        lappend scan_flops $inst
+    }
+}
+set stitched 0
+foreach bterm [$block getBTerms] {
+    if {[string match "scan_in*" [$bterm getName]] && [llength [net_sinks [$bterm getNet]]] > 0} {
+        set stitched 1
     }
 }
 if {!$stitched} {
     puts "note scan chains are not stitched yet, chain checks skipped"
 } else {
     set chain_faults 0
-    foreach inst [$block getInsts] {
-        if {![regexp {stage1} [$inst getName]]} continue
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-            set prefix [string range [$inst getName] 0 [expr {[string last stage1 [$inst getName]] - 1}]]
-            foreach load [[$iterm getNet] getITerms] {
-                if {![$load isInputSignal]} continue
-                if {[string first $prefix [[$load getInst] getName]] != 0} {
-                    fail "synchroniser first stage [$inst getName] drives [[$load getInst] getName]"
-                    incr chain_faults
+    proc chain_fault {message} {
+        fail $message
+        incr ::chain_faults
+    }
+
+    # Each chain from its scan input to its scan output
+    set on_chain [dict create]
+    set lengths {}
+    set lockups 0
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set port [$block findBTerm "scan_in\[$chain\]"]
+        if {$port eq "NULL"} {
+            chain_fault "no port scan_in\[$chain\]"
+            continue
+        }
+        set net [$port getNet]
+        set previous ""
+        set latch_clock ""
+        set length 0
+        while {1} {
+            set sinks {}
+            foreach sink [net_sinks $net] {
+                if {[$sink getName] eq "scan_out\[$chain\]"} {
+                    lappend sinks $sink
+                } elseif {[string match "*dbITerm*" $sink] && [[$sink getMTerm] getName] eq "SCD"} {
+                    lappend sinks $sink
+                } elseif {[string match "*dbITerm*" $sink] && [[$sink getMTerm] getName] eq "D" && [[[$sink getInst] getMaster] getName] eq "sg13g2_dllrq_1"} {
+                    lappend sinks $sink
                 }
             }
-            foreach port [[$iterm getNet] getBTerms] {
-                fail "scan chain ends on synchroniser first stage [$inst getName] at [$port getName]"
-                incr chain_faults
+            if {[llength $sinks] != 1} {
+                chain_fault "chain $chain forks or breaks after [expr {$previous eq "" ? "its scan input" : [$previous getName]}] ([llength $sinks] next elements)"
+                break
+            }
+            set sink [lindex $sinks 0]
+            if {[string match "*dbBTerm*" $sink]} {
+                if {$previous ne "" && [regexp $stage_pattern [$previous getName] -> prefix stage] && $stage eq "stage1"} {
+                    chain_fault "chain $chain ends on synchroniser first stage [$previous getName]"
+                }
+                break
+            }
+            set inst [$sink getInst]
+            if {[[$inst getMaster] getName] eq "sg13g2_dllrq_1"} {
+                incr lockups
+                set latch_clock [clock_root [$inst findITerm GATE_N]]
+                if {$previous eq "" || $latch_clock ne [clock_root [$previous findITerm CLK]]} {
+                    chain_fault "lockup latch [$inst getName] is not clocked by the tree before it"
+                }
+                if {$previous ne "" && [regexp $stage_pattern [$previous getName] -> prefix stage] && $stage eq "stage1"} {
+                    chain_fault "chain $chain hops on synchroniser first stage [$previous getName]"
+                }
+                set net [[$inst findITerm Q] getNet]
+                continue
+            }
+            if {[dict exists $on_chain [$inst getName]]} {
+                chain_fault "chain $chain meets [$inst getName] a second time"
+                break
+            }
+            dict set on_chain [$inst getName] $chain
+            set root [clock_root [$inst findITerm CLK]]
+            if {$previous ne "" && $root ne [clock_root [$previous findITerm CLK]] && $latch_clock eq ""} {
+                chain_fault "chain $chain hops from [$previous getName] to [$inst getName] without a lockup latch"
+            }
+            set latch_clock ""
+            set previous $inst
+            incr length
+            set net [[$inst findITerm Q] getNet]
+            if {$net eq "NULL"} {
+                chain_fault "chain $chain stops at [$inst getName], whose output is unconnected"
+                break
+            }
+        }
+        lappend lengths $length
+    }
+    set missing [expr {[llength $scan_flops] - [dict size $on_chain]}]
+    if {$missing > 0} {
+        chain_fault "$missing scan flops are on no chain"
+    }
+    if {[llength $lengths] == 8} {
+        set shortest [tcl::mathfunc::min {*}$lengths]
+        set longest [tcl::mathfunc::max {*}$lengths]
+        if {$longest - $shortest > 2} {
+            chain_fault "chain lengths $shortest to $longest are not balanced"
+        } else {
+            pass "8 chains of $shortest to $longest flops, $lockups lockup latches, every scan flop on one chain"
+        }
+    }
+
+    # A synchroniser's first stage feeds its own second stage and nothing else
+    foreach inst $scan_flops {
+        if {![regexp $stage_pattern [$inst getName] -> prefix stage] || $stage ne "stage1"} continue
+        foreach sink [net_sinks [[$inst findITerm Q] getNet]] {
+            if {[string match "*dbBTerm*" $sink]} {
+                chain_fault "synchroniser first stage [$inst getName] drives port [$sink getName]"
+            } elseif {[string first "$prefix." [[$sink getInst] getName]] != 0} {
+                chain_fault "synchroniser first stage [$inst getName] drives [[$sink getInst] getName]"
             }
         }
     }
     if {$chain_faults == 0} {
-        pass "no chain or hop ends on a synchroniser first stage"
+        pass "no chain or hop ends on a synchroniser first stage, and a lockup latch at each hop between trees"
     }
 }
 
