@@ -123,3 +123,21 @@ find margin before detailed routing may start. Hold before the tree reads
 Not checked in these runs: hold, the clock tree, routing and the ``shift``
 mode. Scan flops were in (every flop replaced), clock gates were in, and the
 SDC's uncertainty and 5% derates applied.
+
+P7: Metal5 stripes over the cells
+---------------------------------
+
+``6ed6dc0`` draws the plan's Metal5 stripes over the standard cells (2 um at a
+52.92 um pitch) in addition to those across the macros. On the same RTL and
+outline as P6, the landing check's clean-clone run placed the design with
+
+.. code-block:: text
+
+   detailedplace__timing__setup__ws -0.140827
+   detailedplace__timing__setup__tns -1.2944
+   detailedplace__design__instance__count__stdcell 82097
+
+which is still inside the -0.36 ns gate but 0.16 ns worse than P6. The stripes
+take Metal5 tracks that the placement's wire estimate had used, and we have
+not yet read which paths moved. The plan check and the TopMetal2 check pass on
+it as on P6.

@@ -4,8 +4,8 @@ Runs
 One row for each flow run that decided something. Slack is at the slow corner
 in ``func`` mode with ideal clocks, as the placement stage reports it. Area is
 the placed design area (cells and macros) that the detailed placer reports.
-Hold, overflow and DRC need a clock tree and routing, which these runs did not
-reach.
+Hold, overflow and DRC need a clock tree and routing, which the placement runs
+did not reach.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,28 @@ reach.
      - not run
      - not run
      - 2,000,250 um2 (82,005 cells), core 2,041.0 x 1,564.9 um, 54.52%
+   * - P7
+     - ``6ed6dc0``
+     - 3
+     - placement
+     - -0.14
+     - -1.29
+     - not run
+     - not run
+     - not run
+     - 2,000,300 um2 (82,097 cells), Metal5 stripes over the cells, core as P6, 54.20%
+   * - T1
+     - ``6ed6dc0``
+     - 3
+     - clock tree, global route
+     - -0.11 after the tree, -1.62 at global route
+     - -0.14 after the tree
+     - 0.00 slow, +0.03 fast
+     - 5,946
+     - not run
+     - P6 placement, 1,310 hold buffers (1.3% of cell area)
 
 The records beside this table are "Lane count from the first synthesis",
-"Placement runs" (P1 to P6 and what each changed) and "Flow and plan checks on
-bad inputs".
+"Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
+trial" (T1, scan paths left out of its slack) and "Flow and plan checks on bad
+inputs".

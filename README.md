@@ -18,32 +18,36 @@ key-fuse keep-out at the south-west corner).
 
 ## Targets and measured results
 
-The design is **not signed off**. It has been placed but not yet routed, so
-the sign-off timing, clock, power and layout figures do not exist yet.
+The design is **not signed off**. It has been placed, and a trial took it
+through the clock tree to global route, but it is not routed, so the sign-off
+timing, power and layout figures do not exist yet.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | Busy core cycles per sample | at most 3.0 | 3.0 | bench `test=workload`, `fbb0d83` |
 | Epoch tick to steering word | at most 417.75 ns | 235.3 ns (worst run) | bench, all twelve runs, `fbb0d83` |
-| Placed setup slack, slow corner, func | at least -0.36 ns | +0.015 ns | P6, `cbbf5ed` |
-| Starting utilisation, outline | 54%, 1.3:1 | 54.20%, core 2,041.0 x 1,564.9 um (1.304:1) | P6, `cbbf5ed`, `scripts/check_plan.tcl` |
+| Placed setup slack, slow corner, func | at least -0.36 ns | -0.14 ns (+0.015 ns before the Metal5 core stripes, P6) | P7, `6ed6dc0` |
+| Starting utilisation, outline | 54%, 1.3:1 | 54.20%, core 2,041.0 x 1,564.9 um (1.304:1) | P6 and P7, `scripts/check_plan.tcl` |
 | Setup and hold, both modes, slow and fast | at least 0 | not measured | not routed |
-| Hold buffers and delay cells | at most 8% of cell area | not measured | not routed |
+| Hold buffers and delay cells | at most 8% of cell area | 1.3% after the tree, before routing | T1, `6ed6dc0` |
 | RTL lines and branches covered | at least 90% | 99.5% and 97.6% | `signoff --only coverage`, `fbb0d83` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants`, `fbb0d83` |
-| Clock skew per domain | at most 0.6 ns | not measured | no clock tree yet |
-| Clock insertion delay | at most 2.7 ns | not measured | no clock tree yet |
-| core_clk and bus_clk insertion difference | at most 0.3 ns | not measured | no clock tree yet |
+| Clock skew per domain | at most 0.6 ns | 0.83 ns core_clk, 0.77 ns sec_clk (missed) | T1, `6ed6dc0`, slow corner |
+| Clock insertion delay | at most 2.7 ns | 3.04 ns worst (missed) | T1, `6ed6dc0`, slow corner |
+| core_clk and bus_clk insertion difference | at most 0.3 ns | 0.015 ns between mid-points | T1, `6ed6dc0`, slow corner |
 | Static IR drop per rail | at most 3% | not measured | not routed |
-| TopMetal2 spacing beside wide lines | 5 um | 0 misses in 124 shapes (no line wider than 5 um) | `scripts/check_tm2_spacing.tcl` on P6, grid only |
+| TopMetal2 spacing beside wide lines | 5 um | 0 misses in 124 shapes (no line wider than 5 um) | `scripts/check_tm2_spacing.tcl` on P6 and P7, grid only |
 
 What is closed: the specification, the RTL at full size with three lanes,
 the testbench (twelve runs, all passing), coverage and mutants, and placement
 on the designed floorplan with setup met at the slow corner. What is open:
-scan chains are replaced but not stitched, Metal5 stripes cross only the
-macros and not the standard-cell area, and there is no clock tree, routing or
-GDS yet, so the RTL is not frozen. Open items stand in `signoff/pending`, each
-with its figure or reason.
+a trial (T1) stitched the eight scan chains and built the clock trees, but
+core_clk and sec_clk miss the 2.7 ns insertion and 0.6 ns skew limits, setup
+after the tree is -0.11 ns, and global route overflows across the long macros,
+which leave too little vertical capacity. The floorplan needs vertical
+channels past them before detailed routing can start. There is no routed
+layout or GDS yet, so the RTL is not frozen. Open items stand in
+`signoff/pending`, each with its figure or reason.
 
 ## Using the repository
 
