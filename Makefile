@@ -20,8 +20,9 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(FLOW_SETTINGS) flow/netlist.tcl flow
 PLACE_INPUTS     = $(STAMPS)/floorplan.done $(FLOW_SETTINGS) flow/io_pins.tcl flow/global_place_check.tcl \
                    flow/place_check.tcl flow/pdn_check.tcl \
                    flow/timing_check.tcl
-CTS_INPUTS       = $(STAMPS)/place.done $(FLOW_SETTINGS) flow/scan_stitch.tcl flow/cts.tcl
-ROUTE_INPUTS     = $(STAMPS)/cts.done $(FLOW_SETTINGS) flow/route_check.tcl
+CTS_INPUTS       = $(STAMPS)/place.done $(FLOW_SETTINGS) constraints/shift.sdc flow/scan_stitch.tcl flow/cts.tcl \
+                   flow/shift_hold.tcl
+ROUTE_INPUTS     = $(STAMPS)/cts.done $(FLOW_SETTINGS) flow/grt_layers.tcl flow/route_check.tcl
 GDS_INPUTS       = $(STAMPS)/route.done $(FLOW_SETTINGS)
 
 .PHONY: all synth floorplan place cts route gds bench mutants signoff ci lane-count early check-plan check-chains check-tm2 picture FORCE
@@ -67,6 +68,10 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 cts: $(STAMPS)/cts.done
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	$(ORFS) do-cts
+	rm -f $(RESULTS)/4_2_shift_hold.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	test -s $(RESULTS)/4_2_shift_hold.odb
+	cp $(RESULTS)/4_2_shift_hold.odb $(RESULTS)/4_cts.odb
 	cp $< $@
 
 route: $(STAMPS)/route.done
@@ -86,9 +91,9 @@ bench:
 mutants:
 	signoff run signoff/arran_ttr.toml --only mutants --out build/signoff_mutants -j 8
 
-# Every stage to GDS, then the whole sign-off run
+# Every stage to GDS, then the whole sign-off run and the project's own checks on the layout
 signoff: gds
-	signoff run signoff/arran_ttr.toml -j 8
+	bash scripts/signoff.sh
 
 # Landing check, the test command of the README
 ci:

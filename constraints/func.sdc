@@ -71,11 +71,22 @@ set time_outputs [get_ports {ts_tod[*] ts_pps ts_steer}]
 set_output_delay -max 3.5 {*}$core_edge $time_outputs
 set_output_delay -min 0.0 {*}$core_edge $time_outputs
 
-# Scan ports, north edge, under the functional budget of the core clock
-set_input_delay -max 8.0 {*}$core_edge [get_ports {scan_in[*]}]
-set_input_delay -min 0.0 {*}$core_edge [get_ports {scan_in[*]}]
-set_output_delay -max 8.0 {*}$core_edge [get_ports {scan_out[*]}]
-set_output_delay -min 0.0 {*}$core_edge [get_ports {scan_out[*]}]
+# Scan ports, north edge. Every chain starts and ends among the bus_clk flops beside these
+# pins, so their functional budget counts from the bus clock.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay -max 8.0 {*}$bus_edge $scan_inputs
+set_input_delay -min 0.0 {*}$bus_edge $scan_inputs
+set_output_delay -max 8.0 {*}$bus_edge $scan_outputs
+set_output_delay -min 0.0 {*}$bus_edge $scan_outputs
+
+# Lockup latches carry only shift data between trees. scan_en is held at 0 here, so every scan
+# flop takes its D input, and a path through a latch output ends on an unselected SI pin. The
+# latches exist once the chains are stitched, ahead of the clock tree.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+    set_false_path -through [get_pins -of_objects $lockup_latches -filter "direction == output"]
+}
 
 # Asynchronous resets
 

@@ -498,6 +498,17 @@ about 215 first stages drive a neighbour's scan input or a ``scan_out`` at
 four lanes, which the crossings check fails. The chain order is checked by the
 project's scan-plan check in CI.
 
+In ``func`` mode ``scan_en`` is held at 0, so every scan flop takes its D
+input. The scan ports keep the north edge's 8 ns budget, counted from the
+``bus_clk`` tree, because every chain starts and ends among the ``bus_clk``
+flops beside those pins. A path through a lockup latch ends on a scan input
+that ``func`` mode never selects, so the functional constraints set those
+paths false, with that reason beside the exception. In ``shift`` mode one test
+clock drives all four trees, and paths between trees (synchroniser first
+stages, lockup hops and the reset bypasses) get a hold check that the
+functional constraints leave out. The flow repairs them in a session of its
+own with the ``shift`` constraints after the tree (``flow/shift_hold.tcl``).
+
 Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper.
 There is one per lane, one per channel's accumulator bank, one for the filter
 and one per register group. ``test_mode`` drives the cell's scan enable, so it

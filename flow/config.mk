@@ -12,6 +12,7 @@ export NUM_CORES      ?= 8
 export VERILOG_FILES ?= $(addprefix $(PROJECT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT)/design.json'))['files']))"))
 export SDC_FILE       = $(PROJECT)/constraints/func.sdc
 export ARRAN_SDC      = $(SDC_FILE)
+export ARRAN_SHIFT_SDC = $(PROJECT)/constraints/shift.sdc
 export PLATFORM_TCL   = $(PROJECT)/flow/strict_sdc.tcl
 export ARRAN_FLOW     = $(PROJECT)/flow
 
@@ -74,6 +75,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT)/flow/cts.tcl
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/route_check.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

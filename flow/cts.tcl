@@ -32,9 +32,9 @@ proc clock_latency {clock corner} {
 }
 
 # Buffers in series between a clock port and its tree
-proc delay_root {clock count} {
+proc delay_root {clock count {cell sg13g2_buf_2}} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster sg13g2_buf_2]
+    set master [[ord::get_db] findMaster $cell]
     set port [$block findBTerm $clock]
     set core [$block getCoreArea]
     set pin [[lindex [$port getBPins] 0] getBBox]
@@ -48,7 +48,7 @@ proc delay_root {clock count} {
         }
         set name "${clock}_root_delay_$suffix"
         set buffer [odb::dbInst_create $block $master $name]
-        set tree [odb::dbNet_create $block $name]
+        set tree [odb::dbNet_create $block "${name}_out"]
         foreach iterm [$net getITerms] {
             $iterm disconnect
             $iterm connect $tree
@@ -61,20 +61,26 @@ proc delay_root {clock count} {
     estimate_parasitics -placement
 }
 
-# The core tree is the deepest, so its mid-point arrival is the insertion target, and the other
-# trees get their delay from buffers at the root. The first buffer takes over the port's wire, so
-# the delay of one buffer is measured on the second.
+# The port's driving cell is weak, and its wire to the tree's first buffers cost 0.4 to 0.6 ns,
+# so a strong buffer at each clock port takes that wire over.
 set corner [lindex $::env(CORNERS) 0]
 set clocks {core_clk bus_clk smp_clk sec_clk}
 proc mid_latency {clock corner} {
     lassign [clock_latency $clock $corner] early late
     return [expr {($early + $late) / 2.0}]
 }
+foreach clock $clocks {
+    set before [mid_latency $clock $corner]
+    delay_root $clock 1 sg13g2_buf_16
+    puts [format "Port buffer on %s: mid-point latency %.3f ns, was %.3f ns" $clock [mid_latency $clock $corner] $before]
+}
+
+# The core tree is the deepest, so its mid-point arrival is the insertion target, and the other
+# trees get their delay from buffers at the root
 set target [mid_latency core_clk $corner]
 puts [format "Insertion target %.3f ns at corner %s" $target $corner]
 foreach clock [lrange $clocks 1 end] {
     if {$target - [mid_latency $clock $corner] < 0.1} continue
-    delay_root $clock 1
     set first [mid_latency $clock $corner]
     delay_root $clock 1
     set latency [mid_latency $clock $corner]
@@ -96,7 +102,9 @@ foreach corner $::env(CORNERS) {
     }
 }
 
-# Setup and hold at both corners, then legal places and supplies for the new cells
+# Setup and hold at both corners, then legal places and supplies for the new cells. Setup is
+# repaired to 0.3 ns above zero, the margin that detailed routing starts from.
+set ::env(SETUP_SLACK_MARGIN) 0.3
 repair_timing_helper
 detailed_placement
 global_connect
