@@ -36,7 +36,7 @@ step tm2 env CHECK_DB="$results/6_final.odb" openroad -no_init -exit -threads 4 
 step plan env FLOW_RESULTS="$results" FLOW_REPORTS=build/flow/reports/ihp-sg13g2/arran_ttr/base PLAN_STAGE=6_final \
     openroad -no_init -exit -threads 4 scripts/check_plan.tcl
 step scan_shift bash scripts/scan_shift.sh "$results/6_final.v"
-step four_state bash scripts/four_state.sh
+step four_state bash scripts/four_state.sh "$results/6_final.v"
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
