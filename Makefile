@@ -6,6 +6,8 @@ NUM_CORES    ?= 8
 
 ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
           FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+ORFS_ROUTE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/route.mk \
+          FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 RESULTS = build/flow/results/ihp-sg13g2/arran_ttr/$(FLOW_VARIANT)
 STAMPS  = build/flow/stamps/$(FLOW_VARIANT)
 PLACED  = $(RESULTS)/3_place.odb
@@ -22,7 +24,7 @@ PLACE_INPUTS     = $(STAMPS)/floorplan.done $(FLOW_SETTINGS) flow/io_pins.tcl fl
                    flow/timing_check.tcl
 CTS_INPUTS       = $(STAMPS)/place.done $(FLOW_SETTINGS) constraints/shift.sdc flow/scan_stitch.tcl flow/cts.tcl \
                    flow/shift_hold.tcl
-ROUTE_INPUTS     = $(STAMPS)/cts.done $(FLOW_SETTINGS) flow/grt_layers.tcl flow/route_check.tcl
+ROUTE_INPUTS     = $(STAMPS)/cts.done $(FLOW_SETTINGS) flow/route.mk flow/grt_layers.tcl flow/route_check.tcl
 GDS_INPUTS       = $(STAMPS)/route.done $(FLOW_SETTINGS)
 
 .PHONY: all synth floorplan place cts route gds bench mutants signoff ci lane-count early check-plan check-chains check-tm2 picture FORCE
@@ -76,7 +78,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 
 route: $(STAMPS)/route.done
 $(STAMPS)/route.done: $(STAMPS)/route.inputs
-	$(ORFS) do-route
+	$(ORFS_ROUTE) do-route
 	cp $< $@
 
 gds: $(STAMPS)/gds.done
@@ -119,8 +121,13 @@ check-chains: $(STAMPS)/cts.done
 check-tm2: $(STAMPS)/place.done
 	CHECK_DB=$(PLACED) openroad -no_init -exit -threads 4 scripts/check_tm2_spacing.tcl
 
-# Layout picture for the run records
-picture: build/picture/arran_ttr_placed.png
+# Layout pictures for the run records
+picture: build/picture/arran_ttr_placed.png build/picture/arran_ttr_routed.png
+build/picture/arran_ttr_routed.png: $(STAMPS)/gds.done scripts/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DB=$(CURDIR)/$(RESULTS)/6_final.odb PICTURE_PNG=$(CURDIR)/$@ PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit -threads 4 scripts/picture.tcl
+
 build/picture/arran_ttr_placed.png: $(STAMPS)/place.done scripts/picture.tcl
 	@mkdir -p $(@D)
 	PICTURE_DB=$(CURDIR)/$(PLACED) PICTURE_PNG=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \

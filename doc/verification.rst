@@ -202,10 +202,20 @@ What is not covered
 -------------------
 
 * Scan shift and ``test_mode``: ``scan_en``, ``test_mode`` and ``scan_in`` are
-  held low in every run. R7 is left to the crossings check and the scan-plan
-  check, and R9 to R12 to the physical flow.
+  held low in every run. Shifting is covered on the gate netlist by
+  ``scripts/scan_shift.sh``, which ``make signoff`` runs: it traces every
+  chain from ``scan_in`` to ``scan_out`` (length, a lockup latch at each hop
+  between trees, no inversion, every scan flop on a chain) and shifts a
+  pseudo-random pattern through all eight chains in Icarus with the kit's cell
+  models. Capture in ``test_mode`` is not simulated. R7 is also left to the
+  crossings check and the scan-plan check, and R9 to R12 to the physical flow.
 * Four-state behaviour: Verilator simulates two states, so unknown outputs
-  after reset are left to the short Icarus run.
+  after reset are left to ``scripts/four_state.sh``. It runs the RTL, and the
+  final netlist in ``make signoff``, in Icarus from all four resets with idle
+  inputs, and fails if any control output (``ks_ready``, ``ks_room``, the AXI
+  ready and valid outputs, ``irq``, ``ts_pps``, ``ts_steer`` and ``ts_tod``) is
+  unknown after reset release. Response fields are judged only while their
+  valid is high, which idle inputs never raise.
 * Saturation corners of the filter (32-bit saturation of the integrator and
   steering word, a mean of many channels near the 32-bit limits) are in the
   model but no run drives residuals that large.

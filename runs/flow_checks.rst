@@ -45,6 +45,50 @@ planted by the ``faults`` check of a whole ``signoff`` run.
        over 200 um (``tests/faults/tm2_close.tcl``)
      - "VSS and VSS are 3.00 um apart over a run of 200.0 um", exit 1
 
+The checks that ``make signoff`` runs on the final layout were tried the same
+way on the clock-tree trial database (``full/4_cts.odb``, commit ``6ed6dc0``),
+since no final layout existed when they were written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - what it printed
+   * - scan shift (``scripts/scan_shift.sh --fault=rewire``)
+     - one scan input of chain 3 moved to its flop's functional D net
+     - chain broken after 832 flops, 749 flops on no chain, exit 1
+   * - scan shift, ``--fault=bypass``
+     - lockup latch ``scan_lockup_0_0`` removed
+     - a hop from ``bus_clk`` to ``smp_clk`` with no lockup latch, exit 1
+   * - scan shift, ``--fault=invert``
+     - an inverter added on chain 5
+     - the trace flags the inversion, 257 of 257 bits wrong, exit 1
+   * - scan shift, ``--fault=skip``
+     - one flop of chain 6 left out of the chain
+     - one scan flop on no chain, exit 1
+   * - scan shift, ``--fault=length``
+     - the expected length of chain 1 raised by one
+     - 119 of 256 bits wrong, exit 1
+   * - four-state run (``scripts/four_state.sh --fault``)
+     - a copy of ``reg_axi.sv`` with the reset of ``s_axi_bvalid`` removed
+     - ``s_axi_bvalid`` unknown from 250 ns to the end, exit 1
+   * - clock targets (``scripts/check_clocks.tcl``)
+     - one core_clk flop clocked through four buffers at far corners
+     - insertion 6.58 ns, skew 5.43 ns, core and bus 2.55 ns apart, exit 1
+   * - clock-path slew
+     - a copy of the shift constraints with ``set_max_transition -clock_path 0.5``
+     - seven tree pins over the limit at the slow corner, exit 1
+   * - hold buffer share (``scripts/check_hold_buffers.tcl``)
+     - one delay cell planted before a synchroniser first stage, an SRAM
+       input, a scan input and an output port, then 8,000 unconnected ones
+     - each planted cell under its own cause, then 8.58% of cell area, exit 1
+   * - outline (``scripts/check_outline.tcl``)
+     - a square die and core
+     - four misses, exit 1
+
+Every one of these exits 1 when its database, netlist or tool is missing.
+
 On the unchanged P6 database the TopMetal2 check finds 124 shapes, none wider
 than 5 um (the straps are 5.0 um wide at a 50 um pitch), so no pair falls
 under the rule and it reports 0 misses.
