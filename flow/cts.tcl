@@ -78,6 +78,7 @@ foreach clock $clocks {
 # The core tree is the deepest, so its mid-point arrival is the insertion target, and the other
 # trees get their delay from buffers at the root
 set target [mid_latency core_clk $corner]
+set steps {}
 puts [format "Insertion target %.3f ns at corner %s" $target $corner]
 foreach clock [lrange $clocks 1 end] {
     if {$target - [mid_latency $clock $corner] < 0.1} continue
@@ -91,6 +92,51 @@ foreach clock [lrange $clocks 1 end] {
     set count [expr {int(round(($target - $latency) / $step))}]
     if {$count > 0} {
         delay_root $clock $count
+    }
+    dict set steps $clock $step
+}
+
+# The root buffers are inserted on one spot, and legal places spread them along the rows, which
+# made bus_clk 0.48 ns later than core_clk in run F1. Each tree is measured again with the
+# buffers legal and trimmed a buffer at a time.
+proc remove_root {clock} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm $clock] getNet]
+    set iterms [$port_net getITerms]
+    set buffer [[lindex $iterms 0] getInst]
+    if {[llength $iterms] != 1 || ![string match "${clock}_root_delay_*" [$buffer getName]] \
+        || [[$buffer getMaster] getName] ne "sg13g2_buf_2"} {
+        return 0
+    }
+    set tree [[$buffer findITerm X] getNet]
+    [$buffer findITerm A] disconnect
+    foreach iterm [$tree getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $port_net
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $tree
+    return 1
+}
+detailed_placement
+estimate_parasitics -placement
+foreach clock [lrange $clocks 1 end] {
+    if {![dict exists $steps $clock]} continue
+    set step [dict get $steps $clock]
+    for {set round 0} {$round < 6} {incr round} {
+        set offset [expr {[mid_latency $clock $corner] - $target}]
+        puts [format "Legal root buffers on %s: %.3f ns from the target" $clock $offset]
+        if {abs($offset) < $step / 2.0} break
+        if {$offset > 0} {
+            if {![remove_root $clock]} break
+            estimate_parasitics -placement
+        } else {
+            delay_root $clock 1
+            detailed_placement
+            estimate_parasitics -placement
+        }
     }
 }
 
