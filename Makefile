@@ -122,10 +122,10 @@ check-tm2: $(STAMPS)/place.done
 	CHECK_DB=$(PLACED) openroad -no_init -exit -threads 4 scripts/check_tm2_spacing.tcl
 
 # Layout pictures for the run records
-picture: build/picture/arran_ttr_placed.png build/picture/arran_ttr_routed.png
-build/picture/arran_ttr_routed.png: $(STAMPS)/gds.done scripts/picture.tcl
+picture: build/picture/arran_ttr_placed.png build/picture/arran_ttr_final.png
+build/picture/arran_ttr_final.png: $(STAMPS)/gds.done scripts/picture.tcl
 	@mkdir -p $(@D)
-	PICTURE_DB=$(CURDIR)/$(RESULTS)/6_final.odb PICTURE_PNG=$(CURDIR)/$@ PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DB=$(CURDIR)/$(RESULTS)/6_final.odb PICTURE_PNG=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit -threads 4 scripts/picture.tcl
 
 build/picture/arran_ttr_placed.png: $(STAMPS)/place.done scripts/picture.tcl

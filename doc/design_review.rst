@@ -145,7 +145,7 @@ not routed, so the rows that need a routed layout still read "planned".
        measured drop and the strap landing rule, so that the chip can budget
        its share.
      - signoff ir figure, quoted in the integration notes
-     - planned: no routed layout yet
+     - measured: 0.09% on each rail in run F1
    * - R12
      - medium
      - Routing could start at -0.36 ns placed slack. On this kit setup reads
@@ -155,7 +155,8 @@ not routed, so the rows that need a routed layout still read "planned".
        starts when the repaired post-tree setup slack is non-negative with
        about 0.3 ns in hand and global routing has no overflow.
      - the runs table and run records in ``runs/``
-     - followed: no run has reached detailed routing
+     - not met in F1: detailed routing started at +0.08 ns after the tree
+       and -0.06 ns at global routing, with no overflow
 
 A later review of the plan found five more cases. Their fixes are in the
 specification and the interface.

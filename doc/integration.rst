@@ -137,8 +137,11 @@ the chip's straps meet the block.
 Static IR drop inside the block is held to 3% on each rail at the workload's
 power, measured from the block's TopMetal2 pins. The chip's own drop from its
 supply to those pins adds to it. The chip's budget for its own grid is
-therefore its total target less the block's measured drop on the same rail,
-which the sign-off report gives and these notes will quote with its run.
+therefore its total target less the block's measured drop on the same rail.
+In run F1 the sign-off run measured 0.09% on VDD and 0.09% on VSS (about
+1.1 mV), fed over the block's TopMetal2 pins, at the power of the workload
+run. F1 is not signed off, so the figure will be quoted again from the signed
+layout.
 
 Keep-out
 --------

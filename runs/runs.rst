@@ -2,10 +2,9 @@ Runs
 ====
 
 One row for each flow run that decided something. Slack is at the slow corner
-in ``func`` mode with ideal clocks, as the placement stage reports it. Area is
-the placed design area (cells and macros) that the detailed placer reports.
-Hold, overflow and DRC need a clock tree and routing, which the placement runs
-did not reach.
+in ``func`` mode: with ideal clocks as the placement stage reports it for the
+placement runs, and as each stage or the sign-off run reports it for the later
+ones. Area is the design area (cells and macros) that the flow reports.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +101,41 @@ did not reach.
      - not run
      - P6 placement, 1,310 hold buffers (1.3% of cell area)
 
+   * - ctsA, ctsB
+     - ``5594515``
+     - 3
+     - clock tree
+     - +0.00 after the tree (ctsA)
+     - 0.00
+     - -0.08 ctsA
+     - not run
+     - not run
+     - P7 placement; repeaters 400 um (ctsA) and 200 um with 60 um clusters
+       (ctsB); core mid-point 2.375 and 2.725 ns
+   * - F1
+     - ``229b2f2``
+     - 3
+     - GDS, whole sign-off run
+     - +0.08 after the tree, -0.06 at global route, -3.94 signed off (slow, func)
+     - 607 endpoints missing
+     - -0.046 func fast, -0.258 shift slow
+     - 0
+     - 3,665 router markers
+     - 2,238,489 um2 (70%), 1,498 hold cells (1.47%), routed in four passes
+   * - T2
+     - ``3d3a5be``
+     - 3
+     - clock tree
+     - +0.00 after the tree
+     - 0.00
+     - +0.06
+     - not run
+     - not run
+     - F1 placement; root delay buffers trimmed once legal, bus_clk within
+       0.08 ns of core_clk
+
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
-trial" (T1, scan paths left out of its slack) and "Flow and plan checks on bad
-inputs".
+trial" (T1, scan paths left out of its slack), "First full pass" (F1, with the
+trials ctsA, ctsB and T2 and the global-route trials) and "Flow and plan checks
+on bad inputs".

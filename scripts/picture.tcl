@@ -1,7 +1,6 @@
-# Layout picture, 800 pixels wide: placement density, or the routed wires when PICTURE_ROUTED is 1
+# Layout picture, 800 pixels wide: cell density, macros and supply straps
 
 read_db $::env(PICTURE_DB)
-set routed [expr {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)}]
 
 # The view is drawn inside the GUI, which closes once the picture is written
 set view {
@@ -26,16 +25,6 @@ set view {
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
-    if {$::routed} {
-        gui::set_display_controls "Heat Maps/Placement Density" visible false
-        foreach layer {Metal2 Metal3 Metal4 Metal5} {
-            gui::set_display_controls "Layers/$layer" visible true
-        }
-        gui::set_display_controls "Nets/*" visible true
-        gui::set_display_controls "Nets/Power" visible false
-        gui::set_display_controls "Nets/Ground" visible false
-        gui::set_display_controls "Shape Types/Routing/*" visible true
-    }
     save_image -width 800 $::env(PICTURE_PNG)
 }
 gui::show $view false

@@ -35,6 +35,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold shift data for half a test clock cycle at each hop between clock trees"
 
+# The release leaves the kit's extra DRC rules out above 10,000 cells, and a whole run with
+# them took over an hour on this die, so the working runs leave them out too
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

@@ -11,43 +11,58 @@ buffers over a valid/ready link. The block holds six SRAM macros (the sample
 ring, three keystream buffers, the measurement history and the holdover log)
 and runs on four clocks in two modes, `func` and `shift`.
 
-![Placed layout](runs/arran_ttr_placed.png)
+![Final layout](runs/arran_ttr_final.png)
 
-The picture is the placed design of run P6 (placement density, macros and the
-key-fuse keep-out at the south-west corner).
+The picture is the final layout of run F1: cell density after routing and fill,
+the six SRAM macros in their two columns, and the key-fuse keep-out at the
+south-west corner.
 
 ## Targets and measured results
 
-The design is **not signed off**. It has been placed, and a trial took it
-through the clock tree to global route, but it is not routed, so the sign-off
-timing, power and layout figures do not exist yet.
+The design is **not signed off**. Run F1 took it to a routed, filled GDS and
+ran `signoff` whole on it, in both modes at both corners, and the checks that
+failed are listed in `signoff/pending` with their figures. The routing was
+stopped after four passes of the detailed router, so the layout still has
+routing markers.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | Busy core cycles per sample | at most 3.0 | 3.0 | bench `test=workload`, `fbb0d83` |
 | Epoch tick to steering word | at most 417.75 ns | 235.3 ns (worst run) | bench, all twelve runs, `fbb0d83` |
-| Placed setup slack, slow corner, func | at least -0.36 ns | -0.14 ns (+0.015 ns before the Metal5 core stripes, P6) | P7, `6ed6dc0` |
-| Starting utilisation, outline | 54%, 1.3:1 | 54.20%, core 2,041.0 x 1,564.9 um (1.304:1) | P6 and P7, `scripts/check_plan.tcl` |
-| Setup and hold, both modes, slow and fast | at least 0 | not measured | not routed |
-| Hold buffers and delay cells | at most 8% of cell area | 1.3% after the tree, before routing | T1, `6ed6dc0` |
-| RTL lines and branches covered | at least 90% | 99.5% and 97.6% | `signoff --only coverage`, `fbb0d83` |
+| Placed setup slack, slow corner, func | at least -0.36 ns | -0.14 ns | P7, `6ed6dc0` |
+| Starting utilisation, outline | 54%, 1.3:1 | 54.20%, core 2,041.0 x 1,564.9 um (1.304:1), die 2,081.4 x 1,610.3 um | F1, `scripts/check_outline.tcl` |
+| Setup slack, all modes and corners | at least 0 | -3.94 ns, func, slow corner (missed) | F1, `signoff` |
+| Hold and removal slack, all modes and corners | at least 0 | -0.046 ns func fast, -0.258 ns shift slow (missed) | F1, `signoff` |
+| Hold buffers and delay cells | at most 8% of cell area | 1.47% (crossings 0.10%, SRAM pins 0.46%, scan paths 0.77%, ports 0.09%) | F1, `scripts/check_hold_buffers.tcl` |
+| RTL lines and branches covered | at least 90% | 99.5% and 97.6% | `signoff --only coverage`, `fbb0d83`; passed again in F1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants`, `fbb0d83` |
-| Clock skew per domain | at most 0.6 ns | 0.83 ns core_clk, 0.77 ns sec_clk (missed) | T1, `6ed6dc0`, slow corner |
-| Clock insertion delay | at most 2.7 ns | 3.04 ns worst (missed) | T1, `6ed6dc0`, slow corner |
-| core_clk and bus_clk insertion difference | at most 0.3 ns | 0.015 ns between mid-points | T1, `6ed6dc0`, slow corner |
-| Static IR drop per rail | at most 3% | not measured | not routed |
-| TopMetal2 spacing beside wide lines | 5 um | 0 misses in 124 shapes (no line wider than 5 um) | `scripts/check_tm2_spacing.tcl` on P6 and P7, grid only |
+| Clock insertion delay | at most 2.7 ns | 3.008 ns bus_clk, slow corner (missed); 1.428 ns worst at the fast corner | F1, `scripts/check_clocks.tcl` |
+| Clock skew per domain | at most 0.6 ns | 0.687 ns core_clk, slow corner (missed); 0.490 ns at the fast corner | F1, `scripts/check_clocks.tcl` |
+| Skew across the four trees in shift | at most 0.6 ns | 1.140 ns slow (missed), 0.527 ns fast | F1, `scripts/check_clocks.tcl` |
+| core_clk and bus_clk insertion difference | at most 0.3 ns | 0.581 ns slow (missed), 0.110 ns fast; 0.080 ns slow in trial T2 | F1; T2, `3d3a5be` |
+| Static IR drop per rail | at most 3% | 0.09% on VDD and on VSS, at the workload's power | F1, `signoff` |
+| TopMetal2 spacing beside wide lines | 5 um | 0 misses in 124 shapes (no line wider than 5 um) | F1, `scripts/check_tm2_spacing.tcl` |
+| Scan shift through every chain | every bit | 8 chains of 1,598 and 1,599 flops, 18 lockup latches, every bit exact | F1 netlist, `scripts/scan_shift.sh` |
+| Control outputs known after reset | no unknown | none unknown, RTL and final netlist | F1 netlist, `scripts/four_state.sh` |
+| Routing markers | none | 3,665 left by the router after four passes | F1 |
 
 What is closed: the specification, the RTL at full size with three lanes,
-the testbench (twelve runs, all passing), coverage and mutants, and placement
-on the designed floorplan with setup met at the slow corner. What is open:
-a trial (T1) stitched the eight scan chains and built the clock trees, but
-core_clk and sec_clk miss the 2.7 ns insertion and 0.6 ns skew limits, setup
-after the tree is -0.11 ns, and global route overflows across the long macros,
-which leave too little vertical capacity. The floorplan needs vertical
-channels past them before detailed routing can start. There is no routed
-layout or GDS yet, so the RTL is not frozen. Open items stand in
-`signoff/pending`, each with its figure or reason.
+the testbench (twelve runs, all passing), coverage and mutants, the
+equivalence of the final netlist with the synthesised one, the crossing
+schemes, the gate-level bench runs, the power grid and its drop, and the
+sign-off constraints. The RTL is frozen at `cbbf5ed` (see the "First full pass"
+record in `runs/`).
+
+What is open, each with its figure in `signoff/pending`: setup in the clock
+filter (-3.94 ns), a few hold and removal misses, slew and capacitance on long
+nets, antennas (the route stage left out antenna repair), the routing markers
+that the shortened detailed routing left, clock slew at the typical corner,
+bus_clk insertion and the core_clk skew at the slow corner, the unbounded
+lockup-latch paths, and the sign-off checks that the whole run of F1 had not
+finished when this record was made (routing, DRC, LVS, the RTL comparison,
+faults, goals and the record check). Trial T2 has
+already brought bus_clk within 0.08 ns of core_clk after the tree, and the run
+records in `runs/` give the cause found for each open item.
 
 ## Using the repository
 
@@ -59,8 +74,8 @@ whether the design is signed off. The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the testbench and the mutants through `signoff run --only
-lock,design,bench,mutants`, the flow through global placement, the placed
+It runs the testbench, coverage and the mutants through `signoff run --only
+lock,design,bench,coverage,mutants`, the flow through global placement, the placed
 design against the floorplan and scan plan (`scripts/check_plan.tcl`), the
 TopMetal2 spacing rule on its grid (`scripts/check_tm2_spacing.tcl`), and
 `signoff run --early` on the placed database. It ends with a line
@@ -74,9 +89,19 @@ TopMetal2 spacing rule on its grid (`scripts/check_tm2_spacing.tcl`), and
 | `make early` | constraints against the limits on the placed database |
 | `make check-plan` | the placed design against the floorplan and scan plan |
 | `make check-tm2` | TopMetal2 spacing beside lines wider than 5 um |
-| `make picture` | the placed layout picture |
+| `make picture` | the placed and routed layout pictures |
 | `make lane-count` | trial synthesis at three, four and five lanes |
-| `make signoff` | every stage to GDS, then the whole `signoff` run |
+| `make signoff` | every stage to GDS, then `scripts/signoff.sh`: the whole `signoff` run, and our own checks on the final layout |
+
+`scripts/signoff.sh` runs, after `signoff`, the checks for targets that the
+command does not measure: `scripts/targets.sh` (insertion delay, skew and the
+core_clk to bus_clk difference per mode and corner, clock-path slew where the
+SDC limits it, hold buffers by cause, outline and starting utilisation), the
+TopMetal2 spacing check, the plan check on the final database,
+`scripts/scan_shift.sh` (every chain traced and shifted in Icarus) and
+`scripts/four_state.sh` (no control output unknown after reset, on the RTL and
+the final netlist). It ends with a line `signoff: N passed, N failed`, and a
+miss stands in `signoff/pending` under a key without a colon.
 
 Build results go to `build/`, which is never committed.
 
@@ -85,10 +110,10 @@ Build results go to `build/`, which is never committed.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/`, `model/` | self-checking testbench and its reference model |
+| `tb/`, `model/` | self-checking testbench and its reference model, the scan shift and four-state benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS configuration and our hook scripts |
-| `scripts/` | plan check, layout picture, lane count, landing check |
+| `flow/` | ORFS configuration (`config.mk`, and `route.mk` over it for the route stage) and our hook scripts |
+| `scripts/` | plan check, target checks, scan shift and four-state runs, layout picture, lane count, landing and sign-off drivers |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, verification plan, review table, integration notes |
 | `runs/` | run table, run records and the layout picture |
