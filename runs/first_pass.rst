@@ -301,13 +301,22 @@ gone.
    * - ir
      - passed
      - worst drop 0.09% on VDD and on VSS at the workload's power
-   * - routing, drc, lvs, rtl, faults, goals, record
+   * - routing
+     - open
+     - 1,157 shorts; rule markers led by 1,419 Metal2 shorts and 910 Metal2
+       spacing, many against VDD where wires pass the grid beside the east
+       macros (x near 1,250 um)
+   * - lvs
+     - open
+     - 174 shorts between nets, one of them joining VDD and VSS; 10 of 11
+       items passed, the SRAMs taken as the kit's black boxes
+   * - drc, rtl, faults, goals, record
      - not finished
      - these were still running or waiting when this record was written, and
        the run was stopped with the working session. The DRC deck ran with
        the kit's extra rules, which took over 15 minutes a tile on this die.
-       ``runs/signoff.csv`` comes from a separate ``--record`` run of size,
-       placement, slack, power and routing.
+       A separate ``--record`` run of size, placement, slack, power and routing
+       was started for ``runs/signoff.csv``.
 
 The setup miss is the clock filter's: its registers spread over about
 900 x 1,100 um of the die's centre, and with the routing detours of a layout

@@ -59,8 +59,9 @@ nets, antennas (the route stage left out antenna repair), the routing markers
 that the shortened detailed routing left, clock slew at the typical corner,
 bus_clk insertion and the core_clk skew at the slow corner, the unbounded
 lockup-latch paths, and the sign-off checks that the whole run of F1 had not
-finished when this record was made (routing, DRC, LVS, the RTL comparison,
-faults, goals and the record check). Trial T2 has
+finished when this record was made (DRC, the RTL comparison, faults, goals
+and the record check). Routing finds 1,157 shorts and LVS 174, all from the
+router markers that the shortened detailed routing left. Trial T2 has
 already brought bus_clk within 0.08 ns of core_clk after the tree, and the run
 records in `runs/` give the cause found for each open item.
 
