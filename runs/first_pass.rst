@@ -176,7 +176,7 @@ and removing buffers. That run was stopped by hand.
 Weighing layer resistance kept the long nets off the resistive lower layers.
 The route stage now sets ``ENABLE_RESISTANCE_AWARE`` (``flow/route.mk``), and
 repairs setup first and then hold with at most 300 moves (a replacement of the
-flow's repair helper in ``flow/grt_layers.tcl``). A first try that ran the
+flow's repair procedure in ``flow/grt_layers.tcl``). A first try that ran the
 whole repair in the post-route hook stopped on ``EST-0104`` (inconsistent
 parasitics state), since the flow's antenna step had already changed the
 netlist by then.
