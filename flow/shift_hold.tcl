@@ -25,7 +25,7 @@ proc ::set_load {args} {
 read_sdc $::env(ARRAN_SHIFT_SDC)
 rename ::set_load {}
 rename ::arran_set_load ::set_load
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
