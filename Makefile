@@ -14,7 +14,7 @@ PLACED  = $(RESULTS)/3_place.odb
 
 RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-FLOW_SETTINGS    = flow/config.mk flow/strict_sdc.tcl constraints/func.sdc
+FLOW_SETTINGS    = flow/config.mk flow/strict_sdc.tcl flow/layer_rc.tcl constraints/func.sdc
 SYNTH_INPUTS     = $(RTL) design.json $(FLOW_SETTINGS)
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(FLOW_SETTINGS) flow/netlist.tcl flow/floorplan.tcl flow/macro_place.tcl \
                    flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl flow/make_tracks.tcl \
@@ -22,7 +22,7 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(FLOW_SETTINGS) flow/netlist.tcl flow
 PLACE_INPUTS     = $(STAMPS)/floorplan.done $(FLOW_SETTINGS) flow/io_pins.tcl flow/global_place_check.tcl \
                    flow/place_check.tcl flow/pdn_check.tcl \
                    flow/timing_check.tcl
-CTS_INPUTS       = $(STAMPS)/place.done $(FLOW_SETTINGS) constraints/shift.sdc flow/scan_stitch.tcl flow/cts.tcl \
+CTS_INPUTS       = $(STAMPS)/place.done $(FLOW_SETTINGS) constraints/shift.sdc flow/pre_cts.tcl flow/scan_stitch.tcl flow/cts.tcl \
                    flow/shift_hold.tcl
 ROUTE_INPUTS     = $(STAMPS)/cts.done $(FLOW_SETTINGS) flow/route.mk flow/grt_layers.tcl flow/route_check.tcl
 GDS_INPUTS       = $(STAMPS)/route.done $(FLOW_SETTINGS)

@@ -14,6 +14,9 @@ export SDC_FILE       = $(PROJECT)/constraints/func.sdc
 export ARRAN_SDC      = $(SDC_FILE)
 export ARRAN_SHIFT_SDC = $(PROJECT)/constraints/shift.sdc
 export PLATFORM_TCL   = $(PROJECT)/flow/strict_sdc.tcl
+# Wire capacitance fitted to the extracted routed layout (scripts/fit_layer_rc.py): the kit
+# flow's Metal5 figure is under half the extracted one, so global-route repair missed long nets
+export LAYER_PARASITICS_FILE = $(PROJECT)/flow/layer_rc.tcl
 export ARRAN_FLOW     = $(PROJECT)/flow
 
 # Memories
@@ -63,9 +66,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 export SETUP_SLACK_MARGIN     = 0.0
 export HOLD_SLACK_MARGIN      = 0.06
+# Design repair keeps 10% from the slew and capacitance limits: the fitted wire capacitance
+# leaves a spread of a few per cent against extraction (flow/layer_rc.tcl)
+export SLEW_MARGIN            = 10
+export CAP_MARGIN             = 10
 
-# Scan chains are stitched on the placed design, ahead of the clock tree
-export PRE_CTS_TCL = $(PROJECT)/flow/scan_stitch.tcl
+# The link's core-reset synchroniser moves beside the link, and scan chains are stitched on the
+# placed design, ahead of the clock tree
+export PRE_CTS_TCL = $(PROJECT)/flow/pre_cts.tcl
 
 # Clock tree: the kit's fanout limit of 8 binds the leaves. Repeaters every 100 um put nine
 # levels on the core tree's trunk and 3.9 ns of insertion delay, so they stand 400 um apart.
