@@ -81,11 +81,17 @@ set_output_delay -max 8.0 {*}$bus_edge $scan_outputs
 set_output_delay -min 0.0 {*}$bus_edge $scan_outputs
 
 # Lockup latches carry only shift data between trees. scan_en is held at 0 here, so every scan
-# flop takes its D input, and a path through a latch output ends on an unselected SI pin. The
-# latches exist once the chains are stitched, ahead of the clock tree.
+# flop takes its D input, and a path through a latch output ends on an unselected SI pin of a flop
+# on another tree. Such a path crosses between clocks and carries no function, so, as for the
+# other crossings, only its length is bounded, by the crossings' 7.0 ns, and its hold check is
+# dropped. The latches exist once the chains are stitched, ahead of the clock tree.
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches] > 0} {
-    set_false_path -through [get_pins -of_objects $lockup_latches -filter "direction == output"]
+    set lockup_outputs [get_pins -of_objects $lockup_latches -filter "direction == output"]
+    # Bound on the unselected shift path from each lockup latch to the next tree's first flop
+    set_max_delay 7.0 -ignore_clock_latency -through $lockup_outputs
+    # That shift path has no hold relation in func mode; shift mode keeps and repairs its hold
+    set_false_path -hold -through $lockup_outputs
 }
 
 # Asynchronous resets
