@@ -61,6 +61,78 @@ proc delay_root {clock count {cell sg13g2_buf_2}} {
     estimate_parasitics -placement
 }
 
+# The tree builder's H-tree puts no buffer on a branch shorter than CTS_BUF_DISTANCE, so on the
+# small trees the first buffer drove every leaf buffer: fanout 32 and 16 in run F1, against the
+# kit's limit of 8. Each such tree buffer gets its loads split by place into groups of at most
+# eight, each behind a new buffer at the group's centre. The root delay below absorbs the level.
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_16]
+    set split 0
+    foreach net [$block getNets] {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || ![string match "clkbuf_*" [$driver getName]] || [llength $loads] <= $limit} {
+            continue
+        }
+        # Loads in order along the longer side of their box, cut into equal groups
+        set xs {}
+        set ys {}
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set keyed {}
+        foreach iterm $loads x $xs y $ys {
+            lappend keyed [list [expr {$wide ? $x : $y}] [expr {$wide ? $y : $x}] $iterm $x $y]
+        }
+        set keyed [lsort -integer -index 1 $keyed]
+        set keyed [lsort -integer -index 0 $keyed]
+        set groups [expr {([llength $keyed] + $limit - 1) / $limit}]
+        set size [expr {([llength $keyed] + $groups - 1) / $groups}]
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $keyed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            if {[llength $members] == 0} continue
+            set sum_x 0
+            set sum_y 0
+            foreach member $members {
+                incr sum_x [lindex $member 3]
+                incr sum_y [lindex $member 4]
+            }
+            set name "[$driver getName]_split_$group"
+            set buffer [odb::dbInst_create $block $master $name]
+            set branch [odb::dbNet_create $block "${name}_out"]
+            $branch setSigType CLOCK
+            foreach member $members {
+                set iterm [lindex $member 2]
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $branch
+            $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+            $buffer setPlacementStatus PLACED
+        }
+        puts "Clock buffer [$driver getName]: [llength $loads] loads split into $groups groups"
+        incr split
+    }
+    return $split
+}
+if {[split_clock_fanout 8] > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # The port's driving cell is weak, and its wire to the tree's first buffers cost 0.4 to 0.6 ns,
 # so a strong buffer at each clock port takes that wire over.
 set corner [lindex $::env(CORNERS) 0]

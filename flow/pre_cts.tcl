@@ -1,0 +1,37 @@
+# Ahead of the clock tree: the link's core-reset synchroniser beside the link, then the scan chains
+
+# u_core_reset_link is clocked by sec_clk but its input is core_rst_n, so the placer pulls it to
+# that port, 1,400 um from every other sec_clk register in run F1, and the tree's longest branch
+# ran to it (sec_clk skew 0.757 ns at the slow corner). Its two stages go beside the centre of
+# the other sec_clk registers; the reset input is asynchronous and bounded only in length.
+set block [ord::get_db_block]
+set sum_x 0
+set sum_y 0
+set count 0
+set synchroniser {}
+foreach iterm [[$block findNet sec_clk] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[string match "u_core_reset_link.*" [$inst getName]]} {
+        lappend synchroniser $inst
+        continue
+    }
+    set location [$inst getLocation]
+    incr sum_x [lindex $location 0]
+    incr sum_y [lindex $location 1]
+    incr count
+}
+if {$count == 0 || [llength $synchroniser] != 2} {
+    error "sec_clk: $count registers and [llength $synchroniser] synchroniser stages found"
+}
+set x [expr {$sum_x / $count}]
+set y [expr {$sum_y / $count}]
+foreach inst $synchroniser {
+    puts [format "Moving %s from %s to (%.1f, %.1f) um" [$inst getName] [$inst getLocation] \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+detailed_placement
+
+source $::env(ARRAN_FLOW)/scan_stitch.tcl
