@@ -671,6 +671,7 @@ module arran_ttr_tb;
     bit axi_busy = 1'b0;
     int axi_reads = 0;
     int axi_writes = 0;
+    realtime write_taken_time = -1.0;
 
     bit trace_axi = 1'b0;
 
@@ -714,6 +715,7 @@ module arran_ttr_tb;
     task automatic engine_write(logic [13:0] address, logic [31:0] data, logic [3:0] strobes, output logic [1:0] response);
         bit address_done;
         bit data_done;
+        bit taken;
         int waited;
         s_axi_awaddr <= address;
         s_axi_awvalid <= 1'b1;
@@ -723,6 +725,7 @@ module arran_ttr_tb;
         s_axi_bready <= 1'b1;
         address_done = 1'b0;
         data_done = 1'b0;
+        taken = 1'b0;
         waited = 0;
         response = RESP_ABANDONED;
         forever begin
@@ -740,6 +743,10 @@ module arran_ttr_tb;
             if (s_axi_wvalid && s_axi_wready) begin
                 data_done = 1'b1;
                 s_axi_wvalid <= 1'b0;
+            end
+            if (address_done && data_done && !taken) begin
+                taken = 1'b1;
+                write_taken_time = $realtime;
             end
             if (s_axi_bvalid === 1'b1) begin
                 if (!address_done || !data_done)
@@ -844,6 +851,9 @@ module arran_ttr_tb;
     logic [31:0] pred_ref_nanoseconds = '0;
     bit reseed_pending = 1'b0;
 
+    // From the bus_clk edge that takes a register write to the core_clk edge at which the core acts on it
+    realtime write_to_action = -1.0;
+
     // Epoch length history in the core domain: time of change and value
     realtime length_change_time [$];
     int length_change_value [$];
@@ -900,6 +910,12 @@ module arran_ttr_tb;
     logic [31:0] residual_read [MAX_CHANNELS];
     logic [63:0] history_read [16];
     int walk_irq_status = 0;
+
+    // Strobe of the last walk: the core_clk edge that ends the strobe cycle, known when one time of day
+    // alone fits every residual, and the smp_clk edge at which the epoch's tick left the packer
+    realtime walk_strobe_edge = -1.0;
+    realtime walk_tick_edge = -1.0;
+    bit walk_gate_ok [MAX_CHANNELS];
 
     // One process runs every walk service, so the service is built once
 
@@ -1269,6 +1285,7 @@ module arran_ttr_tb;
             int last;
             realtime service_time;
             int dt_candidates [$];
+            realtime candidate_edges [$];
             longint candidate_ns [$];
             int chosen_dt;
             logic [14:0] accepted_expected;
@@ -1588,19 +1605,25 @@ module arran_ttr_tb;
                         dt = epoch_dt(longint'(tod_log[slot][63:32]), longint'(tod_log[slot][29:0]),
                                       longint'(pred_ref_seconds), longint'(pred_ref_nanoseconds));
                         candidate_ns.push_back(longint'(tod_log[slot][29:0]));
-                        if (!(dt inside {dt_candidates}))
+                        if (!(dt inside {dt_candidates})) begin
                             dt_candidates.push_back(dt);
+                            candidate_edges.push_back(cycle_time[slot]);
+                        end
                     end
                 end
+                walk_tick_edge = grid_locked ? next_edge : -1.0;
             end
             chosen_dt = 0;
+            walk_strobe_edge = -1.0;
             begin
                 bit matched;
                 int best;
                 int best_hits;
+                int fits;
                 matched = 1'b0;
                 best = 0;
                 best_hits = -1;
+                fits = 0;
                 foreach (dt_candidates[i]) begin
                     int hits;
                     hits = 0;
@@ -1618,7 +1641,13 @@ module arran_ttr_tb;
                         matched = 1'b1;
                         chosen_dt = dt_candidates[i];
                     end
+                    if (hits == num_channels) begin
+                        fits++;
+                        walk_strobe_edge = candidate_edges[i];
+                    end
                 end
+                if (fits != 1 || !grid_locked)
+                    walk_strobe_edge = -1.0;
                 if (dt_candidates.size() == 0)
                     fail("bench", "no time of day logged around the epoch end");
                 if (!matched) begin
@@ -1643,6 +1672,7 @@ module arran_ttr_tb;
                 bit sure;
                 bit possible;
                 gate_ok = gate_pass(int'(residual_read[c]), filter.centre, walk_gate);
+                walk_gate_ok[c] = gate_ok;
                 possible = chan_enable_register[c] && (valid_expected[c] || valid_uncertain[c]);
                 sure = chan_enable_register[c] && valid_expected[c] && !valid_uncertain[c] && !underrun_read[c];
                 if (accepted_read[c] && !(gate_ok && possible))
@@ -1832,7 +1862,7 @@ module arran_ttr_tb;
         endtask
 
         // Restart a set of channels and feed them from word 0 of a new generation
-        task automatic restart_channels(logic [MAX_CHANNELS-1:0] mask);
+        task automatic restart_channels(logic [MAX_CHANNELS-1:0] mask, realtime taken_at = -1.0);
             logic [31:0] busy;
             int polls;
             for (int c = 0; c < num_channels; c++)
@@ -1841,7 +1871,10 @@ module arran_ttr_tb;
             repeat (4) @(posedge sec_clk);
             if ((chan_enable_register & mask) != mask)
                 write_register(REG_CHAN_ENABLE, 32'(chan_enable_register | mask));
-            write_register(REG_CHAN_RESTART, 32'(mask));
+            if (taken_at > 0.0)
+                write_register_at(REG_CHAN_RESTART, 32'(mask), taken_at);
+            else
+                write_register(REG_CHAN_RESTART, 32'(mask));
             for (int c = 0; c < num_channels; c++) begin
                 if (mask[c]) begin
                     valid_expected[c] = 1'b0;
@@ -2004,6 +2037,73 @@ module arran_ttr_tb;
         task automatic wait_until(realtime when);
             if (when > $realtime)
                 #(when - $realtime);
+        endtask
+
+        function automatic realtime core_cycle();
+            return core_period * (1.0 + core_ppm * 1.0e-6);
+        endfunction
+
+        // Whole cycles of the given period from a reference edge
+        function automatic bit on_grid(realtime when, realtime reference, realtime period);
+            real cycles;
+            real error;
+            cycles = (when - reference) / period;
+            error = cycles - real'(longint'(cycles));
+            return error < 0.01 && error > -0.01;
+        endfunction
+
+        // A write whose address and data the slave takes at the bus_clk edge at the given time
+        task automatic write_register_at(logic [13:0] address, logic [31:0] data, realtime taken_at);
+            logic [1:0] response;
+            axi_lock();
+            if (taken_at - 2.0 * core_cycle() - 1.0 < $realtime)
+                fail("bench", $sformatf("write to %03h planned at %0.3f ns comes too late", address, taken_at));
+            wait_until(taken_at - 2.0 * core_cycle() - 1.0);
+            @(posedge bus_clk);
+            engine_write(address, data, 4'hF, response);
+            axi_busy = 1'b0;
+            if (response != RESP_OKAY)
+                fail("registers: response", $sformatf("write to %03h answered %0d", address, response));
+            note_register_write(address, data, 4'hF);
+            if (write_taken_time < taken_at - 0.5 || write_taken_time > taken_at + 0.5)
+                fail("bench", $sformatf("write to %03h taken at %0.3f ns, planned at %0.3f ns", address, write_taken_time, taken_at));
+        endtask
+
+        // The core acts on every register write at the same point, which a TOD_LOAD shows on ts_tod
+        task automatic measure_write_action();
+            logic [31:0] seconds;
+            logic [31:0] nanoseconds;
+            realtime reference;
+            realtime taken;
+            realtime loaded;
+            read_register(REG_TOD_SEC, seconds);
+            read_register(REG_TOD_NS, nanoseconds);
+            nanoseconds += 100_000;
+            if (nanoseconds >= 1_000_000_000) begin
+                nanoseconds -= 1_000_000_000;
+                seconds++;
+            end
+            write_register(REG_TOD_SET_SEC, seconds);
+            write_register(REG_TOD_SET_NS, nanoseconds);
+            tod_set_seconds = seconds;
+            tod_set_nanoseconds = nanoseconds[29:0];
+            tod_load_pending = 1'b1;
+            @(posedge bus_clk);
+            reference = $realtime;
+            write_register_at(REG_CTRL, 32'h1, reference + 8.0 * core_cycle());
+            taken = write_taken_time;
+            #500.0;
+            loaded = -1.0;
+            for (longint cycle = cycles_logged - 1; cycle > 0 && cycle_time[int'(cycle % CYCLE_LOG)] > taken; cycle--) begin
+                int slot;
+                slot = int'(cycle % CYCLE_LOG);
+                if (tod_log[slot][63:32] == seconds && tod_log[slot][29:0] == nanoseconds[29:0])
+                    loaded = cycle_time[int'((cycle - 1) % CYCLE_LOG)];
+            end
+            if (loaded < 0.0)
+                fail("registers: TOD_LOAD", "the time of day was not loaded within 500 ns");
+            write_to_action = loaded - taken;
+            $display("note: the core acts on a register write %0.0f core cycles after the edge that takes it", write_to_action / core_cycle());
         endtask
 
         function automatic int current_epoch_end();
@@ -3100,7 +3200,84 @@ module arran_ttr_tb;
             run_epochs(1);
         endtask
 
+        // From the first core_clk edge after the tick's smp_clk edge to the edge that ends the strobe cycle, or -1 when unclear
+        function automatic realtime strobe_after_tick();
+            realtime first;
+            if (walk_strobe_edge < 0.0 || walk_tick_edge < 0.0)
+                return -1.0;
+            first = -1.0;
+            for (longint cycle = cycles_logged - 1; cycle > 0 && cycle_time[int'(cycle % CYCLE_LOG)] > walk_tick_edge; cycle--)
+                first = cycle_time[int'(cycle % CYCLE_LOG)];
+            if (first < 0.0 || first - walk_tick_edge < 0.5 || first - walk_tick_edge > core_cycle() - 0.5)
+                return -1.0;
+            return walk_strobe_edge - first;
+        endfunction
+
+        // A restart that the core acts on at the edge before the one that ends the strobe cycle, or at that edge.
+        // The tick's smp_clk edge is moved later, to the middle of a core cycle that allows this.
+        task automatic restart_at_strobe(logic [MAX_CHANNELS-1:0] mask, realtime strobe_delay, bit at_strobe_edge);
+            int end_sample;
+            realtime last_edge;
+            realtime reference;
+            realtime core_edge;
+            realtime strobe_edge;
+            realtime taken_at;
+            realtime acted;
+            logic [MAX_CHANNELS-1:0] was_valid;
+            end_sample = current_epoch_end();
+            while (sample_time(end_sample) < $realtime + 1500.0)
+                end_sample += int'(epoch_len_register);
+            last_edge = sample_time(end_sample);
+            wait_until(last_edge - 1000.0);
+
+            // First core_clk edge after the moved tick, and the bus_clk edge that takes the write
+            @(posedge bus_clk);
+            reference = $realtime;
+            core_edge = reference;
+            while (core_edge < last_edge + SMP_PERIOD + core_cycle() / 2.0)
+                core_edge += core_cycle();
+            for (int tries = 0; tries < 3; tries++) begin
+                strobe_edge = core_edge + strobe_delay;
+                acted = at_strobe_edge ? strobe_edge : strobe_edge - core_cycle();
+                taken_at = acted - write_to_action;
+                if (on_grid(taken_at, reference, 2.0 * core_cycle()))
+                    break;
+                core_edge += core_cycle();
+            end
+            if (!on_grid(taken_at, reference, 2.0 * core_cycle()))
+                fail("bench", "no bus_clk edge puts the restart next to the strobe");
+
+            for (int c = 0; c < num_channels; c++)
+                was_valid[c] = valid_expected[c] && !valid_uncertain[c];
+            fork
+                begin
+                    wait_until(last_edge + 1.0);
+                    smp_clock_run = 1'b0;
+                    wait_until(core_edge - core_cycle() / 2.0 - SMP_PERIOD / 2.0);
+                    smp_clock_run = 1'b1;
+                end
+                restart_channels(mask, taken_at);
+            join
+            run_epochs(1);
+            if (walk_strobe_edge < strobe_edge - 0.5 || walk_strobe_edge > strobe_edge + 0.5)
+                fail("bench", $sformatf("strobe cycle ended at %0.3f ns, planned at %0.3f ns", walk_strobe_edge, strobe_edge));
+
+            // Valid bits of the strobe cycle
+            for (int c = 0; c < num_channels; c++) begin
+                bit kept;
+                if (!mask[c])
+                    continue;
+                kept = history_read[15][32 + c];
+                if (kept && acted < walk_strobe_edge - 0.5)
+                    fail("channel restart: valid bit at the strobe", $sformatf("channel %0d accepted by a walk whose strobe cycle came after its restart acted", c));
+                if (!kept && acted > walk_strobe_edge - 0.5 && was_valid[c] && walk_gate_ok[c])
+                    fail("channel restart: valid bit at the strobe", $sformatf("channel %0d left out of a walk whose strobe cycle ended as its restart acted", c));
+            end
+        endtask
+
         task automatic test_restart();
+            realtime strobe_delay;
+            logic [MAX_CHANNELS-1:0] restarted;
             standard_start(1024, all_channels());
 
             // Every channel restarted once, one slot of every lane at a time
@@ -3123,6 +3300,24 @@ module arran_ttr_tb;
             run_epochs(1);
             if (first_dumps_checked < 2 * num_channels)
                 fail("channel restart", "too few first dumps after a restart were checked");
+
+            // Restarts that act next to the epoch strobe. Channel 0 gets a predicted rate, so its residual
+            // fixes the time of day that each walk latched, and with it the strobe cycle.
+            $display("note: Restarts that act next to the epoch strobe");
+            write_register(channel_register(0, CH_PRED_RATE), 32'h0000_0400);
+            measure_write_action();
+            strobe_delay = -1.0;
+            for (int tries = 0; tries < 3 && strobe_delay < 0.0; tries++) begin
+                run_epochs(1);
+                strobe_delay = strobe_after_tick();
+            end
+            if (strobe_delay < 0.0)
+                fail("bench", "no walk showed the cycle of its strobe");
+            restarted = all_channels() & ~MAX_CHANNELS'(1);
+            restart_at_strobe(restarted, strobe_delay, 1'b0);
+            run_epochs(1);
+            set_valid(restarted);
+            restart_at_strobe(restarted, strobe_delay, 1'b1);
         endtask
 
         task automatic test_overflow();
@@ -3390,18 +3585,55 @@ module arran_ttr_tb;
             if (epoch_length[$] != 1024 || epoch_length[$ - 1] != 2048)
                 fail("R6: EPOCH_LEN at the next boundary", "a shorter length cut the epoch in progress");
 
-            // Writes that land at a boundary, just before and just after it
+            // Writes that land at a boundary, just before and just after it. The core acts on the first less than two
+            // smp_clk periods before the edge that registers the epoch's last sample, too late for it to cross by then.
             $display("note: Writes that land at a boundary, just before and just after it");
-            for (int n = -1; n <= 1; n += 2) begin
-                int value;
-                value = (n < 0) ? 1536 : 1024;
+            measure_write_action();
+            begin
+                realtime reference;
+                realtime last_edge;
+                realtime taken_at;
+                realtime acted;
+                int crossed;
+                int next_epoch;
                 end_sample = current_epoch_end();
-                wait_until(sample_time(end_sample) + real'(n) * SMP_PERIOD - 60.0);
-                write_register(REG_EPOCH_LEN, value);
+                while (sample_time(end_sample) < $realtime + 1500.0)
+                    end_sample += int'(epoch_len_register);
+                last_edge = sample_time(end_sample);
+                wait_until(last_edge - 1000.0);
+                @(posedge bus_clk);
+                reference = $realtime;
+                taken_at = last_edge - 1.5 * SMP_PERIOD - write_to_action;
+                taken_at = reference + real'(longint'((taken_at - reference) / (2.0 * core_cycle()))) * 2.0 * core_cycle();
+                write_register_at(REG_EPOCH_LEN, 1536, taken_at);
+                acted = taken_at + write_to_action;
                 run_epochs(3);
-                if (epoch_length[$] != value)
-                    fail("R6: EPOCH_LEN at the next boundary", $sformatf("epoch of %0d samples after writing %0d", epoch_length[$], value));
+                last_edge = edge_time[bench_edge(end_sample, grid_offset)];
+                crossed = 0;
+                for (int e = smp_edges - 1; e > 0 && edge_time[e] > acted; e--)
+                    if (edge_time[e] <= last_edge + 0.1)
+                        crossed++;
+                if (crossed != 2)
+                    fail("bench", $sformatf("EPOCH_LEN write acted on %0d smp_clk edges before the epoch's last sample, planned 2", crossed));
+                next_epoch = -1;
+                foreach (epoch_start[k])
+                    if (epoch_start[k] == end_sample + 1)
+                        next_epoch = k;
+                if (next_epoch < 0)
+                    fail("bench", "the epoch after the boundary is not on the grid");
+
+                // The length crosses as a toggle through a two-flop synchroniser and is then registered by the packer
+                if (epoch_length[next_epoch] == 1536)
+                    fail("R6: EPOCH_LEN crossing", $sformatf("a length that the core acted on %0d smp_clk edges before the epoch's last sample ran in the next epoch", crossed));
+                if (epoch_length[$] != 1536)
+                    fail("R6: EPOCH_LEN at the next boundary", $sformatf("epoch of %0d samples after writing 1536", epoch_length[$]));
             end
+            end_sample = current_epoch_end();
+            wait_until(sample_time(end_sample) + SMP_PERIOD - 60.0);
+            write_register(REG_EPOCH_LEN, 1024);
+            run_epochs(3);
+            if (epoch_length[$] != 1024)
+                fail("R6: EPOCH_LEN at the next boundary", $sformatf("epoch of %0d samples after writing 1024", epoch_length[$]));
 
             // Out-of-range and unaligned writes take effect clamped and rounded
             $display("note: Out-of-range and unaligned writes take effect clamped and rounded");
