@@ -1,10 +1,13 @@
 # Global route: routing capacity, and the repair on its parasitics
 
 # The placer spreads cells against the floorplan's stricter figures (flow/fastroute.tcl). With
-# those, global route overflowed past the sample ring, history and holdover log, which leave
-# no vertical tracks, so the router itself keeps only a small reserve on each layer.
-set_global_routing_layer_adjustment Metal2 0.2
-set_global_routing_layer_adjustment Metal3 0.1
+# those, global route overflowed past the sample ring, history and holdover log, which leave no
+# vertical tracks. With reserves of 20/10/5/5% on Metal2 to Metal5 (run F1), detailed routing
+# started from 57,727 markers, mostly Metal2 shorts by the supply via stacks at the macros' ends.
+# On F1's tree database, 35/20/5/5% routed without overflow after 20 extra passes and moved
+# demand from Metal2 to Metal4 and Metal5; 40/25/10/10% still overflowed at 67 places.
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
 
