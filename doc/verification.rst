@@ -143,7 +143,10 @@ runs many times and the twelve together must stay within 40 s.
      - host restarts of every channel mid-epoch, one slot of every lane at a
        time, with the link busy, no underrun elsewhere, each restarted
        channel tracking again and its next dump covering only the samples
-       since it ran again
+       since it ran again. Restarts timed to act one core edge before the end
+       of an epoch strobe cycle, and at that edge, check which walk still
+       takes the channel's valid bit, with the time of day of each walk read
+       from a channel's residual
      - R4, second review case 5
    * - ``overflow``
      - ``core_clk`` stopped until the sample ring overflows, ``RING_OVERFLOW``,
@@ -172,7 +175,10 @@ runs many times and the twelve together must stay within 40 s.
        After the start no timer walk is allowed, because the timer takes the
        longest of the lengths now and at the last two walks. The write just
        after a boundary lands before that boundary's walk, which an older
-       timer that kept only the last walk's length turned into a timer walk
+       timer that kept only the last walk's length turned into a timer walk.
+       The write just before a boundary acts between the second and the first
+       ``smp_clk`` edge before the epoch's last sample, too late to cross, so
+       the next epoch keeps the old length
      - R6, second review case 4
    * - ``epoch_resets``
      - 100 ns resets in the epoch tick crossing, counted in ``core_clk``
@@ -234,3 +240,25 @@ What is not covered
   since no run lasts a second.
 * ``CHAN_VALID`` writes are made only for channels that are enabled and
   running.
+
+Mutants
+-------
+
+The sign-off mutants check draws mutants of the RTL and runs the bench on
+each. In the run after the ``restart`` and ``epoch_len`` checks above were
+added (``signoff --only mutants``, four jobs), 29 of 30 mutants of the whole
+design and 17 of 20 of the control logic were caught. Four survive:
+
+* A first synchroniser stage on the keystream side that is never reset, a
+  lane's ``lane_active`` that is never reset, and a lane's
+  ``s2_code_high_generate`` that is never reset. By our reading of the RTL
+  each differs only inside a reset or for one cycle after it, while the
+  link is closed or the value is not used, so no port can show it. This is
+  reasoning, backed by runs of ``resets_alone``, ``epoch_resets``,
+  ``registers`` and ``resets_min`` on hand-made copies of each mutant, which
+  passed; it is not a proof.
+* ``u_meas_store.pending`` inverted: the store reads the history or the
+  holdover log one core cycle late, which differs only when the walk writes
+  the entry being read in that cycle. The specification does not say in
+  which cycle a window read is taken, so no check was written; it is the
+  host read listed above as covered only by chance.
