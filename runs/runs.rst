@@ -133,9 +133,21 @@ ones. Area is the design area (cells and macros) that the flow reports.
      - not run
      - F1 placement; root delay buffers trimmed once legal, bus_clk within
        0.08 ns of core_clk
+   * - F2
+     - ``73f1636``
+     - 3
+     - detailed routing and its antenna repair
+     - -0.38 placed, +0.00 after the tree, -0.59 after global-route repair and
+       -2.07 after antenna repair (slow, func)
+     - -6.7 after repair, -34.6 after antenna repair
+     - +0.04 at global route
+     - 0
+     - 0 markers after 15 passes before antenna repair
+     - wire capacitance fitted to F1's extraction; reserves 35/20/5/5% on
+       Metal2 to Metal5; no sign-off run yet
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
 trial" (T1, scan paths left out of its slack), "First full pass" (F1, with the
-trials ctsA, ctsB and T2 and the global-route trials) and "Flow and plan checks
-on bad inputs".
+trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2)
+and "Flow and plan checks on bad inputs".

@@ -25,17 +25,27 @@ failed are listed in `signoff/pending` with their figures. The routing was
 stopped after four passes of the detailed router, so the layout still has
 routing markers.
 
+Run F2 (record "Second full pass" in `runs/`) took the same RTL through the
+flow again with wire capacitance fitted to F1's extracted layout
+(`flow/layer_rc.tcl`, made by `scripts/fit_layer_rc.py`), larger global-route
+reserves, the tree changes and the bounded lockup paths. Its detailed routing
+converged to no markers after 15 passes, where F1's had stopped at 3,665.
+Global route showed the setup miss on the flow's own estimates for the first
+time: -0.59 ns after repair, and -2.07 ns after antenna repair, on nets of the
+clock filter that run round the history and holdover log. No sign-off run has
+been made on F2, so the figures below are F1's unless a row names F2.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | Busy core cycles per sample | at most 3.0 | 3.0 | bench `test=workload`, `fbb0d83` |
 | Epoch tick to steering word | at most 417.75 ns | 235.3 ns (worst run) | bench, all twelve runs, `fbb0d83` |
-| Placed setup slack, slow corner, func | at least -0.36 ns | -0.14 ns | P7, `6ed6dc0` |
+| Placed setup slack, slow corner, func | at least -0.36 ns | -0.38 ns with the fitted wire capacitance (missed); -0.14 ns on the kit flow's figures | F2, `73f1636`; P7, `6ed6dc0` |
 | Starting utilisation, outline | 54%, 1.3:1 | 54.20%, core 2,041.0 x 1,564.9 um (1.304:1), die 2,081.4 x 1,610.3 um | F1, `scripts/check_outline.tcl` |
 | Setup slack, all modes and corners | at least 0 | -3.94 ns, func, slow corner (missed) | F1, `signoff` |
 | Hold and removal slack, all modes and corners | at least 0 | -0.046 ns func fast, -0.258 ns shift slow (missed) | F1, `signoff` |
 | Hold buffers and delay cells | at most 8% of cell area | 1.47% (crossings 0.10%, SRAM pins 0.46%, scan paths 0.77%, ports 0.09%) | F1, `scripts/check_hold_buffers.tcl` |
 | RTL lines and branches covered | at least 90% | 99.5% and 97.6% | `signoff --only coverage`, `fbb0d83`; passed again in F1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants`, `fbb0d83` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants`, `854e765` |
 | Clock insertion delay | at most 2.7 ns | 3.008 ns bus_clk, slow corner (missed); 1.428 ns worst at the fast corner | F1, `scripts/check_clocks.tcl` |
 | Clock skew per domain | at most 0.6 ns | 0.687 ns core_clk, slow corner (missed); 0.490 ns at the fast corner | F1, `scripts/check_clocks.tcl` |
 | Skew across the four trees in shift | at most 0.6 ns | 1.140 ns slow (missed), 0.527 ns fast | F1, `scripts/check_clocks.tcl` |
@@ -44,7 +54,7 @@ routing markers.
 | TopMetal2 spacing beside wide lines | 5 um | 0 misses in 124 shapes (no line wider than 5 um) | F1, `scripts/check_tm2_spacing.tcl` |
 | Scan shift through every chain | every bit | 8 chains of 1,598 and 1,599 flops, 18 lockup latches, every bit exact | F1 netlist, `scripts/scan_shift.sh` |
 | Control outputs known after reset | no unknown | none unknown, RTL and final netlist | F1 netlist, `scripts/four_state.sh` |
-| Routing markers | none | 3,665 left by the router after four passes | F1 |
+| Routing markers | none | 0 after 15 passes in F2, before antenna repair; 3,665 left after four passes in F1 | F2, F1 |
 
 What is closed: the specification, the RTL at full size with three lanes,
 the testbench (twelve runs, all passing), coverage and mutants, the
