@@ -4,11 +4,22 @@
 # Fit quality (R squared): capacitance 0.977. Do not edit by hand.
 # Units: pF per micron; via resistance in kohm per cut. Wire resistance: the kit flow's.
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# set_layer_rc replaces both figures of a layer, so each keeps the kit flow's resistance
+set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+set kit_rc [read $stream]
+close $stream
+proc kit_resistance {text layer} {
+    if {![regexp -line "^set_layer_rc -layer $layer -resistance (\\S+)" $text -> ohms]} {
+        error "No resistance for $layer in the kit flow's setRC.tcl"
+    }
+    return $ohms
+}
 # Metal1: 0 um in the table, too little to fit; the kit flow's figure stands
-set_layer_rc -layer Metal2 -capacitance 1.49121E-04
-set_layer_rc -layer Metal3 -capacitance 1.93812E-04
-set_layer_rc -layer Metal4 -capacitance 1.91865E-04
-set_layer_rc -layer Metal5 -capacitance 1.97579E-04
+set_layer_rc -layer Metal2 -resistance [kit_resistance $kit_rc Metal2] -capacitance 1.49121E-04
+set_layer_rc -layer Metal3 -resistance [kit_resistance $kit_rc Metal3] -capacitance 1.93812E-04
+set_layer_rc -layer Metal4 -resistance [kit_resistance $kit_rc Metal4] -capacitance 1.91865E-04
+set_layer_rc -layer Metal5 -resistance [kit_resistance $kit_rc Metal5] -capacitance 1.97579E-04
 set_layer_rc -via Via1 -resistance 2.000E-02
 set_layer_rc -via Via2 -resistance 2.000E-02
 set_layer_rc -via Via3 -resistance 2.000E-02

@@ -87,6 +87,17 @@ def main():
         f"# Fit quality (R squared): capacitance {cap_r2:.3f}. Do not edit by hand.",
         "# Units: pF per micron; via resistance in kohm per cut. Wire resistance: the kit flow's.",
         "source $::env(PLATFORM_DIR)/setRC.tcl",
+        "",
+        "# set_layer_rc replaces both figures of a layer, so each keeps the kit flow's resistance",
+        "set stream [open $::env(PLATFORM_DIR)/setRC.tcl]",
+        "set kit_rc [read $stream]",
+        "close $stream",
+        "proc kit_resistance {text layer} {",
+        "    if {![regexp -line \"^set_layer_rc -layer $layer -resistance (\\\\S+)\" $text -> ohms]} {",
+        "        error \"No resistance for $layer in the kit flow's setRC.tcl\"",
+        "    }",
+        "    return $ohms",
+        "}",
     ]
     for index, layer in enumerate(LAYERS):
         cap = cap_fit[index]
@@ -94,7 +105,8 @@ def main():
             lines.append(f"# {layer}: {used[index]:.0f} um in the table, too little to fit; "
                          "the kit flow's figure stands")
             continue
-        lines.append(f"set_layer_rc -layer {layer} -capacitance {cap * 1e12:.5E}")
+        lines.append(f"set_layer_rc -layer {layer} -resistance [kit_resistance $kit_rc {layer}] "
+                     f"-capacitance {cap * 1e12:.5E}")
     for via, ohms in VIA_OHMS.items():
         lines.append(f"set_layer_rc -via {via} -resistance {ohms / 1000.0:.3E}")
     with open(output, "w") as stream:
