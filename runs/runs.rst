@@ -136,15 +136,15 @@ ones. Area is the design area (cells and macros) that the flow reports.
    * - F2
      - ``73f1636``
      - 3
-     - detailed routing and its antenna repair
-     - -0.38 placed, +0.00 after the tree, -0.59 after global-route repair and
-       -2.07 after antenna repair (slow, func)
-     - -6.7 after repair, -34.6 after antenna repair
-     - +0.04 at global route
+     - GDS, sign-off checks (not whole)
+     - -0.38 placed, +0.00 after the tree, -0.59 after global-route repair,
+       -2.07 after antenna repair, -2.62 signed off (slow, func)
+     - -108.3 signed off, 266 endpoints
+     - -0.061 func and shift fast
      - 0
-     - 0 markers after 15 passes before antenna repair
-     - wire capacitance fitted to F1's extraction; reserves 35/20/5/5% on
-       Metal2 to Metal5; no sign-off run yet
+     - 0 router markers after routing and two antenna rounds
+     - 2,245,602 um2 (70%), hold cells 1.71%; wire capacitance fitted to F1's
+       extraction; reserves 35/20/5/5% on Metal2 to Metal5
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route

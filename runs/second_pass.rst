@@ -52,6 +52,15 @@ Placement then read -0.38 ns of setup at the slow corner with ideal clocks
 (TNS -3.54 ns), where F1's placement had read +0.015 ns on the kit flow's
 figures.
 
+The file as F2 used it (commit ``73f1636``) gave each fitted layer only a
+capacitance, and ``set_layer_rc`` then sets that layer's resistance to zero.
+So F2's estimates from placement to global route, and the repairs on them,
+had no wire resistance on Metal2 to Metal5. The flow's final report found it
+when its drop analysis stopped on ``PSM-0021`` (zero resistance). Commit
+``8fff962`` keeps the kit flow's resistance on each fitted layer, and F2's
+final report, GDS and the sign-off checks below ran with that file. The
+extraction that sign-off and the final report use does not read this file.
+
 Constraints
 -----------
 
@@ -194,8 +203,70 @@ Antenna repair after routing
 ----------------------------
 
 The flow's check after routing found 77 antenna violations, and its repair
-placed 140 diodes. Routing them in again started from 4,323 markers and went
-down to 882, 686, 65 and 39 in the next four passes.
+placed 140 diodes. Routing them in again took eight passes (4,323, 882, 686,
+65, 39, 36, 36 and 0 markers) and about an hour, since the router starts each
+round with a pass over the whole die. A second round found 5 violations,
+placed 13 diodes and routed them in five passes (587, 149, 104, 4 and 0). The
+flow's check then found no antenna violation. The route stage took 50 min for
+global route and its repairs and 2 h 54 min for detailed routing with both
+antenna rounds.
+
+Final stage and sign-off checks
+-------------------------------
+
+Fill, the final report and the GDS ran with the corrected ``flow/layer_rc.tcl``
+(commit ``8fff962``). The final report read -2.03 ns of setup on the flow's
+own extraction and 1.77% of static drop on its own supply model. Sign-off ran
+on the F2 files with ``signoff run signoff/arran_ttr.toml --only
+slack,electrical,clocks,constrained,routing,antenna,drc,lvs -j 14``, not whole,
+since the route stage ended late in the working day.
+
+.. list-table:: Sign-off checks on F2
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - check
+     - result
+     - the tool's own figures
+   * - antenna
+     - passed
+     - F1 had 147 nets over the ratio
+   * - constrained
+     - passed
+     - the lockup paths now carry their 7.0 ns bound
+   * - slack
+     - open
+     - setup -2.6237 ns in ``func`` at the slow corner,
+       ``u_clock_filter.sec_small[3]`` to ``dt[18]``, 266 of 26,175 endpoints,
+       108.3 ns in all; hold -0.061 ns at the fast corner in ``func`` and
+       ``shift`` (20 endpoints); F1's ``shift`` hold misses from the scan
+       inputs and its ``shift`` removal miss are gone
+   * - electrical
+     - open
+     - slow corner: 112 pins over their slew limit (worst 5.265 ns at
+       ``_239210_/B1``, 3.667 ns at the holdover log's ``A_DIN[61]``) and 48
+       over 300 fF (worst 429.5 fF); no fanout miss
+   * - clocks
+     - open
+     - clock slew 277.7 ps against 150 ps at the typical corner, at 10 of
+       12,804 clock pins
+
+The project's own checks ran on the F2 files as ``make signoff`` runs them:
+
+* ``scripts/targets.sh``: the fast corner meets every clock target; at the
+  slow corner core_clk reads 2.006 to 2.801 ns (skew 0.795 ns), so its
+  insertion delay, its skew and the skew over all four trees in ``shift``
+  miss. bus_clk (2.536 to 2.563 ns), smp_clk (2.283 to 2.333 ns) and sec_clk
+  (2.235 to 2.620 ns) meet, and core_clk's mid-point lies 0.146 ns from
+  bus_clk's. Hold cells are 1.71% of standard-cell area, and the outline and
+  starting utilisation are unchanged.
+* ``scripts/scan_shift.sh``: 8 chains, 12,786 scan flops, lengths 1,598 and
+  1,599, 18 lockup latches, every bit exact.
+* ``scripts/four_state.sh``: no control output unknown after reset, on the RTL
+  and the final netlist.
+* ``scripts/check_tm2_spacing.tcl``: 124 TopMetal2 shapes, no miss.
+* ``scripts/check_plan.tcl`` on the final database: the layout matches the
+  floorplan and the scan plan.
 
 Post-route repair trial
 -----------------------
@@ -227,7 +298,10 @@ What is open
   synthesis is flat, only the registers keep the filter's name, and the fence
   has to take the gates from the registers' fan-in cones, or from a
   hierarchical synthesis.
-* core_clk skew, 0.840 ns at the slow corner after the tree of F2, from the
-  clock-gated subtrees of the lanes and the filter.
-* The post-route repair stage above.
+* The hold misses (-0.061 ns, 20 endpoints), and slew and capacitance on the
+  long nets, for the post-route repair stage above.
+* core_clk's insertion delay (2.801 ns) and skew (0.795 ns) at the slow
+  corner, from the clock-gated subtrees of the lanes and the filter, and the
+  clock slew at the typical corner at 10 pins.
 * A whole sign-off run on F2, with ``--record`` for ``runs/signoff.csv``.
+  The route stage ended too late in the working day for one.

@@ -13,7 +13,7 @@ and runs on four clocks in two modes, `func` and `shift`.
 
 ![Final layout](runs/arran_ttr_final.png)
 
-The picture is the final layout of run F1: cell density after routing and fill,
+The picture is the final layout of run F2 (`make picture`): cell density after routing and fill,
 the six SRAM macros in their two columns, and the key-fuse keep-out at the
 south-west corner.
 
@@ -29,11 +29,17 @@ Run F2 (record "Second full pass" in `runs/`) took the same RTL through the
 flow again with wire capacitance fitted to F1's extracted layout
 (`flow/layer_rc.tcl`, made by `scripts/fit_layer_rc.py`), larger global-route
 reserves, the tree changes and the bounded lockup paths. Its detailed routing
-converged to no markers after 15 passes, where F1's had stopped at 3,665.
-Global route showed the setup miss on the flow's own estimates for the first
-time: -0.59 ns after repair, and -2.07 ns after antenna repair, on nets of the
-clock filter that run round the history and holdover log. No sign-off run has
-been made on F2, so the figures below are F1's unless a row names F2.
+converged to no markers after 15 passes, where F1's had stopped at 3,665,
+and the antenna repair after it left no violation. Global route showed the
+setup miss on the flow's own estimates for the first time: -0.59 ns after
+repair, and -2.07 ns after antenna repair, on nets of the clock filter that
+run round the history and holdover log. `signoff` ran on F2 for slack,
+electrical, clocks, constrained, routing, antenna, DRC and LVS, not whole;
+the rows below give F2's figures where a row names F2, and F1's whole run
+stands for the rest. Antennas and the lockup-path bounds now pass; setup
+(-2.62 ns), a few hold paths (-0.061 ns), slew and capacitance on the same
+long nets, clock slew at the typical corner and core_clk's insertion and skew
+at the slow corner are open.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -41,20 +47,20 @@ been made on F2, so the figures below are F1's unless a row names F2.
 | Epoch tick to steering word | at most 417.75 ns | 235.3 ns (worst run) | bench, all twelve runs, `fbb0d83` |
 | Placed setup slack, slow corner, func | at least -0.36 ns | -0.38 ns with the fitted wire capacitance (missed); -0.14 ns on the kit flow's figures | F2, `73f1636`; P7, `6ed6dc0` |
 | Starting utilisation, outline | 54%, 1.3:1 | 54.20%, core 2,041.0 x 1,564.9 um (1.304:1), die 2,081.4 x 1,610.3 um | F1, `scripts/check_outline.tcl` |
-| Setup slack, all modes and corners | at least 0 | -3.94 ns, func, slow corner (missed) | F1, `signoff` |
-| Hold and removal slack, all modes and corners | at least 0 | -0.046 ns func fast, -0.258 ns shift slow (missed) | F1, `signoff` |
-| Hold buffers and delay cells | at most 8% of cell area | 1.47% (crossings 0.10%, SRAM pins 0.46%, scan paths 0.77%, ports 0.09%) | F1, `scripts/check_hold_buffers.tcl` |
+| Setup slack, all modes and corners | at least 0 | -2.62 ns, func, slow corner (missed); F1 -3.94 ns | F2, `signoff --only` |
+| Hold and removal slack, all modes and corners | at least 0 | -0.061 ns func and shift fast, 20 endpoints (missed); removal met | F2, `signoff --only` |
+| Hold buffers and delay cells | at most 8% of cell area | 1.71% | F2, `scripts/check_hold_buffers.tcl` |
 | RTL lines and branches covered | at least 90% | 99.5% and 97.6% | `signoff --only coverage`, `fbb0d83`; passed again in F1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants`, `854e765` |
-| Clock insertion delay | at most 2.7 ns | 3.008 ns bus_clk, slow corner (missed); 1.428 ns worst at the fast corner | F1, `scripts/check_clocks.tcl` |
-| Clock skew per domain | at most 0.6 ns | 0.687 ns core_clk, slow corner (missed); 0.490 ns at the fast corner | F1, `scripts/check_clocks.tcl` |
-| Skew across the four trees in shift | at most 0.6 ns | 1.140 ns slow (missed), 0.527 ns fast | F1, `scripts/check_clocks.tcl` |
-| core_clk and bus_clk insertion difference | at most 0.3 ns | 0.581 ns slow (missed), 0.110 ns fast; 0.080 ns slow in trial T2 | F1; T2, `3d3a5be` |
+| Clock insertion delay | at most 2.7 ns | 2.801 ns core_clk, slow corner (missed), other trees 2.620 ns or less; 1.282 ns worst at the fast corner | F2, `scripts/check_clocks.tcl` |
+| Clock skew per domain | at most 0.6 ns | 0.795 ns core_clk, slow corner (missed), other trees 0.385 ns or less; 0.341 ns at the fast corner | F2, `scripts/check_clocks.tcl` |
+| Skew across the four trees in shift | at most 0.6 ns | 0.795 ns slow (missed, core_clk's own), 0.341 ns fast | F2, `scripts/check_clocks.tcl` |
+| core_clk and bus_clk insertion difference | at most 0.3 ns | 0.146 ns slow, 0.021 ns fast | F2, `scripts/check_clocks.tcl` |
 | Static IR drop per rail | at most 3% | 0.09% on VDD and on VSS, at the workload's power | F1, `signoff` |
-| TopMetal2 spacing beside wide lines | 5 um | 0 misses in 124 shapes (no line wider than 5 um) | F1, `scripts/check_tm2_spacing.tcl` |
-| Scan shift through every chain | every bit | 8 chains of 1,598 and 1,599 flops, 18 lockup latches, every bit exact | F1 netlist, `scripts/scan_shift.sh` |
-| Control outputs known after reset | no unknown | none unknown, RTL and final netlist | F1 netlist, `scripts/four_state.sh` |
-| Routing markers | none | 0 after 15 passes in F2, before antenna repair; 3,665 left after four passes in F1 | F2, F1 |
+| TopMetal2 spacing beside wide lines | 5 um | 0 misses in 124 shapes (no line wider than 5 um) | F2, `scripts/check_tm2_spacing.tcl` |
+| Scan shift through every chain | every bit | 8 chains of 1,598 and 1,599 flops, 18 lockup latches, every bit exact | F2 netlist, `scripts/scan_shift.sh` |
+| Control outputs known after reset | no unknown | none unknown, RTL and final netlist | F2 netlist, `scripts/four_state.sh` |
+| Routing markers | none | 0 in the router after routing and both antenna rounds; 3,665 left after four passes in F1 | F2 |
 
 What is closed: the specification, the RTL at full size with three lanes,
 the testbench (twelve runs, all passing), coverage and mutants, the
@@ -64,16 +70,14 @@ sign-off constraints. The RTL is frozen at `cbbf5ed` (see the "First full pass"
 record in `runs/`).
 
 What is open, each with its figure in `signoff/pending`: setup in the clock
-filter (-3.94 ns), a few hold and removal misses, slew and capacitance on long
-nets, antennas (the route stage left out antenna repair), the routing markers
-that the shortened detailed routing left, clock slew at the typical corner,
-bus_clk insertion and the core_clk skew at the slow corner, the unbounded
-lockup-latch paths, and the sign-off checks that the whole run of F1 had not
-finished when this record was made (DRC, the RTL comparison, faults, goals
-and the record check). Routing finds 1,157 shorts and LVS 174, all from the
-router markers that the shortened detailed routing left. Trial T2 has
-already brought bus_clk within 0.08 ns of core_clk after the tree, and the run
-records in `runs/` give the cause found for each open item.
+filter (-2.62 ns in F2), whose nets between the bands above and below the
+history and holdover log run round those macros; a few hold misses
+(-0.061 ns); slew and capacitance on the same long nets; clock slew at the
+typical corner; core_clk's insertion delay and skew at the slow corner; and,
+from F1's whole run, routing, DRC and LVS until a whole run judges F2, and the
+checks that F1's whole run had not finished (the RTL comparison, faults, goals
+and the record check). The run records in `runs/` give the cause found for
+each open item and the next step.
 
 ## Using the repository
 
