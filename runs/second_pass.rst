@@ -234,6 +234,10 @@ since the route stage ended late in the working day.
    * - constrained
      - passed
      - the lockup paths now carry their 7.0 ns bound
+   * - routing
+     - passed
+     - 6 of 6 items besides the pending row; F1 had 1,157 shorts. The
+       router's checker skips some LEF58_ENCLOSURE rules of the LEF
    * - slack
      - open
      - setup -2.6237 ns in ``func`` at the slow corner,
