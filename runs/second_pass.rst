@@ -238,6 +238,15 @@ since the route stage ended late in the working day.
      - passed
      - 6 of 6 items besides the pending row; F1 had 1,157 shorts. The
        router's checker skips some LEF58_ENCLOSURE rules of the LEF
+   * - drc
+     - passed
+     - 3 of 3 items besides the pending row, without the kit's extra rules
+       (left out above 10,000 cells) and without the density check; the
+       SRAMs are the kit's black boxes
+   * - lvs
+     - passed
+     - 11 of 11 items besides the pending row; F1 had 174 shorts. The SRAMs
+       are the kit's black boxes
    * - slack
      - open
      - setup -2.6237 ns in ``func`` at the slow corner,

@@ -36,7 +36,8 @@ repair, and -2.07 ns after antenna repair, on nets of the clock filter that
 run round the history and holdover log. `signoff` ran on F2 for slack,
 electrical, clocks, constrained, routing, antenna, DRC and LVS, not whole;
 the rows below give F2's figures where a row names F2, and F1's whole run
-stands for the rest. Routing, antennas and the lockup-path bounds now pass; setup
+stands for the rest. Routing, DRC (without the kit's extra rules and the
+density check), LVS, antennas and the lockup-path bounds now pass; setup
 (-2.62 ns), a few hold paths (-0.061 ns), slew and capacitance on the same
 long nets, clock slew at the typical corner and core_clk's insertion and skew
 at the slow corner are open.
@@ -73,10 +74,9 @@ What is open, each with its figure in `signoff/pending`: setup in the clock
 filter (-2.62 ns in F2), whose nets between the bands above and below the
 history and holdover log run round those macros; a few hold misses
 (-0.061 ns); slew and capacitance on the same long nets; clock slew at the
-typical corner; core_clk's insertion delay and skew at the slow corner; and,
-from F1's whole run, DRC and LVS until a run judges F2, and the
-checks that F1's whole run had not finished (the RTL comparison, faults, goals
-and the record check). The run records in `runs/` give the cause found for
+typical corner; core_clk's insertion delay and skew at the slow corner; and a
+whole run on F2, since the checks that F1's whole run had not finished (the
+RTL comparison, faults, goals and the record check) have not run since. The run records in `runs/` give the cause found for
 each open item and the next step.
 
 ## Using the repository
