@@ -9,20 +9,29 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
 set kit_rc [read $stream]
 close $stream
-proc kit_resistance {text layer} {
-    if {![regexp -line "^set_layer_rc -layer $layer -resistance (\\S+)" $text -> ohms]} {
-        error "No resistance for $layer in the kit flow's setRC.tcl"
+proc kit_figure {text pattern} {
+    if {![regexp -line "^$pattern (\\S+)" $text -> value]} {
+        error "No match for '$pattern' in the kit flow's setRC.tcl"
     }
-    return $ohms
+    return $value
 }
-# Metal1: 0 um in the table, too little to fit; the kit flow's figure stands
-set_layer_rc -layer Metal2 -resistance [kit_resistance $kit_rc Metal2] -capacitance 1.49121E-04
-set_layer_rc -layer Metal3 -resistance [kit_resistance $kit_rc Metal3] -capacitance 1.93812E-04
-set_layer_rc -layer Metal4 -resistance [kit_resistance $kit_rc Metal4] -capacitance 1.91865E-04
-set_layer_rc -layer Metal5 -resistance [kit_resistance $kit_rc Metal5] -capacitance 1.97579E-04
-set_layer_rc -via Via1 -resistance 2.000E-02
-set_layer_rc -via Via2 -resistance 2.000E-02
-set_layer_rc -via Via3 -resistance 2.000E-02
-set_layer_rc -via Via4 -resistance 2.000E-02
-set_layer_rc -via TopVia1 -resistance 4.000E-03
-set_layer_rc -via TopVia2 -resistance 2.200E-03
+
+# Capacitance factor of each corner against the extraction (sign-off's slow and fast parasitics);
+# flow/eco.tcl scales its extracted parasitics by the same table
+set ::arran_cap_scale {slow 1.12 fast 0.88}
+foreach {corner scale} $::arran_cap_scale {
+    # Metal1: 0 um in the table, too little to fit; the kit flow's capacitance stands
+    set_layer_rc -corner $corner -layer Metal1 -resistance [kit_figure $kit_rc {set_layer_rc -layer Metal1 -resistance}] -capacitance [expr {$scale * [kit_figure $kit_rc {set_layer_rc -layer Metal1 -resistance \S+ -capacitance}]}]
+    set_layer_rc -corner $corner -layer Metal2 -resistance [kit_figure $kit_rc {set_layer_rc -layer Metal2 -resistance}] -capacitance [expr {$scale * 1.49121E-04}]
+    set_layer_rc -corner $corner -layer Metal3 -resistance [kit_figure $kit_rc {set_layer_rc -layer Metal3 -resistance}] -capacitance [expr {$scale * 1.93812E-04}]
+    set_layer_rc -corner $corner -layer Metal4 -resistance [kit_figure $kit_rc {set_layer_rc -layer Metal4 -resistance}] -capacitance [expr {$scale * 1.91865E-04}]
+    set_layer_rc -corner $corner -layer Metal5 -resistance [kit_figure $kit_rc {set_layer_rc -layer Metal5 -resistance}] -capacitance [expr {$scale * 1.97579E-04}]
+    set_wire_rc -corner $corner -signal -resistance [kit_figure $kit_rc {set_wire_rc -signal -resistance}] -capacitance [expr {$scale * [kit_figure $kit_rc {set_wire_rc -signal -resistance \S+ -capacitance}]}]
+    set_wire_rc -corner $corner -clock -resistance [kit_figure $kit_rc {set_wire_rc -clock -resistance}] -capacitance [expr {$scale * [kit_figure $kit_rc {set_wire_rc -clock -resistance \S+ -capacitance}]}]
+    set_layer_rc -corner $corner -via Via1 -resistance 2.000E-02
+    set_layer_rc -corner $corner -via Via2 -resistance 2.000E-02
+    set_layer_rc -corner $corner -via Via3 -resistance 2.000E-02
+    set_layer_rc -corner $corner -via Via4 -resistance 2.000E-02
+    set_layer_rc -corner $corner -via TopVia1 -resistance 4.000E-03
+    set_layer_rc -corner $corner -via TopVia2 -resistance 2.200E-03
+}

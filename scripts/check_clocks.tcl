@@ -99,7 +99,36 @@ if {$spef eq ""} {
     puts "note no SPEF given, so placement parasitics are estimated"
     estimate_parasitics -placement
 } else {
-    read_spef $spef
+    # The corner's capacitance factor against the extraction, as the flow's estimates and the
+    # sign-off parasitics apply it (flow/layer_rc.tcl)
+    set stream [open flow/layer_rc.tcl]
+    set layer_rc [read $stream]
+    close $stream
+    if {![regexp -line {^set ::arran_cap_scale \{([^\}]*)\}} $layer_rc -> scales] || ![dict exists $scales $corner]} {
+        stop "flow/layer_rc.tcl gives no capacitance factor for corner $corner"
+    }
+    set scale [dict get $scales $corner]
+    set scaled [file tempfile scaled_path check_clocks.spef]
+    set input [open $spef]
+    set found 0
+    while {[gets $input line] >= 0} {
+        if {!$found && $line eq "*C_UNIT 1 PF"} {
+            set line "*C_UNIT $scale PF"
+            set found 1
+        }
+        puts $scaled $line
+        if {$found} break
+    }
+    fcopy $input $scaled
+    close $input
+    close $scaled
+    if {!$found} {
+        file delete $scaled_path
+        stop "$spef has no '*C_UNIT 1 PF' line to scale"
+    }
+    puts "note capacitance of $spef scaled by $scale for the $corner corner"
+    read_spef $scaled_path
+    file delete $scaled_path
 }
 
 # Clock port behind a net, through buffers, inverters and clock gates

@@ -8,6 +8,11 @@ commands that the flow's estimates then use (flow/layer_rc.tcl). Only capacitanc
 resistance fit explains too little of the spread (R squared about 0.7 on run F1), so the kit flow's
 wire resistances stand, and the cuts take the sign-off extraction's resistances.
 
+Each analysis corner gets its own capacitance: the sign-off parasitics of the slow corner carry 1.12
+times the extracted capacitance and those of the fast corner 0.88 times (the C_UNIT of the SPEF files
+of run F2's sign-off run), so the fitted figures are scaled by the same factors. The placement
+estimate's single signal and clock wire figures (set_wire_rc) are scaled alike.
+
 Usage: fit_layer_rc.py NET_RC_CSV OUTPUT_TCL RUN_NAME
 """
 
@@ -18,6 +23,8 @@ import numpy as np
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 # Via resistances in ohms, as the sign-off extraction sets them on the technology's cut layers
 VIA_OHMS = {"Via1": 20.0, "Via2": 20.0, "Via3": 20.0, "Via4": 20.0, "TopVia1": 4.0, "TopVia2": 2.2}
+# Capacitance factor of each flow corner against the extraction, as the sign-off parasitics apply it
+CORNER_SCALE = {"slow": 1.12, "fast": 0.88}
 
 
 def read_table(path):
@@ -92,23 +99,38 @@ def main():
         "set stream [open $::env(PLATFORM_DIR)/setRC.tcl]",
         "set kit_rc [read $stream]",
         "close $stream",
-        "proc kit_resistance {text layer} {",
-        "    if {![regexp -line \"^set_layer_rc -layer $layer -resistance (\\\\S+)\" $text -> ohms]} {",
-        "        error \"No resistance for $layer in the kit flow's setRC.tcl\"",
+        "proc kit_figure {text pattern} {",
+        "    if {![regexp -line \"^$pattern (\\\\S+)\" $text -> value]} {",
+        "        error \"No match for '$pattern' in the kit flow's setRC.tcl\"",
         "    }",
-        "    return $ohms",
+        "    return $value",
         "}",
+        "",
+        "# Capacitance factor of each corner against the extraction (sign-off's slow and fast parasitics);",
+        "# flow/eco.tcl scales its extracted parasitics by the same table",
+        "set ::arran_cap_scale {" + " ".join(f"{c} {f}" for c, f in CORNER_SCALE.items()) + "}",
+        "foreach {corner scale} $::arran_cap_scale {",
     ]
     for index, layer in enumerate(LAYERS):
         cap = cap_fit[index]
+        resistance = f"[kit_figure $kit_rc {{set_layer_rc -layer {layer} -resistance}}]"
         if used[index] < 1000.0 or cap <= 0.0:
-            lines.append(f"# {layer}: {used[index]:.0f} um in the table, too little to fit; "
-                         "the kit flow's figure stands")
+            lines.append(f"    # {layer}: {used[index]:.0f} um in the table, too little to fit; "
+                         "the kit flow's capacitance stands")
+            lines.append(f"    set_layer_rc -corner $corner -layer {layer} -resistance {resistance} "
+                         f"-capacitance [expr {{$scale * [kit_figure $kit_rc "
+                         f"{{set_layer_rc -layer {layer} -resistance \\S+ -capacitance}}]}}]")
             continue
-        lines.append(f"set_layer_rc -layer {layer} -resistance [kit_resistance $kit_rc {layer}] "
-                     f"-capacitance {cap * 1e12:.5E}")
+        lines.append(f"    set_layer_rc -corner $corner -layer {layer} -resistance {resistance} "
+                     f"-capacitance [expr {{$scale * {cap * 1e12:.5E}}}]")
+    for kind in ("signal", "clock"):
+        lines.append(f"    set_wire_rc -corner $corner -{kind} "
+                     f"-resistance [kit_figure $kit_rc {{set_wire_rc -{kind} -resistance}}] "
+                     f"-capacitance [expr {{$scale * [kit_figure $kit_rc "
+                     f"{{set_wire_rc -{kind} -resistance \\S+ -capacitance}}]}}]")
     for via, ohms in VIA_OHMS.items():
-        lines.append(f"set_layer_rc -via {via} -resistance {ohms / 1000.0:.3E}")
+        lines.append(f"    set_layer_rc -corner $corner -via {via} -resistance {ohms / 1000.0:.3E}")
+    lines.append("}")
     with open(output, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     for index, layer in enumerate(LAYERS):
