@@ -58,14 +58,16 @@ sdc = ["constraints/shift.sdc"]
 [[fault]]
 name = "ring_macro_flipped"
 build = "openroad -no_init -exit tests/faults/flip_macro.tcl"
-command = "make check-plan"
+# The checks run straight on the planted database: through make, the copy's missing stage
+# stamps would rebuild the placement and overwrite it
+command = "env FLOW_RESULTS=build/flow/results/ihp-sg13g2/arran_ttr/base FLOW_REPORTS=build/flow/reports/ihp-sg13g2/arran_ttr/base openroad -no_init -exit -threads 4 scripts/check_plan.tcl"
 says = "planned MX"
-needs = ["build/flow/results/ihp-sg13g2/arran_ttr/base/3_place.odb"]
+needs = ["build/flow/results/ihp-sg13g2/arran_ttr/base/3_place.odb", "build/flow/reports/ihp-sg13g2/arran_ttr/base/synth_stat.txt"]
 
 [[fault]]
 name = "topmetal2_line_too_close"
 build = "openroad -no_init -exit tests/faults/tm2_close.tcl"
-command = "make check-tm2"
+command = "env CHECK_DB=build/flow/results/ihp-sg13g2/arran_ttr/base/3_place.odb openroad -no_init -exit -threads 4 scripts/check_tm2_spacing.tcl"
 says = "um apart over a run of"
 needs = ["build/flow/results/ihp-sg13g2/arran_ttr/base/3_place.odb"]
 
