@@ -25,9 +25,10 @@ PLACE_INPUTS     = $(STAMPS)/floorplan.done $(FLOW_SETTINGS) flow/io_pins.tcl fl
 CTS_INPUTS       = $(STAMPS)/place.done $(FLOW_SETTINGS) constraints/shift.sdc flow/pre_cts.tcl flow/scan_stitch.tcl flow/cts.tcl \
                    flow/shift_hold.tcl
 ROUTE_INPUTS     = $(STAMPS)/cts.done $(FLOW_SETTINGS) flow/route.mk flow/grt_layers.tcl flow/route_check.tcl
-GDS_INPUTS       = $(STAMPS)/route.done $(FLOW_SETTINGS)
+ECO_INPUTS       = $(STAMPS)/route.done $(FLOW_SETTINGS) flow/route.mk flow/grt_layers.tcl flow/eco.tcl flow/eco_extract.tcl
+GDS_INPUTS       = $(STAMPS)/eco.done $(FLOW_SETTINGS)
 
-.PHONY: all synth floorplan place cts route gds bench mutants signoff ci lane-count early check-plan check-chains check-tm2 picture FORCE
+.PHONY: all synth floorplan place cts route eco gds bench mutants signoff ci lane-count early check-plan check-chains check-tm2 picture FORCE
 
 all: gds
 
@@ -43,13 +44,15 @@ INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place     = $(PLACE_INPUTS)
 INPUTS_cts       = $(CTS_INPUTS)
 INPUTS_route     = $(ROUTE_INPUTS)
+INPUTS_eco       = $(ECO_INPUTS)
 INPUTS_gds       = $(GDS_INPUTS)
 
 $(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done
 $(STAMPS)/place.inputs: $(STAMPS)/floorplan.done
 $(STAMPS)/cts.inputs: $(STAMPS)/place.done
 $(STAMPS)/route.inputs: $(STAMPS)/cts.done
-$(STAMPS)/gds.inputs: $(STAMPS)/route.done
+$(STAMPS)/eco.inputs: $(STAMPS)/route.done
+$(STAMPS)/gds.inputs: $(STAMPS)/eco.done
 
 # Flow stages
 synth: $(STAMPS)/synth.done
@@ -79,6 +82,23 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 route: $(STAMPS)/route.done
 $(STAMPS)/route.done: $(STAMPS)/route.inputs
 	$(ORFS_ROUTE) do-route
+	cp $< $@
+
+# Repair on the extracted routed layout; the routed database is kept as 5_3_fillcell.odb
+eco: $(STAMPS)/eco.done
+$(STAMPS)/eco.done: $(STAMPS)/eco.inputs
+	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_before.spef $(RESULTS)/5_4_eco_after.spef
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_before \
+	    ARRAN_EXTRACT_DB=$(CURDIR)/$(RESULTS)/5_3_fillcell.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_4_eco_before.spef
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_4_eco_before.spef
+	test -s $(RESULTS)/5_4_eco.odb
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_after \
+	    ARRAN_EXTRACT_DB=$(CURDIR)/$(RESULTS)/5_4_eco.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_4_eco_after.spef
+	test -s $(RESULTS)/5_4_eco_after.spef
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_report \
+	    ARRAN_ECO_REPORT=$(CURDIR)/$(RESULTS)/5_4_eco.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_4_eco_after.spef
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	cp $< $@
 
 gds: $(STAMPS)/gds.done
