@@ -136,7 +136,7 @@ ones. Area is the design area (cells and macros) that the flow reports.
    * - F2
      - ``73f1636``
      - 3
-     - GDS, sign-off checks (not whole)
+     - GDS, whole sign-off run
      - -0.38 placed, +0.00 after the tree, -0.59 after global-route repair,
        -2.07 after antenna repair, -2.62 signed off (slow, func)
      - -108.3 signed off, 266 endpoints
@@ -145,9 +145,50 @@ ones. Area is the design area (cells and macros) that the flow reports.
      - 0 router markers after routing and two antenna rounds
      - 2,245,602 um2 (70%), hold cells 1.71%; wire capacitance fitted to F1's
        extraction; reserves 35/20/5/5% on Metal2 to Metal5
+   * - F2E
+     - ``0c516d9``
+     - 3
+     - ECO stage on F2's routed database; detailed routing stopped unconverged
+     - -2.62 read as sign-off reads it, -2.29 after sizing and pin swaps
+     - -103.9 to -3.9 (15 endpoints), before routing
+     - +0.060 before routing
+     - 0
+     - 1,630 router markers after 8 passes
+     - 917 nets routed again; 70 design-repair and 62 hold buffers
+   * - f3a
+     - ``cff3cc2`` and a trial floorplan
+     - 3
+     - placement
+     - -0.922 (F2's placement -0.733 on the same estimates)
+     - -38.1 (F2's -16.3)
+     - not run
+     - not run
+     - not run
+     - holdover log at the north edge; not taken
+   * - F3
+     - ``0c516d9``
+     - 3
+     - global route, stopped on overflow
+     - -0.39 placed, setup met after the tree's repair
+     - -1.17 placed
+     - +0.05 after the tree
+     - 32
+     - not run
+     - corner factors 1.12 and 0.88 on every estimate
+   * - F3B
+     - ``0c516d9`` and a trial floorplan
+     - 3
+     - global route, stopped on overflow
+     - -0.27 placed, setup met after the tree's repair
+     - -0.66 placed
+     - +0.06 after the tree
+     - 432
+     - not run
+     - 24 um placement blockages at the macros' inner ends; not taken
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
 trial" (T1, scan paths left out of its slack), "First full pass" (F1, with the
-trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2)
-and "Flow and plan checks on bad inputs".
+trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
+"Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
+and F3B) and "Flow and plan checks on bad inputs".

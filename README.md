@@ -19,28 +19,29 @@ south-west corner.
 
 ## Targets and measured results
 
-The design is **not signed off**. Run F1 took it to a routed, filled GDS and
-ran `signoff` whole on it, in both modes at both corners, and the checks that
-failed are listed in `signoff/pending` with their figures. The routing was
-stopped after four passes of the detailed router, so the layout still has
-routing markers.
+The design is **not signed off**. Run F2 (record "Second full pass" in
+`runs/`) took the frozen RTL to a routed, filled GDS, and `signoff` ran whole
+on it, in both modes at the slow, typical and fast corners (record "Sign-off
+run on F2, and the ECO stage"). The design has one hardened level, so this
+flat timing is the sign-off timing itself. 26 checks passed, among them the
+RTL comparison, the gate-level bench, power and drop, routing, antennas, DRC
+(without the kit's extra rules, which it leaves out above 10,000 cells, and
+without the density rules) and LVS. Setup (-2.62 ns), a few hold paths
+(-0.061 ns), slew and capacitance on long nets of the clock filter, and clock
+slew at the typical corner are open, each with its figure in
+`signoff/pending`; `runs/signoff.csv` holds that run's main figures. Its
+`faults` check failed on our own fault harness, which has since been mended
+(`signoff --only faults` catches both planted faults).
 
-Run F2 (record "Second full pass" in `runs/`) took the same RTL through the
-flow again with wire capacitance fitted to F1's extracted layout
-(`flow/layer_rc.tcl`, made by `scripts/fit_layer_rc.py`), larger global-route
-reserves, the tree changes and the bounded lockup paths. Its detailed routing
-converged to no markers after 15 passes, where F1's had stopped at 3,665,
-and the antenna repair after it left no violation. Global route showed the
-setup miss on the flow's own estimates for the first time: -0.59 ns after
-repair, and -2.07 ns after antenna repair, on nets of the clock filter that
-run round the history and holdover log. `signoff` ran on F2 for slack,
-electrical, clocks, constrained, routing, antenna, DRC and LVS, not whole;
-the rows below give F2's figures where a row names F2, and F1's whole run
-stands for the rest. Routing, DRC (without the kit's extra rules and the
-density check), LVS, antennas and the lockup-path bounds now pass; setup
-(-2.62 ns), a few hold paths (-0.061 ns), slew and capacitance on the same
-long nets, clock slew at the typical corner and core_clk's insertion and skew
-at the slow corner are open.
+That run showed that sign-off's slow-corner parasitics carry 1.12 times the
+extracted capacitance, and its fast-corner ones 0.88 times, while the flow
+used the extraction unscaled: the flow read -2.03 ns where sign-off read
+-2.62 ns on the same path. The flow's estimates (`flow/layer_rc.tcl`) and the
+clock target check now use the same factors. An ECO stage (`make eco`) now
+repairs on the extracted routed layout and routes only the changed nets again;
+on F2's routed database it took setup from -2.62 to -2.29 ns and hold to
++0.060 ns before routing, but its detailed routing was stopped unconverged
+(1,630 markers after 8 passes), so no layout of it has been signed off.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -48,16 +49,16 @@ at the slow corner are open.
 | Epoch tick to steering word | at most 417.75 ns | 235.3 ns (worst run) | bench, all twelve runs, `fbb0d83` |
 | Placed setup slack, slow corner, func | at least -0.36 ns | -0.38 ns with the fitted wire capacitance (missed); -0.14 ns on the kit flow's figures | F2, `73f1636`; P7, `6ed6dc0` |
 | Starting utilisation, outline | 54%, 1.3:1 | 54.20%, core 2,041.0 x 1,564.9 um (1.304:1), die 2,081.4 x 1,610.3 um | F1, `scripts/check_outline.tcl` |
-| Setup slack, all modes and corners | at least 0 | -2.62 ns, func, slow corner (missed); F1 -3.94 ns | F2, `signoff --only` |
-| Hold and removal slack, all modes and corners | at least 0 | -0.061 ns func and shift fast, 20 endpoints (missed); removal met | F2, `signoff --only` |
+| Setup slack, all modes and corners | at least 0 | -2.62 ns, func, slow corner (missed); F1 -3.94 ns | F2, whole `signoff` run |
+| Hold and removal slack, all modes and corners | at least 0 | -0.061 ns func and shift fast, 20 endpoints (missed); removal met | F2, whole `signoff` run |
 | Hold buffers and delay cells | at most 8% of cell area | 1.71% | F2, `scripts/check_hold_buffers.tcl` |
 | RTL lines and branches covered | at least 90% | 99.5% and 97.6% | `signoff --only coverage`, `fbb0d83`; passed again in F1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants`, `854e765` |
-| Clock insertion delay | at most 2.7 ns | 2.801 ns core_clk, slow corner (missed), other trees 2.620 ns or less; 1.282 ns worst at the fast corner | F2, `scripts/check_clocks.tcl` |
-| Clock skew per domain | at most 0.6 ns | 0.795 ns core_clk, slow corner (missed), other trees 0.385 ns or less; 0.341 ns at the fast corner | F2, `scripts/check_clocks.tcl` |
-| Skew across the four trees in shift | at most 0.6 ns | 0.795 ns slow (missed, core_clk's own), 0.341 ns fast | F2, `scripts/check_clocks.tcl` |
-| core_clk and bus_clk insertion difference | at most 0.3 ns | 0.146 ns slow, 0.021 ns fast | F2, `scripts/check_clocks.tcl` |
-| Static IR drop per rail | at most 3% | 0.09% on VDD and on VSS, at the workload's power | F1, `signoff` |
+| Clock insertion delay | at most 2.7 ns | 2.860 ns core_clk, slow corner with sign-off's capacitance factor (missed; 2.801 ns unscaled), bus_clk 2.607 ns; 1.282 ns worst at the fast corner (unscaled) | F2, `scripts/check_clocks.tcl` (`cff3cc2` for the slow figure) |
+| Clock skew per domain | at most 0.6 ns | 0.796 ns core_clk, slow corner (missed), other trees 0.387 ns or less; 0.341 ns at the fast corner (unscaled) | F2, `scripts/check_clocks.tcl` (`cff3cc2` for the slow figure) |
+| Skew across the four trees in shift | at most 0.6 ns | 0.795 ns slow (missed, core_clk's own; unscaled), 0.341 ns fast | F2, `scripts/check_clocks.tcl` |
+| core_clk and bus_clk insertion difference | at most 0.3 ns | 0.136 ns slow (0.146 ns unscaled), 0.021 ns fast | F2, `scripts/check_clocks.tcl` |
+| Static IR drop per rail | at most 3% | 0.086% (1.04 mV), at the workload's power of 113.9 mW | F2, whole `signoff` run |
 | TopMetal2 spacing beside wide lines | 5 um | 0 misses in 124 shapes (no line wider than 5 um) | F2, `scripts/check_tm2_spacing.tcl` |
 | Scan shift through every chain | every bit | 8 chains of 1,598 and 1,599 flops, 18 lockup latches, every bit exact | F2 netlist, `scripts/scan_shift.sh` |
 | Control outputs known after reset | no unknown | none unknown, RTL and final netlist | F2 netlist, `scripts/four_state.sh` |
@@ -74,9 +75,11 @@ What is open, each with its figure in `signoff/pending`: setup in the clock
 filter (-2.62 ns in F2), whose nets between the bands above and below the
 history and holdover log run round those macros; a few hold misses
 (-0.061 ns); slew and capacitance on the same long nets; clock slew at the
-typical corner; core_clk's insertion delay and skew at the slow corner; and a
-whole run on F2, since the checks that F1's whole run had not finished (the
-RTL comparison, faults, goals and the record check) have not run since. The run records in `runs/` give the cause found for
+typical corner; and core_clk's insertion delay and skew at the slow corner.
+Run F3, the first from synthesis with the corner factors, met setup after the
+tree's repair but stopped at global route with 32 overflows at the macros'
+inner ends, where F2 had none; the record "Sign-off run on F2, and the ECO
+stage" gives it and the trials after it. The run records in `runs/` give the cause found for
 each open item and the next step.
 
 ## Using the repository
@@ -98,7 +101,7 @@ TopMetal2 spacing rule on its grid (`scripts/check_tm2_spacing.tcl`), and
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | one flow stage each, rerun only when an input's content changes |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds` | one flow stage each, rerun only when an input's content changes; `eco` repairs on the extracted routed layout and routes the changed nets again |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make mutants` | the mutant runs through `signoff` |
 | `make early` | constraints against the limits on the placed database |
