@@ -121,3 +121,11 @@ max = 3.0
 [[goal]]
 figure = "bench_max_steer_latency_ns"
 max = 417.75
+
+# Outline fixed at RTL freeze: die 2,081.35 x 1,610.27 um, core 2,040.96 x 1,564.92 um (1.304:1),
+# starting utilisation 54.20%
+
+[[goal]]
+figure = "die_area_um2"
+min = 3350000
+max = 3353000
