@@ -16,10 +16,10 @@ RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.jso
 
 FLOW_SETTINGS    = flow/config.mk flow/strict_sdc.tcl flow/layer_rc.tcl constraints/func.sdc
 SYNTH_INPUTS     = $(RTL) design.json $(FLOW_SETTINGS)
-FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(FLOW_SETTINGS) flow/netlist.tcl flow/floorplan.tcl flow/macro_place.tcl \
+FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(FLOW_SETTINGS) flow/netlist.tcl flow/floorplan.tcl flow/macro_place.tcl flow/units.tcl \
                    flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl flow/make_tracks.tcl \
                    flow/fastroute.tcl flow/timing_check.tcl
-PLACE_INPUTS     = $(STAMPS)/floorplan.done $(FLOW_SETTINGS) flow/io_pins.tcl flow/global_place_check.tcl \
+PLACE_INPUTS     = $(STAMPS)/floorplan.done $(FLOW_SETTINGS) flow/io_pins.tcl flow/place_bands.tcl flow/units.tcl flow/global_place_check.tcl \
                    flow/place_check.tcl flow/pdn_check.tcl \
                    flow/timing_check.tcl
 CTS_INPUTS       = $(STAMPS)/place.done $(FLOW_SETTINGS) constraints/shift.sdc flow/pre_cts.tcl flow/scan_stitch.tcl flow/cts.tcl \

@@ -640,7 +640,7 @@ because the macros block Metal2 to Metal4 and Metal5 runs horizontally. It
 holds about 480 tracks on each of Metal2 and Metal4 at 0.42 um pitch (plan).
 Horizontal routes cross macros on Metal5 only. The keystream link sits in the
 pocket east of the keep-out, next to its pins, and the register block sits
-under the north edge between KS2 and KS3. Channels in front of a pin edge are
+under the north edge (between KS2 and KS3 at four lanes). Channels in front of a pin edge are
 at least 60 um deep.
 
 .. list-table:: Pins by edge
@@ -664,6 +664,114 @@ At five lanes a row with KS4 over lane 4 is added to the top of the west
 column, about 420 um of height, and the outline is recomputed. At three lanes
 KS3 and lane 3 are dropped from the top of the east column. The register block
 stays under the north edge in both cases.
+
+Bands
+~~~~~
+
+The first layouts sized the bands evenly, before synthesis, and the filter
+did not fit its band. In run F2 the filter held 27,972 cells (357,580 um2)
+but its band between the history and the holdover log held 0.31 mm2, so the
+placer spread it over three east bands and the middle column, and its worst
+path ran round the 784 um holdover log. From run F4 on, each band is sized
+from the synthesised area of the units that it holds, and each unit is held
+to its band during global placement.
+
+Synthesis is flat, so a unit is found from the names of its registers, which
+keep their RTL path (``u_clock_filter.*``, ``u_rx_front.g_lane[1].*`` and so
+on), and from their fan-in cones: a gate belongs to a unit when all its loads
+lie in that unit's cones. ``flow/units.tcl`` lists the paths of each unit.
+
+.. list-table:: Units and their bands (run F4's synthesis, scan flops in)
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - unit
+     - RTL paths
+     - cells
+     - area (um2)
+   * - lane 0, 1, 2
+     - ``u_rx_front.g_lane[n]``, lane and keystream buffer
+     - 10,399 to 10,465
+     - 218,283 to 218,969
+   * - filter
+     - ``u_clock_filter``, ``u_time_scale``, ``u_meas_store``
+     - 27,922
+     - 373,665
+   * - registers
+     - ``u_core_regs``, ``u_reg_axi``, bus and core reset synchronisers
+     - 8,939
+     - 243,424
+   * - packer and reader
+     - the rest of ``u_rx_front``, sample reset synchroniser
+     - 2,703
+     - 60,761
+   * - link
+     - ``u_link``, its synchronisers, sec reset synchroniser
+     - 451
+     - 11,536
+
+About 1.5% of the area (gates that feed two units) belongs to no unit. The
+macros keep their columns and order. Each band runs from its column's outer
+edge into the middle column, and a 100 um strip in the middle stays free of
+bands for the clock trunks and the buffers that repair adds. The west half
+holds lanes 0 and 2 and the packer and reader above the keep-out, with the
+link in a 100 um deep band east of the keep-out. The east half holds lane 1,
+the filter between the history and the holdover log, and the registers under
+the north edge. We choose the split between the halves so that every unit
+sees the same density, which is the cell area over its band less the macros
+in it:
+
+.. math::
+
+   d = \frac{A_\text{lane 0} + A_\text{front} + A_\text{lane 2}}{R_\text{west}}
+     = \frac{A_\text{lane 1} + A_\text{filter} + A_\text{registers}}{R_\text{east}}
+
+With the areas above this gives the split at x = 856.8 um and 957.1 um and
+d = 0.578. Each band's height is then its unit's area over d, plus its
+macros, over the band's width. In run F4 the bands are:
+
+.. list-table:: Bands at d = 0.578 (run F4)
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - band
+     - extent (um)
+     - macros in it
+   * - link
+     - x 400.2 to 856.8, y 22.7 to 122.7
+     - none
+   * - lane 0
+     - x 20.2 to 856.8, y 322.7 to 786.2, and east of the keep-out from y 122.7
+     - KS0
+   * - packer and reader
+     - x 20.2 to 856.8, y 786.2 to 1,028.2
+     - RING
+   * - lane 2
+     - x 20.2 to 856.8, y 1,028.2 to the north edge
+     - KS2
+   * - lane 1
+     - x 957.1 to 2,061.1, y 22.7 to 453.6
+     - KS1
+   * - filter
+     - x 957.1 to 2,061.1, y 453.6 to 1,207.4
+     - HIST, HOLD
+   * - registers
+     - x 957.1 to 2,061.1, y 1,207.4 to the north edge
+     - none
+
+The filter's band grows from 0.31 mm2 of free room in F2 to 0.65 mm2, and it
+now holds both macros that the filter uses. ``flow/macro_place.tcl`` derives
+the bands from the synthesised netlist at each run and keeps them on the
+block. ``flow/place_bands.tcl`` turns them into placement regions for global
+placement only, with every remaining cell given to the unit of most of its
+neighbours, because the legaliser treats a region as a fence that keeps every
+other cell out, buffers included. The plan check in CI then holds at least
+95% of each unit's cell area within 20 um of its band.
+
+The routing blockage of the keep-out reaches the die's west and south edges.
+In F2, 26 of the block's nets ran in the margin strips round the keep-out,
+which would have closed the fuse bank's routes to the chip. The sample pins
+stay north of the keep-out for the same reason.
 
 Power grid
 ----------

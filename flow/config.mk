@@ -60,8 +60,15 @@ export FASTROUTE_TCL       = $(PROJECT)/flow/fastroute.tcl
 export PRE_IO_PLACEMENT_TCL   = $(PROJECT)/flow/io_pins.tcl
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT)/flow/global_place_check.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT)/flow/place_check.tcl
-export PLACE_DENSITY          = 0.55
-export GPL_TIMING_DRIVEN      = 1
+# Global placement holds each unit to its band (flow/place_bands.tcl). The placer's target
+# density applies in every band, and the fullest band holds 58% by its count.
+export PRE_GLOBAL_PLACE_TCL   = $(PROJECT)/flow/place_bands.tcl
+export PLACE_DENSITY          = 0.60
+# Timing-driven placement rebuffers as it goes, and with the bands in place it found no legal
+# spot for a buffer on a net that crosses a band (RSZ-2008, wire step options empty), in kept and
+# in virtual repair alike. Placement weighs wire length and routability, and the resize step
+# after it repairs with the bands released.
+export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 export SETUP_SLACK_MARGIN     = 0.0

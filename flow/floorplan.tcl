@@ -13,8 +13,12 @@ set y1 [$core yMin]
 set x2 [expr {$x1 + round($keepout_width * $dbu)}]
 set y2 [expr {$y1 + round($keepout_height * $dbu)}]
 odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+
+# The routing blockage reaches the die edges: the chip routes to the fuse bank from outside, and
+# run F2 had 26 of the block's nets in the margin strips round the keep-out
+set die [$block getDieArea]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] [$die yMin] $x2 $y2
 }
 puts "Key-fuse keep-out: [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}] um"
 

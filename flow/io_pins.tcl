@@ -20,8 +20,12 @@ proc ports_matching {patterns} {
     return $names
 }
 
-# Samples on the west edge
-set_io_pin_constraint -region left:* -pin_names [ports_matching {smp_*}]
+# Samples on the west edge, clear of the key-fuse keep-out's routing blockage
+set die_y1 [expr {[[$block getDieArea] yMin] / double($dbu)}]
+set die_y2 [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set core_y1 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set_io_pin_constraint -region left:[expr {$core_y1 + 320.0}]-[expr {$die_y2 - 20.0}] \
+    -pin_names [ports_matching {smp_*}]
 
 # Keystream link on the south edge, east of the key-fuse bank
 set_io_pin_constraint -region bottom:400-[expr {$die_x2 - 20.0}] \

@@ -65,66 +65,144 @@ proc snap_up {value origin pitch} {
     return [expr {$origin + ceil(($value - $origin) / $pitch - 1e-6) * $pitch}]
 }
 
-# Column stacks from the bottom: macro, orientation, then the band above it. At three lanes
-# KS3 and lane 3 are dropped, and the band above HOLD reaches the north edge.
+# Bands sized from the synthesised area of the units that they hold
+#
+# Each column stacks macros and bands from the bottom. A band reaches from its column's outer
+# edge into the middle column, and a free strip between the two halves holds the gates shared by
+# several units and the clock trunks. The split x_west is set so that every unit sees the same
+# density of cells over the room that its band leaves beside the macros.
+if {[info exists keystream(3)]} {
+    error "Band sizing covers three lanes; a fourth lane needs its band added"
+}
+source $::env(ARRAN_FLOW)/units.tcl
 set ks0 $keystream(0)
 set ks1 $keystream(1)
 set ks2 $keystream(2)
-set ks3 [expr {[info exists keystream(3)] ? $keystream(3) : ""}]
-set east_free [expr {$core_y2 - $core_y1 - [macro_height $ks1] - [macro_height $history] - [macro_height $holdover]}]
-if {$ks3 ne ""} {
-    set east_free [expr {$east_free - [macro_height $ks3]}]
-}
-set lane_band [expr {$east_free / 3.0}]
-set west_free [expr {$core_y2 - $core_y1 - $keepout_height - [macro_height $ks0] \
-    - [macro_height $ring] - [macro_height $ks2]}]
-set reader_band [expr {$west_free - $lane_band}]
-if {$lane_band < $min_channel || $reader_band < $min_channel} {
-    error [format "Bands too short: lanes %.1f um, packer and reader %.1f um" $lane_band $reader_band]
-}
+set ring [lindex $ring 0]
+set history [lindex $history 0]
+set holdover [lindex $holdover 0]
+set strip 100.0
+set link_depth 100.0
+set keepout_width 380.0
 
-set west [list \
-    $ks0 MX $lane_band \
-    [lindex $ring 0] MX $reader_band \
-    $ks2 R0 0]
-set east [list \
-    $ks1 MX $lane_band \
-    [lindex $history 0] MX $lane_band \
-    [lindex $holdover 0] R0 $lane_band]
-if {$ks3 ne ""} {
-    lappend east $ks3 R0 0
+set unit_cells [::arran_unit_cells]
+foreach unit [dict keys $unit_cells] {
+    set area($unit) [::arran_cells_area [dict get $unit_cells $unit]]
 }
+proc macro_area {inst} {
+    return [expr {[macro_width $inst] * [macro_height $inst]}]
+}
+set west_cells [expr {$area(lane0) + $area(front) + $area(lane2)}]
+set east_cells [expr {$area(lane1) + $area(filter) + $area(registers)}]
+set west_macros [expr {[macro_area $ks0] + [macro_area $ring] + [macro_area $ks2]}]
+set east_macros [expr {[macro_area $ks1] + [macro_area $history] + [macro_area $holdover]}]
+set pocket_x [expr {$core_x1 + $keepout_width}]
+set pocket_height [expr {$keepout_height - $link_depth}]
+set above_keepout [expr {$core_y2 - $core_y1 - $keepout_height}]
 
-# West column from the keep-out up, flush with the west edge, KS2 flush with the north edge
-set y [expr {$core_y1 + $keepout_height}]
-foreach {inst orient band} $west {
-    set y [snap_up $y $core_y1 $row_height]
-    if {$inst eq $ks2} {
-        set y [snap_down [expr {$core_y2 - [macro_height $inst]}] $core_y1 $row_height]
+proc split_densities {x_west geometry} {
+    dict with geometry {}
+    set west_room [expr {($x_west - $core_x1) * $above_keepout + ($x_west - $pocket_x) * $pocket_height \
+        - $west_macros}]
+    set east_room [expr {($core_x2 - $x_west - $strip) * ($core_y2 - $core_y1) - $east_macros}]
+    return [list [expr {$west_cells / $west_room}] [expr {$east_cells / $east_room}]]
+}
+set geometry [dict create core_x1 $core_x1 core_x2 $core_x2 core_y1 $core_y1 core_y2 $core_y2 \
+    pocket_x $pocket_x pocket_height $pocket_height above_keepout $above_keepout strip $strip \
+    west_cells $west_cells east_cells $east_cells west_macros $west_macros east_macros $east_macros]
+set low [expr {$core_x1 + [macro_width $ks0]}]
+set high [expr {$core_x2 - [macro_width $ks1] - $strip}]
+lassign [split_densities $low $geometry] west_low east_low
+lassign [split_densities $high $geometry] west_high east_high
+if {$west_low < $east_low || $west_high > $east_high} {
+    error "Bands: no split of the middle column evens the densities"
+}
+for {set step 0} {$step < 50} {incr step} {
+    set x_west [expr {($low + $high) / 2.0}]
+    lassign [split_densities $x_west $geometry] west_density east_density
+    if {$west_density > $east_density} {
+        set low $x_west
+    } else {
+        set high $x_west
     }
+}
+set x_west [snap_down $x_west $core_x1 $site_width]
+set x_east [snap_up [expr {$x_west + $strip}] $core_x1 $site_width]
+set density [lindex [split_densities $x_west $geometry] 1]
+set west_width [expr {$x_west - $core_x1}]
+set east_width [expr {$core_x2 - $x_east}]
+
+# Band tops, snapped to rows
+set ks0_y [snap_up [expr {$core_y1 + $keepout_height}] $core_y1 $row_height]
+set lane0_top [expr {$ks0_y + ($area(lane0) / $density + [macro_area $ks0] \
+    - ($x_west - $pocket_x) * $pocket_height) / $west_width}]
+set ring_y [snap_up $lane0_top $core_y1 $row_height]
+set front_top [snap_up [expr {$ring_y + ($area(front) / $density + [macro_area $ring]) / $west_width}] \
+    $core_y1 $row_height]
+set ks2_y [snap_down [expr {$core_y2 - [macro_height $ks2]}] $core_y1 $row_height]
+set ks1_y $core_y1
+set history_y [snap_up [expr {$core_y1 + ($area(lane1) / $density + [macro_area $ks1]) / $east_width}] \
+    $core_y1 $row_height]
+set filter_top [expr {$history_y + ($area(filter) / $density + [macro_area $history] \
+    + [macro_area $holdover]) / $east_width}]
+set holdover_y [snap_down [expr {$filter_top - [macro_height $holdover]}] $core_y1 $row_height]
+set filter_top [expr {$holdover_y + [macro_height $holdover]}]
+foreach {name height} [list "lane 0" [expr {$ring_y - $ks0_y - [macro_height $ks0]}] \
+        "packer and reader" [expr {$front_top - $ring_y - [macro_height $ring]}] \
+        "lane 2" [expr {$ks2_y - $front_top}] \
+        "lane 1" [expr {$history_y - $ks1_y - [macro_height $ks1]}] \
+        "filter" [expr {$holdover_y - $history_y - [macro_height $history]}] \
+        "registers" [expr {$core_y2 - $filter_top}]] {
+    if {$height < $min_channel} {
+        error [format "Bands: the %s band is %.1f um, under %.0f um" $name $height $min_channel]
+    }
+}
+
+# Macros: west flush with the west edge, east flush with the east edge
+set east_x [snap_down [expr {$core_x2 - [macro_width $ks1]}] $core_x1 $site_width]
+set west [list $ks0 MX $ks0_y $ring MX $ring_y $ks2 R0 $ks2_y]
+set east [list $ks1 MX $ks1_y $history MX $history_y $holdover R0 $holdover_y]
+foreach {inst orient y} $west {
     place_macro -macro_name [$inst getName] -location [list $core_x1 $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
-    set y [expr {$y + [macro_height $inst] + $band}]
 }
-
-# East column from the south edge up, flush with the east edge, KS3 flush with the north edge
-set y $core_y1
-foreach {inst orient band} $east {
-    set y [snap_up $y $core_y1 $row_height]
-    if {$inst eq $ks3} {
-        set y [snap_down [expr {$core_y2 - [macro_height $inst]}] $core_y1 $row_height]
-    }
+foreach {inst orient y} $east {
     set x [snap_down [expr {$core_x2 - [macro_width $inst]}] $core_x1 $site_width]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
-    set y [expr {$y + [macro_height $inst] + $band}]
+}
+
+# Band of each unit, as rectangles in microns
+set link_top [expr {$core_y1 + $link_depth}]
+set keepout_top [expr {$core_y1 + $keepout_height}]
+set bands [dict create \
+    link      [list [list $pocket_x $core_y1 $x_west $link_top]] \
+    lane0     [list [list $pocket_x $link_top $x_west $keepout_top] [list $core_x1 $keepout_top $x_west $ring_y]] \
+    front     [list [list $core_x1 $ring_y $x_west $front_top]] \
+    lane2     [list [list $core_x1 $front_top $x_west $core_y2]] \
+    lane1     [list [list $x_east $core_y1 $core_x2 $history_y]] \
+    filter    [list [list $x_east $history_y $core_x2 $filter_top]] \
+    registers [list [list $x_east $filter_top $core_x2 $core_y2]]]
+
+# The bands stay on the block as properties; global placement takes them as regions
+# (flow/place_bands.tcl), and the plan check holds the placed units to them.
+puts [format "Bands: split at x %.2f and %.2f um, %.3f of each band's free room in cells" $x_west $x_east $density]
+dict for {unit rects} $bands {
+    odb::dbStringProperty_create $block "arran_band_$unit" $rects
+    set room 0.0
+    foreach rect $rects {
+        lassign $rect left bottom right top
+        set room [expr {$room + ($right - $left) * ($top - $bottom)}]
+    }
+    puts [format "Band %-9s %6d cells, %8.0f um2 in %8.0f um2 with its macros" $unit \
+        [llength [dict get $unit_cells $unit]] $area($unit) $room]
 }
 
 # Legality: inside the core, clear of the keep-out and of each other, pins on the planned edge
 set keepout_x2 [expr {[$core xMin] + round(380.0 * $dbu)}]
 set keepout_y2 [expr {[$core yMin] + round($keepout_height * $dbu)}]
 set placed {}
-foreach {inst orient band} [concat $west $east] {
+foreach {inst orient y} [concat $west $east] {
     lappend placed $inst
 }
 foreach inst $placed {

@@ -108,14 +108,15 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     set blocked 0
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
-        if {[[$box getTechLayer] getName] eq $layer && [covers_keepout $box]} {
+        if {[[$box getTechLayer] getName] eq $layer && [covers_keepout $box]
+            && [$box xMin] <= [$die xMin] && [$box yMin] <= [$die yMin]} {
             set blocked 1
         }
     }
     if {$blocked} {
-        pass "routing blockage over the keep-out on $layer"
+        pass "routing blockage over the keep-out to the die edges on $layer"
     } else {
-        fail "no routing blockage covers the keep-out on $layer"
+        fail "no routing blockage covers the keep-out and its margins to the die edges on $layer"
     }
 }
 set intruders {}
@@ -208,6 +209,9 @@ foreach bterm [$block getBTerms] {
         incr misplaced
     } elseif {$side eq "south" && $x / $dbu < 400.0} {
         fail [format "port %s at x = %.1f um, west of 400 um" $name [expr {$x / $dbu}]]
+        incr misplaced
+    } elseif {$side eq "west" && $y < $keep_y2} {
+        fail [format "port %s at y = %.1f um, beside the keep-out" $name [expr {$y / $dbu}]]
         incr misplaced
     }
     if {$edge eq "north"} {
@@ -313,6 +317,60 @@ dict for {column stack} $columns {
             fail "macro $name is not above the keep-out"
         }
         set previous $entry
+    }
+}
+
+# Units in their bands: at least 95% of each unit's synthesised cell area within 20 um of its
+# band, since legalisation and repair move cells a little after the bands have guided global
+# placement. Buffers that repair adds along long nets are left out, by their names.
+source [file join [file dirname [info script]] .. flow units.tcl]
+set bands [dict create]
+foreach {unit patterns} $::arran_units {
+    set property [odb::dbStringProperty_find $block "arran_band_$unit"]
+    if {$property eq "NULL"} {
+        fail "no band for unit $unit on the floorplan"
+    } else {
+        dict set bands $unit [$property getValue]
+    }
+}
+if {[dict size $bands] == [llength $::arran_units] / 2} {
+    set margin 20.0
+    dict for {unit insts} [::arran_unit_cells] {
+        set inside 0.0
+        set total 0.0
+        set strays 0
+        foreach inst $insts {
+            set master [$inst getMaster]
+            if {[$master isBlock] || ![regexp {^(_[0-9]+_|u_.*)$} [$inst getName]]} continue
+            set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set total [expr {$total + $area}]
+            set found 0
+            foreach rect [dict get $bands $unit] {
+                lassign $rect left bottom right top
+                if {$x >= $left - $margin && $x <= $right + $margin && $y >= $bottom - $margin && $y <= $top + $margin} {
+                    set found 1
+                    break
+                }
+            }
+            if {$found} {
+                set inside [expr {$inside + $area}]
+            } else {
+                incr strays
+            }
+        }
+        if {$total == 0.0} {
+            fail "unit $unit has no cells"
+            continue
+        }
+        set share [expr {100.0 * $inside / $total}]
+        if {$share < 95.0} {
+            fail [format "unit %s has %.1f%% of its cell area in its band, %d cells outside" $unit $share $strays]
+        } else {
+            pass [format "unit %s has %.1f%% of its cell area in its band" $unit $share]
+        }
     }
 }
 

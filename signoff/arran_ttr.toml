@@ -65,6 +65,13 @@ says = "planned MX"
 needs = ["build/flow/results/ihp-sg13g2/arran_ttr/base/3_place.odb", "build/flow/reports/ihp-sg13g2/arran_ttr/base/synth_stat.txt"]
 
 [[fault]]
+name = "unit_out_of_band"
+build = "openroad -no_init -exit tests/faults/unit_out_of_band.tcl"
+command = "env FLOW_RESULTS=build/flow/results/ihp-sg13g2/arran_ttr/base FLOW_REPORTS=build/flow/reports/ihp-sg13g2/arran_ttr/base openroad -no_init -exit -threads 4 scripts/check_plan.tcl"
+says = "cells outside"
+needs = ["build/flow/results/ihp-sg13g2/arran_ttr/base/3_place.odb", "build/flow/reports/ihp-sg13g2/arran_ttr/base/synth_stat.txt"]
+
+[[fault]]
 name = "topmetal2_line_too_close"
 build = "openroad -no_init -exit tests/faults/tm2_close.tcl"
 command = "env CHECK_DB=build/flow/results/ihp-sg13g2/arran_ttr/base/3_place.odb openroad -no_init -exit -threads 4 scripts/check_tm2_spacing.tcl"

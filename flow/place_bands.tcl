@@ -1,0 +1,83 @@
+# Unit bands as placement regions, for global placement only
+
+# The placer counts every placement blockage against every region, so the key-fuse keep-out
+# would leave the link's band with less than no room. It becomes an empty region instead, which
+# keeps cells out just the same, and flow/global_place_check.tcl puts the blockage back.
+source $::env(ARRAN_FLOW)/units.tcl
+set block [ord::get_db_block]
+
+# Port buffers go in here, ahead of the stage's own step, so that each joins its neighbours' band
+remove_buffers
+buffer_ports
+set ::env(DONT_BUFFER_PORTS) 1
+
+set dbu [$block getDbUnitsPerMicron]
+set blockages [$block getBlockages]
+if {[llength $blockages] != 1} {
+    error "Bands: expected the keep-out as the only placement blockage, found [llength $blockages]"
+}
+set keepout [[lindex $blockages 0] getBBox]
+set keepout_rect [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]]
+odb::dbStringProperty_create $block arran_keepout $keepout_rect
+odb::dbBlockage_destroy [lindex $blockages 0]
+set region [odb::dbRegion_create $block keepout]
+odb::dbBox_create $region {*}$keepout_rect
+
+lassign [::arran_assign_rest [::arran_unit_cells]] unit_cells rest
+set bands [dict create]
+dict for {unit cells} $unit_cells {
+    set property [odb::dbStringProperty_find $block "arran_band_$unit"]
+    if {$property eq "NULL"} {
+        error "Bands: no band for unit $unit on the floorplan"
+    }
+    dict set bands $unit [$property getValue]
+}
+
+# Cells that reach no unit, tie cells on output ports, join the band nearest their port
+foreach inst $rest {
+    set pin_x {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach bterm [$net getBTerms] {
+            lassign [$bterm getFirstPinLocation] found x y
+            if {$found} {
+                set pin_x [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            }
+        }
+    }
+    if {$pin_x eq ""} {
+        error "Bands: [$inst getName] reaches neither a unit nor a placed port"
+    }
+    lassign $pin_x x y
+    set nearest ""
+    dict for {unit rects} $bands {
+        foreach rect $rects {
+            lassign $rect left bottom right top
+            set dx [expr {max($left - $x, 0.0, $x - $right)}]
+            set dy [expr {max($bottom - $y, 0.0, $y - $top)}]
+            set distance [expr {hypot($dx, $dy)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $unit
+                set best $distance
+            }
+        }
+    }
+    dict lappend unit_cells $nearest $inst
+}
+
+dict for {unit cells} $unit_cells {
+    set region [odb::dbRegion_create $block $unit]
+    foreach rect [dict get $bands $unit] {
+        lassign $rect left bottom right top
+        odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+            [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+    }
+    set group [odb::dbGroup_create $region $unit]
+    foreach inst $cells {
+        if {![[$inst getMaster] isBlock]} {
+            $group addInst $inst
+        }
+    }
+    puts [format "Band %-9s %6d cells" $unit [llength $cells]]
+}
