@@ -690,27 +690,29 @@ lie in that unit's cones. ``flow/units.tcl`` lists the paths of each unit.
      - cells
      - area (um2)
    * - lane 0, 1, 2
-     - ``u_rx_front.g_lane[n]``, lane and keystream buffer
-     - 10,399 to 10,465
-     - 218,283 to 218,969
+     - ``u_rx_front.g_lane[n]`` (lane and keystream buffer), the reader's
+       stage for lane n, and the host's registers of channels 3n to 3n + 2
+     - 11,201 to 11,267
+     - 261,910 to 262,591
    * - filter
      - ``u_clock_filter``, ``u_time_scale``, ``u_meas_store``
      - 27,922
      - 373,665
    * - registers
-     - ``u_core_regs``, ``u_reg_axi``, bus and core reset synchronisers
-     - 8,939
-     - 243,424
+     - the rest of ``u_core_regs``, ``u_reg_axi``, bus and core reset
+       synchronisers
+     - 6,546
+     - 115,878
    * - packer and reader
      - the rest of ``u_rx_front``, sample reset synchroniser
-     - 2,703
-     - 60,761
+     - 2,553
+     - 56,350
    * - link
      - ``u_link``, its synchronisers, sec reset synchroniser
      - 451
      - 11,536
 
-About 1.5% of the area (gates that feed two units) belongs to no unit. The
+About 0.8% of the area (gates that feed two units) belongs to no unit. The
 macros keep their columns and order. Each band runs from its column's outer
 edge into the middle column, and a 100 um strip in the middle stays free of
 bands for the clock trunks and the buffers that repair adds. The west half
@@ -726,11 +728,11 @@ in it:
    d = \frac{A_\text{lane 0} + A_\text{front} + A_\text{lane 2}}{R_\text{west}}
      = \frac{A_\text{lane 1} + A_\text{filter} + A_\text{registers}}{R_\text{east}}
 
-With the areas above this gives the split at x = 856.8 um and 957.1 um and
-d = 0.578. Each band's height is then its unit's area over d, plus its
+With the areas above this gives the split at x = 952.3 um and 1,052.6 um and
+d = 0.580. Each band's height is then its unit's area over d, plus its
 macros, over the band's width. In run F4 the bands are:
 
-.. list-table:: Bands at d = 0.578 (run F4)
+.. list-table:: Bands at d = 0.580 (run F4)
    :header-rows: 1
    :widths: 22 38 40
 
@@ -738,35 +740,38 @@ macros, over the band's width. In run F4 the bands are:
      - extent (um)
      - macros in it
    * - link
-     - x 400.2 to 856.8, y 22.7 to 122.7
+     - x 400.2 to 952.3, y 22.7 to 122.7
      - none
    * - lane 0
-     - x 20.2 to 856.8, y 322.7 to 786.2, and east of the keep-out from y 122.7
+     - x 20.2 to 952.3, y 322.7 to 797.6, and east of the keep-out from y 122.7
      - KS0
    * - packer and reader
-     - x 20.2 to 856.8, y 786.2 to 1,028.2
+     - x 20.2 to 952.3, y 797.6 to 1,005.5
      - RING
    * - lane 2
-     - x 20.2 to 856.8, y 1,028.2 to the north edge
+     - x 20.2 to 952.3, y 1,005.5 to the north edge
      - KS2
    * - lane 1
-     - x 957.1 to 2,061.1, y 22.7 to 453.6
+     - x 1,052.6 to 2,061.1, y 22.7 to 567.0
      - KS1
    * - filter
-     - x 957.1 to 2,061.1, y 453.6 to 1,207.4
+     - x 1,052.6 to 2,061.1, y 567.0 to 1,388.9
      - HIST, HOLD
    * - registers
-     - x 957.1 to 2,061.1, y 1,207.4 to the north edge
+     - x 1,052.6 to 2,061.1, y 1,388.9 to the north edge
      - none
 
-The filter's band grows from 0.31 mm2 of free room in F2 to 0.65 mm2, and it
-now holds both macros that the filter uses. ``flow/macro_place.tcl`` derives
+The filter's band grows from 0.31 mm2 of free room in F2 to 0.64 mm2, and it
+now holds both macros that the filter uses. The host's channel registers sit
+with the lane that they feed: in F4's first placement they were in the
+register band under the north edge, and the lanes' rate buses ran across the
+block. ``flow/macro_place.tcl`` derives
 the bands from the synthesised netlist at each run and keeps them on the
 block. ``flow/place_bands.tcl`` turns them into placement regions for global
 placement only, with every remaining cell given to the unit of most of its
 neighbours, because the legaliser treats a region as a fence that keeps every
 other cell out, buffers included. The plan check in CI then holds at least
-95% of each unit's cell area within 20 um of its band.
+95% of each unit's synthesised cell area within 20 um of its band.
 
 The routing blockage of the keep-out reaches the die's west and south edges.
 In F2, 26 of the block's nets ran in the margin strips round the keep-out,
