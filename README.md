@@ -92,12 +92,15 @@ whether the design is signed off. The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the testbench, coverage and the mutants through `signoff run --only
-lock,design,bench,coverage,mutants`, the flow through global placement, the placed
-design against the floorplan and scan plan (`scripts/check_plan.tcl`), the
-TopMetal2 spacing rule on its grid (`scripts/check_tm2_spacing.tcl`), and
-`signoff run --early` on the placed database. It ends with a line
-`ci: N passed, N failed`.
+It runs the testbench alone first (`signoff run --only lock,design,bench`),
+then coverage and the mutants (`signoff run --only coverage,mutants`) beside
+the flow through detailed placement, and then, side by side, the placed design
+against the floorplan, the unit bands and the scan plan
+(`scripts/check_plan.tcl`), the TopMetal2 spacing rule on its grid
+(`scripts/check_tm2_spacing.tcl`), and `signoff run --early` on the placed
+database. The flow fails on an unconstrained endpoint, an unmatched
+constraint, an illegal macro or an unconnected supply. Each step's log is in
+`build/ci/`, and the run ends with a line `ci: N passed, N failed`.
 
 | target | what it does |
 |---|---|
