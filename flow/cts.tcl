@@ -133,6 +133,83 @@ if {[split_clock_fanout 8] > 0} {
     estimate_parasitics -placement
 }
 
+# The tree builder hangs some sinks straight on a branch net, hundreds of microns from its
+# driver: in run F2 237 clock pins sat over 100 um from their tree buffer, and the worst took
+# 277.7 ps of slew at the typical corner against 150 ps. Each such sink moves to the nearest leaf
+# buffer under the same branch that has room, or else gets a leaf buffer of its own beside it, so
+# it also arrives with its neighbours one level later.
+proc is_tree_buffer {inst} {
+    return [expr {[string match "clkbuf_*" [$inst getName]] && [[$inst findITerm X] getNet] ne "NULL"}]
+}
+proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {(abs($ax - $bx) + abs($ay - $by)) / 1000.0}]
+}
+proc move_far_sinks {max_distance limit} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    set moved 0
+    set added 0
+    foreach net [$block getNets] {
+        set output [$net getFirstOutput]
+        if {$output eq "NULL" || ![is_tree_buffer [$output getInst]]} continue
+        set driver [$output getInst]
+        set children {}
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $output} continue
+            set inst [$iterm getInst]
+            if {[string match "clk*" [$inst getName]] && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+                if {[is_tree_buffer $inst]} {
+                    lappend children $inst
+                }
+            } elseif {[distance $inst $driver] > $max_distance} {
+                lappend far $iterm
+            }
+        }
+        if {[llength $children] == 0 || [llength $far] == 0} continue
+        foreach iterm $far {
+            set inst [$iterm getInst]
+            set best ""
+            foreach child $children {
+                set leaf [[$child findITerm X] getNet]
+                if {[llength [$leaf getITerms]] - 1 >= $limit} continue
+                if {$best eq "" || [distance $child $inst] < [distance $best $inst]} {
+                    set best $child
+                }
+            }
+            if {$best ne "" && [distance $best $inst] <= $max_distance} {
+                $iterm disconnect
+                $iterm connect [[$best findITerm X] getNet]
+                incr moved
+                continue
+            }
+            set suffix 0
+            while {[$block findInst "clkbuf_far_$suffix"] ne "NULL"} {
+                incr suffix
+            }
+            set buffer [odb::dbInst_create $block $master "clkbuf_far_$suffix"]
+            set leaf [odb::dbNet_create $block "clkbuf_far_${suffix}_out"]
+            $leaf setSigType CLOCK
+            $iterm disconnect
+            $iterm connect $leaf
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $leaf
+            lassign [$inst getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            incr added
+        }
+    }
+    puts "Far clock sinks: $moved moved to a leaf buffer, $added given their own"
+    return [expr {$moved + $added}]
+}
+if {[move_far_sinks 80.0 8] > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # The port's driving cell is weak, and its wire to the tree's first buffers cost 0.4 to 0.6 ns,
 # so a strong buffer at each clock port takes that wire over.
 set corner [lindex $::env(CORNERS) 0]

@@ -32,6 +32,32 @@ foreach inst $synchroniser {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
+
+# Each clock gate goes to the centre of the registers that it clocks. The placer weighs neither
+# the gate's clock input nor its wide output net, so in run F4 a lane's gate could sit at the edge
+# of its band, and the tree behind it spanned the band from there (core_clk 2.46 to 3.26 ns at
+# the slow corner before the port buffer).
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set output [$inst findITerm GCLK]
+    if {[$output getNet] eq "NULL"} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {$iterm eq $output} continue
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        incr sum_x $sink_x
+        incr sum_y $sink_y
+        incr count
+    }
+    if {$count == 0} continue
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+    incr gates
+}
+puts "Clock gates moved to the centre of their registers: $gates"
 detailed_placement
 
 source $::env(ARRAN_FLOW)/scan_stitch.tcl

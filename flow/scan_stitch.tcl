@@ -181,6 +181,20 @@ proc place_near {inst other} {
     $inst setPlacementStatus PLACED
 }
 
+# A scan port's buffer stands at the port, so the port sees one small input and the long wire to
+# the chain is driven from inside. Placed by the first or last flop instead, the buffers left
+# 690 to 1,080 um of wire on the scan_in pins of run F2, and the block's Liberty view missed their
+# hold times by up to 95 ps.
+proc place_at_port {inst port} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 5000)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 3780)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
 proc lockup_latch {chain hop from} {
     set block [ord::get_db_block]
     set name "scan_lockup_${chain}_${hop}"
@@ -211,7 +225,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [$input_buffer findITerm A] connect [$input_port getNet]
     set shift_net [odb::dbNet_create $block "scan_in_${chain}_buffered"]
     [$input_buffer findITerm X] connect $shift_net
-    place_near $input_buffer [lindex $flop_order 0]
+    place_at_port $input_buffer $input_port
 
     set previous ""
     set hop 0
@@ -242,7 +256,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set output_buffer [odb::dbInst_create $block $buffer_master "scan_out_${chain}_buffer"]
     [$output_buffer findITerm A] connect $shift_net
     [$output_buffer findITerm X] connect $port_net
-    place_near $output_buffer $previous
+    place_at_port $output_buffer $output_port
 
     lappend lengths [llength $flop_order]
     puts "Chain $chain: [llength $flop_order] flops, $hop lockup latches"
