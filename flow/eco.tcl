@@ -35,11 +35,6 @@ if {![info exists ::arran_cap_scale]} {
     error "ECO: the layer parasitics file sets no per-corner capacitance factors"
 }
 
-# The global router follows every change from here on, to route the changed nets again
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
-
 # Parasitics of the routed layout from flow/eco_extract.tcl's session (ARRAN_EXTRACT_SPEF), read
 # at each corner with that corner's capacitance factor. Nets that repair changes take the layer
 # estimates.
@@ -132,47 +127,113 @@ foreach inst $locked {
 }
 check_placement
 
-# Wires of every net whose pins changed or moved are routed again
+# Nets whose pins changed or moved
 set nets_after [::arran_nets]
-set rerouted 0
-set ::arran_rerouted {}
+set changed {}
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [dict get $nets_after $name]} {
         continue
     }
+    lappend changed $net
+    set is_changed($name) 1
+}
+puts "ECO: nets to route again: [llength $changed]"
+set unrouted_before {}
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+        lappend unrouted_before [$net getName]
+    }
+}
+
+# Global route of the changed nets
+#
+# global_route -end_incremental deletes the detailed wires of every net that it holds dirty.
+# A session open during repair holds dirty each net of every cell that repair tried and undid,
+# which on run F2 took the wires of 794 nets whose pins never changed, and detailed routing
+# started from 23,051 markers. So the session opens only now, and each changed net is marked
+# by taking a pin off and putting it back. A session opened after repair does not route the
+# nets that repair made, so those are made again inside it.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+set block [ord::get_db_block]
+foreach net $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    lappend ::arran_rerouted $net
-    incr rerouted
+    set name [$net getName]
+    set iterms [$net getITerms]
+    if {[dict exists $nets_before $name]} {
+        foreach iterm [lrange $iterms 0 0] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        continue
+    }
+    set bterms [$net getBTerms]
+    set type [$net getSigType]
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    foreach bterm $bterms {
+        $bterm connect $net
+    }
 }
-puts "ECO: nets to route again: $rerouted"
-
-
 global_route -end_incremental -resistance_aware
+set changed [lmap name [array names is_changed] {$block findNet $name}]
 
+# Global route also moves a few unchanged nets and deletes their wires (22 long nets driven by
+# wire buffers on run F2), so those are routed again with the changed nets
+set moved 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    set name [$net getName]
+    if {$name in $unrouted_before} continue
+    if {![info exists is_changed($name)]} {
+        lappend changed $net
+        incr moved
+    }
+}
+puts "ECO: unchanged nets that global route moved: $moved"
+foreach net $changed {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+        error "ECO: net [$net getName] has lost its wire and has no route guides"
+    }
+}
 
-proc ::arran_detailed_route {} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-    set stream [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+# Detailed routing
+#
+# The router keeps the wires of untouched nets for its first three passes and then works only
+# where markers remain. It stops after pass 16 because pass 17 rips up every net of the die.
+# Its report every 2 passes shows where markers stay.
+proc ::arran_detailed_route {stem} {
+    set report $::env(REPORTS_DIR)/$stem.rpt
+    detailed_route -output_drc $report -drc_report_iter_step 2 -droute_end_iter 16 -verbose 1
+    set stream [open $report]
     set markers [regexp -all -line {^\s*violation type:} [read $stream]]
     close $stream
     puts "ECO: detailed routing left $markers markers"
+    if {$markers > 0} {
+        error "ECO: detailed routing left $markers markers ($report)"
+    }
 }
-::arran_detailed_route
+::arran_detailed_route 5_4_eco_drc
 
-# Antenna repair on the routed-again nets, each round routed again
+# Antenna repair, each round routed again
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     repair_antennas
-    ::arran_detailed_route
     incr rounds
+    ::arran_detailed_route 5_4_eco_drc_antenna$rounds
 }
 if {[check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]} {
-    puts "ECO: antenna violations remain after $rounds rounds"
+    error "ECO: antenna violations remain after $rounds rounds"
 }
 
 filler_placement $::env(FILL_CELLS)
