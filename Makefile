@@ -106,6 +106,9 @@ $(STAMPS)/gds.done: $(STAMPS)/gds.inputs
 	$(ORFS) do-finish do-gds
 	cp $< $@
 
+# Hand-off views
+include views.mk
+
 # Sign-off runs
 bench:
 	signoff run signoff/arran_ttr.toml --only lock,design,bench --out build/signoff_bench

@@ -38,5 +38,8 @@ step plan env FLOW_RESULTS="$results" FLOW_REPORTS=build/flow/reports/ihp-sg13g2
 step scan_shift bash scripts/scan_shift.sh "$results/6_final.v"
 step four_state bash scripts/four_state.sh "$results/6_final.v"
 
+# Hand-off views from the final database, each with its own check, and the hold-buffer report
+step views make views
+
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -110,6 +110,7 @@ constraint, an illegal macro or an unconnected supply. Each step's log is in
 | `make early` | constraints against the limits on the placed database |
 | `make check-plan` | the placed design against the floorplan and scan plan |
 | `make check-tm2` | TopMetal2 spacing beside lines wider than 5 um |
+| `make views` | hand-off views from the final database into `build/views`: GDS, netlists with the scan description, SDC per mode, SPEF and Liberty per corner, LEF abstract, and the hold-buffer report, each with its check; `make views-faults` plants a fault for each check |
 | `make picture` | the placed and routed layout pictures |
 | `make lane-count` | trial synthesis at three, four and five lanes |
 | `make signoff` | every stage to GDS, then `scripts/signoff.sh`: the whole `signoff` run, and our own checks on the final layout |
