@@ -19,39 +19,39 @@ south-west corner.
 
 ## Targets and measured results
 
-The design is **not signed off**. Run F2 (record "Second full pass" in
-`runs/`) took the frozen RTL to a routed, filled GDS, and `signoff` ran whole
-on it, in both modes at the slow, typical and fast corners (record "Sign-off
-run on F2, and the ECO stage"). The design has one hardened level, so this
-flat timing is the sign-off timing itself. 26 checks passed, among them the
-RTL comparison, the gate-level bench, power and drop, routing, antennas, DRC
-(without the kit's extra rules, which it leaves out above 10,000 cells, and
-without the density rules) and LVS. Setup (-2.62 ns), a few hold paths
-(-0.061 ns), slew and capacitance on long nets of the clock filter, and clock
-slew at the typical corner are open, each with its figure in
-`signoff/pending`; `runs/signoff.csv` holds that run's main figures. Its
-`faults` check failed on our own fault harness, which has since been mended
-(`signoff --only faults` catches both planted faults).
+The design is **not signed off**, and release 1.0 has not been made. The
+latest routed layout is run F2 (record "Second full pass" in `runs/`): it
+took the frozen RTL to a routed, filled GDS, and `signoff` ran whole on it in
+both modes at the slow, typical and fast corners (record "Sign-off run on F2,
+and the ECO stage"). The design has one hardened level, so this flat timing is
+the sign-off timing itself. 26 checks passed, among them the RTL comparison,
+the gate-level bench, power and drop, routing, antennas, DRC (without the
+kit's extra rules, which it leaves out above 10,000 cells, and without the
+density rules) and LVS. Setup, a few hold paths, slew and capacitance on long
+nets of the clock filter, and clock slew at the typical corner are open, each
+with its figure in `signoff/pending`; `runs/signoff.csv` holds that run's main
+figures. The figures below are F2's unless a row names another run.
 
-That run showed that sign-off's slow-corner parasitics carry 1.12 times the
-extracted capacitance, and its fast-corner ones 0.88 times, while the flow
-used the extraction unscaled: the flow read -2.03 ns where sign-off read
--2.62 ns on the same path. The flow's estimates (`flow/layer_rc.tcl`) and the
-clock target check now use the same factors. An ECO stage (`make eco`) now
-repairs on the extracted routed layout and routes only the changed nets again;
-on F2's routed database it took setup from -2.62 to -2.29 ns and hold to
-+0.060 ns before routing, but its detailed routing was stopped unconverged
-(1,630 markers after 8 passes), so no layout of it has been signed off.
+Since F2 the floorplan's bands are derived from the synthesised area of the
+units that they hold, and global placement holds each unit to its band (run
+F4, record "Run F4: bands sized from the units, and the clock tree"). The
+banded placement cannot use the placer's timing-driven mode, which stops on
+the regions, and F4 reached the tree at -1.51 ns after repair where F3, with
+no bands, had met setup. F4 has not been routed. The ECO stage now routes only
+the nets that it changes (939 on F2's database instead of 1,711), but it has
+not yet converged within an hour. `make views` builds every hand-off view,
+each with its check; on F2 the Liberty views miss the flat timing at
+`scan_in[7:0]`, whose cause is fixed in the flow but not yet on a routed
+layout.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | Busy core cycles per sample | at most 3.0 | 3.0 | bench `test=workload`, `fbb0d83` |
 | Epoch tick to steering word | at most 417.75 ns | 235.3 ns (worst run) | bench, all twelve runs, `fbb0d83` |
-| Placed setup slack, slow corner, func | at least -0.36 ns | -0.38 ns with the fitted wire capacitance (missed); -0.14 ns on the kit flow's figures | F2, `73f1636`; P7, `6ed6dc0` |
 | Starting utilisation, outline | 54%, 1.3:1 | 54.20%, core 2,041.0 x 1,564.9 um (1.304:1), die 2,081.4 x 1,610.3 um | F1, `scripts/check_outline.tcl` |
 | Setup slack, all modes and corners | at least 0 | -2.62 ns, func, slow corner (missed); F1 -3.94 ns | F2, whole `signoff` run |
 | Hold and removal slack, all modes and corners | at least 0 | -0.061 ns func and shift fast, 20 endpoints (missed); removal met | F2, whole `signoff` run |
-| Hold buffers and delay cells | at most 8% of cell area | 1.71% | F2, `scripts/check_hold_buffers.tcl` |
+| Hold buffers and delay cells | at most 8% of cell area | 1.71% (1,754 cells; none on an SRAM read path or the lane accumulator loop) | F2, `scripts/hold_buffer_report.tcl` through `make views`, `0964a13` |
 | RTL lines and branches covered | at least 90% | 99.5% and 97.6% | `signoff --only coverage`, `fbb0d83`; passed again in F1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants`, `854e765` |
 | Clock insertion delay | at most 2.7 ns | 2.860 ns core_clk, slow corner with sign-off's capacitance factor (missed; 2.801 ns unscaled), bus_clk 2.607 ns; 1.282 ns worst at the fast corner (unscaled) | F2, `scripts/check_clocks.tcl` (`cff3cc2` for the slow figure) |
