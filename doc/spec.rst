@@ -810,6 +810,67 @@ scheduled up to 0.3 ns early, which helps both the read path and the macro
 input hold, and they stay inside the 0.6 ns window. Leaves drive at most eight
 sinks, as the kit's Liberty requires.
 
+core_clk's tree is the deep one, and it sets the insertion target of the
+others. It is built in this order, in ``flow/pre_cts.tcl`` and
+``flow/cts.tcl``:
+
+#. Each clock gate is placed at the centre of the registers that it clocks.
+   The placer weighs neither the gate's clock input nor its wide output, so a
+   lane's gate could sit at the edge of its band.
+#. The tree builder makes an H-tree of ``sg13g2_buf_16`` with buffers at most
+   400 um apart, from the port to every clock gate and ungated register, and
+   a subtree behind each gate. It treats each gate as a sink whose insertion
+   is that of its subtree and delays the ungated registers to match (F4: ten
+   delay buffers, 1.0 ns, before core_clk's register tree).
+#. Tree buffers with more than eight loads have their loads split by place,
+   and sinks that hang on a branch net more than 80 um from its driver move to
+   the nearest leaf buffer with room or get one of their own, which keeps
+   clock-pin slew within 150 ps at the typical corner.
+#. A strong buffer at each clock port takes over the port's wire, and the
+   small trees get delay buffers at the root until their mid-point arrival
+   is within half a buffer of core_clk's.
+
+There are three kinds of gated subtree. A lane's gate (1,175 registers) and
+each bank's gate (240) sit behind one gate level, the filter's behind one, and
+the host's byte registers behind three in series (configuration, channel
+commit and byte gates, eight registers each). The latest sinks are the byte
+registers (3.16 ns in a trial on F4's placement, before the port buffer) and
+the earliest a lane's (2.38 ns). Without the builder's delay buffers the
+ungated registers arrived at 1.65 ns and a lane's gated registers at 3.12 ns,
+so the gated subtrees set the insertion delay, and the delay buffers, in
+steps of about 0.1 ns, lift the ungated registers up to them.
+
+.. list-table:: core_clk at the slow corner by run (the flow's estimates, without sign-off's capacitance factor unless named)
+   :header-rows: 1
+   :widths: 12 44 22 22
+
+   * - run
+     - tree change
+     - insertion (ns)
+     - skew (ns)
+   * - F1
+     - first tree, root buffers untrimmed
+     - 3.008 (bus_clk)
+     - 0.687
+   * - F2
+     - root buffers trimmed, fanout split
+     - 2.860 with the factor
+     - 0.796 with the factor
+   * - F3
+     - corner factors on every estimate
+     - 2.94
+     - 0.86
+   * - F4
+     - bands, gates at the centre of their registers, far sinks moved
+     - 2.97
+     - 0.71
+
+Neither target is met yet at the slow corner. At the fast corner every tree
+meets both (F4: core_clk 1.04 to 1.45 ns). The next step is to make the
+gated subtrees shallower: a lane's gate drives 1,175 registers through four
+buffer levels, and a gate cloned for each bank of registers near them would
+drive a quarter of that from the middle of its group.
+
 Timing budget
 -------------
 
