@@ -147,6 +147,33 @@ miss.
 database) shows the banded placement: the west and east halves, the empty
 middle strip, and the dense rows along the macros' pin edges.
 
+Global route of F4b
+-------------------
+
+F4b, whose timing-driven pass had undone the bands, was taken on to global
+routing as a trial of the new macro rows with a placement like F3's. It ended
+on ``[ERROR GRT-0116] Global routing finished with congestion`` after 30 extra
+iterations (31 min on 6 threads):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          379306        211505           55.76%             0 /  2 / 26
+   Metal3          653135        370600           56.74%             2 /  1 / 33
+   Metal4          589304        157842           26.78%             1 /  2 / 55
+   Metal5          731185        195559           26.75%             2 /  1 / 39
+   Total          2352930        935506           39.76%             5 /  6 / 153
+   [INFO GRT-0018] Total wirelength: 8811280 um
+
+Of the 146 congested cells in its report, 46 have no capacity at all (over
+the macros' last microns, as in F3), and nearly all lie in one corridor,
+x 650 to 1,300 um and y 650 to 850 um, between the ring's inner end and the
+history's. The nets there include the host's channel registers of lane 0 and
+their byte clocks, which F4b had drawn out of lane 0's band into the middle,
+and the filter's nets. F3 overflowed at 32 cells, F2 at none. This is the
+traffic that the bands are meant to keep apart, so it does not judge the
+banded placement, which has not been routed.
+
 What failed or was not run
 --------------------------
 

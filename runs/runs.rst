@@ -6,6 +6,14 @@ in ``func`` mode: with ideal clocks as the placement stage reports it for the
 placement runs, and as each stage or the sign-off run reports it for the later
 ones. Area is the design area (cells and macros) that the flow reports.
 
+The flow's own gate at placement is a setup slack of at least -0.36 ns (5% of
+the core period) at the slow corner in ``func`` mode, with scan flops, clock
+gates, OCV and uncertainty in: P6 read +0.015 ns and P7 -0.14 ns on the kit
+flow's wire figures, F2 -0.38 ns on the fitted ones (missed), F3 -0.39 ns
+with the corner factors (missed) and F4b -0.05 ns. F4's banded placement runs
+without the timing-driven passes, so its placed figure (-7.84 ns) is before
+any timing repair and is not comparable.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 12 6 12 9 9 8 9 7 22
@@ -185,10 +193,52 @@ ones. Area is the design area (cells and macros) that the flow reports.
      - 432
      - not run
      - 24 um placement blockages at the macros' inner ends; not taken
+   * - F4a
+     - before ``2e4f4fa``
+     - 3
+     - placement
+     - -8.53 placed, before any timing repair
+     - -4,105 placed
+     - not run
+     - not run
+     - not run
+     - bands from the units' area; channel registers in the register band
+   * - F4
+     - ``2e4f4fa``, tree from ``52ef511``
+     - 3
+     - tree
+     - -7.84 placed before repair; -1.51 after the tree's repair, -3.30 in
+       its report
+     - -3,942 placed
+     - +0.06 after the tree (882 hold buffers)
+     - not run
+     - not run
+     - the flow's settings from here on; every unit in its band (lowest 95.7%)
+   * - F4b
+     - F4 and a timing-driven pass
+     - 3
+     - global route (trial)
+     - -0.05 placed; +0.11 after the tree's repair
+     - -0.09 placed
+     - +0.06 after the tree (1,200 hold buffers)
+     - 153 (GRT-0116)
+     - not run
+     - units left their bands (packer and reader 5%); not taken
+   * - F4c, F4d
+     - F4 and a timing-driven pass from a higher density penalty
+     - 3
+     - placement
+     - -1.65 and -2.35 placed
+     - -2.81 and -149.5 placed
+     - not run
+     - not run
+     - not run
+     - units 18 to 93% in their bands; not taken
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
 trial" (T1, scan paths left out of its slack), "First full pass" (F1, with the
 trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
 "Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
-and F3B) and "Flow and plan checks on bad inputs".
+and F3B), "Run F4: bands sized from the units, and the clock tree" (F4a to
+F4d) and "Flow and plan checks on bad inputs".

@@ -67,20 +67,30 @@ layout.
 What is closed: the specification, the RTL at full size with three lanes,
 the testbench (twelve runs, all passing), coverage and mutants, the
 equivalence of the final netlist with the synthesised one, the crossing
-schemes, the gate-level bench runs, the power grid and its drop, and the
-sign-off constraints. The RTL is frozen at `cbbf5ed` (see the "First full pass"
-record in `runs/`).
+schemes, the gate-level bench runs, the power grid and its drop, the
+sign-off constraints, the floorplan's bands and their check in CI, the
+hand-off views with their checks, the hold-buffer report and the integration
+notes. The RTL is frozen at `cbbf5ed` (see the "First full pass" record in
+`runs/`).
 
-What is open, each with its figure in `signoff/pending`: setup in the clock
-filter (-2.62 ns in F2), whose nets between the bands above and below the
-history and holdover log run round those macros; a few hold misses
-(-0.061 ns); slew and capacitance on the same long nets; clock slew at the
-typical corner; and core_clk's insertion delay and skew at the slow corner.
-Run F3, the first from synthesis with the corner factors, met setup after the
-tree's repair but stopped at global route with 32 overflows at the macros'
-inner ends, where F2 had none; the record "Sign-off run on F2, and the ECO
-stage" gives it and the trials after it. The run records in `runs/` give the cause found for
-each open item and the next step.
+What is open, each with its figure in `signoff/pending` (keys `slack`,
+`electrical`, `clocks`, `clock_targets` and `views`):
+
+- setup in the clock filter (-2.62 ns in F2), whose nets ran round the
+  history and holdover log, and a few hold misses (-0.061 ns);
+- slew and capacitance on the same long nets;
+- clock slew at the typical corner, and core_clk's insertion delay and skew
+  at the slow corner;
+- the Liberty views at `scan_in[7:0]` on F2.
+
+The banded placement (F4) keeps the units in their bands but has lost the
+placer's timing-driven passes, and reached the tree at -1.51 ns after repair;
+getting those repairs back without losing the bands is the next step, before
+a banded run is routed. The record "Run F4: bands sized from the units, and
+the clock tree" gives the trials, including F4b's global route (153
+overflows in one corridor between the ring's and the history's inner ends, with
+its units out of their bands). The run records in `runs/` give the cause
+found for each open item and the next step.
 
 ## Using the repository
 
