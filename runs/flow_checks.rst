@@ -89,6 +89,38 @@ since no final layout existed when they were written.
 
 Every one of these exits 1 when its database, netlist or tool is missing.
 
+The unit-band check and the hand-off view checks were tried the same way, the
+band check on run F4's placed database and the view checks on F2's final one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - what it printed
+   * - units in their bands (``scripts/check_plan.tcl``)
+     - lane 1's registers shifted 900 um west
+       (``tests/faults/unit_out_of_band.tcl``, also one of sign-off's faults)
+     - "unit lane1 has 50.2% of its cell area in its band, 2240 cells
+       outside", exit 1
+   * - units in their bands, real case
+     - F4a, with the host's channel registers in the register band, and F4b
+       to F4d, where a timing-driven pass moved the units
+     - lanes at 83 to 84% in F4a; every band but the link's under 95% in F4b
+       to F4d
+   * - Liberty against flat timing (``scripts/compare_liberty.py``)
+     - one hold arc of ``ks_valid`` altered (``tests/faults/liberty_arc.py``),
+       an unknown line added, a port block removed
+     - "off by -0.04046 (limit 0.00542)" for the altered arc; each of the
+       three fails
+   * - SDC, LEF, scan description and hold report (``make views-faults``)
+     - an unmatched port, an exception without its reason, a ``source`` line
+       and a dropped exception in the SDC; an obstruction in the keep-out, a
+       pin on the wrong layer and a missing grid strap in the LEF; a lockup
+       latch bypassed; delay cells on an SRAM read path and on the
+       accumulator loop, and a 1% limit
+     - each of the ten caught
+
 On the unchanged P6 database the TopMetal2 check finds 124 shapes, none wider
 than 5 um (the straps are 5.0 um wide at a 50 um pitch), so no pair falls
 under the rule and it reports 0 misses.
