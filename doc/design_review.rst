@@ -8,8 +8,9 @@ a failing case. Every fix below is in the specification or the interface.
 
 The last column says whether the covering test or run has been made and what
 it gave. Bench figures are from ``signoff run --only lock,design,bench`` at
-commit ``0a2344f``, where all twelve runs pass. The design has been placed but
-not routed, so the rows that need a routed layout still read "planned".
+commit ``0a2344f``, where all twelve runs pass, and the CI runs since. Layout
+figures are from the whole sign-off run on run F2's routed layout (record
+"Sign-off run on F2, and the ECO stage") unless another run is named.
 
 .. list-table:: Review of the plan
    :header-rows: 1
@@ -105,7 +106,8 @@ not routed, so the rows that need a routed layout still read "planned".
        or hop ends on a stage other than the last.
      - signoff crossings check on the routed netlist, and the scan-plan check
        in CI (``scripts/check_plan.tcl``)
-     - planned: chains are not stitched yet
+     - passes: crossings passed on F2's routed netlist, and the chain order
+       passes the plan check in every CI run
    * - R8
      - medium
      - The throughput figure taken as core cycles over samples is always
@@ -145,7 +147,8 @@ not routed, so the rows that need a routed layout still read "planned".
        measured drop and the strap landing rule, so that the chip can budget
        its share.
      - signoff ir figure, quoted in the integration notes
-     - measured: 0.09% on each rail in run F1
+     - measured: 0.086% (1.04 mV) at 113.9 mW in run F2, quoted in the
+       integration notes
    * - R12
      - medium
      - Routing could start at -0.36 ns placed slack. On this kit setup reads
@@ -155,8 +158,10 @@ not routed, so the rows that need a routed layout still read "planned".
        starts when the repaired post-tree setup slack is non-negative with
        about 0.3 ns in hand and global routing has no overflow.
      - the runs table and run records in ``runs/``
-     - not met in F1: detailed routing started at +0.08 ns after the tree
-       and -0.06 ns at global routing, with no overflow
+     - not met in F2: detailed routing started at -0.59 ns after global
+       routing's repair; F3 met setup after the tree (2 endpoints short of the
+       0.3 ns) but global routing overflowed, and F4b read +0.11 ns after the
+       tree with units out of their bands
 
 A later review of the plan found five more cases. Their fixes are in the
 specification and the interface.
@@ -230,3 +235,89 @@ specification and the interface.
      - bench runs ``test=restart``, ``test=resets_alone`` and
        ``test=resets_min`` (seeds 1 and 2)
      - passes
+
+A review of the layouts of runs F2 and F3 found six more cases. Their fixes
+are in the flow, the plan check and the specification.
+
+.. list-table:: Review of the layout
+   :header-rows: 1
+   :widths: 5 7 30 30 18 10
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+     - status
+   * - L1
+     - high
+     - The bands were sized evenly before synthesis. The filter holds 27,972
+       cells (357,580 um2) but its band held 0.31 mm2, so in run F2 the placer
+       spread it over three east bands and the middle column, and its worst
+       path ran round the 784 um holdover log (-2.62 ns).
+     - Each band's height is derived from the synthesised area of the units
+       that it holds at one density (specification, section Bands), and
+       global placement holds each unit to its band as a region. The host's
+       channel registers and the reader's lane stages go with their lanes.
+     - run F4 and its record in ``runs/``
+     - partly met: in F4 every unit stays in its band (lowest 95.7%), but the
+       banded placement cannot run the placer's timing-driven passes, and F4
+       reached the tree at -1.51 ns after repair where F3 met setup; three
+       ways of adding a timing-driven pass lost the bands (F4b to F4d). No
+       register stage was added, since no banded run has reached routing.
+   * - L2
+     - medium
+     - The plan check did not see which unit sits where.
+     - ``scripts/check_plan.tcl`` holds at least 95% of each unit's
+       synthesised cell area within 20 um of its band, in CI. A planted
+       fault (lane 1 moved 900 um west) fails it, and is one of sign-off's
+       faults.
+     - CI, and signoff's ``faults`` check
+     - done: every unit passes on F4's placement (filter 95.7%, the
+       lowest); the fault is caught (lane 1 at 50.2%)
+   * - L3
+     - high
+     - Global routing of run F3 overflowed at 32 places within 40 um of the
+       macros' inner ends, and 24 um blockages there (F3B) moved the crowding
+       to 432 places.
+     - Read by layer: the overflowing cells lie over the macros' last
+       10 to 25 um, where Metal2 to Metal4 are blocked by the macro and
+       Metal5 by the SRAM grid's stripes and their vias to the macros'
+       Metal4 supply pins, so no horizontal track is left. The nets there
+       were lane rate buses and filter nets that had to cross the macro ends
+       because their units spread over several bands. The bands now keep each
+       unit on one side of the macro ends.
+     - global route of run F4
+     - not yet judged on a banded placement: F4b, whose units had left their
+       bands, overflowed at 153 places in one corridor between the ring's and
+       the history's inner ends (46 at zero capacity over the macro ends)
+   * - L4
+     - high
+     - core_clk's skew (0.796 ns) and insertion delay (2.860 ns) at the slow
+       corner came from the gated subtrees.
+     - The tree's structure is written in the specification (section Clock
+       trees): gates at the centre of their registers, the builder's delay
+       buffers balancing ungated registers against gated subtrees, leaf
+       fanout split at eight, far sinks moved to leaf buffers, strong port
+       buffers and root delay for the small trees.
+     - ``scripts/check_clocks.tcl`` on each run's tree
+     - not met: F4 core_clk 2.26 to 2.97 ns (skew 0.71 ns) at the slow corner
+       by the flow's estimates (F2 0.796 ns with sign-off's factor, F3
+       0.86 ns); the fast corner meets
+   * - L5
+     - low
+     - This document showed stale states (R7 "planned", R12 "not met in F1").
+     - Every row now gives its state on the latest run that covers it.
+     - this document
+     - done
+   * - L6
+     - low
+     - CI took about 38 minutes in a clean-clone rehearsal, against an aim of
+       20 minutes.
+     - The testbench runs alone, then coverage and mutants beside placement,
+       then the three placed-design checks side by side. Global placement,
+       without its timing-driven passes, takes about 4 minutes instead of 9.
+     - clean-clone rehearsal of the landed commit
+     - partly met: a clean-clone rehearsal of ``d1430a8`` passed 6 of 6 in
+       28 min 32 s, with another flow run of 8 threads beside it (placement
+       step 25.7 min), against about 36 min before; 20 min is not reached
