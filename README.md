@@ -132,7 +132,8 @@ SDC limits it, hold buffers by cause, outline and starting utilisation), the
 TopMetal2 spacing check, the plan check on the final database,
 `scripts/scan_shift.sh` (every chain traced and shifted in Icarus) and
 `scripts/four_state.sh` (no control output unknown after reset, on the RTL and
-the final netlist). It ends with a line `signoff: N passed, N failed`, and a
+the final netlist), and `make views` (the hand-off views, each checked, with
+the hold-buffer report). It ends with a line `signoff: N passed, N failed`, and a
 miss stands in `signoff/pending` under a key without a colon.
 
 Build results go to `build/`, which is never committed.
