@@ -288,9 +288,11 @@ are in the flow, the plan check and the specification.
        because their units spread over several bands. The bands now keep each
        unit on one side of the macro ends.
      - global route of run F4
-     - not yet judged on a banded placement: F4b, whose units had left their
-       bands, overflowed at 153 places in one corridor between the ring's and
-       the history's inner ends (46 at zero capacity over the macro ends)
+     - not yet judged on a banded placement: F4's global route (f4g) still
+       had overflow in its extra iterations when stopped, and F4b, whose
+       units had left their bands, overflowed at 153 places in one corridor
+       between the ring's and the history's inner ends (46 at zero capacity
+       over the macro ends)
    * - L4
      - high
      - core_clk's skew (0.796 ns) and insertion delay (2.860 ns) at the slow

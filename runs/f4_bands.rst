@@ -182,7 +182,12 @@ setup after the tree against F3 and F4b, which kept the repairs of the
 timing-driven passes, and three ways of adding such a pass to the bands
 failed to hold the units in them. The next step is to get those repairs
 without the placer's passes, or to find what makes its rebuffering stop on
-the regions. No banded variant has reached global routing, so the overflow at
-the macros' inner ends (F3) is not yet judged on banded placement. Hold after F4's tree was
+the regions. F4's own tree database was taken on to global routing
+as trial f4g, with the route stage's settings. It found overflow after its
+main passes and was in its extra iterations to remove it (the 15th of 30,
+after 45 minutes, at about 3 minutes each) when this record was written, and
+it ends with the session, so the banded placement's routability is not yet
+known. The overflow at the macros' inner ends (F3) is therefore not yet judged
+on banded placement. Hold after F4's tree was
 +0.060 ns with 882 hold buffers, by the estimates. Nothing of F4 has been
 routed or signed off.

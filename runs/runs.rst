@@ -224,6 +224,17 @@ any timing repair and is not comparable.
      - 153 (GRT-0116)
      - not run
      - units left their bands (packer and reader 5%); not taken
+   * - f4g
+     - F4's tree database
+     - 3
+     - global route (trial), unfinished
+     - as F4
+     - as F4
+     - as F4
+     - overflow left after the main passes; stopped in extra iteration 15
+       of 30
+     - not run
+     - stopped with the session
    * - F4c, F4d
      - F4 and a timing-driven pass from a higher density penalty
      - 3
