@@ -86,6 +86,25 @@ proc ::arran_unit_cells {} {
         }
     }
 
+    # The host's read multiplexer lies in the fan-in cone of the read data register, so it would
+    # all go to the register band, and every readable bit of the lanes and the filter would run
+    # there on its own wire: in run F4 3,345 nets crossed the holdover log's row, and the 250 um
+    # gap beside it overflowed on global route. A gate of the register unit whose registers
+    # come, apart from the register unit's own (the read address), from one other unit alone
+    # joins that unit, so that each unit's part of the multiplexer sits with its sources and only
+    # its result crosses.
+    set sources [::arran_source_units $owner]
+    set moved 0
+    dict for {name unit} $owner {
+        if {$unit ne "registers" || ![dict exists $sources $name]} continue
+        set others [lsearch -all -inline -not -exact [dict get $sources $name] registers]
+        if {[llength $others] == 1 && [lindex $others 0] ne "shared"} {
+            dict set owner $name [lindex $others 0]
+            incr moved
+        }
+    }
+    puts "Units: $moved gates of the register unit join the one unit that feeds them"
+
     set cells [dict create]
     foreach {unit patterns} $::arran_units {
         dict set cells $unit {}
@@ -96,6 +115,66 @@ proc ::arran_unit_cells {} {
         }
     }
     return $cells
+}
+
+# Returns a dict from each gate to the sorted units of the registers and macros in its fan-in
+# cone; ports add nothing. Registers take their unit from the owner dict (a macro from its
+# name). Combinational logic is acyclic, so one depth-first pass with memory covers it.
+proc ::arran_source_units {owner} {
+    set block [ord::get_db_block]
+    set memo [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[::arran_is_register $master] || [$master getType] ne "CORE"} continue
+        if {[dict exists $memo [$inst getName]]} continue
+        set stack [list $inst]
+        set visiting [dict create]
+        while {[llength $stack]} {
+            set top [lindex $stack end]
+            set name [$top getName]
+            if {[dict exists $memo $name]} {
+                set stack [lreplace $stack[set stack {}] end end]
+                continue
+            }
+            set units {}
+            set pending {}
+            foreach iterm [$top getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} continue
+                set source [$driver getInst]
+                set source_name [$source getName]
+                set master [$source getMaster]
+                if {[::arran_is_register $master] || [$master getType] ne "CORE"} {
+                    if {[dict exists $owner $source_name]} {
+                        lappend units [dict get $owner $source_name]
+                    } else {
+                        set unit [::arran_unit_of $source_name]
+                        if {$unit ne ""} {
+                            lappend units $unit
+                        }
+                    }
+                } elseif {[dict exists $memo $source_name]} {
+                    lappend units {*}[dict get $memo $source_name]
+                } else {
+                    lappend pending $source
+                }
+            }
+            if {[llength $pending]} {
+                if {[dict exists $visiting $name]} {
+                    error "Units: combinational loop through $name"
+                }
+                dict set visiting $name 1
+                lappend stack {*}$pending
+            } else {
+                dict set memo $name [lsort -unique $units]
+                set stack [lreplace $stack[set stack {}] end end]
+            }
+        }
+    }
+    return $memo
 }
 
 proc ::arran_cells_area {insts} {
