@@ -1,8 +1,10 @@
 # Unit bands as placement regions, for global placement only
 
 # The placer counts every placement blockage against every region, so the key-fuse keep-out
-# would leave the link's band with less than no room. It becomes an empty region instead, which
-# keeps cells out just the same, and flow/global_place_check.tcl puts the blockage back.
+# would leave the link's band with less than no room. The blockage is lifted for global
+# placement, and flow/global_place_check.tcl puts it back before legalisation, which keeps
+# cells out of it. The empty region left in its place does not keep cells out: in trial f5h an
+# empty region over each macro changed no cell's place.
 source $::env(ARRAN_FLOW)/units.tcl
 set block [ord::get_db_block]
 
