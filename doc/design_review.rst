@@ -258,13 +258,17 @@ are in the flow, the plan check and the specification.
      - Each band's height is derived from the synthesised area of the units
        that it holds at one density (specification, section Bands), and
        global placement holds each unit to its band as a region. The host's
-       channel registers and the reader's lane stages go with their lanes.
-     - run F4 and its record in ``runs/``
-     - partly met: in F4 every unit stays in its band (lowest 95.7%), but the
-       banded placement cannot run the placer's timing-driven passes, and F4
-       reached the tree at -1.51 ns after repair where F3 met setup; three
-       ways of adding a timing-driven pass lost the bands (F4b to F4d). No
-       register stage was added, since no banded run has reached routing.
+       channel registers, the reader's lane stages and each unit's part of
+       the host's read multiplexer go with their units; the register block
+       takes a strip of the middle column; the bands are cut round the
+       macros, and every cell is moved into its band before legalisation.
+     - runs F4 and F5 and their records in ``runs/``
+     - partly met: in f5f every unit stays in its band (lowest lane 0,
+       97.9%), but the banded placement cannot run the placer's
+       timing-driven passes (RSZ-2008, again in f5b with the nets between
+       units untouched), and its trial global route still overflows (20,887
+       in f5f, 69,869 in F4). No register stage was added, since no banded
+       run has reached routing.
    * - L2
      - medium
      - The plan check did not see which unit sits where.
@@ -273,8 +277,11 @@ are in the flow, the plan check and the specification.
        fault (lane 1 moved 900 um west) fails it, and is one of sign-off's
        faults.
      - CI, and signoff's ``faults`` check
-     - done: every unit passes on F4's placement (filter 95.7%, the
-       lowest); the fault is caught (lane 1 at 50.2%)
+     - done: every unit passes on f5f's placement (lane 0 97.9%, the
+       lowest); the fault is caught (lane 1 at 45.8% on f5f's placement).
+       A weakness found in F5: the 20 um allowance hid 1,310 of the filter's
+       cells in the rows under the history macro in f5e, which f5f's move
+       into the bands now prevents
    * - L3
      - high
      - Global routing of run F3 overflowed at 32 places within 40 um of the
@@ -287,12 +294,15 @@ are in the flow, the plan check and the specification.
        were lane rate buses and filter nets that had to cross the macro ends
        because their units spread over several bands. The bands now keep each
        unit on one side of the macro ends.
-     - global route of run F4
-     - not yet judged on a banded placement: F4's global route (f4g) still
-       had overflow in its extra iterations when stopped, and F4b, whose
-       units had left their bands, overflowed at 153 places in one corridor
-       between the ring's and the history's inner ends (46 at zero capacity
-       over the macro ends)
+     - trial global routes on run F5's placed databases (record "Run F5:
+       the banded floorplan's global route")
+     - not met: on the same trial, F4's banded placement overflowed by
+       69,869 and f5f's by 20,887 (over the history macro's row 8,780, in
+       the filter's band 6,486), where F3's unbanded placement had none. The
+       register block's traffic over the holdover log is gone (strip of the
+       middle column); what is left comes from cells crowded at the bands'
+       edges and from the filter's and lane 1's nets across the history
+       macro
    * - L4
      - high
      - core_clk's skew (0.796 ns) and insertion delay (2.860 ns) at the slow

@@ -681,7 +681,7 @@ keep their RTL path (``u_clock_filter.*``, ``u_rx_front.g_lane[1].*`` and so
 on), and from their fan-in cones: a gate belongs to a unit when all its loads
 lie in that unit's cones. ``flow/units.tcl`` lists the paths of each unit.
 
-.. list-table:: Units and their bands (run F4's synthesis, scan flops in)
+.. list-table:: Units and their bands (run F5's floorplan, scan flops in)
    :header-rows: 1
    :widths: 18 42 20 20
 
@@ -691,48 +691,71 @@ lie in that unit's cones. ``flow/units.tcl`` lists the paths of each unit.
      - area (um2)
    * - lane 0, 1, 2
      - ``u_rx_front.g_lane[n]`` (lane and keystream buffer), the reader's
-       stage for lane n, and the host's registers of channels 3n to 3n + 2
-     - 11,201 to 11,267
-     - 261,910 to 262,591
+       stage for lane n, the host's registers of channels 3n to 3n + 2, and
+       the lane's part of the host's read multiplexer
+     - 11,746 to 11,809
+     - 267,510 to 268,159
    * - filter
-     - ``u_clock_filter``, ``u_time_scale``, ``u_meas_store``
-     - 27,922
-     - 373,665
+     - ``u_clock_filter``, ``u_time_scale``, ``u_meas_store``, and the
+       filter's part of the read multiplexer
+     - 28,476
+     - 379,843
    * - registers
      - the rest of ``u_core_regs``, ``u_reg_axi``, bus and core reset
        synchronisers
-     - 6,546
-     - 115,878
+     - 4,227
+     - 91,816
    * - packer and reader
      - the rest of ``u_rx_front``, sample reset synchroniser
-     - 2,553
-     - 56,350
+     - 2,683
+     - 57,598
    * - link
      - ``u_link``, its synchronisers, sec reset synchroniser
      - 451
      - 11,536
 
+The host's read multiplexer lies in the fan-in cone of the read data
+register, so by cones alone it all belongs to the register block, and every
+readable bit of the lanes and the filter would run to the register band on a
+wire of its own. A gate of the register block whose registers come, apart from
+the register block's own (the read address), from one other unit alone joins
+that unit instead (2,319 gates in F5's floorplan), so that each unit's part of
+the multiplexer sits with its sources.
+
 About 0.8% of the area (gates that feed two units) belongs to no unit. The
 macros keep their columns and order. Each band runs from its column's outer
-edge into the middle column, and a 100 um strip in the middle stays free of
-bands for the clock trunks and the buffers that repair adds. The west half
-holds lanes 0 and 2 and the packer and reader above the keep-out, with the
-link in a 100 um deep band east of the keep-out. The east half holds lane 1,
-the filter between the history and the holdover log, and the registers under
-the north edge. We choose the split between the halves so that every unit
-sees the same density, which is the cell area over its band less the macros
-in it:
+edge into the middle column. The west half holds lanes 0 and 2 and the packer
+and reader above the keep-out, with the link in a 100 um deep band east of the
+keep-out. The east half holds lane 1 and the filter, between the history and
+the holdover log, which stands under the north edge. The register block takes
+a strip of the middle column over the whole height, beside every unit that it
+reads and writes, with the host's pins above it on the north edge. In run F4
+it sat in a band over the holdover log, and the lanes' and filter's register
+traffic had only the 210 um gap between the middle column and the macro to
+cross the macro row: trial f5a's placement had 1,749 nets across that row,
+and its global route overflowed there (record "Run F5: the banded floorplan's
+global route"). Every route between the halves crosses the strip, so it holds
+its cells at three quarters of the density of the other bands. We choose the
+split between the halves and the strip's width so that every other unit sees
+the same density, which is the cell area over its band less the macros in it:
 
 .. math::
 
    d = \frac{A_\text{lane 0} + A_\text{front} + A_\text{lane 2}}{R_\text{west}}
-     = \frac{A_\text{lane 1} + A_\text{filter} + A_\text{registers}}{R_\text{east}}
+     = \frac{A_\text{lane 1} + A_\text{filter}}{R_\text{east}}
+     = \frac{4}{3} \, \frac{A_\text{registers}}{R_\text{strip}}
 
-With the areas above this gives the split at x = 952.3 um and 1,052.6 um and
-d = 0.580. Each band's height is then its unit's area over d, plus its
-macros, over the band's width. In run F4 the bands are:
+With the areas above this gives the split at x = 1,020.5 um and 1,156.8 um
+(a strip 136.3 um wide) and d = 0.572. Each band's height is then its unit's
+area over d, plus its macros, over the band's width; the packer and reader's
+band keeps at least the 60 um channel over the ring's pins. Lane 0 takes the
+pocket east of the keep-out only beyond KS0's east end, since cells under KS0
+reach the rest of the lane only round the macro; the rest of the pocket is in
+no band. Each band is cut round the macros in it, since global placement put
+cells over a macro inside a band and legalisation then moved them off the
+macro's far edge. In run F5 the bands are:
 
-.. list-table:: Bands at d = 0.580 (run F4)
+.. list-table:: Bands at d = 0.572 (run F5)
    :header-rows: 1
    :widths: 22 38 40
 
@@ -740,38 +763,42 @@ macros, over the band's width. In run F4 the bands are:
      - extent (um)
      - macros in it
    * - link
-     - x 400.2 to 952.3, y 22.7 to 122.7
+     - x 400.2 to 1,020.5, y 22.7 to 122.7
      - none
    * - lane 0
-     - x 20.2 to 952.3, y 322.7 to 797.6, and east of the keep-out from y 122.7
+     - x 20.2 to 1,020.5, y 322.7 to 831.6, and from x 723.0 down to y 122.7
      - KS0
    * - packer and reader
-     - x 20.2 to 952.3, y 797.6 to 1,005.5
+     - x 20.2 to 1,020.5, y 831.6 to 1,031.9
      - RING
    * - lane 2
-     - x 20.2 to 952.3, y 1,005.5 to the north edge
+     - x 20.2 to 1,020.5, y 1,031.9 to the north edge
      - KS2
+   * - registers
+     - x 1,020.5 to 1,156.8, y 22.7 to the north edge
+     - none
    * - lane 1
-     - x 1,052.6 to 2,061.1, y 22.7 to 567.0
+     - x 1,156.8 to 2,061.1, y 22.7 to 650.2
      - KS1
    * - filter
-     - x 1,052.6 to 2,061.1, y 567.0 to 1,388.9
-     - HIST, HOLD
-   * - registers
-     - x 1,052.6 to 2,061.1, y 1,388.9 to the north edge
-     - none
+     - x 1,156.8 to 2,061.1, y 650.2 to the north edge
+     - HIST, HOLD (under the north edge)
 
-The filter's band grows from 0.31 mm2 of free room in F2 to 0.64 mm2, and it
-now holds both macros that the filter uses. The host's channel registers sit
-with the lane that they feed: in F4's first placement they were in the
-register band under the north edge, and the lanes' rate buses ran across the
-block. ``flow/macro_place.tcl`` derives
-the bands from the synthesised netlist at each run and keeps them on the
-block. ``flow/place_bands.tcl`` turns them into placement regions for global
-placement only, with every remaining cell given to the unit of most of its
-neighbours, because the legaliser treats a region as a fence that keeps every
-other cell out, buffers included. The plan check in CI then holds at least
-95% of each unit's synthesised cell area within 20 um of its band.
+The filter's band had 0.31 mm2 of free room in F2 and has 0.66 mm2 in F5,
+and it holds both macros that the filter uses. The host's channel registers sit with
+the lane that they feed: in F4's first placement they were in the register
+band, and the lanes' rate buses ran across the block. ``flow/macro_place.tcl``
+derives the bands from the synthesised netlist at each run and keeps them on
+the block. ``flow/place_bands.tcl`` turns them into placement regions for
+global placement only, with every remaining cell given to the unit of most of
+its neighbours, because the legaliser treats a region as a fence that keeps
+every other cell out, buffers included. Global placement stops at 10%
+overflow and leaves some cells outside their regions (in trial f5e, 2,108 of
+the filter's cells lay more than 60 um out, most of them over the history
+macro), so ``flow/global_place_check.tcl`` moves each cell still outside its
+band to the nearest place inside it before the bands are released. The plan
+check in CI then holds at least 95% of each unit's synthesised cell area
+within 20 um of its band.
 
 The routing blockage of the keep-out reaches the die's west and south edges.
 In F2, 26 of the block's nets ran in the margin strips round the keep-out,

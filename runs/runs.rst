@@ -245,6 +245,60 @@ any timing repair and is not comparable.
      - not run
      - not run
      - units 18 to 93% in their bands; not taken
+   * - f5a
+     - F4 and the read multiplexer split by source
+     - 3
+     - placement and trial global route
+     - -9.48 placed, before any timing repair; -1.31 after a setup repair
+       on the placed database (trial)
+     - -4,615 placed
+     - not run
+     - 30,509 in the trial route (F4's placement: 69,869)
+     - not run
+     - 1,749 nets across the holdover log's row (F4: 3,345); not taken
+   * - f5b
+     - f5a and timing-driven placement
+     - 3
+     - global placement, stopped
+     - none
+     - none
+     - not run
+     - not run
+     - not run
+     - RSZ-2008 with the nets between units untouched; not taken
+   * - f5c
+     - f5a and the register block in a strip of the middle column
+     - 3
+     - tree
+     - -8.13 placed; -1.19 after the tree's repair, -5.59 after
+       legalisation
+     - -5,413 placed
+     - +0.06 after the tree
+     - 22,119 in the trial route
+     - not run
+     - legalisation after the tree's repair moved cells by up to 255 um
+   * - f5d, f5e
+     - f5c and bands cut round the macros; f5e with the strip at three
+       quarters of the density
+     - 3
+     - trial global route; f5e to the tree
+     - -7.10 and -7.18 placed; f5e -2.05 after the tree's repair, -3.93
+       after legalisation
+     - -3,607 and -4,283 placed
+     - f5e +0.06 after the tree
+     - 20,754 and 13,739 in the trial route
+     - not run
+     - f5e failed the plan check (lane 0 86.3% in its band); not taken
+   * - f5f
+     - f5e and every cell moved into its band before the bands are released
+     - 3
+     - trial global route
+     - -9.09 placed
+     - -4,415 placed
+     - not run
+     - 20,887 in the trial route
+     - not run
+     - every unit in its band (lowest lane 0, 97.9%)
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
@@ -252,4 +306,5 @@ trial" (T1, scan paths left out of its slack), "First full pass" (F1, with the
 trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
 "Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
 and F3B), "Run F4: bands sized from the units, and the clock tree" (F4a to
-F4d) and "Flow and plan checks on bad inputs".
+F4d), "Run F5: the banded floorplan's global route" (f5a to f5i) and "Flow
+and plan checks on bad inputs".

@@ -37,7 +37,10 @@ units that they hold, and global placement holds each unit to its band (run
 F4, record "Run F4: bands sized from the units, and the clock tree"). The
 banded placement cannot use the placer's timing-driven mode, which stops on
 the regions, and F4 reached the tree at -1.51 ns after repair where F3, with
-no bands, had met setup. F4 has not been routed. The ECO stage now routes only
+no bands, had met setup. No banded placement has been routed: a trial global
+route on each placed database overflowed by 69,869 on F4's and by 20,887 on
+the flow's present one, where F3's unbanded placement had none (record "Run
+F5: the banded floorplan's global route"). The ECO stage now routes only
 the nets that it changes (939 on F2's database instead of 1,711), but it has
 not yet converged within an hour. `make views` builds every hand-off view,
 each with its check; on F2 the Liberty views miss the flat timing at
@@ -83,14 +86,16 @@ What is open, each with its figure in `signoff/pending` (keys `slack`,
   at the slow corner;
 - the Liberty views at `scan_in[7:0]` on F2.
 
-The banded placement (F4) keeps the units in their bands but has lost the
-placer's timing-driven passes, and reached the tree at -1.51 ns after repair;
-getting those repairs back without losing the bands is the next step, before
-a banded run is routed. The record "Run F4: bands sized from the units, and
-the clock tree" gives the trials, including F4b's global route (153
-overflows in one corridor between the ring's and the history's inner ends, with
-its units out of their bands). The run records in `runs/` give the cause
-found for each open item and the next step.
+The banded placement keeps the units in their bands but has lost the
+placer's timing-driven passes, and its global route overflows. Run F5's
+trials moved the register block into a strip of the middle column, split the
+host's read multiplexer by source, cut the bands round the macros and moved
+every cell into its band before legalisation. Each change and its trial
+global route are in the record "Run F5: the banded floorplan's global route".
+The overflow that is left lies over the history macro's row and in the
+filter's band, and legalisation after the tree's repair still moves cells
+far. The run records in `runs/` give the cause found for each open item and
+the next step.
 
 ## Using the repository
 
