@@ -117,8 +117,75 @@ Findings
   so.
 * **A tighter stop for global placement (trial f5g).** With ``-overflow
   0.05`` global placement diverged (GPL-0305). Not taken.
+* **More room for the placer (trial f5i).** The bands hold their cells at
+  0.572 of their room, and global placement's target density is 0.60, so a
+  band looked nearly full to the placer. With a target of 0.70, 13,269 cells
+  still had to be moved into their bands (f5f: 12,969), and the routability
+  pass gave up on the strip at 1.34. It was stopped before its global route
+  and not taken.
 * **Timing-driven placement with the bands (trial f5b).** With every net
   between units and every port buffer left untouched during global placement,
   the virtual repair still stopped on ``[CRITICAL RSZ-2008] buffering pin
   _222609_/Y: wire step options empty``, on a net inside a band. The banded
   placement stays without the timing-driven passes.
+
+After the tree
+--------------
+
+F4 and three of F5's placements went through the tree stage (slow corner, flow's
+estimates with the corner factors):
+
+.. list-table:: Tree stage on F5's placements
+   :header-rows: 1
+   :widths: 10 22 22 22 24
+
+   * - placement
+     - core_clk latency, skew (ns)
+     - setup after the repair (ns)
+     - setup after legalisation (ns)
+     - legalisation after the repair
+   * - F4
+     - 2.26 to 2.97, 0.71
+     - -1.51
+     - -3.30
+     - average 3.4 um, at most 260 um
+   * - f5c
+     - 2.00 to 3.13, 1.13
+     - -1.19
+     - -5.59
+     - average 5.0 um, at most 255 um
+   * - f5e
+     - 1.96 to 2.94, 0.98
+     - -2.05
+     - -3.93
+     - average 3.3 um, at most 191 um
+   * - f5f
+     - 1.90 to 2.64, 0.74
+     - -1.96
+     - -4.83
+     - average 4.8 um, at most 214 um
+
+Hold met after the tree in all four (+0.06 ns; f5f 982 hold buffers, and 94
+more in the shift-mode step). F3, unbanded, moved its cells by 0.2 um on
+average at the same step.
+
+In f5f, 7,905 cells moved by over 40 um between placement and the end of the
+tree stage, most of them from the rows along the macros' pin edges: over KS1
+and the history macro, over KS0, under KS2 and under the holdover log. The
+cells that connect to a macro's pins pack against its pin edge, which is also
+a band's edge, and the tree's buffers, the repair's buffers and the hold
+buffers at the macro pins (982 delay cells) are then legalised into rows that
+are already full. The worst path after legalisation (f5c, in the filter's
+multiplier under the holdover log) had cells moved by up to 155 um.
+
+Where this leaves the floorplan
+-------------------------------
+
+* The present flow (f5f) holds every unit in its band and passes the plan
+  check, and its clean-clone CI rehearsal passed. Its trial global route
+  still overflows (20,887), and no F5 placement has been routed.
+* What is left, from the trial routes' congestion maps and the tree stage:
+  the filter's and lane 1's nets across the history macro's row, cells
+  crowded at the bands' edges, and the rows along the macros' pin edges.
+* The next trial keeps the rows along each macro's pin edge out of the bands.
+

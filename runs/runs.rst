@@ -292,13 +292,26 @@ any timing repair and is not comparable.
    * - f5f
      - f5e and every cell moved into its band before the bands are released
      - 3
-     - trial global route
-     - -9.09 placed
+     - tree; trial global route on its placement
+     - -9.09 placed; -1.96 after the tree's repair, -4.83 after
+       legalisation
      - -4,415 placed
-     - not run
+     - +0.06 after the tree (982 and 94 hold buffers)
      - 20,887 in the trial route
      - not run
-     - every unit in its band (lowest lane 0, 97.9%)
+     - the flow's settings from here on; every unit in its band (lowest
+       lane 0, 97.9%); core_clk 1.90 to 2.64 ns at the slow corner
+   * - f5g, f5i
+     - f5f with ``-overflow 0.05``; f5f with a target density of 0.70
+     - 3
+     - global placement
+     - none
+     - none
+     - not run
+     - not run
+     - not run
+     - f5g diverged (GPL-0305); f5i still moved 13,269 cells into their
+       bands; not taken
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
