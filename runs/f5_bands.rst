@@ -187,5 +187,18 @@ Where this leaves the floorplan
 * What is left, from the trial routes' congestion maps and the tree stage:
   the filter's and lane 1's nets across the history macro's row, cells
   crowded at the bands' edges, and the rows along the macros' pin edges.
-* The next trial keeps the rows along each macro's pin edge out of the bands.
+* Trial f5j kept three rows (11.3 um) along each macro's pin edge out of the
+  bands. Every unit still passed the plan check (lowest lane 0, 97.8%), and
+  placement read -7.95 ns (f5f -9.09), but after the tree's repair
+  (-2.23 ns) legalisation still moved cells by 4.5 um on average and up to
+  226 um, and setup fell to -5.26 ns; core_clk read 1.90 to 2.72 ns (skew
+  0.82 ns). Its trial global route stopped in the ninth extra pass on
+  ``[ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed.
+  (52, 134) usage=65535 limit=3400``, at the ring's pin edge (gcells of 7.2 um: x 374 um,
+  y 965 um), the same with one thread. The pin-edge rows are therefore not the
+  cause of the moves, and f5j was not taken.
+* Not yet known: which cells the repair puts where legalisation cannot keep
+  them. The next step is to save the database between the tree's repair and
+  its legalisation and read the moved cells there, before another floorplan
+  change.
 

@@ -312,6 +312,18 @@ any timing repair and is not comparable.
      - not run
      - f5g diverged (GPL-0305); f5i still moved 13,269 cells into their
        bands; not taken
+   * - f5j
+     - f5f with three rows along each macro's pin edge out of the bands
+     - 3
+     - tree; trial global route stopped on GRT-0228
+     - -7.95 placed; -2.23 after the tree's repair, -5.26 after
+       legalisation
+     - -5,329 placed
+     - +0.06 after the tree (1,029 hold buffers)
+     - overflow left after the main passes; the trial stopped in the ninth
+       extra pass
+     - not run
+     - not taken
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
@@ -319,5 +331,5 @@ trial" (T1, scan paths left out of its slack), "First full pass" (F1, with the
 trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
 "Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
 and F3B), "Run F4: bands sized from the units, and the clock tree" (F4a to
-F4d), "Run F5: the banded floorplan's global route" (f5a to f5i) and "Flow
+F4d), "Run F5: the banded floorplan's global route" (f5a to f5j) and "Flow
 and plan checks on bad inputs".
