@@ -197,8 +197,20 @@ Where this leaves the floorplan
   (52, 134) usage=65535 limit=3400``, at the ring's pin edge (gcells of 7.2 um: x 374 um,
   y 965 um), the same with one thread. The pin-edge rows are therefore not the
   cause of the moves, and f5j was not taken.
-* Not yet known: which cells the repair puts where legalisation cannot keep
-  them. The next step is to save the database between the tree's repair and
-  its legalisation and read the moved cells there, before another floorplan
-  change.
+* Trial f5k repeated f5f's tree stage with the database saved between the
+  repair and its legalisation. Before legalisation only 12 cells (hold
+  buffers at KS1's pins) overlapped a macro and none a blockage, so the
+  repair places its cells inside the core. Legalisation then moved 3,153
+  cells by over 40 um (4.8 um on average), 2,619 of them cells that were
+  there before the repair (nand2, inverters, nor2, buffers): the repair's
+  1,918 upsized cells, 1,139 buffers and 982 hold buffers landed where the
+  rows were already full, and legalisation pushed the neighbours out. The
+  repair repeated f5f's exactly (-1.961 ns, the same counts). The moves start mostly
+  at the filter band's east end, x 1,950 to 2,061 um and y 800 to 1,000 um,
+  beside the time scale's pins on the east edge, and under the holdover log
+  at the same edge; then under KS2 and over KS0.
+* The next step is that corner: the filter's cells pack against the core's
+  east edge towards the ``ts_*`` pins, where its band ends. Spreading those
+  pins along the edge or capping the density there comes before another
+  change to the bands.
 

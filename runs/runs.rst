@@ -312,6 +312,17 @@ any timing repair and is not comparable.
      - not run
      - f5g diverged (GPL-0305); f5i still moved 13,269 cells into their
        bands; not taken
+   * - f5k
+     - f5f's tree stage again, saving the database before legalisation
+     - 3
+     - tree (trial)
+     - -1.96 after the repair, as f5f
+     - as f5f
+     - as f5f
+     - not run
+     - not run
+     - legalisation moved 3,153 cells over 40 um, from the filter band's
+       east end
    * - f5j
      - f5f with three rows along each macro's pin edge out of the bands
      - 3
@@ -331,5 +342,5 @@ trial" (T1, scan paths left out of its slack), "First full pass" (F1, with the
 trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
 "Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
 and F3B), "Run F4: bands sized from the units, and the clock tree" (F4a to
-F4d), "Run F5: the banded floorplan's global route" (f5a to f5j) and "Flow
+F4d), "Run F5: the banded floorplan's global route" (f5a to f5k) and "Flow
 and plan checks on bad inputs".
