@@ -54,11 +54,45 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 set property [odb::dbStringProperty_find $block arran_keepout]
-if {$property eq "NULL"} {
+if {[info exists ::env(ARRAN_BANDS)] && $::env(ARRAN_BANDS) eq "0"} {
+    if {$property ne "NULL" || $cells_in_bands != 0} {
+        error "Bands: off, yet bands or a lifted keep-out were found"
+    }
+} elseif {$property eq "NULL"} {
     error "Bands: the keep-out was not saved before global placement"
 }
-odb::dbBlockage_create $block {*}[$property getValue]
-odb::dbProperty_destroy $property
-puts "Unit bands released: $cells_in_bands cells, keep-out blockage restored"
+if {$property ne "NULL"} {
+    odb::dbBlockage_create $block {*}[$property getValue]
+    odb::dbProperty_destroy $property
+    puts "Unit bands released: $cells_in_bands cells, keep-out blockage restored"
+}
+
+# Each synchroniser's second stage stands beside its first. Timing-driven placement pulls the
+# second stage toward its loads, and in trial f6a (no bands) the link's enable synchroniser
+# stages ended 400 um apart with a buffer between them, which the scan stitch refuses. The
+# first stage's net was kept from buffering through global placement (flow/place_bands.tcl).
+set stage_pattern {^(.*)\.stage1((?:\\\[[0-9]+\\\])?)\$[^.]*$}
+set first_stages 0
+set synchronisers 0
+foreach inst [$block getInsts] {
+    if {![regexp $stage_pattern [$inst getName] -> prefix index]} continue
+    set output [$inst findITerm Q]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    incr first_stages
+    $net setDoNotTouch 0
+    foreach load [$net getITerms] {
+        set other [$load getInst]
+        if {$other eq $inst || [[$load getMTerm] getName] ne "D"} continue
+        if {[string first "$prefix." [$other getName]] != 0} continue
+        lassign [$inst getLocation] x y
+        $other setLocation $x $y
+        incr synchronisers
+    }
+}
+if {$synchronisers == 0 || $synchronisers != $first_stages} {
+    error "Synchronisers: $synchronisers second stages found beside $first_stages first stages"
+}
+puts "Synchronisers: $synchronisers second stages moved beside their first"
 
 source $::env(ARRAN_FLOW)/timing_check.tcl

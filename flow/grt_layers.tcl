@@ -1,5 +1,11 @@
 # Global route: routing capacity, and the repair on its parasitics
 
+# Congestion reports are written only where overflow remains, so those of an earlier run go first
+# (flow/route_check.tcl reads them)
+foreach report [glob -nocomplain $::env(REPORTS_DIR)/congestion*.rpt] {
+    file delete $report
+}
+
 # The placer spreads cells against the floorplan's stricter figures (flow/fastroute.tcl). With
 # those, global route overflowed past the sample ring, history and holdover log, which leave no
 # vertical tracks. With reserves of 20/10/5/5% on Metal2 to Metal5 (run F1), detailed routing

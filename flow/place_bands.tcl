@@ -13,6 +13,26 @@ remove_buffers
 buffer_ports
 set ::env(DONT_BUFFER_PORTS) 1
 
+# No buffer between a synchroniser's two stages: timing-driven placement keeps the buffers that
+# its repair adds, and in trial f6a it put one between two stages of the link's enable
+# synchroniser. flow/global_place_check.tcl moves each second stage beside its first and lifts
+# this again.
+set stage1_nets 0
+foreach inst [$block getInsts] {
+    if {![regexp {\.stage1(\\\[[0-9]+\\\])?\$[^.]*$} [$inst getName]]} continue
+    set output [$inst findITerm Q]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    [$output getNet] setDoNotTouch 1
+    incr stage1_nets
+}
+puts "Synchronisers: $stage1_nets first-stage nets kept from buffering in global placement"
+
+# ARRAN_BANDS=0 places without the bands, for trials that compare the two placements
+if {[info exists ::env(ARRAN_BANDS)] && $::env(ARRAN_BANDS) eq "0"} {
+    puts "Unit bands: off (ARRAN_BANDS=0), the keep-out stays a placement blockage"
+    return
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set blockages [$block getBlockages]
 if {[llength $blockages] != 1} {
