@@ -262,13 +262,17 @@ are in the flow, the plan check and the specification.
        the host's read multiplexer go with their units; the register block
        takes a strip of the middle column; the bands are cut round the
        macros, and every cell is moved into its band before legalisation.
-     - runs F4 and F5 and their records in ``runs/``
-     - partly met: in f5f every unit stays in its band (lowest lane 0,
-       97.9%), but the banded placement cannot run the placer's
-       timing-driven passes (RSZ-2008, again in f5b with the nets between
-       units untouched), and its trial global route still overflows (20,887
-       in f5f, 69,869 in F4). No register stage was added, since no banded
-       run has reached routing.
+     - runs F4, F5 and F6 and their records in ``runs/``
+     - answered, not met: held in their bands (F4, F5), the units could not
+       be routed, since the 1,510 nets between the filter and the lanes and
+       the 1,013 between the filter and the register block crossed a macro
+       row (placed wire 6.96 m in f5f against 4.53 m without bands; trial
+       global route overflow 20,887 against none). From run F6 placement
+       does not hold the units to their bands (specification, section
+       Placement without the bands); the bands still set the macros' places
+       and pin edges. f6a met setup after the tree (+0.27 ns at the slow
+       corner, flow estimate), where F2's filter path had missed by
+       2.62 ns. No register stage was added.
    * - L2
      - medium
      - The plan check did not see which unit sits where.
@@ -277,11 +281,13 @@ are in the flow, the plan check and the specification.
        fault (lane 1 moved 900 um west) fails it, and is one of sign-off's
        faults.
      - CI, and signoff's ``faults`` check
-     - done: every unit passes on f5f's placement (lane 0 97.9%, the
-       lowest); the fault is caught (lane 1 at 45.8% on f5f's placement).
+     - check done, target not met: on F6's placement every unit misses the
+       95% target (16.6% to 69.1%), which stays open in ``signoff/pending``
+       (row ``plan_bands``) and is printed by the check as a listed miss. The
+       check holds each unit to its F6 share less 5 points; the planted
+       fault (lane 1 moved 900 um west) takes lane 1 to 27.4% and fails it.
        A weakness found in F5: the 20 um allowance hid 1,310 of the filter's
-       cells in the rows under the history macro in f5e, which f5f's move
-       into the bands now prevents
+       cells in the rows under the history macro in f5e
    * - L3
      - high
      - Global routing of run F3 overflowed at 32 places within 40 um of the

@@ -673,8 +673,9 @@ did not fit its band. In run F2 the filter held 27,972 cells (357,580 um2)
 but its band between the history and the holdover log held 0.31 mm2, so the
 placer spread it over three east bands and the middle column, and its worst
 path ran round the 784 um holdover log. From run F4 on, each band is sized
-from the synthesised area of the units that it holds, and each unit is held
-to its band during global placement.
+from the synthesised area of the units that it holds. In runs F4 and F5 each
+unit was held to its band during global placement; from run F6 it is not (see
+"Placement without the bands" below).
 
 Synthesis is flat, so a unit is found from the names of its registers, which
 keep their RTL path (``u_clock_filter.*``, ``u_rx_front.g_lane[1].*`` and so
@@ -797,8 +798,33 @@ overflow and leaves some cells outside their regions (in trial f5e, 2,108 of
 the filter's cells lay more than 60 um out, most of them over the history
 macro), so ``flow/global_place_check.tcl`` moves each cell still outside its
 band to the nearest place inside it before the bands are released. The plan
-check in CI then holds at least 95% of each unit's synthesised cell area
-within 20 um of its band.
+check in CI held at least 95% of each unit's synthesised cell area within
+20 um of its band.
+
+Placement without the bands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Held to their bands, the units could not be routed. The lanes, the filter and
+the register block share about 1,500 nets between the filter and the lanes
+and 1,000 between the filter and the register block (each lane's measurement
+results, the filter's part of the host's read multiplexer and the host's
+channel registers). With a macro row between the bands, those nets averaged
+260 to 740 um by unit pair in f5f, against 50 to 80 um without the bands, and
+the placement's half-perimeter wire rose from 4.53 m (F3) to 6.96 m. The trial
+global route of the best banded placement, f5f, overflowed by 20,887, and
+that of F5's floorplan placed without the bands (f6a) by none (record "Run
+F6: placement without the bands").
+
+From run F6 global placement runs without the regions, timing-driven, at a
+target density of 0.55 (``ARRAN_BANDS = 0`` in ``flow/config.mk``;
+``ARRAN_BANDS = 1`` restores the banded placement for a trial). The bands
+stay on the block, since they set the macros' places and the pin edges, and
+the plan check still measures each unit's share of its cell area within 20 um
+of its band. In f6a those shares are 16.6% (register block) to 69.1%
+(filter). The 95% target of the plan check is not met and stays open
+(``signoff/pending``, row ``plan_bands``); the check holds each unit to its
+F6 share less 5 points, so that a placement that moves a unit away from its
+macros still fails.
 
 The routing blockage of the keep-out reaches the die's west and south edges.
 In F2, 26 of the block's nets ran in the margin strips round the keep-out,

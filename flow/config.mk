@@ -60,15 +60,20 @@ export FASTROUTE_TCL       = $(PROJECT)/flow/fastroute.tcl
 export PRE_IO_PLACEMENT_TCL   = $(PROJECT)/flow/io_pins.tcl
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT)/flow/global_place_check.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT)/flow/place_check.tcl
-# Global placement holds each unit to its band (flow/place_bands.tcl). The placer's target
-# density applies in every band, and the fullest band holds 58% by its count.
+# Global placement does not hold the units to their bands (specification, section Placement
+# without the bands): held to them in runs F4 and F5, the nets between the lanes, the filter and
+# the register block crossed a macro row and the trial global route overflowed by 20,887 (f5f),
+# where f6a, placed without them on the same floorplan, had none. ARRAN_BANDS = 1 restores the
+# banded placement for a trial; flow/place_bands.tcl also buffers the ports and keeps the
+# synchronisers' first-stage nets from buffering.
 export PRE_GLOBAL_PLACE_TCL   = $(PROJECT)/flow/place_bands.tcl
-export PLACE_DENSITY          = 0.60
-# Timing-driven placement rebuffers as it goes, and with the bands in place it found no legal
-# spot for a buffer on a net that crosses a band (RSZ-2008, wire step options empty), in kept and
-# in virtual repair alike. Placement weighs wire length and routability, and the resize step
-# after it repairs with the bands released.
-export GPL_TIMING_DRIVEN      = 0
+export ARRAN_BANDS            = 0
+# Run F3's target density, which left no overflow after the trial global route on its placement
+# and on f6a's
+export PLACE_DENSITY          = 0.55
+# Timing-driven placement: with the bands, it found no legal spot for a buffer on a net that
+# crossed a band (RSZ-2008), so runs F4 and F5 placed without it
+export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 export SETUP_SLACK_MARGIN     = 0.0

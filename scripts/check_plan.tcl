@@ -323,6 +323,16 @@ dict for {column stack} $columns {
 # Units in their bands: at least 95% of each unit's synthesised cell area within 20 um of its
 # band, since legalisation and repair move cells a little after the bands have guided global
 # placement. Buffers that repair adds along long nets are left out, by their names.
+#
+# Placement no longer holds the units to their bands (specification, section Bands): the lanes,
+# the filter and the register block share 1,500 to 2,600 nets with one another, and held apart
+# they doubled the global route's wire and overflowed it. Every unit misses the 95% target, which
+# stays in signoff/pending as the row plan_bands and is printed here as a listed miss. Below
+# that, each unit must keep what the flow's placement gave it (run F6, "Run F6: placement
+# without the bands" in runs/), less 5 points, so that a placement that moves a unit away from
+# its macros still fails. A unit that meets 95% fails until its floor is removed.
+set band_floors {lane0 47.0 lane1 53.0 lane2 36.5 link 60.8 filter 64.1 registers 11.6 front 23.3}
+set listed_misses 0
 source [file join [file dirname [info script]] .. flow units.tcl]
 set bands [dict create]
 foreach {unit patterns} $::arran_units {
@@ -366,7 +376,17 @@ if {[dict size $bands] == [llength $::arran_units] / 2} {
             continue
         }
         set share [expr {100.0 * $inside / $total}]
-        if {$share < 95.0} {
+        if {[dict exists $band_floors $unit]} {
+            set floor [dict get $band_floors $unit]
+            if {$share >= 95.0} {
+                fail [format "unit %s has %.1f%% of its cell area in its band: remove its floor of %.1f%% and the listed miss" $unit $share $floor]
+            } elseif {$share < $floor} {
+                fail [format "unit %s has %.1f%% of its cell area in its band, under its floor of %.1f%%, %d cells outside" $unit $share $floor $strays]
+            } else {
+                incr listed_misses
+                puts [format "miss unit %s has %.1f%% of its cell area in its band, %d cells outside (listed: plan_bands; floor %.1f%%)" $unit $share $strays $floor]
+            }
+        } elseif {$share < 95.0} {
             fail [format "unit %s has %.1f%% of its cell area in its band, %d cells outside" $unit $share $strays]
         } else {
             pass [format "unit %s has %.1f%% of its cell area in its band" $unit $share]
@@ -570,7 +590,11 @@ if {!$stitched} {
 }
 
 if {[llength $failures] > 0} {
-    puts "check_plan: [llength $failures] misses"
+    puts "check_plan: [llength $failures] misses, $listed_misses listed misses"
     exit 1
 }
-puts "check_plan: placed design matches the floorplan and scan plan"
+if {$listed_misses > 0} {
+    puts "check_plan: placed design matches the floorplan and scan plan but for $listed_misses listed misses (signoff/pending, plan_bands)"
+} else {
+    puts "check_plan: placed design matches the floorplan and scan plan"
+}
