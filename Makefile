@@ -24,11 +24,12 @@ PLACE_INPUTS     = $(STAMPS)/floorplan.done $(FLOW_SETTINGS) flow/io_pins.tcl fl
                    flow/timing_check.tcl
 CTS_INPUTS       = $(STAMPS)/place.done $(FLOW_SETTINGS) constraints/shift.sdc flow/pre_cts.tcl flow/scan_stitch.tcl flow/cts.tcl \
                    flow/shift_hold.tcl
-ROUTE_INPUTS     = $(STAMPS)/cts.done $(FLOW_SETTINGS) flow/route.mk flow/grt_layers.tcl flow/route_check.tcl
+GRT_INPUTS       = $(STAMPS)/cts.done $(FLOW_SETTINGS) flow/route.mk flow/grt_layers.tcl flow/route_check.tcl
+ROUTE_INPUTS     = $(STAMPS)/grt.done $(FLOW_SETTINGS) flow/route.mk
 ECO_INPUTS       = $(STAMPS)/route.done $(FLOW_SETTINGS) flow/route.mk flow/grt_layers.tcl flow/eco.tcl flow/eco_extract.tcl
 GDS_INPUTS       = $(STAMPS)/eco.done $(FLOW_SETTINGS)
 
-.PHONY: all synth floorplan place cts route eco gds bench mutants signoff ci lane-count early check-plan check-chains check-tm2 picture FORCE
+.PHONY: all synth floorplan place cts grt route eco gds bench mutants signoff ci lane-count early check-plan check-chains check-tm2 picture FORCE
 
 all: gds
 
@@ -43,6 +44,7 @@ INPUTS_synth     = $(SYNTH_INPUTS)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place     = $(PLACE_INPUTS)
 INPUTS_cts       = $(CTS_INPUTS)
+INPUTS_grt       = $(GRT_INPUTS)
 INPUTS_route     = $(ROUTE_INPUTS)
 INPUTS_eco       = $(ECO_INPUTS)
 INPUTS_gds       = $(GDS_INPUTS)
@@ -50,7 +52,8 @@ INPUTS_gds       = $(GDS_INPUTS)
 $(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done
 $(STAMPS)/place.inputs: $(STAMPS)/floorplan.done
 $(STAMPS)/cts.inputs: $(STAMPS)/place.done
-$(STAMPS)/route.inputs: $(STAMPS)/cts.done
+$(STAMPS)/grt.inputs: $(STAMPS)/cts.done
+$(STAMPS)/route.inputs: $(STAMPS)/grt.done
 $(STAMPS)/eco.inputs: $(STAMPS)/route.done
 $(STAMPS)/gds.inputs: $(STAMPS)/eco.done
 
@@ -79,9 +82,15 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	cp $(RESULTS)/4_2_shift_hold.odb $(RESULTS)/4_cts.odb
 	cp $< $@
 
+# Global route and its repair, then detailed routing and fill from the saved global route
+grt: $(STAMPS)/grt.done
+$(STAMPS)/grt.done: $(STAMPS)/grt.inputs
+	$(ORFS_ROUTE) do-grt
+	cp $< $@
+
 route: $(STAMPS)/route.done
 $(STAMPS)/route.done: $(STAMPS)/route.inputs
-	$(ORFS_ROUTE) do-route
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
 # Repair on the extracted routed layout; the routed database is kept as 5_3_fillcell.odb

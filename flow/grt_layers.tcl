@@ -17,9 +17,13 @@ set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
 
-# The flow's single repair after global route ran its hold phase for over 25 minutes on one
-# scan input without gaining, so setup is repaired first and hold gets a bounded number of moves
+# Repair on global-route parasitics is for setup only. Hold is repaired at the tree stage on
+# placement estimates and at the ECO stage on the extracted layout. The global route's clock
+# estimates swing too far to repair hold on: on f6a's tree database, where placement estimates
+# read hold +0.06 ns, two global routes read -0.55 ns (resistance-aware) and -1.89 ns (not),
+# since the filter's gated tree has nets of 1.2 to 1.4 mm whose layers each route chose
+# differently. The route stage's hold phase on -1.35 ns (1,733 endpoints) ran over 80 minutes and
+# 1,110 iterations, despite its bound of 300, and was stopped with -0.92 ns left.
 proc ::repair_timing_helper {args} {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 300 -verbose
 }

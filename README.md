@@ -119,7 +119,7 @@ constraint, an illegal macro or an unconnected supply. Each step's log is in
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds` | one flow stage each, rerun only when an input's content changes; `eco` repairs on the extracted routed layout and routes the changed nets again |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `gds` | one flow stage each, rerun only when an input's content changes; `grt` is global routing with its setup repair, `route` detailed routing from its saved result; `eco` repairs on the extracted routed layout and routes the changed nets again |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make mutants` | the mutant runs through `signoff` |
 | `make early` | constraints against the limits on the placed database |
