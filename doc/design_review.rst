@@ -298,17 +298,18 @@ are in the flow, the plan check and the specification.
        Metal5 by the SRAM grid's stripes and their vias to the macros'
        Metal4 supply pins, so no horizontal track is left. The nets there
        were lane rate buses and filter nets that had to cross the macro ends
-       because their units spread over several bands. The bands now keep each
-       unit on one side of the macro ends.
-     - trial global routes on run F5's placed databases (record "Run F5:
-       the banded floorplan's global route")
-     - not met: on the same trial, F4's banded placement overflowed by
-       69,869 and f5f's by 20,887 (over the history macro's row 8,780, in
-       the filter's band 6,486), where F3's unbanded placement had none. The
-       register block's traffic over the holdover log is gone (strip of the
-       middle column); what is left comes from cells crowded at the bands'
-       edges and from the filter's and lane 1's nets across the history
-       macro
+       because their units spread over several bands. Holding the units to
+       bands (F4, F5) made the crossings worse, not better, and was dropped
+       in F6. The route stage now lets detailed routing clear up to 100
+       overflow left after its 30 extra passes, and stops above that.
+     - trial global routes on the placed databases of F3 to F6 (records
+       "Run F5: the banded floorplan's global route" and "Run F6: placement
+       without the bands"), and f6a's route stage
+     - partly met: f6a's trial global route on its placement had no
+       overflow (6.65 m); after the tree its route stage left 7 (F3: 32),
+       for detailed routing to clear. No F6 layout has been detail-routed
+       yet. On the trial, F4's banded placement had overflowed by 69,869
+       and f5f's by 20,887
    * - L4
      - high
      - core_clk's skew (0.796 ns) and insertion delay (2.860 ns) at the slow
@@ -319,9 +320,11 @@ are in the flow, the plan check and the specification.
        fanout split at eight, far sinks moved to leaf buffers, strong port
        buffers and root delay for the small trees.
      - ``scripts/check_clocks.tcl`` on each run's tree
-     - not met: F4 core_clk 2.26 to 2.97 ns (skew 0.71 ns) at the slow corner
-       by the flow's estimates (F2 0.796 ns with sign-off's factor, F3
-       0.86 ns); the fast corner meets
+     - not met: f6a core_clk 2.05 to 2.93 ns (skew 0.88 ns) and sec_clk skew
+       0.73 ns at the slow corner by the flow's estimates (F4 2.26 to
+       2.97 ns, skew 0.71 ns; F2 0.796 ns with sign-off's factor, F3
+       0.86 ns); the fast corner meets. In f6a the filter's gated tree
+       spans the block with upper nets of 1.2 to 1.4 mm (record "Run F6")
    * - L5
      - low
      - This document showed stale states (R7 "planned", R12 "not met in F1").
@@ -338,4 +341,8 @@ are in the flow, the plan check and the specification.
      - clean-clone rehearsal of the landed commit
      - partly met: a clean-clone rehearsal of ``d1430a8`` passed 6 of 6 in
        28 min 32 s, with another flow run of 8 threads beside it (placement
-       step 25.7 min), against about 36 min before; 20 min is not reached
+       step 25.7 min), against about 36 min before. From F6 placement is
+       timing-driven again: a rehearsal of ``834e73a``, at lower priority
+       beside a 12-thread route run, passed 6 of 6 with a placement step of
+       29.3 min (steps 47 s, 29.3 min and 106 s in series, about 32 min);
+       20 min is not reached

@@ -921,11 +921,17 @@ steps of about 0.1 ns, lift the ungated registers up to them.
      - F5's floorplan (register block in the middle column), same tree
      - 2.64
      - 0.74
+   * - f6a
+     - F5's floorplan placed without the bands, same tree
+     - 2.93
+     - 0.88
 
-Neither target is met yet at the slow corner. f5f's insertion delay is under
-2.7 ns by the flow's estimate after the tree, but f5f has not been routed,
-and the routed figure is the one that counts. At the fast corner every
-tree meets both (F4: core_clk 1.04 to 1.45 ns; f5f 0.91 to 1.38 ns). The next step is to make the
+Neither target is met yet at the slow corner, and none of these runs after
+F2 has been routed; the routed figure is the one that counts. Without the
+bands the filter's registers spread over the block, and so does its gated
+tree: in f6a its upper nets are 1.2 to 1.4 mm long after global route. At the
+fast corner every tree meets both (F4: core_clk 1.04 to 1.45 ns; f5f 0.91 to
+1.38 ns; f6a 0.99 to 1.43 ns). The next step is to make the
 gated subtrees shallower: a lane's gate drives 1,175 registers through four
 buffer levels, and a gate cloned for each bank of registers near them would
 drive a quarter of that from the middle of its group.

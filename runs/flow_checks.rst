@@ -108,6 +108,26 @@ band check on run F4's placed database and the view checks on F2's final one.
        to F4d, where a timing-driven pass moved the units
      - lanes at 83 to 84% in F4a; every band but the link's under 95% in F4b
        to F4d
+   * - units in their bands, with F6's floors (``scripts/check_plan.tcl``,
+       ``834e73a``)
+     - lane 1's cells shifted 900 um west on f6a's placed database
+       (``tests/faults/unit_out_of_band.tcl``)
+     - "unit lane1 has 27.4% of its cell area in its band, under its floor of
+       53.0%, 5731 cells outside", and "instances inside the keep-out",
+       exit 1; the unchanged database exits 0 with seven listed misses
+   * - synchroniser stages side by side (``flow/global_place_check.tcl``,
+       ``7c3db88``)
+     - f6a's first globally placed database, with a buffer between two
+       stage pairs of the link's enable synchroniser
+     - "Synchronisers: 197 second stages found beside 199 first stages",
+       stopped; f5f's database gives 199 of 199
+   * - overflow left to detailed routing (``flow/route_check.tcl``,
+       ``7c3db88``)
+     - f5f's trial congestion report, and a report with an unknown comment
+       line
+     - "overflow 20887 above 100, for the placement to fix" and "unparsed
+       line", each stopped; F3's report reads 32 at 30 gcell edges, as its
+       router printed
    * - Liberty against flat timing (``scripts/compare_liberty.py``)
      - one hold arc of ``ks_valid`` altered (``tests/faults/liberty_arc.py``),
        an unknown line added, a port block removed

@@ -335,6 +335,20 @@ any timing repair and is not comparable.
        extra pass
      - not run
      - not taken
+   * - f6a
+     - ``7c3db88`` with ``ARRAN_BANDS=0 GPL_TIMING_DRIVEN=1
+       PLACE_DENSITY=0.55`` (``834e73a``'s settings); F5's floorplan placed
+       without the bands
+     - 3
+     - tree; global route (the route stage's first attempt stopped in its
+       hold repair at -0.915 ns, with setup at -0.536 ns)
+     - -0.91 placed; +0.27 after the tree (slow corner, flow estimate)
+     - -19.20 placed; 0 after the tree
+     - +0.06 after the tree (399 hold buffers)
+     - 0 in the trial route on its placement (6.65 m); 7 after the tree's global route
+     - not run
+     - the flow's placement from here on; core_clk 2.05 to 2.93 ns at the
+       slow corner (skew 0.88 ns), flow estimate
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
@@ -342,5 +356,5 @@ trial" (T1, scan paths left out of its slack), "First full pass" (F1, with the
 trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
 "Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
 and F3B), "Run F4: bands sized from the units, and the clock tree" (F4a to
-F4d), "Run F5: the banded floorplan's global route" (f5a to f5k) and "Flow
-and plan checks on bad inputs".
+F4d), "Run F5: the banded floorplan's global route" (f5a to f5k), "Run F6:
+placement without the bands" (f6a) and "Flow and plan checks on bad inputs".

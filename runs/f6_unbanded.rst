@@ -1,0 +1,241 @@
+Run F6: placement without the bands
+===================================
+
+This record follows "Run F5: the banded floorplan's global route". No banded
+placement had routed: the best, f5f, left 20,887 overflow in the trial global
+route, and legalisation after the tree's repair moved its cells by up to
+214 um. F6 keeps F5's floorplan (macros, pins, grid and the bands' figures on
+the block) and places without holding the units to their bands.
+
+Why the bands cost so much wire
+-------------------------------
+
+``scripts/unit_wire.tcl`` sums each placed database's half-perimeter wire by
+the units that a net joins (cells given to units as ``flow/units.tcl`` gives
+them). On f5f's placement and on F3's, which had no bands:
+
+.. list-table:: Half-perimeter wire by unit pair, placed databases (m)
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - nets
+     - count
+     - F3, no bands
+     - f5f, bands
+     - f6a, no bands
+   * - all
+     - 82,077 to 83,041
+     - 4.530
+     - 6.960
+     - 4.486
+   * - inside the filter
+     - 29,888 to 30,421
+     - 1.284
+     - 1.673
+     - 1.236
+   * - filter and lane 0, 1, 2
+     - 1,510 to 1,520
+     - 0.095
+     - 0.823
+     - 0.095
+   * - filter and the register block
+     - 1,005 to 1,017
+     - 0.074
+     - 0.264
+     - 0.074
+   * - inside lane 0
+     - 11,515 to 11,605
+     - 0.446
+     - 0.654
+     - 0.431
+   * - three units or more
+     - 1,203 to 2,069
+     - 0.299
+     - 0.651
+     - 0.310
+
+The lanes, the filter and the register block share about 1,500 nets between
+the filter and the lanes and 1,000 between the filter and the register
+block: each lane's measurement results, the filter's part of the host's read
+multiplexer and the host's channel registers. Held in separate bands, with a
+macro row between, those nets became wires of 260 to 740 um on average (by
+unit pair), where the unbanded placements keep them at 50 to 80 um. The filter's own nets
+grew too, since its band is 905 um wide and holds both of its macros. Those
+are the nets that the trial global routes of F4 and F5 could not fit over the
+history macro's row and in the filter's band.
+
+The plan check's figures for f6a's placement give how far each unit now lies
+from its band. The units keep to their macros' side of the block, but mix
+where they meet:
+
+.. list-table:: Share of each unit's cell area within 20 um of its band (f6a)
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - unit
+     - share
+     - cells outside
+   * - filter
+     - 69.1%
+     - 8,880
+   * - link
+     - 65.8%
+     - 141
+   * - lane 1
+     - 58.0%
+     - 4,222
+   * - lane 0
+     - 52.0%
+     - 5,809
+   * - lane 2
+     - 41.5%
+     - 5,940
+   * - packer and reader
+     - 28.3%
+     - 1,907
+   * - registers
+     - 16.6%
+     - 3,438
+
+Trial f6a
+---------
+
+f6a took f5f's synthesis and floorplan and placed with ``ARRAN_BANDS=0``,
+``GPL_TIMING_DRIVEN=1`` and ``PLACE_DENSITY=0.55`` on the command line (F3's
+placement settings), at 8 threads.
+
+Its first placement reached the tree stage and stopped in the scan stitch::
+
+    Error: cts.tcl, 6 Synchroniser stage u_rx_front.u_link.u_enable_sync.stage1\[6\]$_DFF_PN0_ drives no second stage
+
+Timing-driven global placement keeps the buffers that its repair adds. It had
+pulled two second stages of the link's enable synchroniser toward their loads
+and put a buffer (``place30247``, ``place30248``) between each pair of stages.
+The fix is in the flow (``7c3db88``): each synchroniser's first-stage net is
+kept from buffering through global placement, and afterwards each second
+stage moves beside its first (199 pairs). The step stops when the two counts
+differ; on f6a's first placement it reported 197 second stages beside 199 first
+stages.
+
+.. list-table:: f6a, placement again with the synchroniser fix
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - f6a
+   * - placed setup, slow corner, ideal clocks
+     - -0.91 ns, TNS -19.20 ns (F3 -0.39 ns, f5f -9.09 ns)
+   * - worst path
+     - ``epoch_strobe`` to lane 0's ``latched_code_phase``: the epoch
+       strobe enables every lane's latched phase registers, and placement's
+       repair buffered it in 14 levels of ``sg13g2_buf_1``
+   * - legalisation
+     - 2.5 um average, 134.7 um at most (f5f 18.1 and 212.2 um)
+   * - trial global route
+     - 0 overflow, 6.65 m (f5f 20,887 and 11.84 m; F3 0 and 7.13 m)
+   * - half-perimeter wire
+     - 4.486 m
+
+Tree stage
+----------
+
+The tree stage ran on f6a's placement as the flow has it (8 threads). Its
+repair met setup with the 0.3 ns margin that it asks at 2 endpoints short
+(60 cells resized, 13 buffers, 13 pin swaps), and hold with 399 buffers.
+Legalisation after the repair moved cells by 0.2 um on average and 75.9 um at
+most (f5f: 4.8 and 214 um), and did not change the slack.
+
+.. list-table:: f6a after the tree, slow corner for setup, flow estimates
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - f6a
+   * - setup
+     - +0.27 ns, core_clk (``u_clock_filter.epoch_count[30]``); f5f -4.83 ns
+   * - hold
+     - +0.06 ns
+   * - core_clk, slow corner
+     - 2.05 to 2.93 ns, skew 0.88 ns (f5f 1.90 to 2.64 ns, 0.74 ns)
+   * - core_clk, fast corner
+     - 0.99 to 1.43 ns, skew 0.44 ns
+   * - bus_clk, smp_clk, sec_clk, slow corner
+     - skew 0.32, 0.34 and 0.73 ns
+   * - scan chains
+     - 8 chains of 1,598 and 1,599 flops, 18 lockup latches (plan check)
+
+The unbanded placement spreads the filter's registers, and its gated tree
+with them: core_clk's skew is wider than in f5f, and sec_clk's skew
+(0.73 ns) now misses the 0.6 ns target by this estimate too. Both stay in the
+``clock_targets`` row.
+
+Route stage, first attempt
+--------------------------
+
+The route stage (``7c3db88``, 12 threads) left 7 overflow after its 30 extra
+passes, which the route check lets detailed routing clear (limit 100). Its
+repair on global-route parasitics then read:
+
+.. list-table:: Repair after global route, first attempt
+   :header-rows: 1
+   :widths: 40 60
+
+   * - step
+     - figures
+   * - design repair
+     - 171 slew and 211 capacitance violations; 84 cells resized, 363
+       buffers in 319 nets
+   * - setup
+     - -1.79 ns at 881 endpoints, to -0.536 ns at 30 (642 resized, 379
+       buffers, 327 pin swaps)
+   * - hold
+     - -1.352 ns at 1,733 endpoints, TNS -284.6 ns, worst
+       ``u_clock_filter.extrapolated_code[41]`` (scan input); after 80
+       minutes and 1,110 iterations -0.915 ns, TNS -43.4 ns
+
+The tree stage had read that same hold at +0.06 ns. The run was stopped in
+the hold phase, whose bound of 300 iterations did not hold.
+
+Why hold differed
+~~~~~~~~~~~~~~~~~
+
+The worst path is a scan hop from lane 1's ``s4_apply`` to the filter's
+``extrapolated_code[41]``. Two global routes of the tree database in
+sessions of their own (``f6a/4_cts.odb``), each with the route stage's
+reserves and 30 extra passes, gave:
+
+.. list-table:: Hold on the same tree database
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - parasitics
+     - worst hold (ns)
+     - the filter's tree to ``extrapolated_code[41]``, fast corner
+   * - placement estimates
+     - +0.06
+     - clock at 1.29 ns
+   * - global route, not resistance-aware
+     - -1.89
+     - clock at 2.65 ns: 0.56, 0.47 and 0.76 ns on the filter tree's nets
+       of 0.45, 0.38 and 0.49 pF
+   * - global route, resistance-aware (as the route stage)
+     - -0.55
+     - the same nets of 1,246, 1,433 and 1,310 um, mostly on Metal4 and
+       Metal5
+   * - global route with the clocks on Metal4 and Metal5 only
+     - -2.30
+     - the same nets rerouted to 2,398, 2,592 and 2,210 um; not taken
+
+The filter's gated tree spans the block, and its upper nets are 1.2 to 1.4 mm
+long. The resistance-aware route put them mostly on Metal4 and Metal5; the
+layers of the other route were not read. The kit flow's wire resistance is
+2.5 and 1.5 ohm/um on Metal2 and Metal3 against 0.63 to 0.68 ohm/um on Metal4
+and Metal5, which would account for the difference, but that was not
+measured. The same database read hold from -0.55 to -1.89 ns by route alone,
+so hold is no longer repaired on global-route
+parasitics: the tree stage repairs it on placement estimates and the ECO stage
+on the extracted layout, which sign-off reads (``4eff342``). Global routing
+is now a stage of its own (``make grt``), so detailed routing restarts from
+its saved database. Whether the extracted layout confirms the global route's
+clock delays is open until f6a is routed; F2's extracted fast-corner
+insertion was 1.282 ns at most.

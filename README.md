@@ -33,19 +33,25 @@ with its figure in `signoff/pending`; `runs/signoff.csv` holds that run's main
 figures. The figures below are F2's unless a row names another run.
 
 Since F2 the floorplan's bands are derived from the synthesised area of the
-units that they hold, and global placement holds each unit to its band (run
-F4, record "Run F4: bands sized from the units, and the clock tree"). The
-banded placement cannot use the placer's timing-driven mode, which stops on
-the regions, and F4 reached the tree at -1.51 ns after repair where F3, with
-no bands, had met setup. No banded placement has been routed: a trial global
-route on each placed database overflowed by 69,869 on F4's and by 20,887 on
-the flow's present one, where F3's unbanded placement had none (record "Run
-F5: the banded floorplan's global route"). The ECO stage now routes only
-the nets that it changes (939 on F2's database instead of 1,711), but it has
-not yet converged within an hour. `make views` builds every hand-off view,
-each with its check; on F2 the Liberty views miss the flat timing at
-`scan_in[7:0]`, whose cause is fixed in the flow but not yet on a routed
-layout.
+units that they hold. Runs F4 and F5 held each unit to its band during global
+placement, but the lanes, the filter and the register block share about 2,500
+nets, which then crossed a macro row: the placement's wire rose by half and no
+banded placement could be routed (trial global route overflow 20,887 at best,
+record "Run F5: the banded floorplan's global route"). From run F6 placement
+runs without the bands, timing-driven, on the same floorplan (record "Run F6:
+placement without the bands"). Its trial global route has no overflow, and
+after the clock tree f6a meets setup with 0.27 ns in hand and hold at the
+slow and fast corners by the flow's estimates. The plan check's target of 95%
+of each unit in its band is missed by every unit and stays open
+(`plan_bands`). f6a's global route has not yet been followed by detailed
+routing, so no F6 layout exists; its route stage's first attempt showed that
+the global route's clock estimates swing hold by over a nanosecond, so hold
+is now repaired at the tree stage and on the extracted layout only. The ECO
+stage routes only the nets that it changes (939 on F2's database instead of
+1,711), but it has not yet converged within an hour. `make views` builds
+every hand-off view, each with its check; on F2 the Liberty views miss the
+flat timing at `scan_in[7:0]`, whose cause is fixed in the flow but not yet on
+a routed layout.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -71,31 +77,26 @@ What is closed: the specification, the RTL at full size with three lanes,
 the testbench (twelve runs, all passing), coverage and mutants, the
 equivalence of the final netlist with the synthesised one, the crossing
 schemes, the gate-level bench runs, the power grid and its drop, the
-sign-off constraints, the floorplan's bands and their check in CI, the
-hand-off views with their checks, the hold-buffer report and the integration
-notes. The RTL is frozen at `cbbf5ed` (see the "First full pass" record in
+sign-off constraints, the floorplan's band sizes and the band check in CI
+(its target a listed miss), the hand-off views with their checks, the
+hold-buffer report and the integration notes. The RTL is frozen at `cbbf5ed` (see the "First full pass" record in
 `runs/`).
 
 What is open, each with its figure in `signoff/pending` (keys `slack`,
-`electrical`, `clocks`, `clock_targets` and `views`):
+`electrical`, `clocks`, `clock_targets`, `views` and `plan_bands`):
 
 - setup in the clock filter (-2.62 ns in F2), whose nets ran round the
   history and holdover log, and a few hold misses (-0.061 ns);
 - slew and capacitance on the same long nets;
 - clock slew at the typical corner, and core_clk's insertion delay and skew
   at the slow corner;
-- the Liberty views at `scan_in[7:0]` on F2.
+- the Liberty views at `scan_in[7:0]` on F2;
+- each unit's share of its band (16.6% to 69.1% in f6a, against 95%), since
+  placement no longer holds the units to their bands;
+- a routed layout of the F6 flow.
 
-The banded placement keeps the units in their bands but has lost the
-placer's timing-driven passes, and its global route overflows. Run F5's
-trials moved the register block into a strip of the middle column, split the
-host's read multiplexer by source, cut the bands round the macros and moved
-every cell into its band before legalisation. Each change and its trial
-global route are in the record "Run F5: the banded floorplan's global route".
-The overflow that is left lies over the history macro's row and in the
-filter's band, and legalisation after the tree's repair still moves cells
-far. The run records in `runs/` give the cause found for each open item and
-the next step.
+The run records in `runs/` give the cause found for each open item and the
+next step.
 
 ## Using the repository
 
