@@ -239,3 +239,29 @@ is now a stage of its own (``make grt``), so detailed routing restarts from
 its saved database. Whether the extracted layout confirms the global route's
 clock delays is open until f6a is routed; F2's extracted fast-corner
 insertion was 1.282 ns at most.
+
+Global route stage
+------------------
+
+``make grt`` then ran on the same tree database (``4eff342``, 12 threads, 46
+minutes). Global route repeated the first attempt exactly (7 overflow after
+30 extra passes, at 7 gcell edges), and so did its design and setup repair
+(-0.536 ns at 30 endpoints). After the repair the stage legalises, routes the
+changed nets again and inserts 142 antenna jumpers, and then read:
+
+.. list-table:: f6a after the global route stage, global-route parasitics
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - f6a
+   * - overflow
+     - 7, left to detailed routing (limit 100)
+   * - setup, slow corner
+     - -1.60 ns, TNS -12.93 ns: one path from ``core_ready_chain[3]`` to
+       the epoch strobe's ``strobe_word_addr[6]``, whose last gate drives
+       0.35 pF at a 4.4 ns slew, then -0.54 ns and less at the history
+       macro's captured word
+   * - hold
+     - -1.07 ns, not repaired here by design; the ECO stage repairs hold on
+       the extracted layout
