@@ -307,9 +307,12 @@ are in the flow, the plan check and the specification.
        without the bands"), and f6a's route stage
      - partly met: f6a's trial global route on its placement had no
        overflow (6.65 m); after the tree its route stage left 7 (F3: 32),
-       for detailed routing to clear. No F6 layout has been detail-routed
-       yet. On the trial, F4's banded placement had overflowed by 69,869
-       and f5f's by 20,887
+       for detailed routing to clear. Detailed routing was stopped in its
+       twelfth pass with 59 markers (F2 had none after pass 14), 263 of the
+       267 after pass 5
+       beside the history macro's and the sample ring's inner ends, so no F6
+       layout exists yet. On the trial, F4's banded placement had
+       overflowed by 69,869 and f5f's by 20,887
    * - L4
      - high
      - core_clk's skew (0.796 ns) and insertion delay (2.860 ns) at the slow

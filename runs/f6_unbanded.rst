@@ -265,3 +265,64 @@ changed nets again and inserts 142 antenna jumpers, and then read:
    * - hold
      - -1.07 ns, not repaired here by design; the ECO stage repairs hold on
        the extracted layout
+
+Detailed routing (stopped)
+--------------------------
+
+``make route`` then started detailed routing from the saved global route
+(14 threads). It was stopped in its twelfth pass, before it converged, since
+the antenna rounds that follow it took another 80 minutes in F2 and the run
+could not end in the time left. No routed F6 database was written. Markers
+after each pass, against F2's:
+
+.. list-table:: Detailed routing markers by pass
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12 12
+
+   * - run
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - F2
+     - 50,285
+     - 23,034
+     - 22,532
+     - 1,813
+     - 508
+     - 212
+     - 88
+     - 63
+   * - f6a
+     - 47,625
+     - 18,319
+     - 17,707
+     - 1,223
+     - 337
+     - 267
+     - 208
+     - 204
+
+Passes 8 to 11 left 191, 86, 72 and 59 (F2's pass 8 left 53, and F2 reached
+none after pass 14). f6a's first four passes took 15, 14, 15 and 13 minutes,
+the later ones 1 to 10 minutes. The report after pass 5
+puts the markers at the macros' inner ends: 151 of 267 beside the history
+macro's (x 1,100 to 1,300 um, y 700 to 800 um) and 112 beside the sample
+ring's (x 700 to 800 um, y 800 to 1,000 um). 206 are shorts and 61 spacing
+markers; 132 lie on Metal2, 54 each on Metal3 and Metal4 and 27 on Metal5;
+22 involve a clock net.
+
+Next
+----
+
+- Detailed routing of f6a from its saved global route, with time for the
+  antenna rounds, then the ECO stage on the extracted layout and a whole
+  sign-off run; the release run follows from a clean checkout.
+- The macros' inner ends, where detailed routing converges slowest.
+- The filter's gated tree, which spans the block once the units mix: a
+  clock gate cloned for each group of its registers would shorten its upper
+  nets (1.2 to 1.4 mm) and the skew that they bring.

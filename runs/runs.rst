@@ -337,16 +337,17 @@ any timing repair and is not comparable.
      - not taken
    * - f6a
      - ``7c3db88`` with ``ARRAN_BANDS=0 GPL_TIMING_DRIVEN=1
-       PLACE_DENSITY=0.55`` (``834e73a``'s settings); F5's floorplan placed
-       without the bands
+       PLACE_DENSITY=0.55`` (``834e73a``'s settings), ``4eff342`` from
+       global route on; F5's floorplan placed without the bands
      - 3
      - tree; global route (the route stage's first attempt stopped in its
-       hold repair at -0.915 ns, with setup at -0.536 ns)
+       hold repair at -0.915 ns); ``make grt`` (setup -1.60 ns, hold left to
+       the ECO stage); detailed routing stopped in pass 12
      - -0.91 placed; +0.27 after the tree (slow corner, flow estimate)
      - -19.20 placed; 0 after the tree
      - +0.06 after the tree (399 hold buffers)
      - 0 in the trial route on its placement (6.65 m); 7 after the tree's global route
-     - not run
+     - 59 router markers after pass 11 (stopped; 191 after pass 8, F2 53)
      - the flow's placement from here on; core_clk 2.05 to 2.93 ns at the
        slow corner (skew 0.88 ns), flow estimate
 

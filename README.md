@@ -43,8 +43,9 @@ placement without the bands"). Its trial global route has no overflow, and
 after the clock tree f6a meets setup with 0.27 ns in hand and hold at the
 slow and fast corners by the flow's estimates. The plan check's target of 95%
 of each unit in its band is missed by every unit and stays open
-(`plan_bands`). f6a's global route has not yet been followed by detailed
-routing, so no F6 layout exists; its route stage's first attempt showed that
+(`plan_bands`). f6a's detailed routing was stopped before it converged (59
+markers after its eleventh pass, beside two macros' inner ends), so no F6
+layout exists; its route stage's first attempt showed that
 the global route's clock estimates swing hold by over a nanosecond, so hold
 is now repaired at the tree stage and on the extracted layout only. The ECO
 stage routes only the nets that it changes (939 on F2's database instead of
