@@ -316,6 +316,64 @@ ring's (x 700 to 800 um, y 800 to 1,000 um). 206 are shorts and 61 spacing
 markers; 132 lie on Metal2, 54 each on Metal3 and Metal4 and 27 on Metal5;
 22 involve a clock net.
 
+Trial f6b: clock gates cloned by place
+--------------------------------------
+
+Placed without the bands, single clock gates drive registers over most of
+the block: the filter's gate 1,525 registers over 1,190 by 1,280 um, each
+lane's gate 1,174 over up to 1,900 um, the register block's configuration
+gate 267 over 1,230 um. f6b tried a copy of the gate for each group of its
+registers (``flow/clone_gates.tcl``, run as the tree stage's
+``PRE_CTS_TCL`` on f6a's placement, 2 threads): a gate's registers are halved
+along the longer side of their box until each group spans at most 300 um or
+holds fewer than 16, and every group but the first gets its own copy of the
+gate on the same clock, enable and test enable. 32 gates got 173 copies
+(the filter's gate 36 groups, the lanes' 19, 23 and 31). The tree stage and
+a global route of its database in a session of its own (the route stage's
+reserves, 30 extra passes, resistance-aware, no repair) were then compared
+with the same global route of f6a's tree database:
+
+.. list-table:: f6b against f6a
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - f6a
+     - f6b
+   * - core_clk, slow corner, flow estimate after the tree
+     - 2.05 to 2.93 ns, skew 0.88 ns
+     - 1.95 to 2.84 ns, skew 0.89 ns
+   * - setup and hold after the tree's repair
+     - +0.27 ns, +0.06 ns with 399 hold buffers
+     - +0.26 ns, +0.06 ns with 1,165 hold buffers
+   * - global route: overflow, wire
+     - 0, 7.75 m
+     - 25, 8.03 m
+   * - global route: worst setup, slow corner (no repair)
+     - -2.54 ns
+     - -4.81 ns
+   * - global route: worst hold, fast corner
+     - -0.55 ns
+     - -1.92 ns (1,026 endpoints)
+
+So the copies made the global route's clock worse, not better, and f6b is
+not taken. Its worst hold path shows why. Lane 1's second bank gate's copy
+clocks 64 registers that lie in two rows 200 um apart (y 600 and y 800 um), on
+either side of a macro. Its tree's sixteen leaf buffers were legalised into
+those two rows, each beside one group of registers, while a leaf's four
+registers often lie in the other group: ``clkbuf_4_4__f`` at y 619 um drives
+registers at y 793 to 831 um. Its two upper levels then read 0.52 and
+0.54 ns on nets of 0.46 and 0.15 pF. Halving by the box's longer side makes groups that straddle the
+macros, and the tree builder's leaves do not follow their registers.
+
+The same count on f6a's tree database (registers and gates, not macros)
+finds 807 of 13,016 clock pins over 80 um from the buffer that drives them,
+the worst 539 um (a byte gate of the register block on a core_clk leaf);
+f6b has 1,165 such pins. The residual gates' registers (32 over 400 by
+800 um) sit 370 to 390 um from their leaves. Leaf buffers that stand at
+their registers, and groups that end at the macros' edges, are the next
+change to the tree; ``flow/pre_cts.tcl`` is unchanged.
+
 Next
 ----
 

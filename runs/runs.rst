@@ -350,6 +350,19 @@ any timing repair and is not comparable.
      - 59 router markers after pass 11 (stopped; 191 after pass 8, F2 53)
      - the flow's placement from here on; core_clk 2.05 to 2.93 ns at the
        slow corner (skew 0.88 ns), flow estimate
+   * - f6b
+     - f6a's placement; tree stage with ``PRE_CTS_TCL=flow/clone_gates.tcl``
+       (clock gates cloned by place, 173 copies of 32 gates)
+     - 3
+     - tree; trial global route of its database (no repair)
+     - +0.26 after the tree; -4.81 in the trial global route (f6a -2.54)
+     - 0 after the tree
+     - +0.06 after the tree (1,165 hold buffers); -1.92 in the trial global
+       route (f6a -0.55)
+     - 25 in the trial global route, 8.03 m (f6a 0, 7.75 m)
+     - not run
+     - not taken: the copies' groups straddle macros and the tree's leaves
+       stand away from their registers
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
@@ -358,4 +371,4 @@ trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
 "Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
 and F3B), "Run F4: bands sized from the units, and the clock tree" (F4a to
 F4d), "Run F5: the banded floorplan's global route" (f5a to f5k), "Run F6:
-placement without the bands" (f6a) and "Flow and plan checks on bad inputs".
+placement without the bands" (f6a, f6b) and "Flow and plan checks on bad inputs".
