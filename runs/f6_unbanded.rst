@@ -374,6 +374,53 @@ f6b has 1,165 such pins. The residual gates' registers (32 over 400 by
 their registers, and groups that end at the macros' edges, are the next
 change to the tree; ``flow/pre_cts.tcl`` is unchanged.
 
+Trial f6c: leaf registers shared out by place
+---------------------------------------------
+
+f6c tried the other half of that finding on f6a's placement (4 threads): in
+the tree stage, after the fanout split, under each tree buffer whose loads
+are leaf buffers, the leaves' registers were shared out again by place
+(halved along the longer side of their box, as many groups as leaves, none
+larger than before) and each leaf moved to the centre of its group, so that
+every register kept its number of tree levels. It reassigned 10,716 clock
+pins under 665 buffers. On f6a's tree database the same step cut the clock
+pins over 80 um from their driver from 807 to 467 before legalisation; the
+rest are registers that lie far apart under one buffer (worst 606 um, a
+sec_clk leaf).
+
+.. list-table:: f6c against f6a, same checks as f6b
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - f6a
+     - f6c
+   * - core_clk, slow corner, flow estimate after the tree
+     - 2.05 to 2.93 ns, skew 0.88 ns
+     - 2.05 to 2.96 ns, skew 0.91 ns; sec_clk skew 0.67 ns (f6a 0.73)
+   * - hold buffers at the tree stage
+     - 399
+     - 327
+   * - global route: overflow, wire
+     - 0, 7.75 m
+     - 20, 8.01 m
+   * - global route: worst setup, slow corner (no repair)
+     - -2.54 ns
+     - -4.71 ns
+   * - global route: worst hold, fast corner
+     - -0.55 ns
+     - -2.70 ns (1,278 endpoints)
+
+Not taken. Its worst hold path (a removal check at the register block's
+channel 5 commit registers) runs through that channel's commit gate,
+``sg13g2_slgcp_1``, which drove 0.31 pF at a 0.79 ns slew to its subtree's
+first buffer in the global route, 0.70 ns at the fast corner; on f6a's tree
+database that gate stands 151 um from its subtree's first buffer, the only
+one of the 230 gates over 50 um. Both trials lengthened the global route by
+about 250 mm, and both moved hold further from the tree stage's estimate
+than f6a did; neither changes the flow. The procedure is not in the
+repository.
+
 Next
 ----
 

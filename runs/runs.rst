@@ -363,6 +363,18 @@ any timing repair and is not comparable.
      - not run
      - not taken: the copies' groups straddle macros and the tree's leaves
        stand away from their registers
+   * - f6c
+     - f6a's placement; tree stage with each leaf buffer's registers
+       shared out again by place under their parent (procedure not kept)
+     - 3
+     - tree; trial global route of its database (no repair)
+     - +0.26 after the tree; -4.71 in the trial global route (f6a -2.54)
+     - 0 after the tree
+     - +0.06 after the tree (327 hold buffers); -2.70 in the trial global
+       route (f6a -0.55)
+     - 20 in the trial global route, 8.01 m
+     - not run
+     - not taken
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
@@ -371,4 +383,4 @@ trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
 "Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
 and F3B), "Run F4: bands sized from the units, and the clock tree" (F4a to
 F4d), "Run F5: the banded floorplan's global route" (f5a to f5k), "Run F6:
-placement without the bands" (f6a, f6b) and "Flow and plan checks on bad inputs".
+placement without the bands" (f6a to f6c) and "Flow and plan checks on bad inputs".
