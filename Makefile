@@ -22,7 +22,8 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(FLOW_SETTINGS) flow/netlist.tcl flow
 PLACE_INPUTS     = $(STAMPS)/floorplan.done $(FLOW_SETTINGS) flow/io_pins.tcl flow/place_bands.tcl flow/units.tcl flow/global_place_check.tcl \
                    flow/place_check.tcl flow/pdn_check.tcl \
                    flow/timing_check.tcl
-CTS_INPUTS       = $(STAMPS)/place.done $(FLOW_SETTINGS) constraints/shift.sdc flow/pre_cts.tcl flow/scan_stitch.tcl flow/cts.tcl \
+CTS_INPUTS       = $(STAMPS)/place.done $(FLOW_SETTINGS) constraints/shift.sdc flow/pre_cts.tcl flow/clock_regions.tcl \
+                   flow/scan_stitch.tcl flow/cts.tcl \
                    flow/shift_hold.tcl
 GRT_INPUTS       = $(STAMPS)/cts.done $(FLOW_SETTINGS) flow/route.mk flow/grt_layers.tcl flow/route_check.tcl
 ROUTE_INPUTS     = $(STAMPS)/grt.done $(FLOW_SETTINGS) flow/route.mk

@@ -2,7 +2,9 @@
 # Run as the tree stage's PRE_CTS_TCL on make's command line:
 #   make cts FLOW_VARIANT=f6b PRE_CTS_TCL=$PWD/flow/clone_gates.tcl
 # It clones, then sources flow/pre_cts.tcl, whose gate centring then places each copy at the
-# centre of its registers. Its result is in the record "Run F6: placement without the bands".
+# centre of its registers. Its result is in the record "Run F6: placement without the bands";
+# it ran on 029b8cb's flow/pre_cts.tcl, before the clock regions (flow/clock_regions.tcl), which
+# give each gate a copy for each region instead.
 
 set block [ord::get_db_block]
 

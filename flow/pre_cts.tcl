@@ -1,4 +1,5 @@
-# Ahead of the clock tree: the link's core-reset synchroniser beside the link, then the scan chains
+# Ahead of the clock tree: the link's core-reset synchroniser beside the link, the clock regions,
+# the clock gates at their registers, then the scan chains
 
 # u_core_reset_link is clocked by sec_clk but its input is core_rst_n, so the placer pulls it to
 # that port, 1,400 um from every other sec_clk register in run F1, and the tree's longest branch
@@ -32,6 +33,9 @@ foreach inst $synchroniser {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
+
+# Each clock pin on a net of its own region, so that no clock net crosses a macro
+source $::env(ARRAN_FLOW)/clock_regions.tcl
 
 # Each clock gate goes to the centre of the registers that it clocks. The placer weighs neither
 # the gate's clock input nor its wide output net, so in run F4 a lane's gate could sit at the edge

@@ -316,6 +316,43 @@ ring's (x 700 to 800 um, y 800 to 1,000 um). 206 are shorts and 61 spacing
 markers; 132 lie on Metal2, 54 each on Metal3 and Metal4 and 27 on Metal5;
 22 involve a clock net.
 
+Detailed routing
+----------------
+
+``make route`` then ran again from the saved global route (``029b8cb``, 14
+threads) and finished in 3 h 07 min. Detailed routing repeated the stopped
+attempt's passes exactly (47,625 markers after pass 0, 59 after pass 11) and
+reached none after pass 16 (1 h 53 min). Antenna repair then found 55
+violations and inserted 74 diodes; detailed routing after it started from
+2,633 markers and reached none after its pass 6 (1 h 02 min), and the second
+check found no antenna violation. Passes 0 to 3 each took 12 to 16 minutes on
+14 threads; the later ones, with under 100 markers, 3 to 14 minutes on one or
+two threads.
+
+.. list-table:: Detailed routing markers by pass, f6a
+   :header-rows: 1
+   :widths: 30 70
+
+   * - round
+     - markers after each pass
+   * - routing
+     - 47,625, 18,319, 17,707, 1,223, 337, 267, 208, 204, 191, 86, 72, 59,
+       58, 58, 2, 2, 0
+   * - after 74 antenna diodes
+     - 2,633, 342, 238, 72, 54, 54, 0
+
+The last markers sat in three spots of 10 to 20 um, every pass from pass 10
+on: at the sample ring's inner end (x 719 to 737 um, y 829 to 831 um and
+y 968 to 977 um, its two corners) and just south-east of it (x 772 to 789 um,
+y 808 to 828 um), and at the history macro's west corner on its pin edge (x
+1,275 to 1,281 um, y 767 to 771 um). Shorts on Metal2 to Metal5 between
+clock and signal nets there took the last 40 minutes of each round.
+
+The routed layout (``scripts/picture.tcl`` on ``f6a/5_route.odb``):
+
+.. image:: arran_ttr_f6_routed.png
+   :width: 560
+
 Trial f6b: clock gates cloned by place
 --------------------------------------
 
