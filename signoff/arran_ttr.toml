@@ -67,8 +67,10 @@ needs = ["build/flow/results/ihp-sg13g2/arran_ttr/base/3_place.odb", "build/flow
 [[fault]]
 name = "unit_out_of_band"
 build = "openroad -no_init -exit tests/faults/unit_out_of_band.tcl"
+# The listed misses of the band check also count their cells outside, so the fault is known by the
+# floor that it breaks
 command = "env FLOW_RESULTS=build/flow/results/ihp-sg13g2/arran_ttr/base FLOW_REPORTS=build/flow/reports/ihp-sg13g2/arran_ttr/base openroad -no_init -exit -threads 4 scripts/check_plan.tcl"
-says = "cells outside"
+says = "under its floor of"
 needs = ["build/flow/results/ihp-sg13g2/arran_ttr/base/3_place.odb", "build/flow/reports/ihp-sg13g2/arran_ttr/base/synth_stat.txt"]
 
 [[fault]]
