@@ -272,7 +272,9 @@ are in the flow, the plan check and the specification.
        Placement without the bands); the bands still set the macros' places
        and pin edges. f6a met setup after the tree (+0.27 ns at the slow
        corner, flow estimate), where F2's filter path had missed by
-       2.62 ns. No register stage was added.
+       2.62 ns, and its routed layout (f6r, whole sign-off run) missed
+       setup by 0.563 ns at 32 endpoints against F2's 2.624 ns at 266. No
+       register stage was added.
    * - L2
      - medium
      - The plan check did not see which unit sits where.
@@ -287,7 +289,11 @@ are in the flow, the plan check and the specification.
        check holds each unit to its F6 share less 5 points; the planted
        fault (lane 1 moved 900 um west) takes lane 1 to 27.4% and fails it.
        A weakness found in F5: the 20 um allowance hid 1,310 of the filter's
-       cells in the rows under the history macro in f5e
+       cells in the rows under the history macro in f5e. A weakness found in
+       f6r's sign-off run: the fault's entry looked for "cells outside",
+       which the listed misses print too, so the faults step stopped on the
+       clean database; it now looks for the floor that the fault breaks
+       (``44f50d6``, faults 3 of 3)
    * - L3
      - high
      - Global routing of run F3 overflowed at 32 places within 40 um of the
@@ -305,14 +311,14 @@ are in the flow, the plan check and the specification.
      - trial global routes on the placed databases of F3 to F6 (records
        "Run F5: the banded floorplan's global route" and "Run F6: placement
        without the bands"), and f6a's route stage
-     - partly met: f6a's trial global route on its placement had no
+     - met in F6: f6a's trial global route on its placement had no
        overflow (6.65 m); after the tree its route stage left 7 (F3: 32),
-       for detailed routing to clear. Detailed routing was stopped in its
-       twelfth pass with 59 markers (F2 had none after pass 14), 263 of the
-       267 after pass 5
-       beside the history macro's and the sample ring's inner ends, so no F6
-       layout exists yet. On the trial, F4's banded placement had
-       overflowed by 69,869 and f5f's by 20,887
+       and detailed routing cleared them: no marker after pass 16, and none
+       after the antenna round (``029b8cb``, 3 h 07 min). Its last markers,
+       from pass 10 on, sat in three spots of 10 to 20 um at the sample
+       ring's inner corners and the history macro's west corner, and took
+       the last 40 minutes of each round. On the trial, F4's banded
+       placement had overflowed by 69,869 and f5f's by 20,887
    * - L4
      - high
      - core_clk's skew (0.796 ns) and insertion delay (2.860 ns) at the slow
@@ -323,11 +329,19 @@ are in the flow, the plan check and the specification.
        fanout split at eight, far sinks moved to leaf buffers, strong port
        buffers and root delay for the small trees.
      - ``scripts/check_clocks.tcl`` on each run's tree
-     - not met: f6a core_clk 2.05 to 2.93 ns (skew 0.88 ns) and sec_clk skew
-       0.73 ns at the slow corner by the flow's estimates (F4 2.26 to
-       2.97 ns, skew 0.71 ns; F2 0.796 ns with sign-off's factor, F3
-       0.86 ns); the fast corner meets. In f6a the filter's gated tree
-       spans the block with upper nets of 1.2 to 1.4 mm (record "Run F6")
+     - not met: f6a's routed layout (f6r) reads core_clk 2.111 to
+       4.157 ns, skew 2.046 ns, at the slow corner with sign-off's factor
+       and 0.917 ns at the fast corner (F2 2.860 ns and 0.796 ns). Read on
+       it: the tree's nets cross the macro rows (buffers 144 um apart across
+       the history macro took 0.41 pF and 0.52 ns at the fast corner), which
+       the tree stage's estimates draw straight; that also broke hold by up
+       to 1.143 ns. Two trials on its placement (gates cloned by place, f6b;
+       leaf registers shared out, f6c) made global route's hold worse. Run
+       F7 (``7835bc8``) gives each clock pin a tree inside its region
+       between the macros (specification, section Clock trees): its trial
+       (f6d) read hold -0.06 ns in a global route where f6a read -0.55 ns,
+       with core_clk 2.38 to 3.34 ns at the slow corner by estimate, so the
+       insertion target is further off (record "Run F6")
    * - L5
      - low
      - This document showed stale states (R7 "planned", R12 "not met in F1").
@@ -348,4 +362,6 @@ are in the flow, the plan check and the specification.
        timing-driven again: a rehearsal of ``834e73a``, at lower priority
        beside a 12-thread route run, passed 6 of 6 with a placement step of
        29.3 min (steps 47 s, 29.3 min and 106 s in series, about 32 min);
-       20 min is not reached
+       a rehearsal of ``6f3b9c2`` beside a detailed routing run passed 6 of
+       6 (placement step 27.4 min, about 30 min in all); 20 min is not
+       reached

@@ -867,6 +867,17 @@ core_clk's tree is the deep one, and it sets the insertion target of the
 others. It is built in this order, in ``flow/pre_cts.tcl`` and
 ``flow/cts.tcl``:
 
+#. Each clock pin is given its region (``flow/clock_regions.tcl``): the
+   middle column between the two macro columns, with the pockets beside the
+   macros' inner ends, or one of the gaps between two macros of a column.
+   Each clock port feeds one ``sg13g2_buf_16`` for each region, in the middle
+   column at the region's inner edge and level with its registers; each clock
+   gate stays in the region that holds most of its registers and gets a copy
+   for each other region that its registers lie in, fed from that region.
+   No clock net then has to cross a macro row: on f6a's routed layout, which
+   had no regions, tree nets joined buffers on both sides of the history
+   macro, the route went round its inner end, and hold missed by up to
+   1.143 ns where the tree stage's estimates had read +0.06 ns.
 #. Each clock gate is placed at the centre of the registers that it clocks.
    The placer weighs neither the gate's clock input nor its wide output, so a
    lane's gate could sit at the edge of its band.
@@ -925,16 +936,27 @@ steps of about 0.1 ns, lift the ungated registers up to them.
      - F5's floorplan placed without the bands, same tree
      - 2.93
      - 0.88
+   * - f6r
+     - f6a routed and extracted, with the factor
+     - 4.157
+     - 2.046
+   * - f6d, F7
+     - clock regions bounded by the macros
+     - 3.34
+     - 0.96
 
-Neither target is met yet at the slow corner, and none of these runs after
-F2 has been routed; the routed figure is the one that counts. Without the
-bands the filter's registers spread over the block, and so does its gated
-tree: in f6a its upper nets are 1.2 to 1.4 mm long after global route. At the
-fast corner every tree meets both (F4: core_clk 1.04 to 1.45 ns; f5f 0.91 to
-1.38 ns; f6a 0.99 to 1.43 ns). The next step is to make the
-gated subtrees shallower: a lane's gate drives 1,175 registers through four
-buffer levels, and a gate cloned for each bank of registers near them would
-drive a quarter of that from the middle of its group.
+Neither target is met at the slow corner. f6a is the first run after F2
+to be routed, and its routed tree (f6r) reads far worse than its estimate:
+nets that join buffers across a macro row go round the macro's inner end, a
+detour that the placement estimates do not see, and the channel 5 commit
+gate (``sg13g2_slgcp_1``) drives such a net at a 0.86 ns slew. The regions
+(f6d, F7) keep every tree net inside one region; by estimate they add the
+region buffer's level (about 0.35 ns) and change no skew, but on global-route
+parasitics they took hold from -0.55 ns to -0.06 ns. At the fast corner the
+estimates meet both targets (f6a 0.99 to 1.43 ns) and the routed f6a does
+not (skew 0.917 ns). The next steps are a shallower trunk in the middle
+column, which would give back the region buffer's level, and the gated
+subtrees inside each region.
 
 Timing budget
 -------------

@@ -353,6 +353,141 @@ The routed layout (``scripts/picture.tcl`` on ``f6a/5_route.odb``):
 .. image:: arran_ttr_f6_routed.png
    :width: 560
 
+Sign-off run on the routed layout (f6r)
+---------------------------------------
+
+f6r is f6a's routed database taken straight to GDS (the kit flow's finish and
+GDS steps, no ECO stage) and signed off whole, in both modes at the slow,
+typical and fast corners (``signoff run -D variant=f6r``, 6 cores, 51
+minutes; not recorded in ``runs/signoff.csv``, since it ran on a copy and not
+from a clean checkout). Its faults step stopped on the project's own
+``unit_out_of_band`` entry, whose phrase ("cells outside") the band check's
+listed misses also print since ``834e73a``; the entry now looks for the floor
+that the fault breaks (``44f50d6``), and ``--only faults`` then passed 3 of 3
+on f6a's placement. Every other check ran:
+
+.. list-table:: f6r against F2, whole sign-off runs
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - check
+     - F2
+     - f6r
+   * - setup, func, slow
+     - -2.624 ns, 266 endpoints, TNS -108.3 ns
+     - -0.563 ns, 32 endpoints, TNS -9.5 ns (``core_ready_chain[3]`` to
+       ``strobe_word_addr[6]``, whose gate ``_188764_`` drives 0.33 pF at
+       a 4.2 ns slew)
+   * - setup, func, typical and fast; shift
+     - +1.304, +3.123; +16.02 ns and more
+     - +2.403, +3.213; +15.31 ns and more
+   * - hold, func, slow / typical / fast
+     - +0.121 / +0.022 / -0.061 ns
+     - -1.143 / -0.757 / -0.679 ns (263 / 440 / 638 endpoints)
+   * - hold, shift, slow / typical / fast
+     - +0.121 / +0.022 / -0.061 ns
+     - -1.143 / -0.757 / -0.679 ns (274 / 456 / 659 endpoints)
+   * - electrical, slow
+     - 112 slew, 48 capacitance pins
+     - 20 slew, 8 capacitance pins; 105 ports meet logic with no buffer
+   * - clock slew, typical
+     - 277.7 ps at 10 pins
+     - 438.8 ps at 32 pins (``g_residual[4]`` registers)
+   * - port skew, shift, slow, test_clk
+     - met
+     - 1.473 ns against 1.2 ns (channel 5's commit registers at 3.959 ns)
+   * - core_clk insertion and skew, slow corner (``scripts/check_clocks.tcl``, sign-off's factor)
+     - 2.860 ns, skew 0.796 ns
+     - 2.111 to 4.157 ns, skew 2.046 ns; sec_clk 2.252 to 3.646 ns, skew
+       1.394 ns; core_clk to bus_clk 0.534 ns
+   * - core_clk skew, fast corner
+     - 0.341 ns
+     - 0.917 ns (0.961 to 1.878 ns); sec_clk 0.892 ns
+   * - power, IR drop
+     - 113.9 mW, 0.086%
+     - 115.2 mW, 0.075% (VDD), 0.062% (VSS)
+   * - DRC, LVS, routing, antenna, gate-level bench, RTL and equivalence
+     - pass
+     - pass
+
+Setup improved fourfold, as placement without the bands promised, but hold
+now misses at every corner, and at the slow corner most. The worst hold path
+(-1.143 ns, slow) ends at the register block's channel 5 commit registers,
+whose clock arrives at 4.14 ns, 1.8 ns after their launch registers'. On its
+way the channel 5 commit gate, an ``sg13g2_slgcp_1``, drives 0.14 pF at a
+0.86 ns slew, 1.18 ns: it stands 151 um from its subtree's first buffer and
+the route goes round the history macro. At the fast corner the worst paths
+cross from gated subtrees to the ungated registers' tree
+(``core_clk_regs``) and to the macros' clock pins, which arrive 0.7 to
+0.9 ns later than the gated ones. On those paths three clock nets take most
+of the delay:
+
+.. list-table:: Clock nets that cross a macro, f6a's routed layout
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - net driver
+     - driver and loads
+     - fast corner
+   * - ``delaybuf_43_core_clk`` (history macro's clock)
+     - (1,681, 638) um to (1,675, 782) um: 144 um apart, across the
+       history macro (y 650 to 769 um)
+     - 0.41 pF, 0.52 ns
+   * - ``clkbuf_2_2_0_core_clk_regs``
+     - (1,408, 842) um to (1,486, 631) and (1,544, 612) um, across the same
+       macro
+     - 0.41 pF
+   * - ``clkbuf_4_11_0_core_clk_regs``
+     - (1,486, 631) um to four loads north of the macro, up to
+       (1,694, 793) um
+     - 0.42 pF, 0.43 ns; its next level 0.45 ns
+
+The tree builder places its buffers by the H-tree and the placement
+estimates that it balances on draw each net straight, so a net that joins
+buffers on both sides of a macro row reads a few tens of femtofarads there
+and several hundred after routing, which goes round the macro's inner end.
+That also accounts for the tree stage's hold (+0.06 ns) against global
+route's (-0.55 to -1.89 ns, "Why hold differed" above).
+
+The 105 unbuffered ports are new in F6: the placement stage buffers every
+port, but timing-driven global placement removes buffers in its repair, and
+213 of the port buffers were gone in f6a's placed database (F3 and f5f kept
+all but the clock ports and the tied outputs). The fix belongs to the
+placement stage (the port buffers kept from removal, as the synchronisers'
+nets are); it is not yet made.
+
+ECO stage on the routed layout (stopped)
+----------------------------------------
+
+``make eco`` (8 threads) started beside the sign-off run. On the extracted
+layout with sign-off's capacitance factors it read setup -0.563 ns and hold
+-1.143 ns, as sign-off did. Its repair then gave:
+
+.. list-table:: ECO stage on f6a
+   :header-rows: 1
+   :widths: 40 60
+
+   * - step
+     - figures
+   * - design repair
+     - 13 slew, 21 fanout, 39 capacitance violations; 6 cells resized, 29
+       buffers in 70 nets
+   * - setup, sizing and pin swaps
+     - -0.563 to -0.451 ns, 21 endpoints left
+   * - hold
+     - 1,253 endpoints; -1.143 to -0.576 ns, TNS -134.7 to -17.8 ns, area
+       +1.1%; from its 60th iteration the worst stayed at channel 5's
+       commit registers, whose clock is 1.8 ns late
+   * - nets to route again
+     - 3,090 changed and 796 that global route moved
+   * - detailed routing
+     - 22,557 markers after pass 0 (20 minutes), 6,042 after pass 1, 5,261
+       after pass 2
+
+It was stopped after an hour, in its fourth pass: hold could not reach zero
+on this tree, and the clock regions below change the tree itself. The ECO
+stage's own fault stands: it routes too many nets again to end in an hour.
+
 Trial f6b: clock gates cloned by place
 --------------------------------------
 
@@ -457,6 +592,52 @@ one of the 230 gates over 50 um. Both trials lengthened the global route by
 about 250 mm, and both moved hold further from the tree stage's estimate
 than f6a did; neither changes the flow. The procedure is not in the
 repository.
+
+Trial f6d: clock regions bounded by the macros
+----------------------------------------------
+
+f6d (``flow/clock_regions.tcl``, sourced by the tree stage's preparation
+after the synchroniser move, 3 threads) gives each clock pin the region that
+it lies in: the middle column between the two macro columns (x 723 to
+1,276 um, with the pockets beside the macros' inner ends), or one of the
+gaps between two macros of a column. Each clock port feeds one
+``sg13g2_buf_16`` for each region, placed in the middle column at the
+region's inner edge and level with its registers, so that the trunk stays
+in the middle column; each clock gate stays in the region that holds most of
+its registers and gets a copy for each other region that its registers lie
+in, fed from that region's net. On f6a's placement that made 14 region
+buffers and 77 gate copies and moved 5,773 clock pins; the tree builder
+then built each region's tree inside its region.
+
+.. list-table:: f6d against f6a, same checks as f6b
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - f6a
+     - f6d
+   * - core_clk, slow corner, flow estimate after the tree
+     - 2.05 to 2.93 ns, skew 0.88 ns
+     - 2.38 to 3.34 ns, skew 0.96 ns
+   * - core_clk, fast corner, flow estimate after the tree
+     - 0.99 to 1.43 ns, skew 0.44 ns
+     - 1.12 to 1.55 ns, skew 0.43 ns
+   * - global route: overflow, wire
+     - 0, 7.75 m
+     - 0, 7.69 m
+   * - global route: worst setup, slow corner (no repair)
+     - -2.54 ns
+     - -2.42 ns
+   * - global route: worst hold, fast corner
+     - -0.55 ns
+     - -0.06 ns (7 endpoints; 2 at the slow corner)
+
+By the estimates the regions cost 0.35 ns of insertion delay (the region
+buffer's level) and change no skew; on global-route parasitics, which see
+the detours, they remove nearly all of the hold misses, and the global route
+is shorter. The insertion delay misses its 2.7 ns target by more than
+before, by estimate. The regions are in the flow from ``7835bc8``, and run F7
+takes them from f6a's placement.
 
 Next
 ----

@@ -342,12 +342,14 @@ any timing repair and is not comparable.
      - 3
      - tree; global route (the route stage's first attempt stopped in its
        hold repair at -0.915 ns); ``make grt`` (setup -1.60 ns, hold left to
-       the ECO stage); detailed routing stopped in pass 12
+       the ECO stage); detailed routing (first attempt stopped in pass 12;
+       ``029b8cb`` routed, 3 h 07 min with one antenna round)
      - -0.91 placed; +0.27 after the tree (slow corner, flow estimate)
      - -19.20 placed; 0 after the tree
      - +0.06 after the tree (399 hold buffers)
      - 0 in the trial route on its placement (6.65 m); 7 after the tree's global route
-     - 59 router markers after pass 11 (stopped; 191 after pass 8, F2 53)
+     - 0 router markers after pass 16, and after pass 6 of the antenna
+       round (74 diodes)
      - the flow's placement from here on; core_clk 2.05 to 2.93 ns at the
        slow corner (skew 0.88 ns), flow estimate
    * - f6b
@@ -375,6 +377,30 @@ any timing repair and is not comparable.
      - 20 in the trial global route, 8.01 m
      - not run
      - not taken
+   * - f6r
+     - f6a's routed database to GDS without the ECO stage (``029b8cb``)
+     - 3
+     - whole sign-off run (not recorded)
+     - -0.563 func slow; +2.403 typical, +3.213 fast
+     - -9.5
+     - -1.143 slow, -0.757 typical, -0.679 fast (func and shift)
+     - none
+     - 0 markers; DRC and LVS pass
+     - 20 slew and 8 capacitance pins (slow), 105 unbuffered ports, clock
+       slew 438.8 ps at 32 pins (typical); IR 0.075%; its ECO stage was
+       stopped in pass 3 (5,261 markers)
+   * - f6d
+     - f6a's placement; tree stage with ``flow/clock_regions.tcl``
+       (14 region buffers, 77 gate copies)
+     - 3
+     - tree; trial global route of its database (no repair)
+     - -2.42 in the trial global route (f6a -2.54)
+     - 0 after the tree
+     - -0.06 in the trial global route, 7 endpoints (f6a -0.55)
+     - 0 in the trial global route, 7.69 m
+     - not run
+     - taken (``7835bc8``); core_clk 2.38 to 3.34 ns at the slow corner
+       (skew 0.96 ns), flow estimate
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
@@ -383,4 +409,4 @@ trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
 "Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
 and F3B), "Run F4: bands sized from the units, and the clock tree" (F4a to
 F4d), "Run F5: the banded floorplan's global route" (f5a to f5k), "Run F6:
-placement without the bands" (f6a to f6c) and "Flow and plan checks on bad inputs".
+placement without the bands" (f6a to f6d, f6r) and "Flow and plan checks on bad inputs".

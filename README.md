@@ -11,56 +11,54 @@ buffers over a valid/ready link. The block holds six SRAM macros (the sample
 ring, three keystream buffers, the measurement history and the holdover log)
 and runs on four clocks in two modes, `func` and `shift`.
 
-![Final layout](runs/arran_ttr_final.png)
+![Routed layout of run F6](runs/arran_ttr_f6_routed.png)
 
-The picture is the final layout of run F2 (`make picture`): cell density after routing and fill,
-the six SRAM macros in their two columns, and the key-fuse keep-out at the
-south-west corner.
+The picture is the latest routed layout, run F6 (variant f6a, before the ECO
+stage; `scripts/picture.tcl`): cell density after routing and fill, the six
+SRAM macros in their two columns, and the key-fuse keep-out at the
+south-west corner. `runs/arran_ttr_final.png` is run F2's final layout.
 
 ## Targets and measured results
 
-The design is **not signed off**, and release 1.0 has not been made. The
-latest routed layout is run F2 (record "Second full pass" in `runs/`): it
-took the frozen RTL to a routed, filled GDS, and `signoff` ran whole on it in
-both modes at the slow, typical and fast corners (record "Sign-off run on F2,
-and the ECO stage"). The design has one hardened level, so this flat timing is
-the sign-off timing itself. 26 checks passed, among them the RTL comparison,
-the gate-level bench, power and drop, routing, antennas, DRC (without the
-kit's extra rules, which it leaves out above 10,000 cells, and without the
-density rules) and LVS. Setup, a few hold paths, slew and capacitance on long
-nets of the clock filter, and clock slew at the typical corner are open, each
-with its figure in `signoff/pending`; `runs/signoff.csv` holds that run's main
-figures. The figures below are F2's unless a row names another run.
+The design is **not signed off**, and release 1.0 has not been made. Two
+routed layouts have been signed off whole, in both modes at the slow,
+typical and fast corners: run F2 (records "Second full pass" and "Sign-off
+run on F2, and the ECO stage"; commit of record `73f1636`, `runs/signoff.csv`)
+and run F6's routed layout without the ECO stage (f6r, record "Run F6:
+placement without the bands", from `029b8cb`). The design has one hardened
+level, so this flat timing is the sign-off timing itself. On both, the RTL
+comparison, the gate-level bench, power and drop, routing, antennas, DRC
+(without the kit's extra rules, which it leaves out above 10,000 cells, and
+without the density rules) and LVS pass; setup, hold, slew and capacitance,
+and clock slew at the typical corner are open, each with its figure in
+`signoff/pending`.
 
 Since F2 the floorplan's bands are derived from the synthesised area of the
-units that they hold. Runs F4 and F5 held each unit to its band during global
-placement, but the lanes, the filter and the register block share about 2,500
-nets, which then crossed a macro row: the placement's wire rose by half and no
-banded placement could be routed (trial global route overflow 20,887 at best,
-record "Run F5: the banded floorplan's global route"). From run F6 placement
-runs without the bands, timing-driven, on the same floorplan (record "Run F6:
-placement without the bands"). Its trial global route has no overflow, and
-after the clock tree f6a meets setup with 0.27 ns in hand and hold at the
-slow and fast corners by the flow's estimates. The plan check's target of 95%
-of each unit in its band is missed by every unit and stays open
-(`plan_bands`). f6a's detailed routing was stopped before it converged (59
-markers after its eleventh pass, beside two macros' inner ends), so no F6
-layout exists; its route stage's first attempt showed that
-the global route's clock estimates swing hold by over a nanosecond, so hold
-is now repaired at the tree stage and on the extracted layout only. The ECO
-stage routes only the nets that it changes (939 on F2's database instead of
-1,711), but it has not yet converged within an hour. `make views` builds
-every hand-off view, each with its check; on F2 the Liberty views miss the
-flat timing at `scan_in[7:0]`, whose cause is fixed in the flow but not yet on
-a routed layout.
+units that they hold. Held to their bands (runs F4 and F5), the units could
+not be routed, since the lanes, the filter and the register block share about
+2,500 nets that then crossed a macro row. From run F6 placement runs without
+the bands, timing-driven, on the same floorplan; the plan check's target of
+95% of each unit in its band is missed by every unit and stays open
+(`plan_bands`). F6 routed with no marker left, and its setup miss fell from
+F2's -2.62 ns to -0.56 ns; but its hold misses at every corner (-1.14 ns at
+the slow corner), because the clock tree's nets cross the macro rows and the
+route goes round the macros' inner ends, which the tree stage's estimates do
+not see. From run F7 (`7835bc8`) each clock pin sits on a tree of its own
+region between the macros; in a trial global route that took hold from
+-0.55 ns to -0.06 ns. F7 has reached global route, not yet detailed routing.
+F6 also lost most port buffers in timing-driven placement (105 ports meet
+logic unbuffered), which the placement stage has yet to keep. The ECO stage
+routes too many nets again to end within an hour (stopped on F2 and on F6).
+`make views` builds every hand-off view, each with its check; on F2 the
+Liberty views miss the flat timing at `scan_in[7:0]`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | Busy core cycles per sample | at most 3.0 | 3.0 | bench `test=workload`, `fbb0d83` |
 | Epoch tick to steering word | at most 417.75 ns | 235.3 ns (worst run) | bench, all twelve runs, `fbb0d83` |
 | Starting utilisation, outline | 54%, 1.3:1 | 54.20%, core 2,041.0 x 1,564.9 um (1.304:1), die 2,081.4 x 1,610.3 um | F1, `scripts/check_outline.tcl` |
-| Setup slack, all modes and corners | at least 0 | -2.62 ns, func, slow corner (missed); F1 -3.94 ns | F2, whole `signoff` run |
-| Hold and removal slack, all modes and corners | at least 0 | -0.061 ns func and shift fast, 20 endpoints (missed); removal met | F2, whole `signoff` run |
+| Setup slack, all modes and corners | at least 0 | -0.563 ns, func, slow corner, 32 endpoints (missed); F2 -2.62 ns, F1 -3.94 ns | f6r (F6 routed, `029b8cb`) and F2, whole `signoff` runs |
+| Hold and removal slack, all modes and corners | at least 0 | F2: -0.061 ns func and shift fast, 20 endpoints (missed); f6r: -1.143 ns slow, -0.757 ns typical, -0.679 ns fast (missed); removal met on both | F2 and f6r, whole `signoff` runs |
 | Hold buffers and delay cells | at most 8% of cell area | 1.71% (1,754 cells; none on an SRAM read path or the lane accumulator loop) | F2, `scripts/hold_buffer_report.tcl` through `make views`, `0964a13` |
 | RTL lines and branches covered | at least 90% | 99.5% and 97.6% | `signoff --only coverage`, `fbb0d83`; passed again in F1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants`, `854e765` |
@@ -68,11 +66,11 @@ a routed layout.
 | Clock skew per domain | at most 0.6 ns | 0.796 ns core_clk, slow corner (missed), other trees 0.387 ns or less; 0.341 ns at the fast corner (unscaled) | F2, `scripts/check_clocks.tcl` (`cff3cc2` for the slow figure) |
 | Skew across the four trees in shift | at most 0.6 ns | 0.795 ns slow (missed, core_clk's own; unscaled), 0.341 ns fast | F2, `scripts/check_clocks.tcl` |
 | core_clk and bus_clk insertion difference | at most 0.3 ns | 0.136 ns slow (0.146 ns unscaled), 0.021 ns fast | F2, `scripts/check_clocks.tcl` |
-| Static IR drop per rail | at most 3% | 0.086% (1.04 mV), at the workload's power of 113.9 mW | F2, whole `signoff` run |
+| Static IR drop per rail | at most 3% | 0.086% (1.04 mV) at 113.9 mW in F2; 0.075% (0.90 mV) at 115.2 mW in f6r | F2 and f6r, whole `signoff` runs |
 | TopMetal2 spacing beside wide lines | 5 um | 0 misses in 124 shapes (no line wider than 5 um) | F2, `scripts/check_tm2_spacing.tcl` |
 | Scan shift through every chain | every bit | 8 chains of 1,598 and 1,599 flops, 18 lockup latches, every bit exact | F2 netlist, `scripts/scan_shift.sh` |
 | Control outputs known after reset | no unknown | none unknown, RTL and final netlist | F2 netlist, `scripts/four_state.sh` |
-| Routing markers | none | 0 in the router after routing and both antenna rounds; 3,665 left after four passes in F1 | F2 |
+| Routing markers | none | 0 in the router after routing and the antenna rounds, in F2 and F6 (f6a: 17 passes, then 7 after 74 diodes); 3,665 left after four passes in F1 | F2, F6 (`029b8cb`) |
 
 What is closed: the specification, the RTL at full size with three lanes,
 the testbench (twelve runs, all passing), coverage and mutants, the
@@ -86,15 +84,21 @@ hold-buffer report and the integration notes. The RTL is frozen at `cbbf5ed` (se
 What is open, each with its figure in `signoff/pending` (keys `slack`,
 `electrical`, `clocks`, `clock_targets`, `views` and `plan_bands`):
 
-- setup in the clock filter (-2.62 ns in F2), whose nets ran round the
-  history and holdover log, and a few hold misses (-0.061 ns);
-- slew and capacitance on the same long nets;
-- clock slew at the typical corner, and core_clk's insertion delay and skew
-  at the slow corner;
+- setup: -0.563 ns in f6r, through one gate that drives 0.33 pF at a 4.2 ns
+  slew (F2: -2.62 ns in the clock filter, round the history and holdover
+  log);
+- hold at every corner in f6r (-1.143 ns slow), from clock nets that cross
+  the macro rows, which F7's clock regions address;
+- slew and capacitance (20 and 8 pins in f6r), and 105 ports without a
+  buffer since timing-driven placement;
+- clock slew at the typical corner (438.8 ps in f6r), shift port skew on
+  test_clk (1.473 ns in f6r), and core_clk's insertion delay and skew at the
+  slow corner;
 - the Liberty views at `scan_in[7:0]` on F2;
 - each unit's share of its band (16.6% to 69.1% in f6a, against 95%), since
   placement no longer holds the units to their bands;
-- a routed layout of the F6 flow.
+- an ECO stage that ends within an hour, and a routed, signed-off layout of
+  the F7 flow.
 
 The run records in `runs/` give the cause found for each open item and the
 next step.
