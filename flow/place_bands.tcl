@@ -8,11 +8,6 @@
 source $::env(ARRAN_FLOW)/units.tcl
 set block [ord::get_db_block]
 
-# Port buffers go in here, ahead of the stage's own step, so that each joins its neighbours' band
-remove_buffers
-buffer_ports
-set ::env(DONT_BUFFER_PORTS) 1
-
 # No buffer between a synchroniser's two stages: timing-driven placement keeps the buffers that
 # its repair adds, and in trial f6a it put one between two stages of the link's enable
 # synchroniser. flow/global_place_check.tcl moves each second stage beside its first and lifts
@@ -31,6 +26,17 @@ puts "Synchronisers: $stage1_nets first-stage nets kept from buffering in global
 if {[info exists ::env(ARRAN_BANDS)] && $::env(ARRAN_BANDS) eq "0"} {
     puts "Unit bands: off (ARRAN_BANDS=0), the keep-out stays a placement blockage"
     return
+}
+
+# With the bands, the port buffers go in here, ahead of the stage's own step, so that each joins
+# its neighbours' band. The stage's timing-driven mode removes every buffer after this hook and
+# then buffers the ports itself, so with it the stage's own buffers stand; without the bands the
+# stage buffers the ports alone. This hook had buffered them and barred the stage from it in
+# every run, and in run F6 (timing-driven, no bands) 213 ports were left with no buffer.
+remove_buffers
+buffer_ports
+if {!$::env(GPL_TIMING_DRIVEN)} {
+    set ::env(DONT_BUFFER_PORTS) 1
 }
 
 set dbu [$block getDbUnitsPerMicron]
