@@ -639,13 +639,78 @@ is shorter. The insertion delay misses its 2.7 ns target by more than
 before, by estimate. The regions are in the flow from ``7835bc8``, and run F7
 takes them from f6a's placement.
 
+Run F7: the clock regions in the flow
+------------------------------------
+
+F7 is the flow at ``7835bc8`` from f6a's placement (the placement inputs
+are unchanged, so its stamps were carried over): the tree stage (8 threads)
+and ``make grt`` (12 threads). The tree stage repeated f6d's estimates
+exactly.
+
+.. list-table:: F7 after the tree, flow estimates
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - f6a
+     - F7
+   * - setup, slow corner, after the repair
+     - +0.27 ns
+     - +0.25 ns (``count_reciprocal[12]``)
+   * - hold, after the repair
+     - +0.06 ns, 399 buffers
+     - +0.06 ns, 1,165 buffers; shift +0.06 ns with 128 more
+   * - core_clk, slow / fast corner
+     - 2.05 to 2.93 ns / 0.99 to 1.43 ns
+     - 2.38 to 3.34 ns / 1.12 to 1.55 ns
+   * - legalisation after the repair
+     - 0.2 um average, 75.9 um at most
+     - 0.2 um average, 72.0 um at most
+
+``make grt`` then took 22 minutes on 12 threads (f6a: 46 minutes):
+
+.. list-table:: F7 after the global route stage, global-route parasitics
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - f6a
+     - F7
+   * - overflow after 30 extra passes, wire
+     - 7, left to detailed routing
+     - 0, 7.71 m
+   * - design repair
+     - 171 slew and 211 capacitance violations, 363 buffers
+     - 107 slew and 172 capacitance violations, 265 buffers
+   * - setup repair
+     - -1.79 ns at 881 endpoints to -0.536 ns
+     - 477 endpoints to +0.002 ns (161 resized, 52 buffers, 49 pin
+       swaps)
+   * - antenna jumpers and diodes
+     - 142 jumpers
+     - 152 jumpers, 216 diodes, then no violation
+   * - setup after the stage, slow corner
+     - -1.60 ns, TNS -12.93 ns
+     - -0.30 ns, TNS -1.00 ns
+   * - hold after the stage (not repaired there)
+     - -1.07 ns
+     - -0.04 ns (``g_residual[7]`` to a byte register of channel 8)
+
+
+F7 keeps f6a's placement, in which timing-driven placement had removed the
+port buffers. The placement stage now buffers the ports after that removal
+(``07653f4``), so the next run starts from placement again.
+
 Next
 ----
 
-- Detailed routing of f6a from its saved global route, with time for the
-  antenna rounds, then the ECO stage on the extracted layout and a whole
-  sign-off run; the release run follows from a clean checkout.
-- The macros' inner ends, where detailed routing converges slowest.
-- The filter's gated tree, which spans the block once the units mix: a
-  clock gate cloned for each group of its registers would shorten its upper
-  nets (1.2 to 1.4 mm) and the skew that they bring.
+- Run F7 again from placement with the port buffers (``07653f4``), through
+  the tree, global route and detailed routing, then the ECO stage and a
+  whole sign-off run; the release run follows from a clean checkout.
+- The ECO stage rerouted 3,886 nets and did not end within an hour: its
+  hold repair should not be needed for skew that the tree causes, and the
+  nets that it reroutes should be only those whose pins changed.
+- The trunk in the middle column, which would give back the region
+  buffer's level of insertion delay, and the macros' inner ends, where
+  detailed routing converges slowest.
+

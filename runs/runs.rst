@@ -401,6 +401,18 @@ any timing repair and is not comparable.
      - not run
      - taken (``7835bc8``); core_clk 2.38 to 3.34 ns at the slow corner
        (skew 0.96 ns), flow estimate
+   * - F7
+     - ``7835bc8`` (clock regions) from f6a's placement
+     - 3
+     - tree; ``make grt``
+     - +0.25 after the tree; -0.30 after ``make grt`` (f6a -1.60)
+     - 0 after the tree; -1.00 after ``make grt``
+     - +0.06 after the tree (1,165 hold buffers, 128 more in shift); -0.04
+       after ``make grt`` (f6a -1.07)
+     - 0 after 30 extra passes, 7.71 m
+     - not run
+     - the flow's tree from here on; core_clk 2.38 to 3.34 ns at the slow
+       corner (skew 0.96 ns), flow estimate
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
@@ -409,4 +421,4 @@ trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
 "Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
 and F3B), "Run F4: bands sized from the units, and the clock tree" (F4a to
 F4d), "Run F5: the banded floorplan's global route" (f5a to f5k), "Run F6:
-placement without the bands" (f6a to f6d, f6r) and "Flow and plan checks on bad inputs".
+placement without the bands" (f6a to f6d, f6r and F7) and "Flow and plan checks on bad inputs".

@@ -44,10 +44,12 @@ F2's -2.62 ns to -0.56 ns; but its hold misses at every corner (-1.14 ns at
 the slow corner), because the clock tree's nets cross the macro rows and the
 route goes round the macros' inner ends, which the tree stage's estimates do
 not see. From run F7 (`7835bc8`) each clock pin sits on a tree of its own
-region between the macros; in a trial global route that took hold from
--0.55 ns to -0.06 ns. F7 has reached global route, not yet detailed routing.
-F6 also lost most port buffers in timing-driven placement (105 ports meet
-logic unbuffered), which the placement stage has yet to keep. The ECO stage
+region between the macros. On f6a's placement, F7's global route stage ended
+with no overflow, setup -0.30 ns and hold -0.04 ns on global-route
+parasitics, where f6a's had read -1.60 ns and -1.07 ns; F7 has not been
+routed in detail. F6 also lost most port buffers in timing-driven placement
+(105 ports meet logic unbuffered); the placement stage buffers them again
+from `07653f4`, so the next run starts from placement. The ECO stage
 routes too many nets again to end within an hour (stopped on F2 and on F6).
 `make views` builds every hand-off view, each with its check; on F2 the
 Liberty views miss the flat timing at `scan_in[7:0]`.
