@@ -363,5 +363,20 @@ are in the flow, the plan check and the specification.
        beside a 12-thread route run, passed 6 of 6 with a placement step of
        29.3 min (steps 47 s, 29.3 min and 106 s in series, about 32 min);
        a rehearsal of ``6f3b9c2`` beside a detailed routing run passed 6 of
-       6 (placement step 27.4 min, about 30 min in all); 20 min is not
+       6 (placement step 27.4 min, about 30 min in all), and one of
+       ``07653f4`` (port buffers restored) beside a global route run passed
+       6 of 6 (placement step 25.6 min, about 28 min in all); 20 min is not
        reached
+   * - L7
+     - medium
+     - Found in F6's whole sign-off run (f6r): 105 ports met logic with no
+       buffer. The placement hook buffered the ports and barred the stage
+       from doing it again, and the stage's timing-driven mode then removed
+       every buffer before placing, so from F6 on 213 port buffers were
+       gone.
+     - The stage buffers the ports itself after its buffer removal; the
+       hook buffers them only with the bands, and bars the stage from it
+       only without the timing-driven mode (``07653f4``).
+     - CI's placement of ``07653f4``: 18 ports meet logic unbuffered, the
+       clock ports and tied outputs, as in F3 and f5f
+     - fixed in the flow; no routed layout has it yet

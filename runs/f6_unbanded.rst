@@ -640,7 +640,7 @@ before, by estimate. The regions are in the flow from ``7835bc8``, and run F7
 takes them from f6a's placement.
 
 Run F7: the clock regions in the flow
-------------------------------------
+-------------------------------------
 
 F7 is the flow at ``7835bc8`` from f6a's placement (the placement inputs
 are unchanged, so its stamps were carried over): the tree stage (8 threads)
