@@ -114,7 +114,11 @@ band check on run F4's placed database and the view checks on F2's final one.
        (``tests/faults/unit_out_of_band.tcl``)
      - "unit lane1 has 27.4% of its cell area in its band, under its floor of
        53.0%, 5731 cells outside", and "instances inside the keep-out",
-       exit 1; the unchanged database exits 0 with seven listed misses
+       exit 1; the unchanged database exits 0 with seven listed misses.
+       Sign-off's ``faults`` entry looked for "cells outside", which the
+       listed misses print too, and stopped on the unchanged database in
+       f6r's whole run; it looks for "under its floor of" from ``44f50d6``
+       and passed 3 of 3 on f6a's placement
    * - synchroniser stages side by side (``flow/global_place_check.tcl``,
        ``7c3db88``)
      - f6a's first globally placed database, with a buffer between two
