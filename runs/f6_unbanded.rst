@@ -699,14 +699,55 @@ exactly.
 
 F7 keeps f6a's placement, in which timing-driven placement had removed the
 port buffers. The placement stage now buffers the ports after that removal
-(``07653f4``), so the next run starts from placement again.
+(``07653f4``).
+
+Run F8: the flow from placement with both fixes
+-----------------------------------------------
+
+F8 is the flow at ``07653f4`` (the later commits change only records) as the
+default variant: its synthesis, floorplan and placement are those of the
+clean-clone CI rehearsal of ``07653f4`` (8 threads), which leave 18 ports
+unbuffered (the clock ports and tied outputs) where f6a left 231; then the
+tree stage and ``make grt`` on 12 threads.
+
+.. list-table:: F8 against F7
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - F7
+     - F8
+   * - clock regions
+     - 14 region buffers, 77 gate copies
+     - 14 region buffers, 79 gate copies, 5,545 clock pins moved
+   * - after the tree: setup, hold (slow corner, estimates)
+     - +0.25 ns, +0.06 ns with 1,165 hold buffers
+     - +0.30 ns, +0.06 ns with 1,208 hold buffers (136 more in shift)
+   * - core_clk after the tree, slow / fast corner
+     - 2.38 to 3.34 ns / 1.12 to 1.55 ns
+     - 2.34 to 3.32 ns / 1.10 to 1.57 ns
+   * - global route: overflow, wire
+     - 0, 7.71 m
+     - 0, 7.60 m
+   * - setup repair at global route
+     - 477 endpoints to +0.002 ns
+     - 1,061 endpoints from -1.59 ns to +0.002 ns
+   * - after the stage: setup, hold
+     - -0.30 ns (TNS -1.0), -0.04 ns
+     - -0.10 ns (TNS -0.90), -0.12 ns
+   * - antennas after the stage
+     - none
+     - 146 jumpers and 224 diodes; one net left for detailed routing's
+       repair
+
+F8's global route is saved (``make route`` restarts from it). Detailed
+routing, the ECO stage and a whole sign-off run have not been run on it.
 
 Next
 ----
 
-- Run F7 again from placement with the port buffers (``07653f4``), through
-  the tree, global route and detailed routing, then the ECO stage and a
-  whole sign-off run; the release run follows from a clean checkout.
+- Detailed routing of F8 from its saved global route, then the ECO stage
+  and a whole sign-off run; the release run follows from a clean checkout.
 - The ECO stage rerouted 3,886 nets and did not end within an hour: its
   hold repair should not be needed for skew that the tree causes, and the
   nets that it reroutes should be only those whose pins changed.

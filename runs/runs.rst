@@ -413,6 +413,19 @@ any timing repair and is not comparable.
      - not run
      - the flow's tree from here on; core_clk 2.38 to 3.34 ns at the slow
        corner (skew 0.96 ns), flow estimate
+   * - F8
+     - ``07653f4`` (port buffers, clock regions), from placement
+     - 3
+     - placement (CI rehearsal), tree; ``make grt``
+     - +0.30 after the tree; -0.10 after ``make grt``
+     - 0 after the tree; -0.90 after ``make grt``
+     - +0.06 after the tree (1,208 hold buffers, 136 more in shift); -0.12
+       after ``make grt``
+     - 0 after 30 extra passes, 7.60 m
+     - not run
+     - the flow's latest; core_clk 2.34 to 3.32 ns at the slow corner
+       (skew 0.98 ns), flow estimate; 18 ports unbuffered (clocks and tied
+       outputs)
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
@@ -421,4 +434,4 @@ trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
 "Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
 and F3B), "Run F4: bands sized from the units, and the clock tree" (F4a to
 F4d), "Run F5: the banded floorplan's global route" (f5a to f5k), "Run F6:
-placement without the bands" (f6a to f6d, f6r and F7) and "Flow and plan checks on bad inputs".
+placement without the bands" (f6a to f6d, f6r, F7 and F8) and "Flow and plan checks on bad inputs".

@@ -46,10 +46,11 @@ route goes round the macros' inner ends, which the tree stage's estimates do
 not see. From run F7 (`7835bc8`) each clock pin sits on a tree of its own
 region between the macros. On f6a's placement, F7's global route stage ended
 with no overflow, setup -0.30 ns and hold -0.04 ns on global-route
-parasitics, where f6a's had read -1.60 ns and -1.07 ns; F7 has not been
-routed in detail. F6 also lost most port buffers in timing-driven placement
-(105 ports meet logic unbuffered); the placement stage buffers them again
-from `07653f4`, so the next run starts from placement. The ECO stage
+parasitics, where f6a's had read -1.60 ns and -1.07 ns. F6 also lost most port buffers
+in timing-driven placement (105 ports meet logic unbuffered); the placement
+stage buffers them again from `07653f4`. Run F8, the flow at `07653f4` from
+placement, ended its global route stage with no overflow, setup -0.10 ns and
+hold -0.12 ns; neither F7 nor F8 has been routed in detail. The ECO stage
 routes too many nets again to end within an hour (stopped on F2 and on F6).
 `make views` builds every hand-off view, each with its check; on F2 the
 Liberty views miss the flat timing at `scan_in[7:0]`.
