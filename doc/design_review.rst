@@ -273,8 +273,11 @@ are in the flow, the plan check and the specification.
        and pin edges. f6a met setup after the tree (+0.27 ns at the slow
        corner, flow estimate), where F2's filter path had missed by
        2.62 ns, and its routed layout (f6r, whole sign-off run) missed
-       setup by 0.563 ns at 32 endpoints against F2's 2.624 ns at 266. No
-       register stage was added.
+       setup by 0.563 ns at 32 endpoints against F2's 2.624 ns at 266; run
+       F8's (f8r, ``1b6771c``) by 0.872 ns at 31, through one weak gate on
+       a long net in the filter, which the ECO stage's repair met by its own
+       timing (+0.054 ns) before its routing was stopped. No register stage
+       was added.
    * - L2
      - medium
      - The plan check did not see which unit sits where.
@@ -317,8 +320,11 @@ are in the flow, the plan check and the specification.
        after the antenna round (``029b8cb``, 3 h 07 min). Its last markers,
        from pass 10 on, sat in three spots of 10 to 20 um at the sample
        ring's inner corners and the history macro's west corner, and took
-       the last 40 minutes of each round. On the trial, F4's banded
-       placement had overflowed by 69,869 and f5f's by 20,887
+       the last 40 minutes of each round. F8 (``1b6771c``) routed the same
+       way: no marker after pass 16 (1 h 43 min), then two antenna rounds,
+       the first of which spent about 80 minutes on its last 1 to 7 markers
+       at the east column's inner edge (x 1,275 to 1,285 um). On the trial,
+       F4's banded placement had overflowed by 69,869 and f5f's by 20,887
    * - L4
      - high
      - core_clk's skew (0.796 ns) and insertion delay (2.860 ns) at the slow
@@ -341,7 +347,13 @@ are in the flow, the plan check and the specification.
        between the macros (specification, section Clock trees): its trial
        (f6d) read hold -0.06 ns in a global route where f6a read -0.55 ns,
        with core_clk 2.38 to 3.34 ns at the slow corner by estimate, so the
-       insertion target is further off (record "Run F6")
+       insertion target is further off (record "Run F6"). F8's routed layout
+       (f8r, ``1b6771c``): hold -0.160 ns against f6r's -1.143 ns, typical
+       clock slew 162.8 ps at 8 pins against 438.8 ps at 32, shift port
+       skew 0.586 ns (met), sign-off's clock skew figure 1.015 ns against
+       1.949 ns; ``scripts/check_clocks.tcl`` on it reads core_clk 2.270 to
+       3.335 ns (skew 1.066 ns) at the slow corner, every tree over 2.7 ns,
+       and meets every target at the fast corner (core_clk skew 0.442 ns)
    * - L5
      - low
      - This document showed stale states (R7 "planned", R12 "not met in F1").
@@ -379,4 +391,5 @@ are in the flow, the plan check and the specification.
        only without the timing-driven mode (``07653f4``).
      - CI's placement of ``07653f4``: 18 ports meet logic unbuffered, the
        clock ports and tied outputs, as in F3 and f5f
-     - fixed in the flow; no routed layout has it yet
+     - fixed: F8's routed layout (f8r, ``1b6771c``, whole sign-off run)
+       has no unbuffered port

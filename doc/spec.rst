@@ -944,6 +944,10 @@ steps of about 0.1 ns, lift the ungated registers up to them.
      - clock regions bounded by the macros
      - 3.34
      - 0.96
+   * - f8r
+     - F8 (regions, port buffers) routed and extracted, with the factor
+     - 3.335
+     - 1.066
 
 Neither target is met at the slow corner. f6a is the first run after F2
 to be routed, and its routed tree (f6r) reads far worse than its estimate:
@@ -954,7 +958,10 @@ gate (``sg13g2_slgcp_1``) drives such a net at a 0.86 ns slew. The regions
 region buffer's level (about 0.35 ns) and change no skew, but on global-route
 parasitics they took hold from -0.55 ns to -0.06 ns. At the fast corner the
 estimates meet both targets (f6a 0.99 to 1.43 ns) and the routed f6a does
-not (skew 0.917 ns). The next steps are a shallower trunk in the middle
+not (skew 0.917 ns). Routed with the regions (f8r), core_clk reads 3.335 ns
+and 1.066 ns at the slow corner, close to its estimate, and meets both
+targets at the fast corner (1.449 ns, 0.442 ns); hold fell from f6r's
+-1.143 ns to -0.160 ns. The next steps are a shallower trunk in the middle
 column, which would give back the region buffer's level, and the gated
 subtrees inside each region.
 

@@ -740,18 +740,185 @@ tree stage and ``make grt`` on 12 threads.
      - 146 jumpers and 224 diodes; one net left for detailed routing's
        repair
 
-F8's global route is saved (``make route`` restarts from it). Detailed
-routing, the ECO stage and a whole sign-off run have not been run on it.
+Detailed routing of F8
+----------------------
+
+``make route`` from F8's saved global route, 14 threads, at ``1b6771c``
+(whose flow files are ``07653f4``'s), 3 h 56 min in all:
+
+- router: 45,006 markers after pass 0, 18,892, 17,872, 1,613 and 506 after
+  passes 1 to 4, 53 after pass 10, none after pass 16 (1 h 43 min; f6a took
+  17 passes and 1 h 53 min);
+- first antenna round: 72 violations, 127 diodes; the router then went from
+  3,170 markers to 84 in four passes, and then spent about 80 minutes of
+  single-threaded passes on the last 1 to 7 (1 h 48 min for the round);
+- second antenna round: 1 violation, 1 diode, 76 markers after pass 0, none
+  after pass 3 (6 min);
+- then no marker and no antenna violation; 92,089 placed instances,
+  717,724 vias, 5.83 m of wire.
+
+The last markers of every round lay within 10 um of the east macro column's
+inner (west) edge, at x 1,275 to 1,285 um and y 650 to 780 um (shorts
+between nets on Metal5, and on Metal2 to Metal4, one of them with the history
+macro itself), and at the west column's inner corners (x 700 to 750 um,
+y 800 to 1,000 um), as in f6a (router reports ``5_route_drc.rpt-5`` to
+``-15``).
+
+Sign-off run on F8's routed layout (f8r)
+----------------------------------------
+
+f8r is F8's routed database taken straight to GDS (the kit flow's finish and
+GDS steps, no ECO stage) and signed off whole, in both modes at the slow,
+typical and fast corners (``signoff run -D variant=f8r -j 10``, 36 min; not
+recorded in ``runs/signoff.csv``, since it ran on a copy and not from a clean
+checkout, so its record step fails against F2's figures). Verdict: 26
+checks passed; open: slack, clocks, electrical.
+
+.. list-table:: f8r against f6r and F2, whole sign-off runs
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - check
+     - F2
+     - f6r
+     - f8r
+   * - setup, func, slow
+     - -2.624 ns, 266 endpoints
+     - -0.563 ns, 32 endpoints, TNS -9.5 ns
+     - -0.872 ns, 31 endpoints, TNS -5.25 ns
+   * - setup, func, typical / fast
+     - +1.304 / +3.123 ns
+     - +2.403 / +3.213 ns
+     - +2.517 / +3.089 ns
+   * - setup, shift, slow / typical / fast
+     - met
+     - met
+     - +10.93 / +12.54 / +13.40 ns (output ``ks_room[2]``)
+   * - hold, func, slow / typical / fast
+     - +0.121 / +0.022 / -0.061 ns
+     - -1.143 / -0.757 / -0.679 ns (263 / 440 / 638 endpoints)
+     - -0.160 / -0.095 / -0.068 ns (19 / 18 / 38 endpoints)
+   * - hold, shift, slow / typical / fast
+     - +0.121 / +0.022 / -0.061 ns
+     - -1.143 / -0.757 / -0.679 ns
+     - -0.160 / -0.095 / -0.068 ns (21 / 18 / 63 endpoints)
+   * - electrical
+     - 112 slew, 48 capacitance pins (slow)
+     - 20 slew, 8 capacitance pins (slow); 105 unbuffered ports
+     - 16 slew pins (slow, worst 3.3 ns), 4 capacitance pins (slow, worst
+       353.2 fF), 1 (typical); no unbuffered port
+   * - clock slew, typical
+     - 277.7 ps at 10 pins
+     - 438.8 ps at 32 pins
+     - 162.8 ps at 8 pins (``u_clock_filter.partial_behind[1]``)
+   * - port skew in shift (test_clk, at most 1.2 ns)
+     - met
+     - 1.473 ns
+     - 0.586 ns, met
+   * - power, IR drop
+     - 113.9 mW, 0.086%
+     - 115.2 mW, 0.075%
+     - 110.9 mW, 0.066% (VSS), 0.061% (VDD)
+   * - clock skew, sign-off's figure
+     - not read
+     - 1.949 ns
+     - 1.015 ns
+   * - wire
+     - 6.19 m
+     - 6.04 m
+     - 5.84 m
+   * - DRC, LVS, routing, antenna, gate-level bench (24 of 24), RTL,
+       equivalence, mutants, faults
+     - pass
+     - pass
+     - pass
+
+The clock regions took hold from -1.143 ns to -0.160 ns, clock slew from
+438.8 ps to 162.8 ps, and the shift port skew under its limit; the port
+buffers took the unbuffered ports from 105 to none. What is left:
+
+- Setup, -0.872 ns at the slow corner: ``partial_channel[0]`` to
+  ``product_code_phase[30]`` in the filter, through ``_169885_``, an
+  ``sg13g2_o21ai_1`` that drives 219.8 fF at a 3.28 ns slew (2.53 ns of
+  delay). Its net (``_094830_``) joins only one gate input and the antenna
+  diode ``ANTENNA_314``, so the 219.8 fF is mostly wire; the launch
+  register itself drives 176 fF. These are the electrical
+  misses again: a weak driver on a long routed net that the repairs before
+  routing read shorter. The ECO stage's first report on the extracted
+  layout names the same pins, and its repair sized 25 cells and swapped 18
+  pins' inputs to reach +0.054 ns by its own timing, with 41 buffers on 68
+  nets for slew and capacitance.
+- Hold, -0.160 ns at the slow corner: lane 1's keystream buffer
+  ``read_addr`` registers to its macro's ``B_ADDR`` pins, and at the typical
+  corner register-block scan hops (``field_word_held`` to a byte register's
+  scan input). The ECO stage's repair put 236 hold buffers on 228 endpoints
+  (+0.2% area).
+- Clock slew at the typical corner, 8 pins over 150 ps, on the filter's
+  ``partial_behind`` registers.
+
+Without the ECO stage these stay; the stage exists for them.
+
+The project's clock check (``scripts/check_clocks.tcl`` on f8r's
+extraction, sign-off's capacitance factor at the slow corner):
+
+.. list-table:: f8r clock trees, func mode
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - tree
+     - slow corner: earliest to latest, skew (ns)
+     - fast corner: earliest to latest, skew (ns)
+   * - core_clk
+     - 2.270 to 3.335, 1.066
+     - 1.007 to 1.449, 0.442
+   * - bus_clk
+     - 2.932 to 3.055, 0.122
+     - 1.233 to 1.295, 0.062
+   * - sec_clk
+     - 2.326 to 2.870, 0.544
+     - 1.032 to 1.314, 0.282
+   * - smp_clk
+     - 2.638 to 2.791, 0.154
+     - 1.135 to 1.208, 0.074
+
+At the slow corner every tree is now over the 2.7 ns insertion limit (F2:
+core_clk alone, 2.860 ns); core_clk to bus_clk is 0.191 ns (met), and in
+shift the skew across the four trees is 1.066 ns. The fast corner meets
+every target. The regions add a level (the region buffer, and a gate copy
+for gated subtrees) to every tree, and the builder still lifts ungated
+registers to the gated subtrees with delay buffers: region M's ungated
+registers sit behind nine in series (``delaybuf_190`` to ``delaybuf_198``,
+0.92 ns at the slow corner).
+
+Hold buffers and delay cells in f8r (``scripts/check_hold_buffers.tcl``):
+1,344 cells, 1.31% of standard-cell area against the 8% limit: domain
+crossings 0.16%, macro pins 0.55%, scan hops 0.48%, ports 0.07%, other
+0.05% (F2: 1.71%). The ECO stage's 236 would come on top. Outline and
+starting utilisation unchanged (54.20%, 1.304:1).
+
+ECO stage on F8
+---------------
+
+``make eco`` on F8's routed database (5 threads beside the sign-off run):
+extraction, then the report before repair (setup -0.872 ns, hold -0.160 ns,
+as sign-off read them), then repair in 5 minutes: 41 buffers on 68 nets for
+slew, capacitance and fanout; setup by 25 resizes and 18 pin swaps to
++0.054 ns; 236 hold buffers for 228 endpoints. It then routed 623 changed
+nets and 150 that global route had moved, against 3,886 on f6a. Detailed
+routing: 6,998 markers after pass 0 (10.6 min on 5 threads; f6a's ECO had
+22,557 after 18.4 min on 14).
 
 Next
 ----
 
-- Detailed routing of F8 from its saved global route, then the ECO stage
-  and a whole sign-off run; the release run follows from a clean checkout.
-- The ECO stage rerouted 3,886 nets and did not end within an hour: its
-  hold repair should not be needed for skew that the tree causes, and the
-  nets that it reroutes should be only those whose pins changed.
+- The ECO stage on F8 to its end, then GDS and a whole sign-off run of the
+  repaired layout: its repair met setup and hold by its own timing, and it
+  reroutes 773 nets, against 3,886 on f6a. On 5 threads its detailed routing
+  took 10.6 min a pass; on 14 it should end within the hour.
+- The release run from a clean checkout. The whole flow takes about 6.5
+  hours from an empty build/ (detailed routing alone 3 h 56 min), so a
+  clean-checkout run reuses the stages whose input checksums match.
 - The trunk in the middle column, which would give back the region
   buffer's level of insertion delay, and the macros' inner ends, where
-  detailed routing converges slowest.
-
+  detailed routing converges slowest (80 minutes of F8's first antenna
+  round).

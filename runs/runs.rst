@@ -416,16 +416,41 @@ any timing repair and is not comparable.
    * - F8
      - ``07653f4`` (port buffers, clock regions), from placement
      - 3
-     - placement (CI rehearsal), tree; ``make grt``
+     - placement (CI rehearsal), tree; ``make grt``; ``make route``
+       (3 h 56 min, 14 threads)
      - +0.30 after the tree; -0.10 after ``make grt``
      - 0 after the tree; -0.90 after ``make grt``
      - +0.06 after the tree (1,208 hold buffers, 136 more in shift); -0.12
        after ``make grt``
      - 0 after 30 extra passes, 7.60 m
-     - not run
+     - 0 markers after pass 16, then two antenna rounds (127 diodes and 1)
+       with none left
      - the flow's latest; core_clk 2.34 to 3.32 ns at the slow corner
        (skew 0.98 ns), flow estimate; 18 ports unbuffered (clocks and tied
        outputs)
+   * - f8r
+     - F8's routed database to GDS without the ECO stage (``1b6771c``)
+     - 3
+     - whole sign-off run (not recorded), 36 min
+     - -0.872 func slow; +2.517 typical, +3.089 fast; shift +10.93 and more
+     - -5.25
+     - -0.160 slow, -0.095 typical, -0.068 fast (func and shift)
+     - none
+     - 0 markers; DRC and LVS pass
+     - 16 slew and 4 capacitance pins (slow), no unbuffered port, clock
+       slew 162.8 ps at 8 pins (typical), shift port skew 0.586 ns; IR
+       0.066%; 110.9 mW
+   * - F8 ECO
+     - ``make eco`` on F8's routed database (5 threads)
+     - 3
+     - repair and detailed routing of the changed nets, stopped before
+       landing
+     - -0.872 before repair, +0.054 after it (the stage's own timing)
+     - -5.25 before repair
+     - -0.160 before repair; 236 hold buffers for 228 endpoints
+     - not read
+     - 6,998 markers after pass 0 (773 nets routed again)
+     - stopped in detailed routing; not signed off
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
@@ -434,4 +459,4 @@ trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
 "Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
 and F3B), "Run F4: bands sized from the units, and the clock tree" (F4a to
 F4d), "Run F5: the banded floorplan's global route" (f5a to f5k), "Run F6:
-placement without the bands" (f6a to f6d, f6r, F7 and F8) and "Flow and plan checks on bad inputs".
+placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage) and "Flow and plan checks on bad inputs".

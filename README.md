@@ -11,21 +11,24 @@ buffers over a valid/ready link. The block holds six SRAM macros (the sample
 ring, three keystream buffers, the measurement history and the holdover log)
 and runs on four clocks in two modes, `func` and `shift`.
 
-![Routed layout of run F6](runs/arran_ttr_f6_routed.png)
+![Routed layout of run F8](runs/arran_ttr_f8_routed.png)
 
-The picture is the latest routed layout, run F6 (variant f6a, before the ECO
-stage; `scripts/picture.tcl`): cell density after routing and fill, the six
-SRAM macros in their two columns, and the key-fuse keep-out at the
-south-west corner. `runs/arran_ttr_final.png` is run F2's final layout.
+The picture is the latest routed layout, run F8 (before the ECO stage;
+`scripts/picture.tcl` on f8r's final database): cell density after routing
+and fill, the six SRAM macros in their two columns, and the key-fuse
+keep-out at the south-west corner. `runs/arran_ttr_f6_routed.png` is run
+F6's and `runs/arran_ttr_final.png` run F2's.
 
 ## Targets and measured results
 
-The design is **not signed off**, and release 1.0 has not been made. Two
+The design is **not signed off**, and release 1.0 has not been made. Three
 routed layouts have been signed off whole, in both modes at the slow,
 typical and fast corners: run F2 (records "Second full pass" and "Sign-off
-run on F2, and the ECO stage"; commit of record `73f1636`, `runs/signoff.csv`)
-and run F6's routed layout without the ECO stage (f6r, record "Run F6:
-placement without the bands", from `029b8cb`). The design has one hardened
+run on F2, and the ECO stage"; commit of record `73f1636`, `runs/signoff.csv`),
+and the routed layouts of runs F6 and F8 without the ECO stage (f6r from
+`029b8cb` and f8r from `1b6771c`, record "Run F6: placement without the
+bands"). f8r is the latest: 26 checks pass, and slack, clocks and
+electrical are open. The design has one hardened
 level, so this flat timing is the sign-off timing itself. On both, the RTL
 comparison, the gate-level bench, power and drop, routing, antennas, DRC
 (without the kit's extra rules, which it leaves out above 10,000 cells, and
@@ -49,9 +52,13 @@ with no overflow, setup -0.30 ns and hold -0.04 ns on global-route
 parasitics, where f6a's had read -1.60 ns and -1.07 ns. F6 also lost most port buffers
 in timing-driven placement (105 ports meet logic unbuffered); the placement
 stage buffers them again from `07653f4`. Run F8, the flow at `07653f4` from
-placement, ended its global route stage with no overflow, setup -0.10 ns and
-hold -0.12 ns; neither F7 nor F8 has been routed in detail. The ECO stage
-routes too many nets again to end within an hour (stopped on F2 and on F6).
+placement, routed with no marker left (3 h 56 min on 14 threads). Signed
+off without the ECO stage (f8r), its hold misses fell to -0.160 ns, clock
+slew to 162.8 ps at 8 pins, and no port is left unbuffered; setup misses by
+-0.872 ns through one weak gate on a long net. The ECO stage's repair met
+setup (+0.054 ns) and hold by its own timing with 236 hold buffers on F8,
+and routed 773 nets again (f6a: 3,886); its detailed routing was stopped
+before it ended, so no repaired layout has been signed off.
 `make views` builds every hand-off view, each with its check; on F2 the
 Liberty views miss the flat timing at `scan_in[7:0]`.
 
@@ -60,20 +67,20 @@ Liberty views miss the flat timing at `scan_in[7:0]`.
 | Busy core cycles per sample | at most 3.0 | 3.0 | bench `test=workload`, `fbb0d83` |
 | Epoch tick to steering word | at most 417.75 ns | 235.3 ns (worst run) | bench, all twelve runs, `fbb0d83` |
 | Starting utilisation, outline | 54%, 1.3:1 | 54.20%, core 2,041.0 x 1,564.9 um (1.304:1), die 2,081.4 x 1,610.3 um | F1, `scripts/check_outline.tcl` |
-| Setup slack, all modes and corners | at least 0 | -0.563 ns, func, slow corner, 32 endpoints (missed); F2 -2.62 ns, F1 -3.94 ns | f6r (F6 routed, `029b8cb`) and F2, whole `signoff` runs |
-| Hold and removal slack, all modes and corners | at least 0 | F2: -0.061 ns func and shift fast, 20 endpoints (missed); f6r: -1.143 ns slow, -0.757 ns typical, -0.679 ns fast (missed); removal met on both | F2 and f6r, whole `signoff` runs |
-| Hold buffers and delay cells | at most 8% of cell area | 1.71% (1,754 cells; none on an SRAM read path or the lane accumulator loop) | F2, `scripts/hold_buffer_report.tcl` through `make views`, `0964a13` |
+| Setup slack, all modes and corners | at least 0 | -0.872 ns, func, slow corner, 31 endpoints (missed); +2.517 typical, +3.089 fast; shift +10.93 ns and more; f6r -0.563 ns, F2 -2.62 ns | f8r (F8 routed, `1b6771c`), f6r (`029b8cb`) and F2, whole `signoff` runs |
+| Hold and removal slack, all modes and corners | at least 0 | f8r: -0.160 ns slow, -0.095 ns typical, -0.068 ns fast, func and shift (missed); f6r -1.143 ns; F2 -0.061 ns; removal met on all | f8r, f6r and F2, whole `signoff` runs |
+| Hold buffers and delay cells | at most 8% of cell area | f8r: 1.31% (1,344 cells: crossings 0.16%, macro pins 0.55%, scan hops 0.48%, ports 0.07%, other 0.05%), before the ECO stage's 236; F2: 1.71% (1,754 cells; none on an SRAM read path or the lane accumulator loop, not yet read on f8r) | f8r (`1b6771c`), `scripts/check_hold_buffers.tcl`; F2, `scripts/hold_buffer_report.tcl` through `make views`, `0964a13` |
 | RTL lines and branches covered | at least 90% | 99.5% and 97.6% | `signoff --only coverage`, `fbb0d83`; passed again in F1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants`, `854e765` |
-| Clock insertion delay | at most 2.7 ns | 2.860 ns core_clk, slow corner with sign-off's capacitance factor (missed; 2.801 ns unscaled), bus_clk 2.607 ns; 1.282 ns worst at the fast corner (unscaled) | F2, `scripts/check_clocks.tcl` (`cff3cc2` for the slow figure) |
-| Clock skew per domain | at most 0.6 ns | 0.796 ns core_clk, slow corner (missed), other trees 0.387 ns or less; 0.341 ns at the fast corner (unscaled) | F2, `scripts/check_clocks.tcl` (`cff3cc2` for the slow figure) |
-| Skew across the four trees in shift | at most 0.6 ns | 0.795 ns slow (missed, core_clk's own; unscaled), 0.341 ns fast | F2, `scripts/check_clocks.tcl` |
-| core_clk and bus_clk insertion difference | at most 0.3 ns | 0.136 ns slow (0.146 ns unscaled), 0.021 ns fast | F2, `scripts/check_clocks.tcl` |
-| Static IR drop per rail | at most 3% | 0.086% (1.04 mV) at 113.9 mW in F2; 0.075% (0.90 mV) at 115.2 mW in f6r | F2 and f6r, whole `signoff` runs |
+| Clock insertion delay | at most 2.7 ns | f8r: core_clk 3.335 ns, bus_clk 3.055, sec_clk 2.870, smp_clk 2.791 at the slow corner with sign-off's capacitance factor (missed); 1.449 ns worst at the fast corner; F2 core_clk 2.860 ns | f8r (`1b6771c`) and F2, `scripts/check_clocks.tcl` |
+| Clock skew per domain | at most 0.6 ns | f8r: core_clk 1.066 ns at the slow corner (missed), sec_clk 0.544, others 0.154 or less; 0.442 ns at the fast corner; F2 0.796 ns | f8r and F2, `scripts/check_clocks.tcl` |
+| Skew across the four trees in shift | at most 0.6 ns | f8r 1.066 ns at the slow corner (missed, core_clk's own); F2 0.795 ns | f8r and F2, `scripts/check_clocks.tcl` |
+| core_clk and bus_clk insertion difference | at most 0.3 ns | f8r 0.191 ns slow, 0.035 ns fast; F2 0.136 ns slow | f8r and F2, `scripts/check_clocks.tcl` |
+| Static IR drop per rail | at most 3% | 0.066% (0.80 mV) at 110.9 mW in f8r; 0.075% in f6r; 0.086% in F2 | f8r (`1b6771c`), f6r and F2, whole `signoff` runs |
 | TopMetal2 spacing beside wide lines | 5 um | 0 misses in 124 shapes (no line wider than 5 um) | F2, `scripts/check_tm2_spacing.tcl` |
 | Scan shift through every chain | every bit | 8 chains of 1,598 and 1,599 flops, 18 lockup latches, every bit exact | F2 netlist, `scripts/scan_shift.sh` |
 | Control outputs known after reset | no unknown | none unknown, RTL and final netlist | F2 netlist, `scripts/four_state.sh` |
-| Routing markers | none | 0 in the router after routing and the antenna rounds, in F2 and F6 (f6a: 17 passes, then 7 after 74 diodes); 3,665 left after four passes in F1 | F2, F6 (`029b8cb`) |
+| Routing markers | none | 0 in the router after routing and the antenna rounds, in F2, F6 and F8 (F8: 17 passes, then two antenna rounds of 127 diodes and 1); 3,665 left after four passes in F1 | F2, F6 (`029b8cb`), F8 (`1b6771c`) |
 
 What is closed: the specification, the RTL at full size with three lanes,
 the testbench (twelve runs, all passing), coverage and mutants, the
@@ -87,21 +94,20 @@ hold-buffer report and the integration notes. The RTL is frozen at `cbbf5ed` (se
 What is open, each with its figure in `signoff/pending` (keys `slack`,
 `electrical`, `clocks`, `clock_targets`, `views` and `plan_bands`):
 
-- setup: -0.563 ns in f6r, through one gate that drives 0.33 pF at a 4.2 ns
-  slew (F2: -2.62 ns in the clock filter, round the history and holdover
-  log);
-- hold at every corner in f6r (-1.143 ns slow), from clock nets that cross
-  the macro rows, which F7's clock regions address;
-- slew and capacitance (20 and 8 pins in f6r), and 105 ports without a
-  buffer since timing-driven placement;
-- clock slew at the typical corner (438.8 ps in f6r), shift port skew on
-  test_clk (1.473 ns in f6r), and core_clk's insertion delay and skew at the
-  slow corner;
+- setup: -0.872 ns in f8r, through one gate (`_169885_`) that drives
+  219.8 fF of mostly wire at a 3.28 ns slew (f6r -0.563 ns, F2 -2.62 ns);
+- hold at every corner in f8r (-0.160 ns slow, -0.068 ns fast), at lane 1's
+  keystream buffer address pins and register-block scan hops;
+- slew and capacitance (16 and 4 pins at the slow corner in f8r), on the
+  worst on the same net;
+- clock slew at the typical corner (162.8 ps at 8 pins in f8r), and
+  core_clk's insertion delay and skew at the slow corner;
 - the Liberty views at `scan_in[7:0]` on F2;
 - each unit's share of its band (16.6% to 69.1% in f6a, against 95%), since
   placement no longer holds the units to their bands;
-- an ECO stage that ends within an hour, and a routed, signed-off layout of
-  the F7 flow.
+- an ECO stage that ends within an hour: on F8 its repair met setup and
+  hold by its own timing, and its detailed routing of 773 nets was stopped
+  before it ended; release 1.0.
 
 The run records in `runs/` give the cause found for each open item and the
 next step.
