@@ -30,7 +30,7 @@ proc rect_line {box} {
 }
 
 # Key-fuse keep-out, as the floorplan made it: a hard placement blockage, and a routing
-# obstruction of the same size on each of Metal1 to Metal5
+# obstruction on each of Metal1 to Metal5 over it and the margin strips beside it
 set keepouts {}
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} continue
@@ -40,7 +40,10 @@ foreach blockage [$block getBlockages] {
 if {[llength $keepouts] != 1} {
     stop "[llength $keepouts] hard placement blockages, expected the keep-out alone"
 }
-set keepout [lindex $keepouts 0]
+# The floorplan's routing obstructions run from the die's south-west corner to the keep-out's
+# far corner, so that the margin strips beside it stay empty too (flow/floorplan.tcl)
+lassign [lindex $keepouts 0] keep_x1 keep_y1 keep_x2 keep_y2
+set keepout [list [$die xMin] [$die yMin] $keep_x2 $keep_y2]
 foreach layer $lower {
     set found 0
     foreach obstruction [$block getObstructions] {

@@ -100,6 +100,9 @@ if {[expr {$x2 - $x1}] != round(380.0 * $dbu) || [expr {$y2 - $y1}] != round(300
     $x1 != [[$block getCoreArea] xMin] || $y1 != [[$block getCoreArea] yMin]} {
     fail "the keep-out is [microns [expr {$x2 - $x1}]] x [microns [expr {$y2 - $y1}]] um at [microns $x1] [microns $y1], not 380 x 300 um at the core's south-west corner"
 }
+# Its routing extent reaches the die's south-west corner, over the margin strips beside it
+# (flow/floorplan.tcl); the block draws nothing there, and the abstract leaves it open
+set keepout [list [$die xMin] [$die yMin] $x2 $y2]
 
 set db_pins [dict create]
 foreach bterm [$block getBTerms] {
