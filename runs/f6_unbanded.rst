@@ -893,7 +893,9 @@ registers sit behind nine in series (``delaybuf_190`` to ``delaybuf_198``,
 Hold buffers and delay cells in f8r (``scripts/check_hold_buffers.tcl``):
 1,344 cells, 1.31% of standard-cell area against the 8% limit: domain
 crossings 0.16%, macro pins 0.55%, scan hops 0.48%, ports 0.07%, other
-0.05% (F2: 1.71%). The ECO stage's 236 would come on top. Outline and
+0.05% (F2: 1.71%); ``scripts/hold_buffer_report.tcl`` (the views of f8r)
+finds none on an SRAM read path or on the lane accumulator loop. The ECO
+stage's 236 would come on top. Outline and
 starting utilisation unchanged (54.20%, 1.304:1).
 
 ECO stage on F8
@@ -914,7 +916,8 @@ Next
 - The ECO stage on F8 to its end, then GDS and a whole sign-off run of the
   repaired layout: its repair met setup and hold by its own timing, and it
   reroutes 773 nets, against 3,886 on f6a. On 5 threads its detailed routing
-  took 10.6 min a pass; on 14 it should end within the hour.
+  took 10.6 min for pass 0; whether the stage ends within an hour on 8
+  threads is not yet known.
 - The release run from a clean checkout. The whole flow takes about 6.5
   hours from an empty build/ (detailed routing alone 3 h 56 min), so a
   clean-checkout run reuses the stages whose input checksums match.

@@ -69,7 +69,7 @@ Liberty views miss the flat timing at `scan_in[7:0]`.
 | Starting utilisation, outline | 54%, 1.3:1 | 54.20%, core 2,041.0 x 1,564.9 um (1.304:1), die 2,081.4 x 1,610.3 um | F1, `scripts/check_outline.tcl` |
 | Setup slack, all modes and corners | at least 0 | -0.872 ns, func, slow corner, 31 endpoints (missed); +2.517 typical, +3.089 fast; shift +10.93 ns and more; f6r -0.563 ns, F2 -2.62 ns | f8r (F8 routed, `1b6771c`), f6r (`029b8cb`) and F2, whole `signoff` runs |
 | Hold and removal slack, all modes and corners | at least 0 | f8r: -0.160 ns slow, -0.095 ns typical, -0.068 ns fast, func and shift (missed); f6r -1.143 ns; F2 -0.061 ns; removal met on all | f8r, f6r and F2, whole `signoff` runs |
-| Hold buffers and delay cells | at most 8% of cell area | f8r: 1.31% (1,344 cells: crossings 0.16%, macro pins 0.55%, scan hops 0.48%, ports 0.07%, other 0.05%), before the ECO stage's 236; F2: 1.71% (1,754 cells; none on an SRAM read path or the lane accumulator loop, not yet read on f8r) | f8r (`1b6771c`), `scripts/check_hold_buffers.tcl`; F2, `scripts/hold_buffer_report.tcl` through `make views`, `0964a13` |
+| Hold buffers and delay cells | at most 8% of cell area | f8r: 1.31% (1,344 cells: crossings 0.16%, macro pins 0.55%, scan hops 0.48%, ports 0.07%, other 0.05%), before the ECO stage's 236; none on an SRAM read path or the lane accumulator loop; F2: 1.71% (1,754 cells) | f8r (`1b6771c`), `scripts/check_hold_buffers.tcl` and `scripts/hold_buffer_report.tcl` (views of f8r); F2 through `make views`, `0964a13` |
 | RTL lines and branches covered | at least 90% | 99.5% and 97.6% | `signoff --only coverage`, `fbb0d83`; passed again in F1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants`, `854e765` |
 | Clock insertion delay | at most 2.7 ns | f8r: core_clk 3.335 ns, bus_clk 3.055, sec_clk 2.870, smp_clk 2.791 at the slow corner with sign-off's capacitance factor (missed); 1.449 ns worst at the fast corner; F2 core_clk 2.860 ns | f8r (`1b6771c`) and F2, `scripts/check_clocks.tcl` |
