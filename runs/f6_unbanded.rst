@@ -907,8 +907,26 @@ as sign-off read them), then repair in 5 minutes: 41 buffers on 68 nets for
 slew, capacitance and fanout; setup by 25 resizes and 18 pin swaps to
 +0.054 ns; 236 hold buffers for 228 endpoints. It then routed 623 changed
 nets and 150 that global route had moved, against 3,886 on f6a. Detailed
-routing: 6,998 markers after pass 0 (10.6 min on 5 threads; f6a's ECO had
-22,557 after 18.4 min on 14).
+routing: 6,998, 1,555, 1,349, 491, 457 and 406 markers after passes 0 to 5 (pass 0 10.6 min on 5 threads; f6a's ECO had 22,557
+after 18.4 min on 14). The stage was stopped in pass 6, 75 minutes after it
+started, so that the work could land between runs; no repaired database was
+written.
+
+Views of f8r
+------------
+
+``scripts/views.sh`` on f8r (``FLOW_VARIANT=f8r``) stopped first at the LEF
+step: the floorplan's routing obstructions over the keep-out reach the die's
+south-west corner since ``2e4f4fa``, and the LEF writer and its check still
+looked for an obstruction the size of the placement blockage. Both now take
+the keep-out's routing extent from the die corner (``a23f213``). Run again,
+the GDS, the netlists, the scan description (8 chains of 1,597 to 1,599
+flops, 18 lockup latches), the SDC for both modes with their checks, the LEF
+with its check, the hold-buffer report and the SPEF at three corners were
+built; of the Liberty views only func and shift at the slow corner were
+written when the run was stopped before landing, and their comparison with
+the flat timing was not made. ``make
+views-faults`` was not run again after the LEF change.
 
 Next
 ----

@@ -449,8 +449,8 @@ any timing repair and is not comparable.
      - -5.25 before repair
      - -0.160 before repair; 236 hold buffers for 228 endpoints
      - not read
-     - 6,998 markers after pass 0 (773 nets routed again)
-     - stopped in detailed routing; not signed off
+     - 406 markers after pass 5 (773 nets routed again)
+     - stopped in detailed routing pass 6, after 75 min; not signed off
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route

@@ -60,7 +60,9 @@ setup (+0.054 ns) and hold by its own timing with 236 hold buffers on F8,
 and routed 773 nets again (f6a: 3,886); its detailed routing was stopped
 before it ended, so no repaired layout has been signed off.
 `make views` builds every hand-off view, each with its check; on F2 the
-Liberty views miss the flat timing at `scan_in[7:0]`.
+Liberty views miss the flat timing at `scan_in[7:0]`. On f8r the LEF step
+stopped on a keep-out rule older than the floorplan's, fixed in `a23f213`;
+its Liberty views were not finished before this landing.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
