@@ -144,6 +144,13 @@ band check on run F4's placed database and the view checks on F2's final one.
        latch bypassed; delay cells on an SRAM read path and on the
        accumulator loop, and a 1% limit
      - each of the ten caught
+   * - the same ten, with the LEF writer and its check taking the keep-out's
+       routing extent from the die corner (``a23f213``)
+     - the same broken copies, made from f8r's views (F8's routed layout at
+       ``1b6771c``, the scripts at ``dbba258``)
+     - each of the ten caught; the LEF check printed "Metal3 obstruction
+       enters the keep-out", "pin bus_clk differs from the database" and
+       "TopMetal1 metal of the block lies outside its obstructions and pins"
 
 On the unchanged P6 database the TopMetal2 check finds 124 shapes, none wider
 than 5 um (the straps are 5.0 um wide at a 50 um pitch), so no pair falls
