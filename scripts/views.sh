@@ -39,6 +39,30 @@ step() {
     fi
 }
 
+# Steps side by side: each started with its own log, then each waited for and reported as step does
+declare -A side_pid side_start
+side_step() {
+    local name="$1"
+    shift
+    "$@" > "$out/logs/$name.log" 2>&1 &
+    side_pid[$name]=$!
+    side_start[$name]=$SECONDS
+}
+side_wait() {
+    local name status failed_names=""
+    for name in "$@"; do
+        status=0
+        wait "${side_pid[$name]}" || status=$?
+        grep -m 10 -E '^(FAIL|note) ' "$out/logs/$name.log"
+        grep -vE '^(\[INFO|ok   )' "$out/logs/$name.log" | grep -v '^$' | tail -1
+        times+=("$name $((SECONDS - side_start[$name]))")
+        [ "$status" -eq 0 ] || failed_names="$failed_names $name (status $status)"
+    done
+    if [ -n "$failed_names" ]; then
+        fail "failed:$failed_names (see $out/logs)"
+    fi
+}
+
 # An openroad session; leading NAME=value words go to its environment
 session() {
     local settings=()
@@ -121,13 +145,17 @@ build_views() {
             VIEWS_HOLD_LOG="$out/logs/hold_check.log" scripts/hold_buffer_report.tcl
     done
 
-    # Parasitics and Liberty per corner, then the Liberty views against the flat timing
+    # Parasitics and Liberty per corner, then the Liberty views against the flat timing. The corners
+    # run side by side, each in sessions of its own with one corner loaded (two threads each); a
+    # corner's Liberty session reads only that corner's SPEF and writes only that corner's files.
     for corner in "${corners[@]}"; do
-        step "spef_$corner" session VIEWS_CORNER=$corner scripts/write_spef.tcl
+        side_step "spef_$corner" session VIEWS_CORNER=$corner scripts/write_spef.tcl
     done
+    side_wait "${corners[@]/#/spef_}"
     for corner in "${corners[@]}"; do
-        step "liberty_$corner" session VIEWS_CORNER=$corner scripts/write_liberty.tcl
+        side_step "liberty_$corner" session VIEWS_CORNER=$corner scripts/write_liberty.tcl
     done
+    side_wait "${corners[@]/#/liberty_}"
     step liberty_compare python3 scripts/compare_liberty.py "$out"
 
     echo "views: written to $out from $database"
