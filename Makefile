@@ -28,7 +28,15 @@ CTS_INPUTS       = $(STAMPS)/place.done $(FLOW_SETTINGS) constraints/shift.sdc f
 GRT_INPUTS       = $(STAMPS)/cts.done $(FLOW_SETTINGS) flow/route.mk flow/grt_layers.tcl flow/route_check.tcl
 ROUTE_INPUTS     = $(STAMPS)/grt.done $(FLOW_SETTINGS) flow/route.mk
 ECO_INPUTS       = $(STAMPS)/route.done $(FLOW_SETTINGS) flow/route.mk flow/grt_layers.tcl flow/eco.tcl flow/eco_extract.tcl
-GDS_INPUTS       = $(STAMPS)/eco.done $(FLOW_SETTINGS)
+# ECO=0 takes the routed layout to GDS without the ECO stage, for a release from the routed
+# database where the ECO stage's detailed routing does not end (run F8)
+ECO ?= 1
+ifeq ($(ECO),0)
+GDS_FROM         = route
+else
+GDS_FROM         = eco
+endif
+GDS_INPUTS       = $(STAMPS)/$(GDS_FROM).done $(FLOW_SETTINGS)
 
 .PHONY: all synth floorplan place cts grt route eco gds bench mutants signoff ci lane-count early check-plan check-chains check-tm2 picture FORCE
 
@@ -56,7 +64,7 @@ $(STAMPS)/cts.inputs: $(STAMPS)/place.done
 $(STAMPS)/grt.inputs: $(STAMPS)/cts.done
 $(STAMPS)/route.inputs: $(STAMPS)/grt.done
 $(STAMPS)/eco.inputs: $(STAMPS)/route.done
-$(STAMPS)/gds.inputs: $(STAMPS)/eco.done
+$(STAMPS)/gds.inputs: $(STAMPS)/$(GDS_FROM).done
 
 # Flow stages
 synth: $(STAMPS)/synth.done
@@ -113,6 +121,9 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 
 gds: $(STAMPS)/gds.done
 $(STAMPS)/gds.done: $(STAMPS)/gds.inputs
+ifeq ($(ECO),0)
+	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
+endif
 	$(ORFS) do-finish do-gds
 	cp $< $@
 

@@ -146,6 +146,7 @@ constraint, an illegal macro or an unconnected supply. Each step's log is in
 | `make picture` | the placed and routed layout pictures |
 | `make lane-count` | trial synthesis at three, four and five lanes |
 | `make signoff` | every stage to GDS, then `scripts/signoff.sh`: the whole `signoff` run, and our own checks on the final layout |
+| `make gds ECO=0`, `make signoff ECO=0` | the same from the routed layout without the ECO stage (`5_3_fillcell.odb` to GDS), for a release while the ECO stage's detailed routing does not end |
 
 `scripts/signoff.sh` runs, after `signoff`, the checks for targets that the
 command does not measure: `scripts/targets.sh` (insertion delay, skew and the
