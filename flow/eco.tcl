@@ -99,7 +99,92 @@ proc ::arran_nets {} {
     return $signatures
 }
 
+# Repair is kept away from the macro rows' crossings and inner ends. On F8 this stage's detailed
+# routing left 316 markers after pass 10, 311 of them within 60 um of the history macro's west
+# end, and 77 of the 109 nets in the markers after pass 5 had pins on both sides of that
+# macro's row, so they go round its end, where the routing is full. Every repaired net that
+# passes there is routed again through that corner. Cells within 60 um of a macro's inner end,
+# and every net across a macro row with its cells, are set dont-touch for the repair only.
+proc ::arran_keep_from_repair {margin} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+    set reach [expr {round($margin * $dbu)}]
+    set rows {}
+    set ends {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[$box xMax] < $centre} {
+            set x1 [$box xMax]
+            set x2 [expr {[$box xMax] + $reach}]
+        } else {
+            set x1 [expr {[$box xMin] - $reach}]
+            set x2 [$box xMin]
+        }
+        lappend ends [list $x1 [expr {[$box yMin] - $reach}] $x2 [expr {[$box yMax] + $reach}]]
+    }
+    set ::arran_kept_nets {}
+    set ::arran_kept_insts {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        set box [$net getTermBBox]
+        foreach row $rows {
+            lassign $row x1 y1 x2 y2
+            if {[$box yMin] < $y1 && [$box yMax] > $y2 && [$box xMax] > $x1 && [$box xMin] < $x2} {
+                lappend ::arran_kept_nets $net
+                break
+            }
+        }
+    }
+    set at_ends 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach end $ends {
+            lassign $end x1 y1 x2 y2
+            if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+                lappend ::arran_kept_insts $inst
+                incr at_ends
+                break
+            }
+        }
+    }
+    foreach net $::arran_kept_nets {
+        foreach iterm [$net getITerms] {
+            lappend ::arran_kept_insts [$iterm getInst]
+        }
+    }
+    set ::arran_kept_insts [lsort -unique $::arran_kept_insts]
+    foreach inst $::arran_kept_insts {
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend ::arran_kept_nets $net
+            }
+        }
+    }
+    set ::arran_kept_nets [lsort -unique $::arran_kept_nets]
+    foreach net $::arran_kept_nets {
+        $net setDoNotTouch 1
+    }
+    puts "ECO: kept from repair: [llength $::arran_kept_insts] cells ($at_ends within ${margin} um of a macro's inner end) and their [llength $::arran_kept_nets] nets, of which the nets across a macro row are part"
+}
+proc ::arran_keep_release {} {
+    foreach inst $::arran_kept_insts {
+        $inst setDoNotTouch 0
+    }
+    foreach net $::arran_kept_nets {
+        $net setDoNotTouch 0
+    }
+}
+
 remove_fillers
+::arran_keep_from_repair 60
 set nets_before [::arran_nets]
 set cells_before [::arran_cells]
 
@@ -109,6 +194,7 @@ set cells_before [::arran_cells]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap" -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 300 -verbose
+::arran_keep_release
 
 # Only new and resized cells move in legalisation: the others are locked for it
 set locked {}
