@@ -103,8 +103,10 @@ proc ::arran_nets {} {
 # routing left 316 markers after pass 10, 311 of them within 60 um of the history macro's west
 # end, and 77 of the 109 nets in the markers after pass 5 had pins on both sides of that
 # macro's row, so they go round its end, where the routing is full. Every repaired net that
-# passes there is routed again through that corner. Cells within 60 um of a macro's inner end,
-# and every net across a macro row with its cells, are set dont-touch for the repair only.
+# passes there is routed again through that corner. The nets of cells within 60 um of a macro's
+# inner end, and of every cell on a net across a macro row, are set dont-touch for the repair
+# only. The cells are not: with dont-touch cells, pin swaps stopped on ODB-0372 (an iterm of a
+# dont-touch net disconnected), so setup is repaired by sizing alone.
 proc ::arran_keep_from_repair {margin} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -160,7 +162,6 @@ proc ::arran_keep_from_repair {margin} {
     }
     set ::arran_kept_insts [lsort -unique $::arran_kept_insts]
     foreach inst $::arran_kept_insts {
-        $inst setDoNotTouch 1
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
@@ -172,12 +173,9 @@ proc ::arran_keep_from_repair {margin} {
     foreach net $::arran_kept_nets {
         $net setDoNotTouch 1
     }
-    puts "ECO: kept from repair: [llength $::arran_kept_insts] cells ($at_ends within ${margin} um of a macro's inner end) and their [llength $::arran_kept_nets] nets, of which the nets across a macro row are part"
+    puts "ECO: kept from repair: the [llength $::arran_kept_nets] nets of [llength $::arran_kept_insts] cells ($at_ends within ${margin} um of a macro's inner end, the rest on nets across a macro row)"
 }
 proc ::arran_keep_release {} {
-    foreach inst $::arran_kept_insts {
-        $inst setDoNotTouch 0
-    }
     foreach net $::arran_kept_nets {
         $net setDoNotTouch 0
     }
@@ -188,11 +186,12 @@ remove_fillers
 set nets_before [::arran_nets]
 set cells_before [::arran_cells]
 
-# Slew, capacitance and fanout first, with the flow's margins; then setup by sizing and pin swaps
-# only (the moves that build buffer trees from the global routes stopped on a net whose guides
-# reach one of its pins, RSZ-0074, on run F1's routed database); then hold.
+# Slew, capacitance and fanout first, with the flow's margins; then setup by sizing only (the
+# moves that build buffer trees from the global routes stopped on a net whose guides reach one of
+# its pins, RSZ-0074, on run F1's routed database, and pin swaps disconnect the kept nets'
+# pins); then hold.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap" -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup" -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 300 -verbose
 ::arran_keep_release
 
