@@ -12,14 +12,17 @@ The block is built with three lanes, so it has nine channels and ``ks_room`` is
 nine bits wide (the interface's examples use four lanes). Ports and registers
 are specified in the Arran-TTR interface.
 
-The block is not signed off. Every figure below comes from run F2 (commit
-``73f1636``), the latest routed layout, and from the whole sign-off run on it,
-unless another run is named. That run left setup (-2.62 ns in the clock
-filter), hold (-0.061 ns at 20 endpoints), slew and capacitance on some long
-nets, clock slew at the typical corner, and core_clk's insertion delay and skew
-at the slow corner open. The clock figures in particular will move with the
-next layout, so the chip team should plan with them and check again when a
-layout is signed off.
+The block is not signed off. The clock, port and crossing figures below come
+from release run release0 (commit ``421d53d``): run F8's routed layout taken
+to GDS without the ECO stage, and the whole sign-off run on it (record "Release
+1.0 and the ECO stage on F8"). That run left setup (-0.872 ns in the clock
+filter), hold (-0.160 ns at the slow corner, lane 1's keystream buffer address
+pins and register-block scan hops), slew and capacitance on a few long nets,
+clock slew at the typical corner, and every tree's insertion delay and
+core_clk's skew at the slow corner open. Figures that name run F2 (commit
+``73f1636``) come from the earlier routed layout and were not measured again.
+The clock figures in particular will move with the next layout, so the chip
+team should plan with them and check again when a layout is signed off.
 
 Pins
 ----
@@ -148,15 +151,15 @@ reset pin reaches its flops within 7.0 ns, and its hold check is dropped
 because assertion is asynchronous. ``scan_en`` and ``test_mode`` are constants
 in both modes, so their own paths into the block are not timed.
 
-In the sign-off run on F2 every port path met its budget at all three corners
-in both modes. The least slack listed at a port was 2.287 ns of setup on
-``ts_tod`` at the slow corner and 0.074 ns of hold on ``s_axi_wdata`` at the
-fast corner, both in ``func``.
+In release0's sign-off run every port path met its budget at all three
+corners in both modes. The least slack listed at a port was 2.353 ns of setup
+on ``ts_tod[63]`` at the slow corner and 0.057 ns of hold on ``s_axi_wstrb[1]``
+at the fast corner, both in ``func`` (F2: 2.287 ns and 0.074 ns).
 
 Clocks
 ------
 
-.. list-table:: Clocks and their insertion delay in F2 (ns)
+.. list-table:: Clocks and their insertion delay in release0 (ns)
    :header-rows: 1
    :widths: 16 12 20 20 32
 
@@ -167,36 +170,38 @@ Clocks
      - mean arrival, slow, typical and fast
    * - ``core_clk``
      - 7.2727
-     - 2.064 to 2.860
-     - 0.941 to 1.282
-     - 2.360, 1.516, 1.033
+     - 2.270 to 3.335
+     - 1.007 to 1.449
+     - 2.598, 1.673, 1.147
    * - ``bus_clk``
      - 14.5454
-     - 2.587 to 2.607
-     - 1.075 to 1.104
-     - 2.471, 1.528, 1.014
+     - 2.932 to 3.055
+     - 1.233 to 1.295
+     - 2.845, 1.775, 1.198
    * - ``smp_clk``
      - 24.4379
-     - 2.325 to 2.371
-     - 0.996 to 1.037
-     - 2.235, 1.406, 0.951
+     - 2.638 to 2.791
+     - 1.135 to 1.208
+     - 2.532, 1.604, 1.095
    * - ``sec_clk``
      - 20.0
-     - 2.299 to 2.686
-     - 1.021 to 1.248
-     - 2.378, 1.504, 1.020
+     - 2.326 to 2.870
+     - 1.032 to 1.314
+     - 2.445, 1.575, 1.089
    * - ``test_clk`` (shift, on all four pins)
      - 40.0
-     - 2.006 to 2.801, without the capacitance factor
-     - 0.941 to 1.282
-     - 2.360, 1.514, 1.031
+     - 2.270 to 3.335
+     - 1.007 to 1.449
+     - 2.591, 1.668, 1.143
 
-The earliest and latest sinks come from ``scripts/check_clocks.tcl`` on the
-final database of F2. They include the SRAM clock pins and the lockup latches,
-and carry the constraints' 1.05 late derate. The slow column uses sign-off's
-capacitance factor of 1.12 (checked at commit ``cff3cc2``). The fast column is
-read without sign-off's factor of 0.88, so it is slightly late. The earliest
-and latest sinks at the typical corner have not been measured.
+The earliest and latest sinks come from ``scripts/check_clocks.tcl`` on
+release0's final database, run by ``scripts/targets.sh`` with sign-off's
+capacitance factors (1.12 at the slow corner, 0.88 at the fast). They include
+the SRAM clock pins and the lockup latches, and carry the constraints' 1.05
+late derate. The earliest and latest sinks at the typical corner have not been
+measured. F2's trees were shallower (core_clk 2.064 to 2.860 ns at the slow
+corner); from run F7 every clock pin sits on a tree of its own region between
+the macros, which adds a level.
 
 The mean arrival is sign-off's own figure for the same layout, taken midway
 between early and late over the registers, without the SRAM macros. The port
@@ -205,22 +210,28 @@ clock pin as a sink with that insertion delay. All these figures assume a
 ``sg13g2_buf_2`` driving each clock pin, as the constraints do, so a weaker
 driver makes them later.
 
-At the slow corner core_clk misses two targets of the specification. Its latest
-sink is 2.860 ns against 2.7 ns, and its skew is 0.796 ns against 0.6 ns. Both
-are open.
+At the slow corner every tree's latest sink is over the specification's
+2.7 ns (core_clk 3.335 ns, bus_clk 3.055, sec_clk 2.870, smp_clk 2.791), and
+core_clk's skew is 1.066 ns against 0.6 ns, as is the skew over all four trees
+in shift. All are open. The fast corner meets every target.
 
 The block times ``core_clk`` and ``bus_clk`` as one synchronous pair.
 ``bus_clk`` must be ``core_clk`` divided by two, with each of its rising edges
 on a rising edge of ``core_clk`` at the pins. Inside the block the two trees'
-mid-points are 0.136 ns apart at the slow corner and 0.021 ns at the fast
+mid-points are 0.191 ns apart at the slow corner and 0.035 ns at the fast
 corner, within the 0.3 ns that the specification allows. Skew that the chip
 adds between the two pins comes straight out of the hold slack of the paths
-between the two domains. In the sign-off run on F2 the least hold slack listed
-on those paths was 0.143 ns from bus_clk to core_clk and 0.145 ns from core_clk
-to bus_clk, both at the fast corner. The chip must therefore keep the two pins
-within 0.14 ns of each other in either direction. Sign-off lists only the worst
-path at each endpoint, so the real margin may be smaller, and it has not been
-measured with a skew applied.
+between the two domains. In release0's sign-off run the least hold slack listed
+on those paths, leaving out the scan inputs and lockup latches, was 0.018 ns
+from core_clk to bus_clk at the slow corner (``u_core_regs.irq_level`` to
+``u_reg_axi.irq``; 0.056 ns at the fast corner) and 0.251 ns from bus_clk to
+core_clk at the fast corner. The chip must therefore not let ``bus_clk`` arrive
+later than ``core_clk`` at the pins by more than 0.018 ns, and not earlier by
+more than 0.25 ns (F2: 0.14 ns either way). Sign-off lists only the worst path
+at each endpoint, so the real margin may be smaller, and it has not been
+measured with a skew applied. These figures were read from sign-off's timing
+tables by the endpoint and start point names of the two domains
+(``u_reg_axi`` and ``u_bus_reset`` for ``bus_clk``).
 
 ``smp_clk`` and ``sec_clk`` are asynchronous to the others and to each other,
 and every crossing between them is synchronised inside the block. The chip
@@ -329,7 +340,7 @@ on F2 the worst static drop inside the block was 0.086% (1.04 mV) on ``VDD``
 and 0.066% (0.79 mV) on ``VSS``, at the workload's 113.9 mW, with ideal
 supplies on the 31 pin straps of each net. That leaves 2.91% (35.0 mV at 1.20
 V) on ``VDD`` and 2.93% on ``VSS`` to the chip's grid, up to the block's
-straps.
+straps. release0's sign-off run read 0.066% (0.80 mV) at 110.9 mW.
 
 The sign-off figure holds each strap ideal along its whole length, while the
 chip can feed the straps only at their ends. Our estimate from the kit's 0.0145
@@ -376,7 +387,7 @@ synchroniser is stitched as one unit in stage order. Wherever a chain passes
 from one clock tree to another there is a lockup latch (``sg13g2_dllrq_1``),
 open while the launching tree's clock is low.
 
-.. list-table:: Scan chains in F2's final netlist
+.. list-table:: Scan chains in release0's final netlist
    :header-rows: 1
    :widths: 14 14 16 56
 
@@ -385,10 +396,14 @@ open while the launching tree's clock is low.
      - lockup latches each
      - trees in shift order
    * - 0
-     - 1,598
+     - 1,599
      - 4
      - bus_clk, smp_clk, sec_clk, core_clk, bus_clk
-   * - 1, 2, 4, 5, 6
+   * - 1
+     - 1,597
+     - 2
+     - bus_clk, core_clk, bus_clk
+   * - 2, 4, 5, 6
      - 1,598
      - 2
      - bus_clk, core_clk, bus_clk
@@ -398,8 +413,10 @@ open while the launching tree's clock is low.
      - bus_clk, core_clk, bus_clk
 
 That is 12,786 scan flops and 18 lockup latches, so a load takes 1,599 shift
-cycles. ``scripts/scan_shift.sh`` traced every chain in F2's final netlist and
-shifted it bit-exact in simulation.
+cycles. ``scripts/scan_shift.sh`` traced every chain in release0's final
+netlist and shifted it bit-exact in simulation; the stitching follows the
+placement, so the chain lengths move by a flop from one layout to the next
+(F2: 1,598 and 1,599).
 
 .. list-table:: Test settings
    :header-rows: 1
@@ -435,9 +452,10 @@ the functional paths between trees, which a capture uses, had as little as
 0.023 ns of hold slack at the fast corner (from ``smp_clk`` into a ``core_clk``
 synchroniser). Captures into the synchronisers' first stages should therefore
 be masked in the patterns unless the chip's skew between the clock pins is
-known to stay below that. One open item touches shift. At the fast corner 20
-endpoints miss hold by up to 0.061 ns in both modes, nearly all of them scan
-inputs in the lanes.
+known to stay below that (this paragraph's figures are F2's). One open item
+touches shift. In release0, 21, 18 and 63 endpoints miss hold in shift at the
+slow, typical and fast corners, by up to 0.160 ns: lane 1's keystream buffer
+address pins and register-block scan inputs.
 
 SRAM test pins
 --------------

@@ -1,0 +1,130 @@
+Release 1.0 and the ECO stage on F8
+===================================
+
+This record follows "Run F6: placement without the bands", whose last
+sections left run F8 routed (no marker, 3 h 56 min), signed off whole
+without the ECO stage (f8r: setup -0.872 ns, hold -0.160 ns) and the ECO
+stage stopped in its detailed routing after pass 5.
+
+ECO stage on F8, second run
+---------------------------
+
+``make eco`` on F8's routed database again, from the same inputs
+(``dbba258``; the flow files as at ``1b6771c``), on 12 threads with nothing
+else running at first. Its repair was the first run's to the cell: 41
+buffers on 68 nets, 25 resizes and 18 pin swaps (setup +0.054 ns by its own
+timing), 236 hold buffers for 228 endpoints, then 623 changed nets and 150
+that global route had moved. Detailed routing:
+
+.. list-table:: Router markers after each pass, ECO stage on F8
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - markers
+     - 6,998
+     - 1,555
+     - 1,349
+     - 491
+     - 457
+     - 406
+     - 379
+     - 376
+     - 321
+     - 320
+     - 316
+
+The markers were those of the first run up to pass 5. Passes 8 to 10 took
+15, 15 and 26 minutes, and the load on the machine stayed near 2 of the
+12 threads, since the router worked on one small area. The run was stopped
+in pass 11, 1 h 54 min after it started: F8's own detailed routing had
+reached 157 markers after pass 9 and 53 after pass 10, and this one was not
+converging.
+
+Where the markers stay. The router's report after pass 10 puts 311 of the
+316 markers in a window of x 1,217 to 1,344 um and y 606 to 784 um (98 on
+Metal4, 83 on Metal3, 71 on Metal2, 64 on Metal5). That is the west end of
+the history macro (x 1,276 to 2,061 um, y 650 to 769 um), the same place
+where F8's antenna round spent 80 minutes. The 138 nets named in the
+markers after pass 5 were looked up in the routed database: 77 of the 109
+that it holds under those names have pins below and above the history
+macro's row, east of its west end. Over the macro only Metal5 is left
+between the grid's stripes, so these nets go round the macro's west end;
+the routing there is full, and every repaired net that passes there is
+routed again through that corner. In all, 801 signal nets of F8 have pins
+on both sides of a macro row.
+
+The ECO stage kept away from the macro rows
+-------------------------------------------
+
+From ``5848bd5`` the stage's repair does not touch the nets that the stuck
+corner is made of: before repair it sets dont-touch on the nets of every
+cell within 60 um of a macro's inner end and of every cell on a net across
+a macro row, and clears it after repair (``flow/eco.tcl``). Its first run
+set the cells dont-touch too, and stopped 4 minutes in: a pin swap
+disconnected a pin of a dont-touch net (ODB-0372). From ``7fe4760`` only
+the nets are kept, and setup is repaired by sizing alone.
+
+Release run without the ECO stage (release0)
+--------------------------------------------
+
+While the ECO stage was being changed, a release run was made from the
+routed layout without it, so that one exists should the stage not end.
+``make signoff ECO=0 SIGNOFF_ARGS=--record`` (``ECO=0`` from ``421d53d``
+takes ``5_3_fillcell.odb`` to GDS without the ECO stage), from a clean clone
+of ``421d53d``. Its build folder held copies of F8's stage results through
+``make route``; every stage through detailed routing was taken from them,
+since the input checksums matched, and none was run again. From there it
+ran GDS (11 min on 8 threads) and ``scripts/signoff.sh`` (72 min):
+
+.. list-table:: release0, ``421d53d``, F8's routed layout without the ECO stage
+   :header-rows: 1
+   :widths: 30 70
+
+   * - step
+     - result
+   * - ``signoff run --record`` (``-j 8``, 41 min)
+     - SIGNOFF OPEN: 27 passed; open slack, clocks and electrical; lock
+       compared (2 of 2); ``runs/signoff.csv`` written
+   * - setup, func
+     - -0.872 ns slow (31 endpoints, TNS -5.25 ns), +2.517 typical,
+       +3.089 fast; shift +10.93, +12.54, +13.40 ns
+   * - hold, func and shift
+     - -0.160 ns slow, -0.095 ns typical, -0.068 ns fast (func 19, 18 and
+       38 endpoints; shift 21, 18 and 63)
+   * - electrical
+     - 16 slew and 4 capacitance pins at the slow corner, 1 capacitance
+       pin at typical
+   * - clocks
+     - clock slew 162.8 ps at 8 pins at the typical corner; port skew
+       0.586 ns
+   * - power, IR drop
+     - 110.9 mW; 0.066% (0.80 mV)
+   * - ``scripts/targets.sh``
+     - 4 passed, 2 failed (the clock targets of ``func`` and ``shift`` at
+       the slow corner; the fast corner meets every target); hold buffers
+       1.31%
+   * - TopMetal2, plan, scan shift, four-state
+     - each passed
+   * - ``make views``
+     - passed, 23 min: LEF and its check, SDC per mode, scan description
+       (8 chains, 18 lockup latches), hold report (1,344 cells, 1.31%),
+       SPEF, and the Liberty views with their comparison: 6 views, 10,812
+       figures, 0 failures
+   * - ``scripts/signoff.sh``
+     - 6 passed, 1 failed (targets)
+
+Every figure equals f8r's, as it should: the same routed database, taken
+to GDS the same way. The Liberty views now match the flat timing at every
+port, where F2's missed at ``scan_in[7:0]`` by up to 95 ps; F8's scan port
+buffers stand at the ports.
