@@ -323,7 +323,14 @@ are in the flow, the plan check and the specification.
        the last 40 minutes of each round. F8 (``1b6771c``) routed the same
        way: no marker after pass 16 (1 h 43 min), then two antenna rounds,
        the first of which spent about 80 minutes on its last 1 to 7 markers
-       at the east column's inner edge (x 1,275 to 1,285 um). On the trial,
+       at the east column's inner edge (x 1,275 to 1,285 um). The ECO
+       stage's second run on F8 stopped at 316 markers after pass 10, 311 of
+       them at the history macro's west end; 77 of the 109 nets in its
+       markers after pass 5 have pins on both sides of that macro's row and
+       go round its end (801 signal nets of F8 cross a macro row). From
+       ``7fe4760`` the ECO stage keeps its repair off those nets and off the
+       nets of cells within 60 um of a macro's inner end (record "Release
+       1.0 and the ECO stage on F8"). On the trial,
        F4's banded placement had overflowed by 69,869 and f5f's by 20,887
    * - L4
      - high
@@ -353,7 +360,12 @@ are in the flow, the plan check and the specification.
        skew 0.586 ns (met), sign-off's clock skew figure 1.015 ns against
        1.949 ns; ``scripts/check_clocks.tcl`` on it reads core_clk 2.270 to
        3.335 ns (skew 1.066 ns) at the slow corner, every tree over 2.7 ns,
-       and meets every target at the fast corner (core_clk skew 0.442 ns)
+       and meets every target at the fast corner (core_clk skew 0.442 ns).
+       The release run release0 (``421d53d``, the same layout) reads the
+       same. Its 8 clock pins over 150 ps at the typical corner all sit on
+       one leaf net of region M's filter gate copy, whose buffer drives
+       three registers within 120 um and one 360 um away, through 0.200 pF
+       of wire
    * - L5
      - low
      - This document showed stale states (R7 "planned", R12 "not met in F1").
@@ -377,8 +389,9 @@ are in the flow, the plan check and the specification.
        a rehearsal of ``6f3b9c2`` beside a detailed routing run passed 6 of
        6 (placement step 27.4 min, about 30 min in all), and one of
        ``07653f4`` (port buffers restored) beside a global route run passed
-       6 of 6 (placement step 25.6 min, about 28 min in all); 20 min is not
-       reached
+       6 of 6 (placement step 25.6 min, about 28 min in all); the landing CI
+       of ``dbba258`` took 1,825 s (30.4 min) and that of ``1b6771c`` 1,532 s;
+       placement is about 23 of those minutes; 20 min is not reached
    * - L7
      - medium
      - Found in F6's whole sign-off run (f6r): 105 ports met logic with no
