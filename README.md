@@ -13,28 +13,38 @@ and runs on four clocks in two modes, `func` and `shift`.
 
 ![Routed layout of run F8](runs/arran_ttr_f8_routed.png)
 
-The picture is the latest routed layout, run F8 (before the ECO stage;
-`scripts/picture.tcl` on f8r's final database): cell density after routing
+The picture is the latest routed layout, run F8 without the ECO stage, which
+is release 1.0's layout (`scripts/picture.tcl` on f8r's final database): cell density after routing
 and fill, the six SRAM macros in their two columns, and the key-fuse
 keep-out at the south-west corner. `runs/arran_ttr_f6_routed.png` is run
 F6's and `runs/arran_ttr_final.png` run F2's.
 
 ## Targets and measured results
 
-The design is **not signed off**, and release 1.0 has not been made. Three
-routed layouts have been signed off whole, in both modes at the slow,
-typical and fast corners: run F2 (records "Second full pass" and "Sign-off
-run on F2, and the ECO stage"; commit of record `73f1636`, `runs/signoff.csv`),
-and the routed layouts of runs F6 and F8 without the ECO stage (f6r from
-`029b8cb` and f8r from `1b6771c`, record "Run F6: placement without the
-bands"). f8r is the latest: 26 checks pass, and slack, clocks and
-electrical are open. The design has one hardened
-level, so this flat timing is the sign-off timing itself. On both, the RTL
-comparison, the gate-level bench, power and drop, routing, antennas, DRC
-(without the kit's extra rules, which it leaves out above 10,000 cells, and
-without the density rules) and LVS pass; setup, hold, slew and capacitance,
-and clock slew at the typical corner are open, each with its figure in
-`signoff/pending`.
+The design is **not signed off**. Release 1.0 is made from the best routed
+database, run F8's layout without the ECO stage: the release run release0
+(record "Release 1.0 and the ECO stage on F8") is `make signoff ECO=0
+SIGNOFF_ARGS=--record` from a clean clone of `421d53d`, whose figures are in
+`runs/signoff.csv`. Its build folder held F8's stage results through
+detailed routing, which were taken by their input checksums and not run
+again; from there it ran GDS, the whole `signoff` run (SIGNOFF OPEN: 27
+checks pass, slack, clocks and electrical open) and our own checks (6 pass;
+the clock targets fail), and built every hand-off view with its check. The
+design has one hardened level, so this flat timing is the sign-off timing
+itself. The RTL comparison, the gate-level bench, power and drop, routing,
+antennas, DRC (without the kit's extra rules, which it leaves out above
+10,000 cells, and without the density rules), LVS, the views and their
+Liberty comparison pass; setup (-0.872 ns), hold (-0.160 ns), slew and
+capacitance on a few long nets, clock slew at the typical corner and the
+clock insertion targets at the slow corner are open, each with its figure
+in `signoff/pending`.
+
+The ECO stage (`make eco`) repairs setup and hold on the extracted routed
+layout, but on F8 its detailed routing has not ended: its second run was
+stopped after 1 h 54 min with 316 markers, nearly all at the history macro's
+west end, where nets with pins on both sides of the macro's row go round
+it. From `7fe4760` the stage keeps its repair off those nets; its run on F8
+is recorded with its figures.
 
 Since F2 the floorplan's bands are derived from the synthesised area of the
 units that they hold. Held to their bands (runs F4 and F5), the units could
@@ -42,74 +52,61 @@ not be routed, since the lanes, the filter and the register block share about
 2,500 nets that then crossed a macro row. From run F6 placement runs without
 the bands, timing-driven, on the same floorplan; the plan check's target of
 95% of each unit in its band is missed by every unit and stays open
-(`plan_bands`). F6 routed with no marker left, and its setup miss fell from
-F2's -2.62 ns to -0.56 ns; but its hold misses at every corner (-1.14 ns at
-the slow corner), because the clock tree's nets cross the macro rows and the
-route goes round the macros' inner ends, which the tree stage's estimates do
-not see. From run F7 (`7835bc8`) each clock pin sits on a tree of its own
-region between the macros. On f6a's placement, F7's global route stage ended
-with no overflow, setup -0.30 ns and hold -0.04 ns on global-route
-parasitics, where f6a's had read -1.60 ns and -1.07 ns. F6 also lost most port buffers
-in timing-driven placement (105 ports meet logic unbuffered); the placement
-stage buffers them again from `07653f4`. Run F8, the flow at `07653f4` from
-placement, routed with no marker left (3 h 56 min on 14 threads). Signed
-off without the ECO stage (f8r), its hold misses fell to -0.160 ns, clock
-slew to 162.8 ps at 8 pins, and no port is left unbuffered; setup misses by
--0.872 ns through one weak gate on a long net. The ECO stage's repair met
-setup (+0.054 ns) and hold by its own timing with 236 hold buffers on F8,
-and routed 773 nets again (f6a: 3,886); its detailed routing was stopped
-before it ended, so no repaired layout has been signed off.
-`make views` builds every hand-off view, each with its check; on F2 the
-Liberty views miss the flat timing at `scan_in[7:0]`. On f8r the LEF step
-stopped on a keep-out rule older than the floorplan's, fixed in `a23f213`;
-its Liberty views were not finished before this landing.
+(`plan_bands`). From run F7 each clock pin sits on a tree of its own region
+between the macros, which took hold from F6's -1.14 ns to F8's -0.160 ns and
+typical clock slew from 438.8 ps at 32 pins to 162.8 ps at 8. Earlier whole
+sign-off runs: F2 (`73f1636`, setup -2.62 ns), F6's routed layout (f6r,
+`029b8cb`, -0.56 ns) and F8's (f8r, `1b6771c`, the same layout as the
+release).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | Busy core cycles per sample | at most 3.0 | 3.0 | bench `test=workload`, `fbb0d83` |
 | Epoch tick to steering word | at most 417.75 ns | 235.3 ns (worst run) | bench, all twelve runs, `fbb0d83` |
 | Starting utilisation, outline | 54%, 1.3:1 | 54.20%, core 2,041.0 x 1,564.9 um (1.304:1), die 2,081.4 x 1,610.3 um | F1, `scripts/check_outline.tcl` |
-| Setup slack, all modes and corners | at least 0 | -0.872 ns, func, slow corner, 31 endpoints (missed); +2.517 typical, +3.089 fast; shift +10.93 ns and more; f6r -0.563 ns, F2 -2.62 ns | f8r (F8 routed, `1b6771c`), f6r (`029b8cb`) and F2, whole `signoff` runs |
-| Hold and removal slack, all modes and corners | at least 0 | f8r: -0.160 ns slow, -0.095 ns typical, -0.068 ns fast, func and shift (missed); f6r -1.143 ns; F2 -0.061 ns; removal met on all | f8r, f6r and F2, whole `signoff` runs |
-| Hold buffers and delay cells | at most 8% of cell area | f8r: 1.31% (1,344 cells: crossings 0.16%, macro pins 0.55%, scan hops 0.48%, ports 0.07%, other 0.05%), before the ECO stage's 236; none on an SRAM read path or the lane accumulator loop; F2: 1.71% (1,754 cells) | f8r (`1b6771c`), `scripts/check_hold_buffers.tcl` and `scripts/hold_buffer_report.tcl` (views of f8r); F2 through `make views`, `0964a13` |
+| Setup slack, all modes and corners | at least 0 | -0.872 ns, func, slow corner, 31 endpoints (missed); +2.517 typical, +3.089 fast; shift +10.93 ns and more; f6r -0.563 ns, F2 -2.62 ns | release0 (`421d53d`, F8's routed layout, `make signoff ECO=0`); f6r (`029b8cb`) and F2, whole `signoff` runs |
+| Hold and removal slack, all modes and corners | at least 0 | -0.160 ns slow, -0.095 ns typical, -0.068 ns fast, func and shift (missed); f6r -1.143 ns; F2 -0.061 ns; removal met on all | release0 (`421d53d`, F8's routed layout, `make signoff ECO=0`); f6r and F2, whole `signoff` runs |
+| Hold buffers and delay cells | at most 8% of cell area | 1.31% (1,344 cells: crossings 0.16%, macro pins 0.55%, scan hops 0.48%, ports 0.07%, other 0.05%); none on an SRAM read path or the lane accumulator loop; F2: 1.71% (1,754 cells) | release0 (`421d53d`, F8's routed layout, `make signoff ECO=0`), `scripts/check_hold_buffers.tcl` and `scripts/hold_buffer_report.tcl` in `make views`; F2 `0964a13` |
 | RTL lines and branches covered | at least 90% | 99.5% and 97.6% | `signoff --only coverage`, `fbb0d83`; passed again in F1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants`, `854e765` |
-| Clock insertion delay | at most 2.7 ns | f8r: core_clk 3.335 ns, bus_clk 3.055, sec_clk 2.870, smp_clk 2.791 at the slow corner with sign-off's capacitance factor (missed); 1.449 ns worst at the fast corner; F2 core_clk 2.860 ns | f8r (`1b6771c`) and F2, `scripts/check_clocks.tcl` |
-| Clock skew per domain | at most 0.6 ns | f8r: core_clk 1.066 ns at the slow corner (missed), sec_clk 0.544, others 0.154 or less; 0.442 ns at the fast corner; F2 0.796 ns | f8r and F2, `scripts/check_clocks.tcl` |
-| Skew across the four trees in shift | at most 0.6 ns | f8r 1.066 ns at the slow corner (missed, core_clk's own); F2 0.795 ns | f8r and F2, `scripts/check_clocks.tcl` |
-| core_clk and bus_clk insertion difference | at most 0.3 ns | f8r 0.191 ns slow, 0.035 ns fast; F2 0.136 ns slow | f8r and F2, `scripts/check_clocks.tcl` |
-| Static IR drop per rail | at most 3% | 0.066% (0.80 mV) at 110.9 mW in f8r; 0.075% in f6r; 0.086% in F2 | f8r (`1b6771c`), f6r and F2, whole `signoff` runs |
-| TopMetal2 spacing beside wide lines | 5 um | 0 misses in 124 shapes (no line wider than 5 um) | F2, `scripts/check_tm2_spacing.tcl` |
-| Scan shift through every chain | every bit | 8 chains of 1,598 and 1,599 flops, 18 lockup latches, every bit exact | F2 netlist, `scripts/scan_shift.sh` |
-| Control outputs known after reset | no unknown | none unknown, RTL and final netlist | F2 netlist, `scripts/four_state.sh` |
-| Routing markers | none | 0 in the router after routing and the antenna rounds, in F2, F6 and F8 (F8: 17 passes, then two antenna rounds of 127 diodes and 1); 3,665 left after four passes in F1 | F2, F6 (`029b8cb`), F8 (`1b6771c`) |
+| Clock insertion delay | at most 2.7 ns | core_clk 3.335 ns, bus_clk 3.055, sec_clk 2.870, smp_clk 2.791 at the slow corner with sign-off's capacitance factor (missed); 1.449 ns worst at the fast corner; F2 core_clk 2.860 ns | release0 (`421d53d`, F8's routed layout, `make signoff ECO=0`) and F2, `scripts/check_clocks.tcl` |
+| Clock skew per domain | at most 0.6 ns | core_clk 1.066 ns at the slow corner (missed), sec_clk 0.544, others 0.154 or less; 0.442 ns at the fast corner; F2 0.796 ns | release0 (`421d53d`, F8's routed layout, `make signoff ECO=0`) and F2, `scripts/check_clocks.tcl` |
+| Skew across the four trees in shift | at most 0.6 ns | 1.066 ns at the slow corner (missed, core_clk's own); 0.442 ns fast; F2 0.795 ns | release0 (`421d53d`, F8's routed layout, `make signoff ECO=0`) and F2, `scripts/check_clocks.tcl` |
+| core_clk and bus_clk insertion difference | at most 0.3 ns | 0.191 ns slow, 0.035 ns fast; F2 0.136 ns slow | release0 (`421d53d`, F8's routed layout, `make signoff ECO=0`) and F2, `scripts/check_clocks.tcl` |
+| Static IR drop per rail | at most 3% | 0.066% (0.80 mV) at 110.9 mW; 0.075% in f6r; 0.086% in F2 | release0 (`421d53d`, F8's routed layout, `make signoff ECO=0`), f6r and F2, whole `signoff` runs |
+| TopMetal2 spacing beside wide lines | 5 um | 0 misses in 124 shapes (no line wider than 5 um) | release0 (`421d53d`, F8's routed layout, `make signoff ECO=0`), `scripts/check_tm2_spacing.tcl` |
+| Scan shift through every chain | every bit | 8 chains of 1,597 to 1,599 flops, 18 lockup latches, every bit exact | release0 (`421d53d`, F8's routed layout, `make signoff ECO=0`), `scripts/scan_shift.sh` |
+| Control outputs known after reset | no unknown | none unknown, RTL and final netlist | release0 (`421d53d`, F8's routed layout, `make signoff ECO=0`), `scripts/four_state.sh` |
+| Routing markers | none | 0 in the router after routing and the antenna rounds, in F2, F6 and F8 (F8: 17 passes, then two antenna rounds of 127 diodes and 1); DRC clean in the release run; 3,665 left after four passes in F1 | F2, F6 (`029b8cb`), F8 (`1b6771c`), release0 (`421d53d`, F8's routed layout, `make signoff ECO=0`) |
 
 What is closed: the specification, the RTL at full size with three lanes,
 the testbench (twelve runs, all passing), coverage and mutants, the
 equivalence of the final netlist with the synthesised one, the crossing
 schemes, the gate-level bench runs, the power grid and its drop, the
 sign-off constraints, the floorplan's band sizes and the band check in CI
-(its target a listed miss), the hand-off views with their checks, the
-hold-buffer report and the integration notes. The RTL is frozen at `cbbf5ed` (see the "First full pass" record in
-`runs/`).
+(its target a listed miss), the hand-off views with their checks (the
+Liberty views match the flat timing on release0), the hold-buffer report and
+the integration notes. The RTL is frozen at `cbbf5ed` (see the "First full
+pass" record in `runs/`).
 
 What is open, each with its figure in `signoff/pending` (keys `slack`,
-`electrical`, `clocks`, `clock_targets`, `views` and `plan_bands`):
+`electrical`, `clocks`, `clock_targets` and `plan_bands`):
 
-- setup: -0.872 ns in f8r, through one gate (`_169885_`) that drives
-  219.8 fF of mostly wire at a 3.28 ns slew (f6r -0.563 ns, F2 -2.62 ns);
-- hold at every corner in f8r (-0.160 ns slow, -0.068 ns fast), at lane 1's
-  keystream buffer address pins and register-block scan hops;
-- slew and capacitance (16 and 4 pins at the slow corner in f8r), on the
-  worst on the same net;
-- clock slew at the typical corner (162.8 ps at 8 pins in f8r), and
-  core_clk's insertion delay and skew at the slow corner;
-- the Liberty views at `scan_in[7:0]` on F2;
+- setup: -0.872 ns in release0, through one gate (`_169885_`) that drives
+  219.8 fF over 430 um of the middle column at a 3.28 ns slew (f6r
+  -0.563 ns, F2 -2.62 ns);
+- hold at every corner in release0 (-0.160 ns slow, -0.068 ns fast), at
+  lane 1's keystream buffer address pins and register-block scan hops;
+- slew and capacitance (16 and 4 pins at the slow corner), the worst on the
+  same net;
+- clock slew at the typical corner (162.8 ps at 8 pins, one leaf net with a
+  register 360 um from its buffer), and every tree's insertion delay and
+  core_clk's skew at the slow corner;
 - each unit's share of its band (16.6% to 69.1% in f6a, against 95%), since
   placement no longer holds the units to their bands;
-- an ECO stage that ends within an hour: on F8 its repair met setup and
-  hold by its own timing, and its detailed routing of 773 nets was stopped
-  before it ended; release 1.0.
+- an ECO stage that ends within an hour on F8: it repairs setup and hold by
+  its own timing, and its detailed routing has not yet ended there;
+- CI takes 25 to 30 minutes, against an aim of 20.
 
 The run records in `runs/` give the cause found for each open item and the
 next step.
