@@ -451,6 +451,42 @@ any timing repair and is not comparable.
      - not read
      - 406 markers after pass 5 (773 nets routed again)
      - stopped in detailed routing pass 6, after 75 min; not signed off
+   * - F8 ECO 2
+     - ``make eco`` on F8's routed database again (``dbba258``, 12 threads)
+     - 3
+     - repair as the first run, then detailed routing of 773 nets
+     - +0.054 after repair (the stage's own timing)
+     - not read
+     - 236 hold buffers for 228 endpoints
+     - not read
+     - 316 markers after pass 10, 311 at the history macro's west end
+     - stopped in pass 11 after 1 h 54 min, not converging; 77 of the 109
+       nets in its markers cross the history macro's row
+   * - F8 ECO 3
+     - ``make eco`` with the macro rows kept from repair, cells and nets
+       dont-touch (``5848bd5``)
+     - 3
+     - repair, stopped in setup repair
+     - not reached
+     - not read
+     - not reached
+     - not read
+     - not reached
+     - stopped after 4 min on ODB-0372: a pin swap disconnected a pin of a
+       dont-touch net
+   * - release0
+     - ``make signoff ECO=0 SIGNOFF_ARGS=--record`` from a clean clone of
+       ``421d53d`` (F8's stage results through routing taken by checksum)
+     - 3
+     - GDS, whole sign-off run, own checks and views (83 min)
+     - -0.872 func slow; +2.517 typical, +3.089 fast
+     - -5.25
+     - -0.160 slow, -0.095 typical, -0.068 fast (func and shift)
+     - none
+     - DRC and LVS pass
+     - release 1.0; SIGNOFF OPEN (27 passed; slack, clocks, electrical
+       open); own checks 6 passed, 1 failed (clock targets); views pass,
+       Liberty 0 failures; ``runs/signoff.csv``
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
@@ -459,4 +495,4 @@ trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
 "Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
 and F3B), "Run F4: bands sized from the units, and the clock tree" (F4a to
 F4d), "Run F5: the banded floorplan's global route" (f5a to f5k), "Run F6:
-placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage) and "Flow and plan checks on bad inputs".
+placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4 and release0) and "Flow and plan checks on bad inputs".
