@@ -75,6 +75,55 @@ set the cells dont-touch too, and stopped 4 minutes in: a pin swap
 disconnected a pin of a dont-touch net (ODB-0372). From ``7fe4760`` only
 the nets are kept, and setup is repaired by sizing alone.
 
+Its run on F8 (``7fe4760``, ``make signoff NUM_CORES=8`` from a clean clone,
+the ECO stage run again since its inputs had changed):
+
+- kept from repair: the 9,039 nets of 5,497 cells, 2,772 of them within
+  60 um of a macro's inner end and the rest on the 801 nets across a
+  macro row;
+- repair: 18 buffers on 20 nets (first runs: 41 on 68), setup +0.052 ns by
+  37 resizes (47 endpoints had missed with the stage's 0.05 ns margin);
+  197 hold buffers, and hold left at -0.109 ns by its own timing at a
+  register-block scan input (RSZ-0064), where the first runs had met it: a
+  kept net stands in the way of that repair;
+- 501 changed nets and 18 that global route moved (first runs: 623 and
+  150);
+- detailed routing:
+
+.. list-table:: Router markers after each pass, ECO stage with the macro rows kept
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - markers
+     - 2,961
+     - 553
+     - 488
+     - 52
+     - 37
+   * - second run, for comparison
+     - 6,998
+     - 1,555
+     - 1,349
+     - 491
+     - 457
+
+After pass 2 only 77 of 488 markers lay in the old corner; the rest were
+spread out and cleared in pass 3. The 37 left after pass 4 all lie in
+x 1,200 to 1,260 um and y 760 to 800 um, just west of the history macro's
+north-west corner, and pass 4 alone took 34.7 minutes on one busy thread. The
+run was stopped in pass 5, 71 minutes after it started, since the antenna
+rounds, GDS and the sign-off run could no longer end before landing. No
+repaired database was written. Keeping the repair off the crowded nets
+took the markers down about ten times faster, but the corner is still where
+the router stalls, and the kept nets cost hold repair. The cause lies in
+the placement, which spreads the filter's and lane 1's cells on both sides
+of the history macro's row; the ECO stage cannot remove it.
+
 Release run without the ECO stage (release0)
 --------------------------------------------
 
@@ -128,3 +177,21 @@ Every figure equals f8r's, as it should: the same routed database, taken
 to GDS the same way. The Liberty views now match the flat timing at every
 port, where F2's missed at ``scan_in[7:0]`` by up to 95 ps; F8's scan port
 buffers stand at the ports.
+
+Next
+----
+
+- The east column's floorplan. 801 signal nets have pins on both sides of a
+  macro row, and at the history macro's west end they fill the routing: F8's
+  detailed routing, its antenna rounds and every ECO run stall there. Two
+  ways to try at placement and global route: the history macro moved beside
+  the holdover log, so that the filter's band and lane 1's are one band
+  with no macro between them, or the filter's cells held off the rows under
+  the history macro. The ECO stage then runs without the keep-outs that
+  cost hold repair.
+- The clock slew miss: the leaf net of region M's filter gate copy that
+  joins a register 360 um from its buffer. The clustering of far registers
+  into near leaves is to be checked on every leaf net at the tree stage.
+- The clock insertion targets at the slow corner (every tree over 2.7 ns),
+  open after three attempts; a shallower trunk in the middle column would
+  give back the regions' level.

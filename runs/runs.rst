@@ -474,6 +474,18 @@ any timing repair and is not comparable.
      - not reached
      - stopped after 4 min on ODB-0372: a pin swap disconnected a pin of a
        dont-touch net
+   * - F8 ECO 4
+     - ``make eco`` with the macro rows' nets kept from repair, setup by
+       sizing (``7fe4760``, 8 threads, in ``make signoff``)
+     - 3
+     - repair, then detailed routing of 519 nets, stopped before landing
+     - +0.052 after repair (the stage's own timing)
+     - not read
+     - 197 hold buffers; -0.109 left by the stage's own timing
+     - not read
+     - 2,961, 553, 488, 52 and 37 markers after passes 0 to 4, the 37 west
+       of the history macro's north-west corner
+     - stopped in pass 5 after 71 min (pass 4 took 34.7 min); not signed off
    * - release0
      - ``make signoff ECO=0 SIGNOFF_ARGS=--record`` from a clean clone of
        ``421d53d`` (F8's stage results through routing taken by checksum)
