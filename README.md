@@ -43,8 +43,12 @@ The ECO stage (`make eco`) repairs setup and hold on the extracted routed
 layout, but on F8 its detailed routing has not ended: its second run was
 stopped after 1 h 54 min with 316 markers, nearly all at the history macro's
 west end, where nets with pins on both sides of the macro's row go round
-it. From `7fe4760` the stage keeps its repair off those nets; its run on F8
-is recorded with its figures.
+it. From `7fe4760` the stage keeps its repair off those nets: on F8 that
+took the markers down about ten times faster (52 after pass 3, against 491),
+but 37 still stayed by that corner after pass 4, hold repair stopped at
+-0.109 ns by its own timing on a kept net, and the run was stopped before
+landing. The cause lies in the placement, on both sides of the history
+macro's row, and is the next step.
 
 Since F2 the floorplan's bands are derived from the synthesised area of the
 units that they hold. Held to their bands (runs F4 and F5), the units could
