@@ -173,6 +173,49 @@ ran GDS (11 min on 8 threads) and ``scripts/signoff.sh`` (72 min):
    * - ``scripts/signoff.sh``
      - 6 passed, 1 failed (targets)
 
+Stage times. The issue's release run starts from an empty build folder;
+this one did not, since the flow takes about 6.5 hours from there and a
+session has not room for that and the sign-off run. The stages that it took
+by checksum ran as run F8 (commit ``07653f4`` and later, the same inputs),
+on these times from their logs:
+
+.. list-table:: Stage times behind release0
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - stage
+     - time
+     - threads, run
+   * - synthesis (Yosys)
+     - 2.6 min
+     - F8's placement run (CI rehearsal)
+   * - floorplan, macros, taps, grid
+     - 3.0 min
+     - 8
+   * - placement (global 9.4, resize 2.9, detailed 3.9)
+     - 17.6 min
+     - 8
+   * - clock tree, then the shift hold step
+     - 12.8 min and more
+     - 8; the shift hold step's log gives no time
+   * - global route and its repair (``make grt``)
+     - 27.6 min
+     - 12
+   * - detailed routing with antenna rounds and fill (``make route``)
+     - 3 h 56 min
+     - 14
+   * - finish and GDS (run in release0)
+     - 11 min
+     - 8; of it the final report 9.1 min
+   * - ``scripts/signoff.sh`` (run in release0)
+     - 72 min
+     - ``signoff -j 8`` 41 min, targets, TopMetal2, plan, scan shift and
+       four-state about 8 min, views 23 min
+
+The ECO stage was left out by ``ECO=0``, since its detailed routing had not
+ended on F8. ``signoff run --release`` was not run, since slack, clocks and
+electrical are open and the release bars would fail on them.
+
 Every figure equals f8r's, as it should: the same routed database, taken
 to GDS the same way. The Liberty views now match the flat timing at every
 port, where F2's missed at ``scan_in[7:0]`` by up to 95 ps; F8's scan port
