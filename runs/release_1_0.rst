@@ -197,7 +197,7 @@ on these times from their logs:
      - 8
    * - clock tree, then the shift hold step
      - 12.8 min and more
-     - 8; the shift hold step's log gives no time
+     - 12; the shift hold step's log gives no time
    * - global route and its repair (``make grt``)
      - 27.6 min
      - 12
