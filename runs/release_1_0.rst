@@ -225,13 +225,21 @@ Next
 ----
 
 - The east column's floorplan. 801 signal nets have pins on both sides of a
-  macro row, and at the history macro's west end they fill the routing: F8's
-  detailed routing, its antenna rounds and every ECO run stall there. Two
-  ways to try at placement and global route: the history macro moved beside
-  the holdover log, so that the filter's band and lane 1's are one band
-  with no macro between them, or the filter's cells held off the rows under
-  the history macro. The ECO stage then runs without the keep-outs that
-  cost hold repair.
+  macro row, 309 of them across the history macro's row, and at its west
+  end they fill the routing: F8's detailed routing, its antenna rounds and
+  every ECO run stall there. Read by unit on F8's routed database (cells
+  given to units as ``flow/units.tcl`` does): 144 of the 309 join filter
+  cells on both sides, 50 register-block cells on both sides and 39 lane 1
+  cells on both sides; only about 20 join the filter to lane 1. Between
+  lane 1's keystream buffer and the history macro the placer put 7,727 of
+  lane 1's cells and 5,816 of the filter's (with 425 of the register
+  block's and 420 of lane 2's). So the filter is split by the macro row,
+  not joined across it to lane 1. The trial to judge at placement and
+  global route: the rows under the history macro held for lane 1 alone (a
+  region for lane 1 there, the filter and the register block kept out),
+  which the band runs F4 and F5 did not try, since they held every unit to
+  its band. The ECO stage then runs without the keep-outs that cost hold
+  repair.
 - The clock slew miss: the leaf net of region M's filter gate copy that
   joins a register 360 um from its buffer. The clustering of far registers
   into near leaves is to be checked on every leaf net at the tree stage.
