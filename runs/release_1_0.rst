@@ -221,6 +221,61 @@ to GDS the same way. The Liberty views now match the flat timing at every
 port, where F2's missed at ``scan_in[7:0]`` by up to 95 ps; F8's scan port
 buffers stand at the ports.
 
+Trial l1: the rows under the history macro held for lane 1
+-----------------------------------------------------------
+
+Judged at placement, on F8's floorplan (its synthesis and floorplan
+results copied into a variant of their own). The hook of global placement
+was replaced for the trial by a script that, like the bands, lifts the
+keep-out for global placement, and holds lane 1's 12,123 cells (270,239 um2,
+cells given to units as ``flow/units.tcl`` does) in an exclusive region from
+the top of lane 1's keystream buffer to the bottom of the history macro,
+x 1,276.3 to 2,061.1 um, y 159.7 to 650.2 um; every other cell is free. With
+timing-driven placement the stage stopped after 3 min 50 s on RSZ-2008
+("wire step options empty"), as trial f5b had with the bands, so the trial
+placed without the timing-driven mode. Counted on the placed databases
+(nets with pins below and above a macro's row within its width; half-perimeter
+wire of signal nets):
+
+.. list-table:: Nets across the history macro's row, placed databases
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - F8 (timing-driven, no region)
+     - l1 (lane 1's region, not timing-driven)
+   * - nets across the history macro's row
+     - 289
+     - 420
+   * - of them filter to filter
+     - 140
+     - 106
+   * - lane 1 to the filter
+     - 16
+     - 84
+   * - lane 1 to the register block
+     - 19
+     - 38
+   * - nets across any macro row
+     - 739
+     - 752
+   * - filter cells under the history macro
+     - 5,713
+     - 564
+   * - lane 1 cells there
+     - 7,480
+     - 13,297
+   * - half-perimeter wire
+     - 3.993 m
+     - 4.584 m
+
+Not taken: with lane 1 alone under the macro, its nets to the filter and to
+the register block cross the row instead, and the filter's own nets still
+cross it 106 times. The two placements also differ in the timing-driven
+mode, so the wire figure does not compare the region alone. Holding units
+apart across a macro row moves the crossings rather than removing them, as
+the band runs F4 and F5 found at full scale.
+
 Next
 ----
 
@@ -234,12 +289,14 @@ Next
   lane 1's keystream buffer and the history macro the placer put 7,727 of
   lane 1's cells and 5,816 of the filter's (with 425 of the register
   block's and 420 of lane 2's). So the filter is split by the macro row,
-  not joined across it to lane 1. The trial to judge at placement and
-  global route: the rows under the history macro held for lane 1 alone (a
-  region for lane 1 there, the filter and the register block kept out),
-  which the band runs F4 and F5 did not try, since they held every unit to
-  its band. The ECO stage then runs without the keep-outs that cost hold
-  repair.
+  not joined across it to lane 1. Trial l1 (above) held the rows under the
+  history macro for lane 1 alone and made the crossings more, not fewer
+  (420 against 289). What is left to try is the row itself: no macro row
+  between the filter and lane 1, that is the history macro taken out of
+  the east column's middle (beside the holdover log with a channel for
+  the log's pins, or in the west column), judged by the same count and a
+  global route. The ECO stage then runs without the keep-outs that cost
+  hold repair.
 - The clock slew miss: the leaf net of region M's filter gate copy that
   joins a register 360 um from its buffer. The clustering of far registers
   into near leaves is to be checked on every leaf net at the tree stage.

@@ -486,6 +486,18 @@ any timing repair and is not comparable.
      - 2,961, 553, 488, 52 and 37 markers after passes 0 to 4, the 37 west
        of the history macro's north-west corner
      - stopped in pass 5 after 71 min (pass 4 took 34.7 min); not signed off
+   * - l1
+     - F8's floorplan, lane 1 held under the history macro by a region
+       (trial hook, not in the flow)
+     - 3
+     - placement (not timing-driven: with it, RSZ-2008)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 420 nets across the history macro's row against F8's 289; wire
+       4.584 m against 3.993 m; not taken
    * - release0
      - ``make signoff ECO=0 SIGNOFF_ARGS=--record`` from a clean clone of
        ``421d53d`` (F8's stage results through routing taken by checksum)
