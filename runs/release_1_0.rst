@@ -289,7 +289,13 @@ Next
   lane 1's keystream buffer and the history macro the placer put 7,727 of
   lane 1's cells and 5,816 of the filter's (with 425 of the register
   block's and 420 of lane 2's). So the filter is split by the macro row,
-  not joined across it to lane 1. Trial l1 (above) held the rows under the
+  not joined across it to lane 1. Neither unit fits its part of the east
+  column at the placement density of 0.55: the rows between the history
+  macro and the holdover log (697.7 x 784.8 um) hold about 301,000 um2 of
+  cells against the filter's 357,580 um2, and the rows between lane 1's
+  keystream buffer and the history macro (490.5 x 784.8 um) about
+  212,000 um2 against lane 1's 270,239 um2, so both spill, the filter partly
+  under the history macro. Trial l1 (above) held the rows under the
   history macro for lane 1 alone and made the crossings more, not fewer
   (420 against 289). What is left to try is the row itself: no macro row
   between the filter and lane 1, that is the history macro taken out of
