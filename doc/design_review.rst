@@ -362,10 +362,14 @@ are in the flow, the plan check and the specification.
        3.335 ns (skew 1.066 ns) at the slow corner, every tree over 2.7 ns,
        and meets every target at the fast corner (core_clk skew 0.442 ns).
        The release run release0 (``421d53d``, the same layout) reads the
-       same. Its 8 clock pins over 150 ps at the typical corner all sit on
-       one leaf net of region M's filter gate copy, whose buffer drives
-       three registers within 120 um and one 360 um away, through 0.200 pF
-       of wire
+       same. Its 8 register clock pins over 150 ps at the typical corner
+       sit on two leaf nets (read on release0's typical sign-off
+       parasitics): ``partial_behind[1]`` (162.8 ps) on a leaf of region
+       M's filter gate copy, whose sg13g2_buf_16 drives it 504 um away
+       through six antenna diodes, and seven registers of lane 0's
+       keystream buffer (159.6 to 161.7 ps) on a sec_clk leaf of region L0,
+       whose buffer stands north of the first keystream buffer while they
+       sit south of it, 208 to 243 um away round the macro's east end
    * - L5
      - low
      - This document showed stale states (R7 "planned", R12 "not met in F1").

@@ -99,15 +99,20 @@ proc ::arran_nets {} {
     return $signatures
 }
 
-# Repair is kept away from the macro rows' crossings and inner ends. On F8 this stage's detailed
+# Repair is kept away from the history macro's row and its inner end. On F8 this stage's detailed
 # routing left 316 markers after pass 10, 311 of them within 60 um of the history macro's west
 # end, and 77 of the 109 nets in the markers after pass 5 had pins on both sides of that
 # macro's row, so they go round its end, where the routing is full. Every repaired net that
-# passes there is routed again through that corner. The nets of cells within 60 um of a macro's
-# inner end, and of every cell on a net across a macro row, are set dont-touch for the repair
-# only. The cells are not: with dont-touch cells, pin swaps stopped on ODB-0372 (an iterm of a
-# dont-touch net disconnected), so setup is repaired by sizing alone.
-proc ::arran_keep_from_repair {margin} {
+# passes there is routed again through that corner. With every macro row kept (7fe4760) the
+# markers fell to 37 after pass 4, all within x 1,200 to 1,260 um just north-west of that
+# corner, on new nets whose pins lay outside the kept 60 um, and hold repair stopped at
+# -0.109 ns on a register-block scan input whose net was kept at the second keystream buffer's
+# inner end, where the routing is not full. So only the history macro's row is kept, with a
+# margin of 80 um round its inner end (the markers reached 76 um west of it), and a net is kept
+# when its pins' box crosses the row or reaches into that end box. The nets are set dont-touch
+# for the repair only. The cells are not: with dont-touch cells, pin swaps stopped on ODB-0372
+# (an iterm of a dont-touch net disconnected), so setup is repaired by sizing alone.
+proc ::arran_keep_from_repair {margin macros} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
@@ -115,8 +120,11 @@ proc ::arran_keep_from_repair {margin} {
     set reach [expr {round($margin * $dbu)}]
     set rows {}
     set ends {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
+    foreach name $macros {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+            error "ECO: no macro $name to keep repair away from"
+        }
         set box [$inst getBBox]
         lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         if {[$box xMax] < $centre} {
@@ -130,16 +138,29 @@ proc ::arran_keep_from_repair {margin} {
     }
     set ::arran_kept_nets {}
     set ::arran_kept_insts {}
+    set across 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
         set box [$net getTermBBox]
+        set kept 0
         foreach row $rows {
             lassign $row x1 y1 x2 y2
             if {[$box yMin] < $y1 && [$box yMax] > $y2 && [$box xMax] > $x1 && [$box xMin] < $x2} {
-                lappend ::arran_kept_nets $net
+                set kept 1
+                incr across
                 break
             }
+        }
+        foreach end $ends {
+            if {$kept} break
+            lassign $end x1 y1 x2 y2
+            if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+                set kept 1
+            }
+        }
+        if {$kept} {
+            lappend ::arran_kept_nets $net
         }
     }
     set at_ends 0
@@ -155,12 +176,6 @@ proc ::arran_keep_from_repair {margin} {
             }
         }
     }
-    foreach net $::arran_kept_nets {
-        foreach iterm [$net getITerms] {
-            lappend ::arran_kept_insts [$iterm getInst]
-        }
-    }
-    set ::arran_kept_insts [lsort -unique $::arran_kept_insts]
     foreach inst $::arran_kept_insts {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -173,7 +188,7 @@ proc ::arran_keep_from_repair {margin} {
     foreach net $::arran_kept_nets {
         $net setDoNotTouch 1
     }
-    puts "ECO: kept from repair: the [llength $::arran_kept_nets] nets of [llength $::arran_kept_insts] cells ($at_ends within ${margin} um of a macro's inner end, the rest on nets across a macro row)"
+    puts "ECO: kept from repair: [llength $::arran_kept_nets] nets ($across across the row of $macros, the rest reaching within ${margin} um of its inner end, or on one of the $at_ends cells there)"
 }
 proc ::arran_keep_release {} {
     foreach net $::arran_kept_nets {
@@ -182,9 +197,70 @@ proc ::arran_keep_release {} {
 }
 
 remove_fillers
-::arran_keep_from_repair 60
+::arran_keep_from_repair 80 {u_meas_store.u_history.u_macro}
 set nets_before [::arran_nets]
 set cells_before [::arran_cells]
+
+# Clock leaves with far registers. Release 1.0 missed the clock slew limit (150 ps at the typical
+# corner) at 8 register clock pins on two leaf nets: a filter leaf whose sg13g2_buf_16 drives
+# partial_behind[1] 504 um away through six antenna diodes, and a sec_clk leaf of region L0
+# whose buffer stands north of the first keystream buffer while its seven registers sit south
+# of it, 208 to 243 um away round the macro's east end. Those pins read 184 to 204 ps at the
+# slow corner against 144 to 163 ps at the typical one, so a register clock pin over 180 ps
+# here (150 ps times 1.2) gets a buffer beside it and its far group, and the buffer's short net
+# drives them. A buffer input is not a register clock pin.
+proc ::arran_split_clock_leaves {limit cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set far [dict create]
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $limit} continue
+        set net [get_nets -of_objects $pin]
+        dict lappend far [get_full_name $net] $pin
+    }
+    set count 0
+    dict for {name pins} $far {
+        set sx 0.0
+        set sy 0.0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set x [expr {$sx / [llength $pins] / $dbu}]
+        set y [expr {$sy / [llength $pins] / $dbu}]
+        set net [get_nets -of_objects [lindex $pins 0]]
+        set db_net [sta::sta_to_db_net $net]
+        set touch [$db_net isDoNotTouch]
+        $db_net setDoNotTouch 0
+        incr count
+        insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location [list $x $y] \
+            -buffer_name arran_clock_split_$count -net_name arran_clock_split_${count}_net
+        $db_net setDoNotTouch $touch
+        # With one load pin insert_buffer ignores -net and may name the buffer and net itself
+        # (RSZ-0069), so both are read back from the first register's clock pin
+        set new_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+        set buffer NULL
+        foreach iterm [$new_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $cell || $new_net eq $db_net} {
+            error "ECO: insert_buffer put no $cell before the far registers of $name"
+        }
+        $new_net setSigType CLOCK
+        # Beside the far registers whatever insert_buffer chose; legalisation below moves it to a site
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        set at [$buffer getLocation]
+        puts [format "ECO: clock leaf %s: %d register clock pins over %.0f ps now driven by %s (net %s) at (%.1f, %.1f) um" \
+            $name [llength $pins] [expr {$limit * 1000}] [$buffer getName] [$new_net getName] \
+            [expr {[lindex $at 0] / double($dbu)}] [expr {[lindex $at 1] / double($dbu)}]]
+    }
+    puts "ECO: clock leaves split: $count"
+}
+::arran_split_clock_leaves 0.180 sg13g2_buf_8
 
 # Slew, capacitance and fanout first, with the flow's margins; then setup by sizing only (the
 # moves that build buffer trees from the global routes stopped on a net whose guides reach one of

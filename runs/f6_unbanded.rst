@@ -853,8 +853,10 @@ buffers took the unbuffered ports from 105 to none. What is left:
   corner register-block scan hops (``field_word_held`` to a byte register's
   scan input). The ECO stage's repair put 236 hold buffers on 228 endpoints
   (+0.2% area).
-- Clock slew at the typical corner, 8 pins over 150 ps, on the filter's
-  ``partial_behind`` registers.
+- Clock slew at the typical corner, 8 pins over 150 ps: the filter's
+  ``partial_behind[1]`` and seven registers of lane 0's keystream buffer on
+  a sec_clk leaf of region L0 (read later on release0's typical sign-off
+  parasitics).
 
 Without the ECO stage these stay; the stage exists for them.
 

@@ -276,6 +276,56 @@ mode, so the wire figure does not compare the region alone. Holding units
 apart across a macro row moves the crossings rather than removing them, as
 the band runs F4 and F5 found at full scale.
 
+Trial h1: a channel at the history macro's outer end
+----------------------------------------------------
+
+The history macro stands flush with the east edge, so every route across
+its row goes round its west end. Trial h1 moved it 60 um west (x 1,216.3
+to 2,000.8 um), leaving a 60 um channel at its east end, and was judged at
+placement and by a global route of the placed database. It ran from F8's
+synthesis, in a worktree of ``30baf9f`` with the macro script changed
+(``ARRAN_HISTORY_CHANNEL=60``, a trial hook that is not in the flow), with
+placement on 4 threads where F8's ran on 8. The same measuring script
+(global route with the route stage's layer reserves on Metal2 to Metal5,
+30 extra passes, then the nets whose route guides enter a box from 80 um
+west to 20 um east of the macro's west end and from 80 um below to 80 um
+above its row) ran on both placed databases.
+
+.. list-table:: Trial h1 against F8's placement
+   :header-rows: 1
+
+   * - figure
+     - F8 (placed)
+     - h1 (placed)
+   * - nets across the history macro's row
+     - 289
+     - 371
+   * - nets with guides in the box at the west end
+     - 1,241
+     - 1,259
+   * - nets with guides beside the row east of the macro
+     - 25
+     - 337
+   * - global route overflow
+     - 0
+     - 0
+   * - global route wire
+     - 6.555 m
+     - 6.670 m
+   * - placed half-perimeter wire
+     - 3.993 m
+     - 4.015 m
+   * - setup at placement (ideal clocks)
+     - -0.61 ns
+     - 0.00 ns
+
+Not taken: the east channel carries 337 nets, but the box at the west end
+holds as many as before (1,259 against 1,241), since the middle column
+lost 60 um beside the row and most of the nets there are not the row's
+crossings (those are 289 of the 1,241). The setup figure at placement is
+not comparable, as the thread counts differ. The west end stays the place
+to relieve, by its own traffic rather than the row's.
+
 Next
 ----
 

@@ -103,8 +103,8 @@ What is open, each with its figure in `signoff/pending` (keys `slack`,
   lane 1's keystream buffer address pins and register-block scan hops;
 - slew and capacitance (16 and 4 pins at the slow corner), the worst on the
   same net;
-- clock slew at the typical corner (162.8 ps at 8 pins, one leaf net with a
-  register 360 um from its buffer), and every tree's insertion delay and
+- clock slew at the typical corner (162.8 ps at 8 pins on two leaf nets whose
+  far registers sit 208 to 504 um from their buffers), and every tree's insertion delay and
   core_clk's skew at the slow corner;
 - each unit's share of its band (16.6% to 69.1% in f6a, against 95%), since
   placement no longer holds the units to their bands;
