@@ -276,6 +276,98 @@ mode, so the wire figure does not compare the region alone. Holding units
 apart across a macro row moves the crossings rather than removing them, as
 the band runs F4 and F5 found at full scale.
 
+ECO stage with the history macro's row kept and clock leaves split (e3)
+-----------------------------------------------------------------------
+
+The run with every macro row kept (``7fe4760``) left its last 37 markers
+just north-west of the history macro's west end, on new nets whose pins
+lay outside the kept 60 um, and its hold repair stopped at -0.109 ns on a
+register-block scan input whose net was kept at the second keystream
+buffer's inner end, where the routing is not full. From ``85b402b`` the
+stage keeps only the history macro's row: the nets across it, the nets
+whose pins reach within 80 um of its west end (the markers had reached
+76 um west of it) and the nets of the 726 cells there, 1,574 nets in all
+on F8 (9,039 before).
+
+The same commit adds a step for the clock slew miss. Read with OpenSTA on
+release0's typical sign-off parasitics, its 8 register clock pins over
+150 ps sit on two leaf nets, not one: ``partial_behind[1]`` (162.8 ps), 504
+um from its filter leaf buffer through six antenna diodes, and seven
+registers of lane 0's keystream buffer (159.6 to 161.7 ps) on a sec_clk
+leaf of region L0 whose buffer stands north of the first keystream buffer
+while they sit south of it. The same pins read 184 to 204 ps at the slow
+corner, so the stage gives every register clock pin over 180 ps there
+(150 ps times 1.2) a sg13g2_buf_8 beside it, driving it and its far
+group. On F8 that split three leaves: the filter leaf (1 pin) and two
+region L0 sec_clk leaves (7 and 4 pins).
+
+``make eco NUM_CORES=8`` on F8's routed database (base build, nothing else
+on the machine but trial h1's placement on 4 threads), 66 min from start
+to the report:
+
+- repair on the extracted layout: 29 buffers on 47 nets for slew,
+  capacitance and fanout; setup +0.052 ns by 45 resizes (141 endpoints
+  under the 0.05 ns margin); 216 hold buffers for 228 endpoints, hold left
+  at -0.019 ns by its own timing on a register-block scan input;
+- 573 nets routed again, none moved by global route;
+- detailed routing, 32 min:
+
+.. list-table:: Router markers after each pass, ECO run e3
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - markers
+     - 2,981
+     - 617
+     - 521
+     - 48
+     - 10
+     - 10
+     - 0
+
+- after pass 2 the markers were spread over the die (no 100 um square
+  held more than 23 of 521); the 10 after pass 4 were Metal4 shorts to the
+  supply straps west of the history macro's north-west corner and above
+  the sample ring's east end, and two Metal2 spacing markers;
+- one antenna round: 4 nets, 8 diodes, markers 161, 17, 9, 0 after passes
+  0 to 3 (16 min); then no antenna violation.
+
+The stage's report on its own extraction of the result (slow and fast
+corners, sign-off's capacitance factors):
+
+.. list-table:: ECO run e3, before and after, by the stage's extraction
+   :header-rows: 1
+
+   * - figure
+     - F8 routed (before)
+     - after e3
+   * - setup, worst
+     - -0.872 ns
+     - -0.313 ns (TNS -0.911 ns)
+   * - hold, worst
+     - -0.160 ns
+     - -0.016 ns
+   * - slew misses
+     - 16 pins
+     - 20 pins, the worst still 3.31 ns on ``_169885_``'s net
+
+Its detailed routing ended, for the first time on F8, well within the
+hour. Two things are left. The worst setup path now ends at a register
+block clock gate copy's enable (``u_byte_gate.u_cell_region_L2/GATE``,
+-0.313 ns): ``write_bytes[1]`` through sg13g2_buf_1 and sg13g2_inv_1 stages
+driving 0.08 to 0.21 pF each to the gate copies in several regions. It met
+setup by the stage's own estimates and missed on the extraction, as the
+nets routed again came out longer than estimated. And the filter net of
+``_169885_`` (219.8 fF, 3.3 ns slew) was kept from repair, since its pins
+reach the kept box. Both are taken up by the next change (below).
+
 Trial h1: a channel at the history macro's outer end
 ----------------------------------------------------
 

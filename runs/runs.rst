@@ -511,6 +511,31 @@ any timing repair and is not comparable.
      - release 1.0; SIGNOFF OPEN (27 passed; slack, clocks, electrical
        open); own checks 6 passed, 1 failed (clock targets); views pass,
        Liberty 0 failures; ``runs/signoff.csv``
+   * - e3
+     - ``85b402b`` (ECO stage: the history macro's row kept, clock leaves
+       split), ``make eco NUM_CORES=8`` on F8's routed database
+     - 3
+     - ECO stage, ended (66 min)
+     - -0.313 (stage's extraction)
+     - -0.911
+     - -0.016 (stage's extraction); 216 hold buffers
+     - not read
+     - 2,981, 617, 521, 48, 10, 10, 0 markers after passes 0 to 6; one
+       antenna round (8 diodes), then none
+     - 3 clock leaves split; 29 buffers, 45 resizes; the worst setup path
+       moves to a register-block clock gate copy's enable
+   * - h1
+     - F8's synthesis, history macro 60 um west of the east edge (trial
+       hook, not in the flow)
+     - 3
+     - placement (4 threads) and a global route of the placed database
+     - 0.00 (ideal clocks, not like for like)
+     - 0.00
+     - not read
+     - 0
+     - not run
+     - 1,259 nets in the history macro's west-end box against F8's 1,241;
+       337 through the new east channel; not taken
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
@@ -519,4 +544,4 @@ trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
 "Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
 and F3B), "Run F4: bands sized from the units, and the clock tree" (F4a to
 F4d), "Run F5: the banded floorplan's global route" (f5a to f5k), "Run F6:
-placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4 and release0) and "Flow and plan checks on bad inputs".
+placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1 and what followed) and "Flow and plan checks on bad inputs".
