@@ -28,17 +28,23 @@ CTS_INPUTS       = $(STAMPS)/place.done $(FLOW_SETTINGS) constraints/shift.sdc f
 GRT_INPUTS       = $(STAMPS)/cts.done $(FLOW_SETTINGS) flow/route.mk flow/grt_layers.tcl flow/route_check.tcl
 ROUTE_INPUTS     = $(STAMPS)/grt.done $(FLOW_SETTINGS) flow/route.mk
 ECO_INPUTS       = $(STAMPS)/route.done $(FLOW_SETTINGS) flow/route.mk flow/grt_layers.tcl flow/eco.tcl flow/eco_extract.tcl
+ECO_SHIFT_INPUTS = $(STAMPS)/eco.done $(FLOW_SETTINGS) constraints/shift.sdc flow/route.mk flow/grt_layers.tcl \
+                   flow/eco.tcl flow/eco_extract.tcl
 # ECO=0 takes the routed layout to GDS without the ECO stage, for a release from the routed
-# database where the ECO stage's detailed routing does not end (run F8)
+# database where the ECO stage's detailed routing does not end (run F8); ECO_SHIFT=0 takes the
+# ECO stage's func rounds to GDS without its shift-mode hold round
 ECO ?= 1
+ECO_SHIFT ?= 1
 ifeq ($(ECO),0)
 GDS_FROM         = route
-else
+else ifeq ($(ECO_SHIFT),0)
 GDS_FROM         = eco
+else
+GDS_FROM         = eco_shift
 endif
 GDS_INPUTS       = $(STAMPS)/$(GDS_FROM).done $(FLOW_SETTINGS)
 
-.PHONY: all synth floorplan place cts grt route eco gds bench mutants signoff ci lane-count early check-plan check-chains check-tm2 picture FORCE
+.PHONY: all synth floorplan place cts grt route eco eco-shift gds bench mutants signoff ci lane-count early check-plan check-chains check-tm2 picture FORCE
 
 all: gds
 
@@ -56,6 +62,7 @@ INPUTS_cts       = $(CTS_INPUTS)
 INPUTS_grt       = $(GRT_INPUTS)
 INPUTS_route     = $(ROUTE_INPUTS)
 INPUTS_eco       = $(ECO_INPUTS)
+INPUTS_eco_shift = $(ECO_SHIFT_INPUTS)
 INPUTS_gds       = $(GDS_INPUTS)
 
 $(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done
@@ -64,6 +71,7 @@ $(STAMPS)/cts.inputs: $(STAMPS)/place.done
 $(STAMPS)/grt.inputs: $(STAMPS)/cts.done
 $(STAMPS)/route.inputs: $(STAMPS)/grt.done
 $(STAMPS)/eco.inputs: $(STAMPS)/route.done
+$(STAMPS)/eco_shift.inputs: $(STAMPS)/eco.done
 $(STAMPS)/gds.inputs: $(STAMPS)/$(GDS_FROM).done
 
 # Flow stages
@@ -102,21 +110,56 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs
 	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
-# Repair on the extracted routed layout; the routed database is kept as 5_3_fillcell.odb
+# Repair on the extracted routed layout; the routed database is kept as 5_3_fillcell.odb. The
+# second round repairs again on the first round's extraction: on F8 the first round met setup
+# by its own estimates (+0.052 ns) and read -0.313 ns on its extraction, since the nets that it
+# routed again came out longer than their estimates.
+ECO_RUN = $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+ECO_EXTRACT = $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
-	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_before.spef $(RESULTS)/5_4_eco_after.spef
-	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_before \
+	rm -f $(RESULTS)/5_4_eco*.odb $(RESULTS)/5_4_eco*.spef
+	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_extract_before \
 	    ARRAN_EXTRACT_DB=$(CURDIR)/$(RESULTS)/5_3_fillcell.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_4_eco_before.spef
-	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_4_eco_before.spef
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco ARRAN_ECO_INPUT=$(CURDIR)/$(RESULTS)/5_3_fillcell.odb \
+	    ARRAN_ECO_OUTPUT=$(CURDIR)/$(RESULTS)/5_4_eco.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_4_eco_before.spef
 	test -s $(RESULTS)/5_4_eco.odb
-	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_after \
+	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_extract_after \
 	    ARRAN_EXTRACT_DB=$(CURDIR)/$(RESULTS)/5_4_eco.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_4_eco_after.spef
 	test -s $(RESULTS)/5_4_eco_after.spef
-	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_report \
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_report \
 	    ARRAN_ECO_REPORT=$(CURDIR)/$(RESULTS)/5_4_eco.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_4_eco_after.spef
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_2 ARRAN_ECO_INPUT=$(CURDIR)/$(RESULTS)/5_4_eco.odb \
+	    ARRAN_ECO_OUTPUT=$(CURDIR)/$(RESULTS)/5_4_eco_2.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_4_eco_after.spef
+	test -s $(RESULTS)/5_4_eco_2.odb
+	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_2_extract_after \
+	    ARRAN_EXTRACT_DB=$(CURDIR)/$(RESULTS)/5_4_eco_2.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_4_eco_2_after.spef
+	test -s $(RESULTS)/5_4_eco_2_after.spef
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_2_report \
+	    ARRAN_ECO_REPORT=$(CURDIR)/$(RESULTS)/5_4_eco_2.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_4_eco_2_after.spef
+	cp $(RESULTS)/5_4_eco_2.odb $(RESULTS)/5_route.odb
+	cp $< $@
+
+# The ECO stage's hold round in shift mode: the func rounds time hold in func only, and release
+# run release1 (ECO run e3) missed hold in shift at 27 endpoints at the fast corner (-0.032 ns,
+# crossings that shift times on test_clk) and at s_axi_wstrb[1] at the slow corner. The same
+# script runs on the func rounds' result with the shift SDC; setup in shift has over 10 ns in
+# hand, so its repair there is hold and any electrical miss.
+eco-shift: $(STAMPS)/eco_shift.done
+$(STAMPS)/eco_shift.done: $(STAMPS)/eco_shift.inputs
+	rm -f $(RESULTS)/5_5_eco_shift*.odb $(RESULTS)/5_5_eco_shift*.spef
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_shift ARRAN_SDC=$(CURDIR)/constraints/shift.sdc \
+	    ARRAN_ECO_INPUT=$(CURDIR)/$(RESULTS)/5_4_eco_2.odb ARRAN_ECO_OUTPUT=$(CURDIR)/$(RESULTS)/5_5_eco_shift.odb \
+	    ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_4_eco_2_after.spef
+	test -s $(RESULTS)/5_5_eco_shift.odb
+	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_5_eco_shift_extract_after \
+	    ARRAN_EXTRACT_DB=$(CURDIR)/$(RESULTS)/5_5_eco_shift.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_5_eco_shift_after.spef
+	test -s $(RESULTS)/5_5_eco_shift_after.spef
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_shift_report \
+	    ARRAN_ECO_REPORT=$(CURDIR)/$(RESULTS)/5_5_eco_shift.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_5_eco_shift_after.spef
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_shift_report_shift ARRAN_SDC=$(CURDIR)/constraints/shift.sdc \
+	    ARRAN_ECO_REPORT=$(CURDIR)/$(RESULTS)/5_5_eco_shift.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_5_eco_shift_after.spef
+	cp $(RESULTS)/5_5_eco_shift.odb $(RESULTS)/5_route.odb
 	cp $< $@
 
 gds: $(STAMPS)/gds.done

@@ -4,15 +4,16 @@
 # 355 fF net round the holdover log, which only the extracted layout showed. This stage reads the
 # routed layout's extracted parasitics (flow/eco_extract.tcl), scales the capacitance per corner as
 # the sign-off parasitics do, repairs slew, capacitance, setup and hold on them, and routes again
-# only the nets whose pins changed or moved. Input: 5_3_fillcell.odb (routed, filled); output:
-# 5_4_eco.odb. With ARRAN_ECO_REPORT set it only reports ARRAN_ECO_REPORT's database on its
-# extracted parasitics, as the stage's check after repair.
+# only the nets whose pins changed or moved. Input: ARRAN_ECO_INPUT (routed and filled:
+# 5_3_fillcell.odb, or the first round's 5_4_eco.odb); output: ARRAN_ECO_OUTPUT. With
+# ARRAN_ECO_REPORT set it only reports ARRAN_ECO_REPORT's database on its extracted parasitics,
+# as the stage's check after repair.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set report_only [expr {[info exists ::env(ARRAN_ECO_REPORT)] && $::env(ARRAN_ECO_REPORT) ne ""}]
-read_db [expr {$report_only ? $::env(ARRAN_ECO_REPORT) : "$::env(RESULTS_DIR)/5_3_fillcell.odb"}]
+read_db [expr {$report_only ? $::env(ARRAN_ECO_REPORT) : $::env(ARRAN_ECO_INPUT)}]
 
 # The SDC loads every port, and a load on the grid's supply ports crashes the timer
 set ::clock_tree_built 1
@@ -66,6 +67,13 @@ proc ::arran_report {title} {
         report_checks -path_delay max -scenes $corner -group_path_count 3 -format end
         report_checks -path_delay min -scenes $corner -group_path_count 3 -format end
     }
+}
+# Fillers go before the parasitics are read: removing them afterwards leaves the estimator with
+# invalid parasitics (the fillers' supply pins), and repair_design then stops on EST-0104
+# (inconsistent parasitics state) unless an insert_buffer has updated them first, as the clock
+# leaf split did in the first round on F8
+if {!$report_only} {
+    remove_fillers
 }
 ::arran_read_spef $::env(ARRAN_EXTRACT_SPEF)
 if {$report_only} {
@@ -196,7 +204,6 @@ proc ::arran_keep_release {} {
     }
 }
 
-remove_fillers
 ::arran_keep_from_repair 80 {u_meas_store.u_history.u_macro}
 set nets_before [::arran_nets]
 set cells_before [::arran_cells]
@@ -261,6 +268,45 @@ proc ::arran_split_clock_leaves {limit cell} {
     puts "ECO: clock leaves split: $count"
 }
 ::arran_split_clock_leaves 0.180 sg13g2_buf_8
+
+# The keep gives way where repair must act: nets with a slew or capacitance miss, and the nets on
+# the paths to the 100 worst endpoints that miss setup. On F8 the filter's worst setup path and
+# its slew misses ran on a kept net (_169885_ driving 219.8 fF), which the first round therefore
+# left at 3.3 ns.
+proc ::arran_release_for_repair {} {
+    set release {}
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            set pin [sta::find_pin $name]
+            if {$pin eq "NULL" || $pin eq ""} {
+                error "ECO: no pin $name from the electrical report"
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL"} {
+                lappend release [$iterm getNet]
+            }
+        }
+    }
+    set electrical [llength [lsort -unique $release]]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
+        foreach point [get_property $path_end points] {
+            set iterm [sta::sta_to_db_pin [get_property $point pin]]
+            if {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL"} {
+                lappend release [$iterm getNet]
+            }
+        }
+    }
+    set released 0
+    foreach net [lsort -unique $release] {
+        if {[$net isDoNotTouch] && $net in $::arran_kept_nets} {
+            $net setDoNotTouch 0
+            incr released
+        }
+    }
+    puts "ECO: released from the keep for repair: $released of the [llength [lsort -unique $release]] nets with an electrical miss ($electrical) or on a path that misses setup"
+}
+::arran_release_for_repair
 
 # Slew, capacitance and fanout first, with the flow's margins; then setup by sizing only (the
 # moves that build buffer trees from the global routes stopped on a net whose guides reach one of
@@ -384,16 +430,17 @@ proc ::arran_detailed_route {stem} {
         error "ECO: detailed routing left $markers markers ($report)"
     }
 }
-::arran_detailed_route 5_4_eco_drc
+set stem [file rootname [file tail $::env(ARRAN_ECO_OUTPUT)]]
+::arran_detailed_route ${stem}_drc
 
 # Antenna repair, each round routed again
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     repair_antennas
     incr rounds
-    ::arran_detailed_route 5_4_eco_drc_antenna$rounds
+    ::arran_detailed_route ${stem}_drc_antenna$rounds
 }
-if {[check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]} {
+if {[check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log]} {
     error "ECO: antenna violations remain after $rounds rounds"
 }
 
@@ -401,4 +448,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_db $::env(ARRAN_ECO_OUTPUT)

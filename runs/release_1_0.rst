@@ -368,6 +368,75 @@ nets routed again came out longer than estimated. And the filter net of
 ``_169885_`` (219.8 fF, 3.3 ns slew) was kept from repair, since its pins
 reach the kept box. Both are taken up by the next change (below).
 
+Release run release1: F8 with the ECO stage (e3)
+------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone of ``85b402b``
+(the ECO stage of run e3). Its build folder held copies of the base build's
+stage results, run e3's ECO stage among them; every stage through the ECO
+stage was taken by its input checksums and none was run again. From there
+it ran finish and GDS and ``scripts/signoff.sh``.
+
+.. list-table:: release1, ``85b402b``, F8 with ECO run e3
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure
+     - release0 (no ECO stage)
+     - release1 (ECO run e3)
+   * - verdict
+     - SIGNOFF OPEN: 27 passed; open slack, clocks, electrical
+     - SIGNOFF FAIL: 27 passed; failed clocks, open slack, electrical.
+       The clocks check passed 19 of its 20 items; the one failure is
+       that nothing failed under the pending row any more ("remove the
+       row"), so the row was stale, not the layout. The row was removed
+       in ``2590198``.
+   * - setup, func
+     - -0.872 slow (31 endpoints), +2.517 typical, +3.089 fast
+     - -0.313 slow (17 of 26,253 endpoints, TNS -0.911 ns), +2.688
+       typical, +3.086 fast
+   * - setup, shift
+     - +10.93, +12.54, +13.40 ns
+     - +10.81, +12.47, +13.37 ns
+   * - hold, func
+     - -0.160 slow, -0.095 typical, -0.068 fast
+     - +0.001 slow, -0.003 typical (1 endpoint), -0.016 fast (3)
+   * - hold, shift
+     - -0.160 slow, -0.095 typical, -0.068 fast
+     - -0.015 slow (2, ``s_axi_wstrb[1]`` to ``write_strobe[1]``),
+       -0.003 typical (1), -0.032 fast (27, crossings timed on test_clk
+       in shift, such as ``dropped_gray[1]`` to its synchroniser)
+   * - electrical
+     - 16 slew, 4 capacitance pins slow; 1 capacitance pin typical
+     - 20 slew, 4 capacitance pins slow; 1 capacitance pin typical; the
+       worst on the same kept net (``_169885_``, 3.31 ns)
+   * - clocks
+     - 162.8 ps at 8 register clock pins (typical)
+     - met: no register clock pin over 150 ps
+   * - power, IR drop
+     - 110.9 mW; 0.066%
+     - 111.0 mW; 0.066% (0.80 mV, VSS), 0.061% (VDD)
+   * - wire, cell area
+     - 5.837 m; 1,676,140 um2
+     - 5.847 m; 1,680,170 um2
+   * - clock targets, slow corner (``scripts/targets.sh``)
+     - core_clk 3.335 ns, skew 1.066 ns; bus_clk 3.055; sec_clk 2.870
+       (skew 0.544); smp_clk 2.791
+     - core_clk 3.337 ns, skew 1.067 ns; bus_clk 3.055; sec_clk 3.051
+       (skew 0.723, over 0.6 ns); smp_clk 2.791; the fast corner meets
+       every target
+   * - hold buffers
+     - 1.31%
+     - 1.52%
+
+The sec_clk figures moved because of the clock leaf split: the two
+sg13g2_buf_8 on region L0's sec_clk leaves add their delay to eleven
+registers of lane 0's keystream buffer, which are now the latest sec_clk
+sinks. The split trades the clock slew miss for a larger sec_clk skew
+(0.723 ns), in a tree whose insertion already missed; a split that keeps
+the tree's balance (a buffer on each of the leaf's near sinks too, or the
+leaf buffer moved to the far side of the macro) is the next form of it.
+
 Trial h1: a channel at the history macro's outer end
 ----------------------------------------------------
 
