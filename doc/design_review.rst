@@ -276,8 +276,12 @@ are in the flow, the plan check and the specification.
        setup by 0.563 ns at 32 endpoints against F2's 2.624 ns at 266; run
        F8's (f8r, ``1b6771c``) by 0.872 ns at 31, through one weak gate on
        a long net in the filter, which the ECO stage's repair met by its own
-       timing (+0.054 ns) before its routing was stopped. No register stage
-       was added.
+       timing (+0.054 ns) before its routing was stopped. Release run
+       release1 (``85b402b``, ECO run e3 on F8) misses by 0.313 ns at 17
+       endpoints, the worst now at a register-block clock gate copy's
+       enable; the filter path (``product_code_phase[30]``) misses by
+       0.008 ns.
+       No register stage was added.
    * - L2
      - medium
      - The plan check did not see which unit sits where.
@@ -330,8 +334,16 @@ are in the flow, the plan check and the specification.
        go round its end (801 signal nets of F8 cross a macro row). From
        ``7fe4760`` the ECO stage keeps its repair off those nets and off the
        nets of cells within 60 um of a macro's inner end (record "Release
-       1.0 and the ECO stage on F8"). On the trial,
-       F4's banded placement had overflowed by 69,869 and f5f's by 20,887
+       1.0 and the ECO stage on F8"). From ``85b402b`` it keeps only the
+       history macro's row and an 80 um box round its west end (1,574 nets
+       against 9,039): ECO run e3 on F8 routed its 573 changed nets with no
+       marker after pass 6 and one antenna round, 66 minutes on 8 threads,
+       and release run release1 on it is DRC and LVS clean. Trial h1 (a
+       60 um channel at the history macro's east end) left the west-end box
+       as full as before (1,259 nets with route guides there against
+       1,241), so the corner's load is the middle column's own traffic. On
+       the trial, F4's banded placement had overflowed by 69,869 and f5f's
+       by 20,887
    * - L4
      - high
      - core_clk's skew (0.796 ns) and insertion delay (2.860 ns) at the slow
@@ -369,7 +381,13 @@ are in the flow, the plan check and the specification.
        through six antenna diodes, and seven registers of lane 0's
        keystream buffer (159.6 to 161.7 ps) on a sec_clk leaf of region L0,
        whose buffer stands north of the first keystream buffer while they
-       sit south of it, 208 to 243 um away round the macro's east end
+       sit south of it, 208 to 243 um away round the macro's east end.
+       From ``85b402b`` the ECO stage gives every register clock pin over
+       180 ps at the slow corner a buffer beside it: release1 (``85b402b``,
+       ECO run e3) meets the clock slew limit at every register clock pin,
+       and sign-off's clocks check passes all its items; the buffers raised
+       sec_clk's skew at the slow corner from 0.544 to 0.723 ns (insertion
+       3.051 ns), and core_clk reads 3.337 ns (skew 1.067 ns)
    * - L5
      - low
      - This document showed stale states (R7 "planned", R12 "not met in F1").
@@ -394,8 +412,10 @@ are in the flow, the plan check and the specification.
        6 (placement step 27.4 min, about 30 min in all), and one of
        ``07653f4`` (port buffers restored) beside a global route run passed
        6 of 6 (placement step 25.6 min, about 28 min in all); the landing CI
-       of ``dbba258`` took 1,825 s (30.4 min) and that of ``1b6771c`` 1,532 s;
-       placement is about 23 of those minutes; 20 min is not reached
+       of ``dbba258`` took 1,825 s (30.4 min), that of ``1b6771c`` 1,532 s
+       and that of ``30baf9f`` 1,953 s; placement is about 23 of those
+       minutes (global placement 8.9 min of it, detailed placement with its
+       improvement passes 6.2 min in a contended run); 20 min is not reached
    * - L7
      - medium
      - Found in F6's whole sign-off run (f6r): 105 ports met logic with no

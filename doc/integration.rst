@@ -19,7 +19,14 @@ to GDS without the ECO stage, and the whole sign-off run on it (record "Release
 filter), hold (-0.160 ns at the slow corner, lane 1's keystream buffer address
 pins and register-block scan hops), slew and capacitance on a few long nets,
 clock slew at the typical corner, and every tree's insertion delay and
-core_clk's skew at the slow corner open. Figures that name run F2 (commit
+core_clk's skew at the slow corner open. Release 1.1 (release run release1,
+commit ``85b402b``, the same layout after the ECO stage) changes these
+figures only a little: core_clk 2.270 to 3.337 ns, bus_clk 2.932 to 3.055 ns
+and smp_clk 2.638 to 2.791 ns at the slow corner as before, but sec_clk 2.328
+to 3.051 ns (fast 1.033 to 1.392 ns), since its ECO stage put a buffer before
+eleven registers of lane 0's keystream buffer; the core_clk to bus_clk
+difference reads 0.190 ns slow and 0.035 ns fast. The tables below keep
+release0's figures. Figures that name run F2 (commit
 ``73f1636``) come from the earlier routed layout and were not measured again.
 The clock figures in particular will move with the next layout, so the chip
 team should plan with them and check again when a layout is signed off.

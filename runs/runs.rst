@@ -536,6 +536,34 @@ any timing repair and is not comparable.
      - not run
      - 1,259 nets in the history macro's west-end box against F8's 1,241;
        337 through the new east channel; not taken
+   * - release1
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of
+       ``85b402b`` (stage results through the ECO stage, run e3's, taken by
+       checksum)
+     - 3
+     - GDS, whole sign-off run, own checks and views
+     - -0.313 func slow; +2.688 typical, +3.086 fast
+     - -0.911
+     - -0.032 (shift, fast, 27 endpoints); func -0.016 fast
+     - none
+     - DRC and LVS pass
+     - release 1.1; SIGNOFF FAIL only on the stale clocks pending row
+       (clocks met), open slack and electrical; hold buffers 1.52%;
+       ``runs/signoff.csv``
+   * - e4
+     - ``a9d1471``'s ECO stage as first drafted (round 1 with the keep's
+       release for repair), ``make eco NUM_CORES=8``
+     - 3
+     - ECO round 1 routed, then stopped on a script error
+     - not read
+     - not read
+     - not read (217 hold buffers)
+     - not read
+     - 2,773, 617, 532, 23, 6, 4, 4, 0 markers after passes 0 to 7; one
+       antenna round (7 diodes)
+     - 32 kept nets released for repair; the run failed at its end
+       because ``flow/eco.tcl`` was edited while the session was reading
+       it; not used
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route

@@ -11,44 +11,50 @@ buffers over a valid/ready link. The block holds six SRAM macros (the sample
 ring, three keystream buffers, the measurement history and the holdover log)
 and runs on four clocks in two modes, `func` and `shift`.
 
-![Routed layout of run F8](runs/arran_ttr_f8_routed.png)
+![Routed layout of release 1.1](runs/arran_ttr_release1_routed.png)
 
-The picture is the latest routed layout, run F8 without the ECO stage, which
-is release 1.0's layout (`scripts/picture.tcl` on f8r's final database): cell density after routing
-and fill, the six SRAM macros in their two columns, and the key-fuse
-keep-out at the south-west corner. `runs/arran_ttr_f6_routed.png` is run
-F6's and `runs/arran_ttr_final.png` run F2's.
+The picture is the latest routed layout, run F8 with ECO run e3, which is
+release 1.1's layout (`scripts/picture.tcl` on release1's final database):
+cell density after routing and fill, the six SRAM macros in their two
+columns, and the key-fuse keep-out at the south-west corner; the densest
+cells sit in the middle column between the macro columns.
+`runs/arran_ttr_f8_routed.png` is
+run F8's without the ECO stage (release 1.0), `runs/arran_ttr_f6_routed.png`
+run F6's and `runs/arran_ttr_final.png` run F2's.
 
 ## Targets and measured results
 
-The design is **not signed off**. Release 1.0 is made from the best routed
-database, run F8's layout without the ECO stage: the release run release0
-(record "Release 1.0 and the ECO stage on F8") is `make signoff ECO=0
-SIGNOFF_ARGS=--record` from a clean clone of `421d53d`, whose figures are in
-`runs/signoff.csv`. Its build folder held F8's stage results through
-detailed routing, which were taken by their input checksums and not run
-again; from there it ran GDS, the whole `signoff` run (SIGNOFF OPEN: 27
-checks pass, slack, clocks and electrical open) and our own checks (6 pass;
-the clock targets fail), and built every hand-off view with its check. The
-design has one hardened level, so this flat timing is the sign-off timing
-itself. The RTL comparison, the gate-level bench, power and drop, routing,
-antennas, DRC (without the kit's extra rules, which it leaves out above
-10,000 cells, and without the density rules), LVS, the views and their
-Liberty comparison pass; setup (-0.872 ns), hold (-0.160 ns), slew and
-capacitance on a few long nets, clock slew at the typical corner and the
-clock insertion targets at the slow corner are open, each with its figure
-in `signoff/pending`.
+The design is **not signed off**. Release 1.1 is made from the best routed
+database, run F8's layout with the ECO stage of ECO run e3: the release run
+release1 (record "Release 1.0 and the ECO stage on F8") is `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of `85b402b`, whose figures are in
+`runs/signoff.csv`. Its build folder held copies of the stage results
+through the ECO stage, which were taken by their input checksums and not
+run again; from there it ran GDS, the whole `signoff` run and our own
+checks, and built every hand-off view with its check. Its verdict is
+SIGNOFF FAIL: 27 checks pass, slack and electrical are open, and the clocks
+check failed in one item only, because nothing failed under its pending row
+any more; the row was stale and was removed in `2590198`. The design has
+one hardened level, so this flat timing is the sign-off timing itself. The
+RTL comparison, the gate-level bench, power and drop, routing, antennas,
+DRC (without the kit's extra rules, which it leaves out above 10,000 cells,
+and without the density rules), LVS, clock slew and the views pass; setup
+(-0.313 ns), hold (-0.032 ns at worst, 27 endpoints in shift at the fast
+corner), slew and capacitance on a few long nets and the clock insertion
+targets at the slow corner are open, each with its figure in
+`signoff/pending`. Release 1.0 was release0 (`421d53d`, F8 without the ECO
+stage: setup -0.872 ns, hold -0.160 ns).
 
-The ECO stage (`make eco`) repairs setup and hold on the extracted routed
-layout, but on F8 its detailed routing has not ended: its second run was
-stopped after 1 h 54 min with 316 markers, nearly all at the history macro's
-west end, where nets with pins on both sides of the macro's row go round
-it. From `7fe4760` the stage keeps its repair off those nets: on F8 that
-took the markers down about ten times faster (52 after pass 3, against 491),
-but 37 still stayed by that corner after pass 4, hold repair stopped at
--0.109 ns by its own timing on a kept net, and the run was stopped before
-landing. The cause lies in the placement, on both sides of the history
-macro's row, and is the next step.
+The ECO stage (`make eco`) repairs on the extracted routed layout and
+routes the changed nets again. From `85b402b` it keeps its repair off the
+history macro's row and inner end only, where the routing is full, and gives
+clock leaves with far registers a buffer beside them; on F8 (run e3) its
+detailed routing ended with no marker after pass 6 and one antenna round,
+66 minutes on 8 threads. It met setup by its own estimates and missed by
+0.313 ns on its extraction, so from `a9d1471` it runs a second round on the
+first round's extraction, and `make eco-shift` adds a hold round in `shift`
+(release1's remaining hold misses are in `shift`). That form has not yet
+been through a sign-off run.
 
 Since F2 the floorplan's bands are derived from the synthesised area of the
 units that they hold. Held to their bands (runs F4 and F5), the units could
@@ -60,28 +66,28 @@ the bands, timing-driven, on the same floorplan; the plan check's target of
 between the macros, which took hold from F6's -1.14 ns to F8's -0.160 ns and
 typical clock slew from 438.8 ps at 32 pins to 162.8 ps at 8. Earlier whole
 sign-off runs: F2 (`73f1636`, setup -2.62 ns), F6's routed layout (f6r,
-`029b8cb`, -0.56 ns) and F8's (f8r, `1b6771c`, the same layout as the
-release).
+`029b8cb`, -0.56 ns), F8's (f8r, `1b6771c`) and release0 (`421d53d`, F8
+without the ECO stage).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | Busy core cycles per sample | at most 3.0 | 3.0 | bench `test=workload`, `fbb0d83` |
 | Epoch tick to steering word | at most 417.75 ns | 235.3 ns (worst run) | bench, all twelve runs, `fbb0d83` |
 | Starting utilisation, outline | 54%, 1.3:1 | 54.20%, core 2,041.0 x 1,564.9 um (1.304:1), die 2,081.4 x 1,610.3 um | F1, `scripts/check_outline.tcl` |
-| Setup slack, all modes and corners | at least 0 | -0.872 ns, func, slow corner, 31 endpoints (missed); +2.517 typical, +3.089 fast; shift +10.93 ns and more; f6r -0.563 ns, F2 -2.62 ns | release0 (`421d53d`, F8's routed layout, `make signoff ECO=0`); f6r (`029b8cb`) and F2, whole `signoff` runs |
-| Hold and removal slack, all modes and corners | at least 0 | -0.160 ns slow, -0.095 ns typical, -0.068 ns fast, func and shift (missed); f6r -1.143 ns; F2 -0.061 ns; removal met on all | release0 (`421d53d`, F8's routed layout, `make signoff ECO=0`); f6r and F2, whole `signoff` runs |
-| Hold buffers and delay cells | at most 8% of cell area | 1.31% (1,344 cells: crossings 0.16%, macro pins 0.55%, scan hops 0.48%, ports 0.07%, other 0.05%); none on an SRAM read path or the lane accumulator loop; F2: 1.71% (1,754 cells) | release0 (`421d53d`, F8's routed layout, `make signoff ECO=0`), `scripts/check_hold_buffers.tcl` and `scripts/hold_buffer_report.tcl` in `make views`; F2 `0964a13` |
+| Setup slack, all modes and corners | at least 0 | -0.313 ns, func, slow corner, 17 endpoints, TNS -0.911 ns (missed); +2.688 typical, +3.086 fast; shift +10.81 ns and more; release0 -0.872 ns, f6r -0.563 ns, F2 -2.62 ns | release1 (`85b402b`, F8 with ECO run e3, `make signoff`); release0 (`421d53d`), f6r (`029b8cb`) and F2, whole `signoff` runs |
+| Hold and removal slack, all modes and corners | at least 0 | func +0.001 ns slow, -0.003 ns typical (1 endpoint), -0.016 ns fast (3); shift -0.015 ns slow (2), -0.003 ns typical (1), -0.032 ns fast (27) (missed); release0 -0.160 ns; F2 -0.061 ns; removal met on all | release1 (`85b402b`, F8 with ECO run e3, `make signoff`); release0 and F2, whole `signoff` runs |
+| Hold buffers and delay cells | at most 8% of cell area | 1.52% (1,560 cells: crossings 0.16%, macro pins 0.62%, scan hops 0.62%, ports 0.07%, other 0.06%); release0 1.31%; F2 1.71% | release1 (`85b402b`, F8 with ECO run e3, `make signoff`), `scripts/check_hold_buffers.tcl`; release0 `421d53d`; F2 `0964a13` |
 | RTL lines and branches covered | at least 90% | 99.5% and 97.6% | `signoff --only coverage`, `fbb0d83`; passed again in F1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants`, `854e765` |
-| Clock insertion delay | at most 2.7 ns | core_clk 3.335 ns, bus_clk 3.055, sec_clk 2.870, smp_clk 2.791 at the slow corner with sign-off's capacitance factor (missed); 1.449 ns worst at the fast corner; F2 core_clk 2.860 ns | release0 (`421d53d`, F8's routed layout, `make signoff ECO=0`) and F2, `scripts/check_clocks.tcl` |
-| Clock skew per domain | at most 0.6 ns | core_clk 1.066 ns at the slow corner (missed), sec_clk 0.544, others 0.154 or less; 0.442 ns at the fast corner; F2 0.796 ns | release0 (`421d53d`, F8's routed layout, `make signoff ECO=0`) and F2, `scripts/check_clocks.tcl` |
-| Skew across the four trees in shift | at most 0.6 ns | 1.066 ns at the slow corner (missed, core_clk's own); 0.442 ns fast; F2 0.795 ns | release0 (`421d53d`, F8's routed layout, `make signoff ECO=0`) and F2, `scripts/check_clocks.tcl` |
-| core_clk and bus_clk insertion difference | at most 0.3 ns | 0.191 ns slow, 0.035 ns fast; F2 0.136 ns slow | release0 (`421d53d`, F8's routed layout, `make signoff ECO=0`) and F2, `scripts/check_clocks.tcl` |
-| Static IR drop per rail | at most 3% | 0.066% (0.80 mV) at 110.9 mW; 0.075% in f6r; 0.086% in F2 | release0 (`421d53d`, F8's routed layout, `make signoff ECO=0`), f6r and F2, whole `signoff` runs |
-| TopMetal2 spacing beside wide lines | 5 um | 0 misses in 124 shapes (no line wider than 5 um) | release0 (`421d53d`, F8's routed layout, `make signoff ECO=0`), `scripts/check_tm2_spacing.tcl` |
-| Scan shift through every chain | every bit | 8 chains of 1,597 to 1,599 flops, 18 lockup latches, every bit exact | release0 (`421d53d`, F8's routed layout, `make signoff ECO=0`), `scripts/scan_shift.sh` |
-| Control outputs known after reset | no unknown | none unknown, RTL and final netlist | release0 (`421d53d`, F8's routed layout, `make signoff ECO=0`), `scripts/four_state.sh` |
-| Routing markers | none | 0 in the router after routing and the antenna rounds, in F2, F6 and F8 (F8: 17 passes, then two antenna rounds of 127 diodes and 1); DRC clean in the release run; 3,665 left after four passes in F1 | F2, F6 (`029b8cb`), F8 (`1b6771c`), release0 (`421d53d`, F8's routed layout, `make signoff ECO=0`) |
+| Clock insertion delay | at most 2.7 ns | core_clk 3.337 ns, bus_clk 3.055, sec_clk 3.051, smp_clk 2.791 at the slow corner with sign-off's capacitance factor (missed); 1.450 ns worst at the fast corner; release0 sec_clk 2.870; F2 core_clk 2.860 ns | release1 (`85b402b`, F8 with ECO run e3, `make signoff`), release0 and F2, `scripts/check_clocks.tcl` |
+| Clock skew per domain | at most 0.6 ns | core_clk 1.067 ns and sec_clk 0.723 ns at the slow corner (missed; sec_clk 0.544 in release0, before the clock leaf split), bus_clk 0.122, smp_clk 0.154; 0.442 ns at the fast corner; F2 0.796 ns | release1 (`85b402b`, F8 with ECO run e3, `make signoff`), release0 and F2, `scripts/check_clocks.tcl` |
+| Skew across the four trees in shift | at most 0.6 ns | 1.067 ns at the slow corner (missed, core_clk's own); 0.442 ns fast; F2 0.795 ns | release1 (`85b402b`, F8 with ECO run e3, `make signoff`) and F2, `scripts/check_clocks.tcl` |
+| core_clk and bus_clk insertion difference | at most 0.3 ns | 0.190 ns slow, 0.035 ns fast; F2 0.136 ns slow | release1 (`85b402b`, F8 with ECO run e3, `make signoff`) and F2, `scripts/check_clocks.tcl` |
+| Static IR drop per rail | at most 3% | 0.066% (0.80 mV, VSS) and 0.061% (VDD) at 111.0 mW; 0.066% in release0; 0.086% in F2 | release1 (`85b402b`, F8 with ECO run e3, `make signoff`), release0 and F2, whole `signoff` runs |
+| TopMetal2 spacing beside wide lines | 5 um | 0 misses in 124 shapes (no line wider than 5 um) | release1 (`85b402b`, F8 with ECO run e3, `make signoff`), `scripts/check_tm2_spacing.tcl` |
+| Scan shift through every chain | every bit | 8 chains of 1,597 to 1,599 flops, 18 lockup latches, every bit exact | release1 (`85b402b`, F8 with ECO run e3, `make signoff`), `scripts/scan_shift.sh` |
+| Control outputs known after reset | no unknown | none unknown, RTL and final netlist | release1 (`85b402b`, F8 with ECO run e3, `make signoff`), `scripts/four_state.sh` |
+| Routing markers | none | 0 in the router after routing and the antenna rounds, in F2, F6 and F8 (F8: 17 passes, then two antenna rounds of 127 diodes and 1) and in ECO run e3 (6 passes, one antenna round of 8 diodes); DRC clean in the release runs; 3,665 left after four passes in F1 | F2, F6 (`029b8cb`), F8 (`1b6771c`), e3 and release1 (`85b402b`), release0 (`421d53d`) |
 
 What is closed: the specification, the RTL at full size with three lanes,
 the testbench (twelve runs, all passing), coverage and mutants, the
@@ -89,27 +95,30 @@ equivalence of the final netlist with the synthesised one, the crossing
 schemes, the gate-level bench runs, the power grid and its drop, the
 sign-off constraints, the floorplan's band sizes and the band check in CI
 (its target a listed miss), the hand-off views with their checks (the
-Liberty views match the flat timing on release0), the hold-buffer report and
+Liberty views match the flat timing on release0 and release1), clock slew (release1), the hold-buffer report and
 the integration notes. The RTL is frozen at `cbbf5ed` (see the "First full
 pass" record in `runs/`).
 
 What is open, each with its figure in `signoff/pending` (keys `slack`,
-`electrical`, `clocks`, `clock_targets` and `plan_bands`):
+`electrical`, `clock_targets` and `plan_bands`):
 
-- setup: -0.872 ns in release0, through one gate (`_169885_`) that drives
-  219.8 fF over 430 um of the middle column at a 3.28 ns slew (f6r
-  -0.563 ns, F2 -2.62 ns);
-- hold at every corner in release0 (-0.160 ns slow, -0.068 ns fast), at
-  lane 1's keystream buffer address pins and register-block scan hops;
-- slew and capacitance (16 and 4 pins at the slow corner), the worst on the
-  same net;
-- clock slew at the typical corner (162.8 ps at 8 pins on two leaf nets whose
-  far registers sit 208 to 504 um from their buffers), and every tree's insertion delay and
-  core_clk's skew at the slow corner;
+- setup: -0.313 ns in release1, at a register-block clock gate copy's
+  enable (`write_bytes[1]` through single-drive buffers and a sg13g2_nor2_1
+  to the gate copies of several regions), which met by the ECO stage's
+  estimates and missed on its extraction (release0 -0.872 ns, F2 -2.62 ns);
+- hold: -0.032 ns at worst in release1, 27 endpoints in `shift` at the fast
+  corner (crossings that `shift` times on test_clk) and a few in `func`
+  at the typical and fast corners, since the ECO stage's hold round timed
+  `func` alone (release0 -0.160 ns);
+- slew and capacitance (20 and 4 pins at the slow corner), the worst on a
+  filter net (`_169885_`, 219.8 fF, 3.3 ns) that the ECO stage kept from
+  repair;
+- every tree's insertion delay, core_clk's skew, and sec_clk's skew since
+  the clock leaf split (0.723 ns) at the slow corner;
 - each unit's share of its band (16.6% to 69.1% in f6a, against 95%), since
   placement no longer holds the units to their bands;
-- an ECO stage that ends within an hour on F8: it repairs setup and hold by
-  its own timing, and its detailed routing has not yet ended there;
+- the ECO stage's second round and its `shift` hold round, which are in the
+  flow from `a9d1471` and have not yet been through a sign-off run;
 - CI takes 25 to 30 minutes, against an aim of 20.
 
 The run records in `runs/` give the cause found for each open item and the
