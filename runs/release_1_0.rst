@@ -427,7 +427,23 @@ it ran finish and GDS and ``scripts/signoff.sh``.
        every target
    * - hold buffers
      - 1.31%
-     - 1.52%
+     - 1.52% (1,560 cells: crossings 0.16%, macro pins 0.62%, scan hops
+       0.62%, ports 0.07%, other 0.06%); none on an SRAM read path or the
+       lane accumulator loop (``runs/hold_buffers_release1.txt``)
+   * - TopMetal2, plan, scan shift, four-state
+     - each passed
+     - each passed
+   * - ``make views``
+     - passed; Liberty 6 views, 10,812 figures, 0 failures
+     - passed; Liberty 6 views, 10,812 figures, 0 failures
+   * - ``scripts/signoff.sh``
+     - 6 passed, 1 failed (targets)
+     - 5 passed, 2 failed (the ``signoff`` run's verdict and targets)
+   * - time from the copied build
+     - 83 min
+     - 90 min: finish and GDS 12 min (6_final.odb written 1.5 min in, the
+       final report the rest), ``signoff -j 8`` 48 min beside ECO runs,
+       own checks and views 30 min
 
 The sec_clk figures moved because of the clock leaf split: the two
 sg13g2_buf_8 on region L0's sec_clk leaves add their delay to eleven
