@@ -31,16 +31,21 @@ ECO_INPUTS       = $(STAMPS)/route.done $(FLOW_SETTINGS) flow/route.mk flow/grt_
 ECO_SHIFT_INPUTS = $(STAMPS)/eco.done $(FLOW_SETTINGS) constraints/shift.sdc flow/route.mk flow/grt_layers.tcl \
                    flow/eco.tcl flow/eco_extract.tcl
 # ECO=0 takes the routed layout to GDS without the ECO stage, for a release from the routed
-# database where the ECO stage's detailed routing does not end (run F8); ECO_SHIFT=0 takes the
-# ECO stage's func rounds to GDS without its shift-mode hold round
+# database where the ECO stage's detailed routing does not end (run F8); ECO_SHIFT=1 takes the
+# shift-mode hold round (make eco-shift) to GDS as well. It is off: tried on ECO run e3's layout
+# (trial sh1) its electrical repair, which times shift alone, put an sg13g2_buf_1 on 0.178 pF in
+# a lane 2 carrier path and took func setup from -0.313 to -0.717 ns by the stage's extraction.
 ECO ?= 1
-ECO_SHIFT ?= 1
+ECO_SHIFT ?= 0
 ifeq ($(ECO),0)
 GDS_FROM         = route
+GDS_DB           = 5_3_fillcell.odb
 else ifeq ($(ECO_SHIFT),0)
 GDS_FROM         = eco
+GDS_DB           = 5_4_eco_2.odb
 else
 GDS_FROM         = eco_shift
+GDS_DB           = 5_5_eco_shift.odb
 endif
 GDS_INPUTS       = $(STAMPS)/$(GDS_FROM).done $(FLOW_SETTINGS)
 
@@ -143,8 +148,9 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 # The ECO stage's hold round in shift mode: the func rounds time hold in func only, and release
 # run release1 (ECO run e3) missed hold in shift at 27 endpoints at the fast corner (-0.032 ns,
 # crossings that shift times on test_clk) and at s_axi_wstrb[1] at the slow corner. The same
-# script runs on the func rounds' result with the shift SDC; setup in shift has over 10 ns in
-# hand, so its repair there is hold and any electrical miss.
+# script runs on the func rounds' result with the shift SDC. Not taken to GDS by default
+# (ECO_SHIFT above): its electrical repair does not see func timing, so it is to repair hold
+# alone before it is.
 eco-shift: $(STAMPS)/eco_shift.done
 $(STAMPS)/eco_shift.done: $(STAMPS)/eco_shift.inputs
 	rm -f $(RESULTS)/5_5_eco_shift*.odb $(RESULTS)/5_5_eco_shift*.spef
@@ -164,9 +170,7 @@ $(STAMPS)/eco_shift.done: $(STAMPS)/eco_shift.inputs
 
 gds: $(STAMPS)/gds.done
 $(STAMPS)/gds.done: $(STAMPS)/gds.inputs
-ifeq ($(ECO),0)
-	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
-endif
+	cp $(RESULTS)/$(GDS_DB) $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 	cp $< $@
 

@@ -453,6 +453,65 @@ sinks. The split trades the clock slew miss for a larger sec_clk skew
 the tree's balance (a buffer on each of the leaf's near sinks too, or the
 leaf buffer moved to the far side of the macro) is the next form of it.
 
+ECO stage from a9d1471, and its hold round in shift (trial sh1)
+---------------------------------------------------------------
+
+Release1 left three things that its ECO stage could reach: setup, which
+met by the stage's estimates and missed by 0.313 ns on its extraction;
+the filter net that the keep had barred from repair; and hold in
+``shift``, which the stage had not timed. From ``a9d1471``:
+
+- the stage runs a second func round on the first round's result and
+  extraction (``5_4_eco_2.odb``);
+- before repair, the keep gives way on every net with a slew or
+  capacitance miss and on the nets of the paths to the 100 worst setup
+  endpoints (32 of 246 such nets were kept on F8);
+- fillers are removed before the parasitics are read. In a round without
+  a clock split, removing them after left invalid parasitics, and
+  ``repair_design`` stopped on EST-0104 (inconsistent parasitics state);
+  the split's ``insert_buffer`` had cleared that state in run e3;
+- ``make eco-shift`` runs the same script with the ``shift`` SDC on the
+  func rounds' result.
+
+ECO run e4 (the first draft of that commit, round 1 with the release
+step) routed its 576 changed nets with markers 2,773, 617, 532, 23, 6, 4,
+4 and 0 after passes 0 to 7 and one antenna round of 7 diodes, and then
+failed at its last lines: ``flow/eco.tcl`` had been edited for the
+fillers while the session was still reading it, and OpenROAD reads a
+script as it runs. Its result was not used; the run e5 below starts
+again from F8's routed database with the committed script.
+
+Trial sh1 tried the shift round by hand on run e3's result (6 threads,
+beside other runs, 54 min): 3 buffers on 34 nets for slew, capacitance
+and fanout, no setup repair (shift has over 10 ns), hold repair on 100
+endpoints, 162 nets routed again (markers 244, 72, 56, 0; one antenna
+diode, then 11 and 0). By the stage's extraction:
+
+.. list-table:: Trial sh1 (shift round on e3's result), by the stage's extraction
+   :header-rows: 1
+
+   * - figure
+     - e3's result
+     - after sh1
+   * - hold, shift (slow and fast corners)
+     - -0.073 ns
+     - -0.012 ns
+   * - hold, func
+     - -0.016 ns
+     - -0.012 ns
+   * - setup, func, slow
+     - -0.313 ns (TNS -0.911 ns)
+     - -0.717 ns (TNS -7.261 ns)
+
+Not taken. The new worst func path runs from lane 2's reader channel
+register to ``s2_carrier_low[15]`` through ``fanout35228``, an
+sg13g2_buf_1 that the round's electrical repair inserted to split a
+fanout of 8: it drives 0.178 pF at a 1.124 ns slew (0.872 ns). That
+repair times ``shift`` alone, so it met the electrical limits with a cell
+too weak for the func path. The shift round stays in the Makefile
+(``make eco-shift``) but is not taken to GDS unless ``ECO_SHIFT=1``; it
+is to repair hold alone before it is.
+
 Trial h1: a channel at the history macro's outer end
 ----------------------------------------------------
 

@@ -146,7 +146,7 @@ constraint, an illegal macro or an unconnected supply. Each step's log is in
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `gds` | one flow stage each, rerun only when an input's content changes; `grt` is global routing with its setup repair, `route` detailed routing from its saved result; `eco` repairs on the extracted routed layout and routes the changed nets again |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `gds` | one flow stage each, rerun only when an input's content changes; `grt` is global routing with its setup repair, `route` detailed routing from its saved result; `eco` repairs on the extracted routed layout and routes the changed nets again, in two rounds, the second on the first one's extraction |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make mutants` | the mutant runs through `signoff` |
 | `make early` | constraints against the limits on the placed database |
@@ -157,6 +157,7 @@ constraint, an illegal macro or an unconnected supply. Each step's log is in
 | `make lane-count` | trial synthesis at three, four and five lanes |
 | `make signoff` | every stage to GDS, then `scripts/signoff.sh`: the whole `signoff` run, and our own checks on the final layout |
 | `make gds ECO=0`, `make signoff ECO=0` | the same from the routed layout without the ECO stage (`5_3_fillcell.odb` to GDS), for a release while the ECO stage's detailed routing does not end |
+| `make eco-shift`, `make signoff ECO_SHIFT=1` | the ECO stage's hold round in `shift` on its func rounds' result, and a sign-off run that takes it to GDS; off by default, since its electrical repair does not see func timing (trial sh1) |
 
 `scripts/signoff.sh` runs, after `signoff`, the checks for targets that the
 command does not measure: `scripts/targets.sh` (insertion delay, skew and the
