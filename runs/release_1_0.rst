@@ -565,33 +565,26 @@ to relieve, by its own traffic rather than the row's.
 Next
 ----
 
-- The east column's floorplan. 801 signal nets have pins on both sides of a
-  macro row, 309 of them across the history macro's row, and at its west
-  end they fill the routing: F8's detailed routing, its antenna rounds and
-  every ECO run stall there. Read by unit on F8's routed database (cells
-  given to units as ``flow/units.tcl`` does): 144 of the 309 join filter
-  cells on both sides, 50 register-block cells on both sides and 39 lane 1
-  cells on both sides; only about 20 join the filter to lane 1. Between
-  lane 1's keystream buffer and the history macro the placer put 7,727 of
-  lane 1's cells and 5,816 of the filter's (with 425 of the register
-  block's and 420 of lane 2's). So the filter is split by the macro row,
-  not joined across it to lane 1. Neither unit fits its part of the east
-  column at the placement density of 0.55: the rows between the history
-  macro and the holdover log (697.7 x 784.8 um) hold about 301,000 um2 of
-  cells against the filter's 357,580 um2, and the rows between lane 1's
-  keystream buffer and the history macro (490.5 x 784.8 um) about
-  212,000 um2 against lane 1's 270,239 um2, so both spill, the filter partly
-  under the history macro. Trial l1 (above) held the rows under the
-  history macro for lane 1 alone and made the crossings more, not fewer
-  (420 against 289). What is left to try is the row itself: no macro row
-  between the filter and lane 1, that is the history macro taken out of
-  the east column's middle (beside the holdover log with a channel for
-  the log's pins, or in the west column), judged by the same count and a
-  global route. The ECO stage then runs without the keep-outs that cost
-  hold repair.
-- The clock slew miss: the leaf net of region M's filter gate copy that
-  joins a register 360 um from its buffer. The clustering of far registers
-  into near leaves is to be checked on every leaf net at the tree stage.
+- Sign off the two-round ECO stage: ECO run e5 (below, if it ended) left
+  its stamps valid for the landed flow, so a clean clone's ``make signoff
+  SIGNOFF_ARGS=--record`` takes it by checksum and needs about 90 minutes.
+- The ``shift`` hold round, with hold repair alone (no electrical repair,
+  which does not see func timing there), and with setup checked in func
+  after it.
+- The clock leaf split: a leaf whose sinks all lie on the far side of a
+  macro (the two region L0 sec_clk leaves) wants its buffer moved to them
+  rather than a second stage, which cost sec_clk's skew 0.18 ns.
+- The register-block clock gate copies' enables (release1's worst setup
+  path): one enable net reaches gate copies in several regions through
+  single-drive cells; the ECO rounds size it, and the clock regions'
+  gate copies could take a register each at their region.
+- The east column. Trial h1 showed that the load at the history macro's
+  west end is the middle column's own traffic (1,241 nets there in F8's
+  global route, of which 289 cross the row). A correction to the figures
+  above: the placement's target density rose from 0.55 to 0.63 in its
+  timing-driven passes (GPL-0110 in F8's placement log), so the
+  filter's rows hold about 345,000 um2 against its 357,580 um2 and lane 1's
+  about 242,500 um2 against its 270,239 um2. Lane 1 spills the more.
 - The clock insertion targets at the slow corner (every tree over 2.7 ns),
   open after three attempts; a shallower trunk in the middle column would
   give back the regions' level.

@@ -52,9 +52,12 @@ clock leaves with far registers a buffer beside them; on F8 (run e3) its
 detailed routing ended with no marker after pass 6 and one antenna round,
 66 minutes on 8 threads. It met setup by its own estimates and missed by
 0.313 ns on its extraction, so from `a9d1471` it runs a second round on the
-first round's extraction, and `make eco-shift` adds a hold round in `shift`
-(release1's remaining hold misses are in `shift`). That form has not yet
-been through a sign-off run.
+first round's extraction, and lets the keep give way on nets with an
+electrical miss or on a failing setup path. A hold round in `shift`
+(`make eco-shift`) fixed `shift` hold on e3's result in trial sh1, but its
+electrical repair, which times `shift` alone, cost func setup 0.4 ns, so it
+is not taken to GDS (`ECO_SHIFT=0`). The two-round stage has not yet been
+through a sign-off run.
 
 Since F2 the floorplan's bands are derived from the synthesised area of the
 units that they hold. Held to their bands (runs F4 and F5), the units could
@@ -117,8 +120,9 @@ What is open, each with its figure in `signoff/pending` (keys `slack`,
   the clock leaf split (0.723 ns) at the slow corner;
 - each unit's share of its band (16.6% to 69.1% in f6a, against 95%), since
   placement no longer holds the units to their bands;
-- the ECO stage's second round and its `shift` hold round, which are in the
-  flow from `a9d1471` and have not yet been through a sign-off run;
+- the ECO stage's second round, in the flow from `a9d1471`, not yet through
+  a sign-off run, and a `shift` hold round that repairs hold alone (the
+  present one, `make eco-shift`, is off);
 - CI takes 25 to 30 minutes, against an aim of 20.
 
 The run records in `runs/` give the cause found for each open item and the
