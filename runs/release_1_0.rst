@@ -512,6 +512,55 @@ too weak for the func path. The shift round stays in the Makefile
 (``make eco-shift``) but is not taken to GDS unless ``ECO_SHIFT=1``; it
 is to repair hold alone before it is.
 
+ECO run e5: the two-round stage on F8
+-------------------------------------
+
+``make eco-shift NUM_CORES=8`` in the base build with the landed script
+(``a9d1471``'s ``flow/eco.tcl``), stopped by a watcher as soon as the ECO
+stage had written its stamp, so that the shift round did not run. The
+stage took 112 minutes on 8 threads (18:49 to 20:41), about twice the aim
+of an hour:
+
+- round 1 (57 min with its extractions and report) repeated e4's to the
+  marker: 576 nets, 2,773 markers after pass 0 and none after pass 7, one
+  antenna round of 7 diodes (52, 2, 0). Its report: setup -0.317 ns (TNS
+  -1.564 ns), hold -0.016 ns;
+- round 2 on round 1's result and extraction (52 min): the keep gave way
+  on 12 of 147 nets; 3 buffers on 33 nets for slew, capacitance and
+  fanout; 42 setup endpoints under the margin, 25 resizes, and sizing
+  could not mend them all (RSZ-0062); 21 hold endpoints, 2 hold buffers;
+  56 nets routed again, markers 770, 100, 81, 2, 2, 0 after passes 0 to 5;
+  one antenna diode, then 11 and 0 markers.
+
+.. list-table:: ECO rounds on F8, by the stage's extraction (slow and fast corners)
+   :header-rows: 1
+
+   * - figure
+     - F8 routed
+     - e3 (one round)
+     - e5 round 1
+     - e5 round 2
+   * - setup, func
+     - -0.872 ns
+     - -0.313 ns (TNS -0.911)
+     - -0.317 ns (TNS -1.564)
+     - -0.104 ns (TNS -0.122)
+   * - hold, func
+     - -0.160 ns
+     - -0.016 ns
+     - -0.016 ns
+     - -0.013 ns
+   * - worst setup endpoint
+     - filter ``product_code_phase[30]``
+     - register-block gate copy enable
+     - register-block gate copy enable
+     - lane 2 ``s2_carrier_low[15]``
+
+The filter net of ``_169885_`` still reads 3.31 ns of slew after both
+rounds, though the keep now releases nets with an electrical miss: the
+repair left it untouched, and why has not been read. The stage's stamp
+is valid for the landed flow.
+
 Trial h1: a channel at the history macro's outer end
 ----------------------------------------------------
 
@@ -565,9 +614,12 @@ to relieve, by its own traffic rather than the row's.
 Next
 ----
 
-- Sign off the two-round ECO stage: ECO run e5 (below, if it ended) left
-  its stamps valid for the landed flow, so a clean clone's ``make signoff
+- Sign off the two-round ECO stage: ECO run e5 (above) left its stamps
+  valid for the landed flow, so a clean clone's ``make signoff
   SIGNOFF_ARGS=--record`` takes it by checksum and needs about 90 minutes.
+- The ECO stage's time: 112 minutes in two rounds against an aim of an
+  hour; most of it is each round's whole-die pass 0 and antenna pass 0.
+- Why repair leaves the filter net of ``_169885_`` (3.31 ns) alone.
 - The ``shift`` hold round, with hold repair alone (no electrical repair,
   which does not see func timing there), and with setup checked in func
   after it.

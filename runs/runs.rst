@@ -564,6 +564,31 @@ any timing repair and is not comparable.
      - 32 kept nets released for repair; the run failed at its end
        because ``flow/eco.tcl`` was edited while the session was reading
        it; not used
+   * - e5
+     - ``a9d1471``'s ECO stage (two func rounds), ``make eco-shift
+       NUM_CORES=8`` stopped before the shift round
+     - 3
+     - ECO stage, ended (112 min)
+     - -0.104 (stage's extraction, round 2); -0.317 after round 1
+     - -0.122
+     - -0.013 (stage's extraction)
+     - not read
+     - round 1: 2,773 to 0 markers in 8 passes; round 2: 770, 100, 81, 2,
+       2, 0; one antenna round each
+     - the filter net of ``_169885_`` still 3.31 ns of slew; stamp valid
+       for the landed flow
+   * - sh1
+     - the shift round (``make eco-shift``'s command) by hand on e3's
+       result
+     - 3
+     - ECO shift round, ended (54 min, 6 threads)
+     - -0.717 (func, stage's extraction)
+     - -7.261
+     - shift -0.012 (from -0.073), func -0.012
+     - not read
+     - 244, 72, 56, 0 markers; one antenna diode
+     - not taken: its shift-only electrical repair put a weak buffer on a
+       func path
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
@@ -572,4 +597,4 @@ trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
 "Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
 and F3B), "Run F4: bands sized from the units, and the clock tree" (F4a to
 F4d), "Run F5: the banded floorplan's global route" (f5a to f5k), "Run F6:
-placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1 and what followed) and "Flow and plan checks on bad inputs".
+placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1, release1, e4, sh1 and e5) and "Flow and plan checks on bad inputs".
