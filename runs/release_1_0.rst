@@ -561,6 +561,37 @@ rounds, though the keep now releases nets with an electrical miss: the
 repair left it untouched, and why has not been read. The stage's stamp
 is valid for the landed flow.
 
+Sign-off's timing on it (f8e5): a copy of the base build in a worktree of
+``b1db6f8`` ran ``make gds`` (10 min) and ``signoff run --only
+slack,electrical,clocks -j 8`` (7 min), so it is not a release run and
+not recorded in ``runs/signoff.csv``:
+
+.. list-table:: f8e5 (F8 with ECO run e5), sign-off's timing checks
+   :header-rows: 1
+
+   * - figure
+     - release1 (e3)
+     - f8e5 (e5)
+   * - setup, func
+     - -0.313 slow (17 endpoints), +2.688, +3.086
+     - -0.104 slow (3 endpoints, lane 2 ``s2_carrier_low[15]``), +2.634,
+       +3.087
+   * - setup, shift
+     - +10.81, +12.47, +13.37
+     - +10.81, +12.47, +13.37
+   * - hold, func
+     - +0.001, -0.003, -0.016
+     - -0.002 (1), -0.005 (1), -0.013 (2)
+   * - hold, shift
+     - -0.015, -0.003, -0.032 (27)
+     - -0.014 (2), -0.005 (1), -0.031 (25)
+   * - electrical
+     - 20 slew, 4 capacitance (slow); 1 capacitance (typical)
+     - the same pins
+   * - clocks
+     - met (the stale row aside)
+     - PASS, 19 of 19 items
+
 Trial h1: a channel at the history macro's outer end
 ----------------------------------------------------
 

@@ -575,8 +575,10 @@ any timing repair and is not comparable.
      - not read
      - round 1: 2,773 to 0 markers in 8 passes; round 2: 770, 100, 81, 2,
        2, 0; one antenna round each
-     - the filter net of ``_169885_`` still 3.31 ns of slew; stamp valid
-       for the landed flow
+     - sign-off's timing on it (f8e5, ``signoff --only
+       slack,electrical,clocks``): setup -0.104 ns, hold -0.031 ns (shift,
+       fast), clocks pass; the filter net of ``_169885_`` still 3.31 ns of
+       slew; stamp valid for the landed flow
    * - sh1
      - the shift round (``make eco-shift``'s command) by hand on e3's
        result

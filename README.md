@@ -56,8 +56,12 @@ first round's extraction, and lets the keep give way on nets with an
 electrical miss or on a failing setup path. A hold round in `shift`
 (`make eco-shift`) fixed `shift` hold on e3's result in trial sh1, but its
 electrical repair, which times `shift` alone, cost func setup 0.4 ns, so it
-is not taken to GDS (`ECO_SHIFT=0`). The two-round stage has not yet been
-through a sign-off run.
+is not taken to GDS (`ECO_SHIFT=0`). On F8 the two-round stage (run e5,
+112 minutes on 8 threads) read setup -0.104 ns at 3 endpoints and hold
+-0.031 ns (25 endpoints in `shift` at the fast corner) in sign-off's own
+timing checks (f8e5: `signoff run --only slack,electrical,clocks` on its
+GDS, clocks passing); it has not been through a whole sign-off run or a
+release run.
 
 Since F2 the floorplan's bands are derived from the synthesised area of the
 units that they hold. Held to their bands (runs F4 and F5), the units could
@@ -120,9 +124,10 @@ What is open, each with its figure in `signoff/pending` (keys `slack`,
   the clock leaf split (0.723 ns) at the slow corner;
 - each unit's share of its band (16.6% to 69.1% in f6a, against 95%), since
   placement no longer holds the units to their bands;
-- the ECO stage's second round, in the flow from `a9d1471`, not yet through
-  a sign-off run, and a `shift` hold round that repairs hold alone (the
-  present one, `make eco-shift`, is off);
+- a release run of the two-round ECO stage (f8e5: setup -0.104 ns in
+  sign-off's timing), its time (112 minutes against about an hour), and a
+  `shift` hold round that repairs hold alone (the present one, `make
+  eco-shift`, is off);
 - CI takes 25 to 30 minutes, against an aim of 20.
 
 The run records in `runs/` give the cause found for each open item and the
