@@ -280,8 +280,9 @@ are in the flow, the plan check and the specification.
        release1 (``85b402b``, ECO run e3 on F8) misses by 0.313 ns at 17
        endpoints, the worst now at a register-block clock gate copy's
        enable; the filter path (``product_code_phase[30]``) misses by
-       0.008 ns.
-       No register stage was added.
+       0.008 ns. The two-round ECO stage (run e5, ``a9d1471``) reads
+       -0.104 ns at 3 endpoints in sign-off's timing checks on its GDS
+       (f8e5, not a release run). No register stage was added.
    * - L2
      - medium
      - The plan check did not see which unit sits where.
