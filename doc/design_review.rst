@@ -280,9 +280,10 @@ are in the flow, the plan check and the specification.
        release1 (``85b402b``, ECO run e3 on F8) misses by 0.313 ns at 17
        endpoints, the worst now at a register-block clock gate copy's
        enable; the filter path (``product_code_phase[30]``) misses by
-       0.008 ns. The two-round ECO stage (run e5, ``a9d1471``) reads
-       -0.104 ns at 3 endpoints in sign-off's timing checks on its GDS
-       (f8e5, not a release run). No register stage was added.
+       0.008 ns. Release run release2 (``62c4bc5``, the two-round ECO
+       stage of run e5) misses by 0.104 ns at 3 endpoints, through a lane 2
+       fanout tree in the history macro's kept corner. No register stage
+       was added.
    * - L2
      - medium
      - The plan check did not see which unit sits where.
@@ -388,7 +389,8 @@ are in the flow, the plan check and the specification.
        ECO run e3) meets the clock slew limit at every register clock pin,
        and sign-off's clocks check passes all its items; the buffers raised
        sec_clk's skew at the slow corner from 0.544 to 0.723 ns (insertion
-       3.051 ns), and core_clk reads 3.337 ns (skew 1.067 ns)
+       3.051 ns), and core_clk reads 3.337 ns (skew 1.067 ns). Release
+       run release2 (``62c4bc5``) reads the same within 4 ps
    * - L5
      - low
      - This document showed stale states (R7 "planned", R12 "not met in F1").

@@ -25,7 +25,10 @@ figures only a little: core_clk 2.270 to 3.337 ns, bus_clk 2.932 to 3.055 ns
 and smp_clk 2.638 to 2.791 ns at the slow corner as before, but sec_clk 2.328
 to 3.051 ns (fast 1.033 to 1.392 ns), since its ECO stage put a buffer before
 eleven registers of lane 0's keystream buffer; the core_clk to bus_clk
-difference reads 0.190 ns slow and 0.035 ns fast. The tables below keep
+difference reads 0.190 ns slow and 0.035 ns fast. Release 1.2 (release
+run release2, commit ``62c4bc5``, with the ECO stage's second round) reads
+the same clock figures within 4 ps (core_clk to bus_clk 0.188 ns slow and
+0.034 ns fast). The tables below keep
 release0's figures. Figures that name run F2 (commit
 ``73f1636``) come from the earlier routed layout and were not measured again.
 The clock figures in particular will move with the next layout, so the chip

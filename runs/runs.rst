@@ -591,6 +591,19 @@ any timing repair and is not comparable.
      - 244, 72, 56, 0 markers; one antenna diode
      - not taken: its shift-only electrical repair put a weak buffer on a
        func path
+   * - release2
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of
+       ``62c4bc5`` (stage results through the ECO stage, run e5's, taken by
+       checksum)
+     - 3
+     - GDS, whole sign-off run, own checks and views (105 min)
+     - -0.104 func slow; +2.634 typical, +3.087 fast
+     - -0.122
+     - -0.031 (shift, fast, 25 endpoints); func -0.013 fast
+     - none
+     - DRC and LVS pass
+     - release 1.2; SIGNOFF OPEN (28 passed; slack and electrical open);
+       hold buffers 1.52%; ``runs/signoff.csv``
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
@@ -599,4 +612,4 @@ trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
 "Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
 and F3B), "Run F4: bands sized from the units, and the clock tree" (F4a to
 F4d), "Run F5: the banded floorplan's global route" (f5a to f5k), "Run F6:
-placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1, release1, e4, sh1 and e5) and "Flow and plan checks on bad inputs".
+placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1, release1, e4, sh1 and e5), "Release 1.2 and the ECO finishing round" (release2 and the finishing round) and "Flow and plan checks on bad inputs".

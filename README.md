@@ -24,44 +24,38 @@ run F6's and `runs/arran_ttr_final.png` run F2's.
 
 ## Targets and measured results
 
-The design is **not signed off**. Release 1.1 is made from the best routed
-database, run F8's layout with the ECO stage of ECO run e3: the release run
-release1 (record "Release 1.0 and the ECO stage on F8") is `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of `85b402b`, whose figures are in
-`runs/signoff.csv`. Its build folder held copies of the stage results
-through the ECO stage, which were taken by their input checksums and not
-run again; from there it ran GDS, the whole `signoff` run and our own
-checks, and built every hand-off view with its check. Its verdict is
-SIGNOFF FAIL: 27 checks pass, slack and electrical are open, and the clocks
-check failed in one item only, because nothing failed under its pending row
-any more; the row was stale and was removed in `2590198`. The design has
-one hardened level, so this flat timing is the sign-off timing itself. The
-RTL comparison, the gate-level bench, power and drop, routing, antennas,
-DRC (without the kit's extra rules, which it leaves out above 10,000 cells,
-and without the density rules), LVS, clock slew and the views pass; setup
-(-0.313 ns), hold (-0.032 ns at worst, 27 endpoints in shift at the fast
-corner), slew and capacitance on a few long nets and the clock insertion
-targets at the slow corner are open, each with its figure in
-`signoff/pending`. Release 1.0 was release0 (`421d53d`, F8 without the ECO
-stage: setup -0.872 ns, hold -0.160 ns).
+The design is **not signed off**. Release 1.2 is made from the best routed
+database, run F8's layout with the two-round ECO stage of ECO run e5: the
+release run release2 (record "Release 1.2 and the ECO finishing round") is
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of `62c4bc5`, whose
+figures are in `runs/signoff.csv`. Its build folder held copies of the
+stage results through the ECO stage, which were taken by their input
+checksums and not run again; from there it ran GDS, the whole `signoff` run
+and our own checks, and built every hand-off view with its check. Its
+verdict is SIGNOFF OPEN: 28 checks pass, and slack and electrical are open
+under their pending rows. The design has one hardened level, so this flat
+timing is the sign-off timing itself. The RTL comparison, the gate-level
+bench, power and drop, routing, antennas, DRC (without the kit's extra
+rules, which it leaves out above 10,000 cells, and without the density
+rules), LVS, the clocks check and the views pass; setup (-0.104 ns at 3
+endpoints), hold (-0.031 ns at worst, in `shift` at the fast corner), slew
+and capacitance on a few long nets and the clock insertion targets at the
+slow corner are open, each with its figure in `signoff/pending`. Release
+1.1 was release1 (`85b402b`, one ECO round: setup -0.313 ns), release 1.0
+release0 (`421d53d`, F8 without the ECO stage: setup -0.872 ns, hold
+-0.160 ns).
 
 The ECO stage (`make eco`) repairs on the extracted routed layout and
-routes the changed nets again. From `85b402b` it keeps its repair off the
-history macro's row and inner end only, where the routing is full, and gives
-clock leaves with far registers a buffer beside them; on F8 (run e3) its
-detailed routing ended with no marker after pass 6 and one antenna round,
-66 minutes on 8 threads. It met setup by its own estimates and missed by
-0.313 ns on its extraction, so from `a9d1471` it runs a second round on the
-first round's extraction, and lets the keep give way on nets with an
-electrical miss or on a failing setup path. A hold round in `shift`
-(`make eco-shift`) fixed `shift` hold on e3's result in trial sh1, but its
-electrical repair, which times `shift` alone, cost func setup 0.4 ns, so it
-is not taken to GDS (`ECO_SHIFT=0`). On F8 the two-round stage (run e5,
-112 minutes on 8 threads) read setup -0.104 ns at 3 endpoints and hold
--0.031 ns (25 endpoints in `shift` at the fast corner) in sign-off's own
-timing checks (f8e5: `signoff run --only slack,electrical,clocks` on its
-GDS, clocks passing); it has not been through a whole sign-off run or a
-release run.
+routes the changed nets again. It keeps its repair off the history
+macro's row and inner end, where the routing is full, and gives clock
+leaves with far registers a buffer beside them. Its first round met setup
+by its own estimates and missed on its extraction, so a second round
+repairs on the first one's extraction, and the keep gives way on nets with
+an electrical miss or on a failing setup path. On F8 (run e5) the two
+rounds took 112 minutes on 8 threads, against an aim of about an hour. A
+hold round in `shift` (`make eco-shift`) fixed `shift` hold on e3's result
+in trial sh1, but its electrical repair, which times `shift` alone, cost
+func setup 0.4 ns, so it is not taken to GDS (`ECO_SHIFT=0`).
 
 Since F2 the floorplan's bands are derived from the synthesised area of the
 units that they hold. Held to their bands (runs F4 and F5), the units could
@@ -81,20 +75,20 @@ without the ECO stage).
 | Busy core cycles per sample | at most 3.0 | 3.0 | bench `test=workload`, `fbb0d83` |
 | Epoch tick to steering word | at most 417.75 ns | 235.3 ns (worst run) | bench, all twelve runs, `fbb0d83` |
 | Starting utilisation, outline | 54%, 1.3:1 | 54.20%, core 2,041.0 x 1,564.9 um (1.304:1), die 2,081.4 x 1,610.3 um | F1, `scripts/check_outline.tcl` |
-| Setup slack, all modes and corners | at least 0 | -0.313 ns, func, slow corner, 17 endpoints, TNS -0.911 ns (missed); +2.688 typical, +3.086 fast; shift +10.81 ns and more; release0 -0.872 ns, f6r -0.563 ns, F2 -2.62 ns | release1 (`85b402b`, F8 with ECO run e3, `make signoff`); release0 (`421d53d`), f6r (`029b8cb`) and F2, whole `signoff` runs |
-| Hold and removal slack, all modes and corners | at least 0 | func +0.001 ns slow, -0.003 ns typical (1 endpoint), -0.016 ns fast (3); shift -0.015 ns slow (2), -0.003 ns typical (1), -0.032 ns fast (27) (missed); release0 -0.160 ns; F2 -0.061 ns; removal met on all | release1 (`85b402b`, F8 with ECO run e3, `make signoff`); release0 and F2, whole `signoff` runs |
-| Hold buffers and delay cells | at most 8% of cell area | 1.52% (1,560 cells: crossings 0.16%, macro pins 0.62%, scan hops 0.62%, ports 0.07%, other 0.06%); release0 1.31%; F2 1.71% | release1 (`85b402b`, F8 with ECO run e3, `make signoff`), `scripts/check_hold_buffers.tcl`; release0 `421d53d`; F2 `0964a13` |
+| Setup slack, all modes and corners | at least 0 | -0.104 ns, func, slow corner, 3 endpoints, TNS -0.122 ns (missed); +2.634 typical, +3.087 fast; shift +10.81 ns and more; release1 -0.313 ns, release0 -0.872 ns, F2 -2.62 ns | release2 (`62c4bc5`, F8 with ECO run e5, `make signoff`); release1 (`85b402b`), release0 (`421d53d`) and F2, whole `signoff` runs |
+| Hold and removal slack, all modes and corners | at least 0 | func -0.002 ns slow (1 endpoint), -0.005 ns typical (1), -0.013 ns fast (2); shift -0.014 ns slow (2), -0.005 ns typical (1), -0.031 ns fast (25) (missed); release1 -0.032 ns; release0 -0.160 ns; F2 -0.061 ns; removal met on all | release2 (`62c4bc5`, F8 with ECO run e5, `make signoff`); release1, release0 and F2, whole `signoff` runs |
+| Hold buffers and delay cells | at most 8% of cell area | 1.52% (1,563 cells: crossings 0.16%, macro pins 0.62%, scan hops 0.62%, ports 0.07%, other 0.06%); release0 1.31%; F2 1.71% | release2 (`62c4bc5`, F8 with ECO run e5, `make signoff`), `scripts/check_hold_buffers.tcl`; release0 `421d53d`; F2 `0964a13` |
 | RTL lines and branches covered | at least 90% | 99.5% and 97.6% | `signoff --only coverage`, `fbb0d83`; passed again in F1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants`, `854e765` |
-| Clock insertion delay | at most 2.7 ns | core_clk 3.337 ns, bus_clk 3.055, sec_clk 3.051, smp_clk 2.791 at the slow corner with sign-off's capacitance factor (missed); 1.450 ns worst at the fast corner; release0 sec_clk 2.870; F2 core_clk 2.860 ns | release1 (`85b402b`, F8 with ECO run e3, `make signoff`), release0 and F2, `scripts/check_clocks.tcl` |
-| Clock skew per domain | at most 0.6 ns | core_clk 1.067 ns and sec_clk 0.723 ns at the slow corner (missed; sec_clk 0.544 in release0, before the clock leaf split), bus_clk 0.122, smp_clk 0.154; 0.442 ns at the fast corner; F2 0.796 ns | release1 (`85b402b`, F8 with ECO run e3, `make signoff`), release0 and F2, `scripts/check_clocks.tcl` |
-| Skew across the four trees in shift | at most 0.6 ns | 1.067 ns at the slow corner (missed, core_clk's own); 0.442 ns fast; F2 0.795 ns | release1 (`85b402b`, F8 with ECO run e3, `make signoff`) and F2, `scripts/check_clocks.tcl` |
-| core_clk and bus_clk insertion difference | at most 0.3 ns | 0.190 ns slow, 0.035 ns fast; F2 0.136 ns slow | release1 (`85b402b`, F8 with ECO run e3, `make signoff`) and F2, `scripts/check_clocks.tcl` |
-| Static IR drop per rail | at most 3% | 0.066% (0.80 mV, VSS) and 0.061% (VDD) at 111.0 mW; 0.066% in release0; 0.086% in F2 | release1 (`85b402b`, F8 with ECO run e3, `make signoff`), release0 and F2, whole `signoff` runs |
-| TopMetal2 spacing beside wide lines | 5 um | 0 misses in 124 shapes (no line wider than 5 um) | release1 (`85b402b`, F8 with ECO run e3, `make signoff`), `scripts/check_tm2_spacing.tcl` |
-| Scan shift through every chain | every bit | 8 chains of 1,597 to 1,599 flops, 18 lockup latches, every bit exact | release1 (`85b402b`, F8 with ECO run e3, `make signoff`), `scripts/scan_shift.sh` |
-| Control outputs known after reset | no unknown | none unknown, RTL and final netlist | release1 (`85b402b`, F8 with ECO run e3, `make signoff`), `scripts/four_state.sh` |
-| Routing markers | none | 0 in the router after routing and the antenna rounds, in F2, F6 and F8 (F8: 17 passes, then two antenna rounds of 127 diodes and 1) and in ECO run e3 (6 passes, one antenna round of 8 diodes); DRC clean in the release runs; 3,665 left after four passes in F1 | F2, F6 (`029b8cb`), F8 (`1b6771c`), e3 and release1 (`85b402b`), release0 (`421d53d`) |
+| Clock insertion delay | at most 2.7 ns | core_clk 3.341 ns, bus_clk 3.055, sec_clk 3.051, smp_clk 2.791 at the slow corner with sign-off's capacitance factor (missed); every tree met at the fast corner; release0 sec_clk 2.870; F2 core_clk 2.860 ns | release2 (`62c4bc5`, F8 with ECO run e5, `make signoff`), release0 and F2, `scripts/check_clocks.tcl` |
+| Clock skew per domain | at most 0.6 ns | core_clk 1.071 ns and sec_clk 0.721 ns at the slow corner (missed; sec_clk 0.544 in release0, before the clock leaf split), bus_clk 0.122, smp_clk 0.154; met at the fast corner; F2 0.796 ns | release2 (`62c4bc5`, F8 with ECO run e5, `make signoff`), release0 and F2, `scripts/check_clocks.tcl` |
+| Skew across the four trees in shift | at most 0.6 ns | 1.071 ns at the slow corner (missed, core_clk's own); met at the fast corner; F2 0.795 ns | release2 (`62c4bc5`, F8 with ECO run e5, `make signoff`) and F2, `scripts/check_clocks.tcl` |
+| core_clk and bus_clk insertion difference | at most 0.3 ns | 0.188 ns slow, 0.034 ns fast; F2 0.136 ns slow | release2 (`62c4bc5`, F8 with ECO run e5, `make signoff`) and F2, `scripts/check_clocks.tcl` |
+| Static IR drop per rail | at most 3% | 0.066% (0.80 mV) at 111.0 mW; 0.066% in release0; 0.086% in F2 | release2 (`62c4bc5`, F8 with ECO run e5, `make signoff`), release0 and F2, whole `signoff` runs |
+| TopMetal2 spacing beside wide lines | 5 um | 0 misses in 124 shapes (no line wider than 5 um) | release2 (`62c4bc5`, F8 with ECO run e5, `make signoff`), `scripts/check_tm2_spacing.tcl` |
+| Scan shift through every chain | every bit | 8 chains of 1,597 to 1,599 flops, 18 lockup latches, every bit exact | release2 (`62c4bc5`, F8 with ECO run e5, `make signoff`), `scripts/scan_shift.sh` |
+| Control outputs known after reset | no unknown | none unknown, RTL and final netlist | release2 (`62c4bc5`, F8 with ECO run e5, `make signoff`), `scripts/four_state.sh` |
+| Routing markers | none | 0 in the router after routing and the antenna rounds, in F2, F6 and F8 (F8: 17 passes, then two antenna rounds of 127 diodes and 1) and in the ECO rounds of runs e3 and e5; DRC clean in the release runs; 3,665 left after four passes in F1 | F2, F6 (`029b8cb`), F8 (`1b6771c`), e3, e5, release0, release1 and release2 |
 
 What is closed: the specification, the RTL at full size with three lanes,
 the testbench (twelve runs, all passing), coverage and mutants, the
@@ -102,32 +96,30 @@ equivalence of the final netlist with the synthesised one, the crossing
 schemes, the gate-level bench runs, the power grid and its drop, the
 sign-off constraints, the floorplan's band sizes and the band check in CI
 (its target a listed miss), the hand-off views with their checks (the
-Liberty views match the flat timing on release0 and release1), clock slew (release1), the hold-buffer report and
+Liberty views match the flat timing on release0, release1 and release2), clock slew (release1 and release2), the hold-buffer report and
 the integration notes. The RTL is frozen at `cbbf5ed` (see the "First full
 pass" record in `runs/`).
 
 What is open, each with its figure in `signoff/pending` (keys `slack`,
 `electrical`, `clock_targets` and `plan_bands`):
 
-- setup: -0.313 ns in release1, at a register-block clock gate copy's
-  enable (`write_bytes[1]` through single-drive buffers and a sg13g2_nor2_1
-  to the gate copies of several regions), which met by the ECO stage's
-  estimates and missed on its extraction (release0 -0.872 ns, F2 -2.62 ns);
-- hold: -0.032 ns at worst in release1, 27 endpoints in `shift` at the fast
-  corner (crossings that `shift` times on test_clk) and a few in `func`
-  at the typical and fast corners, since the ECO stage's hold round timed
-  `func` alone (release0 -0.160 ns);
+- setup: -0.104 ns in release2 at 3 endpoints, lane 2's reader channel
+  register to `s2_carrier_low[15]` through a fanout tree in the history
+  macro's kept corner, which the second ECO round did not size (release1
+  -0.313 ns, release0 -0.872 ns, F2 -2.62 ns);
+- hold: -0.031 ns at worst in release2, 25 endpoints in `shift` at the
+  fast corner (crossings that `shift` times on test_clk) and 2 in `func`,
+  since the ECO stage's hold repair times `func` alone (release0
+  -0.160 ns);
 - slew and capacitance (20 and 4 pins at the slow corner), the worst on a
-  filter net (`_169885_`, 219.8 fF, 3.3 ns) that the ECO stage kept from
-  repair;
+  filter net (`_169885_`, an sg13g2_o21ai_1 with no larger size driving
+  219.8 fF, 3.3 ns), which `repair_design` leaves because its Steiner
+  estimate of the net meets the limit;
 - every tree's insertion delay, core_clk's skew, and sec_clk's skew since
-  the clock leaf split (0.723 ns) at the slow corner;
+  the clock leaf split (0.721 ns) at the slow corner;
 - each unit's share of its band (16.6% to 69.1% in f6a, against 95%), since
   placement no longer holds the units to their bands;
-- a release run of the two-round ECO stage (f8e5: setup -0.104 ns in
-  sign-off's timing), its time (112 minutes against about an hour), and a
-  `shift` hold round that repairs hold alone (the present one, `make
-  eco-shift`, is off);
+- the ECO stage's time (112 minutes against about an hour);
 - CI takes 25 to 30 minutes, against an aim of 20.
 
 The run records in `runs/` give the cause found for each open item and the
