@@ -28,28 +28,37 @@ CTS_INPUTS       = $(STAMPS)/place.done $(FLOW_SETTINGS) constraints/shift.sdc f
 GRT_INPUTS       = $(STAMPS)/cts.done $(FLOW_SETTINGS) flow/route.mk flow/grt_layers.tcl flow/route_check.tcl
 ROUTE_INPUTS     = $(STAMPS)/grt.done $(FLOW_SETTINGS) flow/route.mk
 ECO_INPUTS       = $(STAMPS)/route.done $(FLOW_SETTINGS) flow/route.mk flow/grt_layers.tcl flow/eco.tcl flow/eco_extract.tcl
+ECO_FINISH_INPUTS = $(STAMPS)/eco.done $(FLOW_SETTINGS) constraints/shift.sdc flow/route.mk flow/grt_layers.tcl \
+                   flow/eco.tcl flow/eco_extract.tcl flow/eco_lib.tcl flow/eco_finish.tcl
 ECO_SHIFT_INPUTS = $(STAMPS)/eco.done $(FLOW_SETTINGS) constraints/shift.sdc flow/route.mk flow/grt_layers.tcl \
                    flow/eco.tcl flow/eco_extract.tcl
 # ECO=0 takes the routed layout to GDS without the ECO stage, for a release from the routed
-# database where the ECO stage's detailed routing does not end (run F8); ECO_SHIFT=1 takes the
+# database where the ECO stage's detailed routing does not end (run F8). ECO_FINISH=1 takes the
+# finishing round (make eco-finish) to GDS; it is off until its routing has ended on F8. Its first
+# runs stopped with an unchanged filter net over the history macro shorted to the macro's supply
+# pins at its north-west corner. ECO_SHIFT=1 takes the
 # shift-mode hold round (make eco-shift) to GDS as well. It is off: tried on ECO run e3's layout
 # (trial sh1) its electrical repair, which times shift alone, put an sg13g2_buf_1 on 0.178 pF in
 # a lane 2 carrier path and took func setup from -0.313 to -0.717 ns by the stage's extraction.
 ECO ?= 1
+ECO_FINISH ?= 0
 ECO_SHIFT ?= 0
 ifeq ($(ECO),0)
 GDS_FROM         = route
 GDS_DB           = 5_3_fillcell.odb
-else ifeq ($(ECO_SHIFT),0)
-GDS_FROM         = eco
-GDS_DB           = 5_4_eco_2.odb
-else
+else ifeq ($(ECO_SHIFT),1)
 GDS_FROM         = eco_shift
 GDS_DB           = 5_5_eco_shift.odb
+else ifeq ($(ECO_FINISH),1)
+GDS_FROM         = eco_finish
+GDS_DB           = 5_6_eco_finish.odb
+else
+GDS_FROM         = eco
+GDS_DB           = 5_4_eco_2.odb
 endif
 GDS_INPUTS       = $(STAMPS)/$(GDS_FROM).done $(FLOW_SETTINGS)
 
-.PHONY: all synth floorplan place cts grt route eco eco-shift gds bench mutants signoff ci lane-count early check-plan check-chains check-tm2 picture FORCE
+.PHONY: all synth floorplan place cts grt route eco eco-finish eco-shift gds bench mutants signoff ci lane-count early check-plan check-chains check-tm2 picture FORCE
 
 all: gds
 
@@ -67,6 +76,7 @@ INPUTS_cts       = $(CTS_INPUTS)
 INPUTS_grt       = $(GRT_INPUTS)
 INPUTS_route     = $(ROUTE_INPUTS)
 INPUTS_eco       = $(ECO_INPUTS)
+INPUTS_eco_finish = $(ECO_FINISH_INPUTS)
 INPUTS_eco_shift = $(ECO_SHIFT_INPUTS)
 INPUTS_gds       = $(GDS_INPUTS)
 
@@ -76,6 +86,7 @@ $(STAMPS)/cts.inputs: $(STAMPS)/place.done
 $(STAMPS)/grt.inputs: $(STAMPS)/cts.done
 $(STAMPS)/route.inputs: $(STAMPS)/grt.done
 $(STAMPS)/eco.inputs: $(STAMPS)/route.done
+$(STAMPS)/eco_finish.inputs: $(STAMPS)/eco.done
 $(STAMPS)/eco_shift.inputs: $(STAMPS)/eco.done
 $(STAMPS)/gds.inputs: $(STAMPS)/$(GDS_FROM).done
 
@@ -143,6 +154,31 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_2_report \
 	    ARRAN_ECO_REPORT=$(CURDIR)/$(RESULTS)/5_4_eco_2.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_4_eco_2_after.spef
 	cp $(RESULTS)/5_4_eco_2.odb $(RESULTS)/5_route.odb
+	cp $< $@
+
+# The finishing round: targeted edits on the second round's extraction for what repair leaves
+# (slew on drivers with no larger size, setup by sizing, hold endpoints in func and in shift).
+# Shift's hold misses are listed first with the shift SDC, then the edits are made in func.
+ECO_FINISH_RUN = $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl
+eco-finish: $(STAMPS)/eco_finish.done
+$(STAMPS)/eco_finish.done: $(STAMPS)/eco_finish.inputs
+	rm -f $(RESULTS)/5_6_eco_finish*
+	$(ECO_FINISH_RUN) RUN_LOG_NAME_STEM=5_6_eco_finish_list ARRAN_SDC=$(CURDIR)/constraints/shift.sdc \
+	    ARRAN_ECO_INPUT=$(CURDIR)/$(RESULTS)/5_4_eco_2.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_4_eco_2_after.spef \
+	    ARRAN_HOLD_LIST_OUT=$(CURDIR)/$(RESULTS)/5_6_eco_finish_shift_hold.txt
+	test -f $(RESULTS)/5_6_eco_finish_shift_hold.txt
+	$(ECO_FINISH_RUN) RUN_LOG_NAME_STEM=5_6_eco_finish \
+	    ARRAN_ECO_INPUT=$(CURDIR)/$(RESULTS)/5_4_eco_2.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_4_eco_2_after.spef \
+	    ARRAN_HOLD_LIST=$(CURDIR)/$(RESULTS)/5_6_eco_finish_shift_hold.txt ARRAN_ECO_OUTPUT=$(CURDIR)/$(RESULTS)/5_6_eco_finish.odb
+	test -s $(RESULTS)/5_6_eco_finish.odb
+	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_6_eco_finish_extract_after \
+	    ARRAN_EXTRACT_DB=$(CURDIR)/$(RESULTS)/5_6_eco_finish.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_6_eco_finish_after.spef
+	test -s $(RESULTS)/5_6_eco_finish_after.spef
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_6_eco_finish_report \
+	    ARRAN_ECO_REPORT=$(CURDIR)/$(RESULTS)/5_6_eco_finish.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_6_eco_finish_after.spef
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_6_eco_finish_report_shift ARRAN_SDC=$(CURDIR)/constraints/shift.sdc \
+	    ARRAN_ECO_REPORT=$(CURDIR)/$(RESULTS)/5_6_eco_finish.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_6_eco_finish_after.spef
+	cp $(RESULTS)/5_6_eco_finish.odb $(RESULTS)/5_route.odb
 	cp $< $@
 
 # The ECO stage's hold round in shift mode: the func rounds time hold in func only, and release

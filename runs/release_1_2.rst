@@ -78,3 +78,65 @@ meets its limit. The other misses are alike: single-drive complex gates
 (sg13g2_a22oi_1, sg13g2_nand4_1) on long nets, an sg13g2_buf_1 driving
 seven fanout buffers, and two register outputs and two sg13g2_buf_1 over
 300 fF.
+
+The ECO finishing round
+-----------------------
+
+The finishing round (``make eco-finish``, ``flow/eco_finish.tcl`` with
+``flow/eco_lib.tcl``) runs after the two repair rounds, on the second
+round's database and extraction, and makes a few edits by rule instead of
+another repair:
+
+- slew: a weak sg13g2_buf or sg13g2_inv is sized to its _8 form; any other
+  driver gets an sg13g2_buf_8 beside it that takes all its loads;
+- capacitance: the farther half of the loads moves to an sg13g2_buf_8
+  halfway between the driver and their centre, which halves the wire that
+  the driver sees;
+- setup: ``repair_timing -sequence sizeup`` with a 0.05 ns margin;
+- hold: every endpoint under 0.03 ns, in ``func`` by the session's own
+  timing and in ``shift`` from a list that a session with the ``shift``
+  SDC writes first, gets one delay cell before its pin (sg13g2_buf_1 up to
+  0.05 ns wanted, then sg13g2_dlygate4sd1_1, sd2 and sd3), where func setup
+  at that pin has four times the added delay to spare. This is the form
+  of the ``shift`` hold repair that the sh1 trial asked for: it adds
+  delay at the failing pins alone and checks each against func setup.
+
+Nets that cross the history macro's row or reach within 80 um of its west
+end are edited only for a miss: setup sizing leaves them alone, and a hold
+endpoint there gets a cell only if it fails. The first run without that
+rule (6 threads beside release2, stopped) routed 210 nets again, and its
+markers stalled at 123 after pass 7 (1,771, 354, 324, 189, 158, 137, 123,
+123), most of them at that corner, where the repair rounds had ended
+clean.
+
+The second run, with the rule, made the same electrical and setup edits
+and 72 of the 80 hold cells (8 endpoints at the corner met and were left):
+
+- 11 nets with a slew or capacitance miss: six buffers beside their
+  drivers (``_169885_``'s sg13g2_o21ai_1 among them), one sg13g2_buf_1
+  sized to sg13g2_buf_8, and four nets split;
+- setup: -0.104 to +0.072 ns by the session's estimates, with one resize;
+- hold: +0.024 ns in func by the session's estimates after the cells;
+- 168 nets routed again. Markers 955, 175, 149, 25, 23, 23, 3, 3, 2 after
+  passes 0 to 8, and 2 from there to pass 16: two shorts between
+  ``_120698_``, an unchanged filter net that crosses the history macro,
+  and the macro's VDD pin on Metal4 at its north edge. The stage stopped
+  there, without a database.
+
+From there the route step gives markers that stay to the last pass one
+more try: their signal nets lose their wires, get new guides from an
+incremental global route, and are routed again. The third run (8 threads)
+repeated the second one's edits and markers to pass 16, then routed
+``_120698_`` again: 21 markers, then 4 from the second pass, now shorts to
+the macro's VSS pin at x 1,287 um. It was stopped. The net runs straight across the macro's row (an
+sg13g2_nand4_1 at y 637 um to an sg13g2_mux2_1 at y 795 um, x 1,340 um),
+and both sets of shorts lie on Metal4 inside the macro's north edge, where
+its supply pins stand. The markers of passes 2 to 4 at that corner were
+on the net of ``place30756``'s split (an sg13g2_buf_1 at 305 fF), whose
+new buffer stood there. So from the fourth run a net near the corner is
+not split; whether that split was the cause is shown only by that run.
+
+``flow/eco.tcl`` keeps its own copies of the reading and routing steps
+that ``flow/eco_lib.tcl`` now holds. Merging them changes the ECO stage's
+inputs, and with them its 112-minute run, so it waits for that stage's
+next run.

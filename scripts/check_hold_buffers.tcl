@@ -50,12 +50,15 @@ if {$cell_area == 0.0} {
     exit 1
 }
 
-# repair_timing names each hold buffer it inserts holdN, and delay cells are sg13g2_dlygate*
+# repair_timing names each hold buffer it inserts holdN, the ECO finishing round names its own
+# arran_finish_hold_N, and delay cells are sg13g2_dlygate*
 set hold_cells [dict create]
-set candidates [concat [get_cells -quiet hold*] [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate*" *]]
+set candidates [concat [get_cells -quiet hold*] [get_cells -quiet arran_finish_hold_*] \
+                    [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate*" *]]
 foreach cell $candidates {
     set master [[sta::sta_to_db_inst $cell] getMaster]
-    if {[regexp {^hold[0-9]+$} [get_full_name $cell]] || [string match sg13g2_dlygate* [$master getName]]} {
+    set name [get_full_name $cell]
+    if {[regexp {^(hold|arran_finish_hold_)[0-9]+$} $name] || [string match sg13g2_dlygate* [$master getName]]} {
         dict set hold_cells [get_full_name $cell] [list $cell [$master getName] \
             [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]]
     }

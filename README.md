@@ -120,6 +120,11 @@ What is open, each with its figure in `signoff/pending` (keys `slack`,
 - each unit's share of its band (16.6% to 69.1% in f6a, against 95%), since
   placement no longer holds the units to their bands;
 - the ECO stage's time (112 minutes against about an hour);
+- the ECO finishing round (`make eco-finish`): on F8 its edits met setup
+  (+0.072 ns), hold (+0.024 ns) and the slew and capacitance limits by
+  its own estimates, but its routing has not yet ended, since an unchanged
+  filter net over the history macro stayed shorted to the macro's supply
+  pins; it is off by default;
 - CI takes 25 to 30 minutes, against an aim of 20.
 
 The run records in `runs/` give the cause found for each open item and the
@@ -157,6 +162,7 @@ constraint, an illegal macro or an unconnected supply. Each step's log is in
 | `make picture` | the placed and routed layout pictures |
 | `make lane-count` | trial synthesis at three, four and five lanes |
 | `make signoff` | every stage to GDS, then `scripts/signoff.sh`: the whole `signoff` run, and our own checks on the final layout |
+| `make eco-finish` | the ECO finishing round on the two rounds' result: a buffer or a larger size for each slew and capacitance miss, setup by sizing, and a delay cell at each hold endpoint under 0.03 ns in `func` and `shift` where func setup has room; `make gds ECO_FINISH=1` and `make signoff ECO_FINISH=1` take its result; off by default until its routing ends on F8 |
 | `make gds ECO=0`, `make signoff ECO=0` | the same from the routed layout without the ECO stage (`5_3_fillcell.odb` to GDS), for a release while the ECO stage's detailed routing does not end |
 | `make eco-shift`, `make signoff ECO_SHIFT=1` | the ECO stage's hold round in `shift` on its func rounds' result, and a sign-off run that takes it to GDS; off by default, since its electrical repair does not see func timing (trial sh1) |
 
