@@ -33,15 +33,13 @@ ECO_FINISH_INPUTS = $(STAMPS)/eco.done $(FLOW_SETTINGS) constraints/shift.sdc fl
 ECO_SHIFT_INPUTS = $(STAMPS)/eco.done $(FLOW_SETTINGS) constraints/shift.sdc flow/route.mk flow/grt_layers.tcl \
                    flow/eco.tcl flow/eco_extract.tcl
 # ECO=0 takes the routed layout to GDS without the ECO stage, for a release from the routed
-# database where the ECO stage's detailed routing does not end (run F8). ECO_FINISH=1 takes the
-# finishing round (make eco-finish) to GDS; it is off until its routing has ended on F8. Its first
-# runs stopped with an unchanged filter net over the history macro shorted to the macro's supply
-# pins at its north-west corner. ECO_SHIFT=1 takes the
+# database where the ECO stage's detailed routing does not end (run F8). ECO_FINISH=0 takes the
+# two repair rounds' result without the finishing round (make eco-finish). ECO_SHIFT=1 takes the
 # shift-mode hold round (make eco-shift) to GDS as well. It is off: tried on ECO run e3's layout
 # (trial sh1) its electrical repair, which times shift alone, put an sg13g2_buf_1 on 0.178 pF in
 # a lane 2 carrier path and took func setup from -0.313 to -0.717 ns by the stage's extraction.
 ECO ?= 1
-ECO_FINISH ?= 0
+ECO_FINISH ?= 1
 ECO_SHIFT ?= 0
 ifeq ($(ECO),0)
 GDS_FROM         = route

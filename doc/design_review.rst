@@ -282,8 +282,10 @@ are in the flow, the plan check and the specification.
        enable; the filter path (``product_code_phase[30]``) misses by
        0.008 ns. Release run release2 (``62c4bc5``, the two-round ECO
        stage of run e5) misses by 0.104 ns at 3 endpoints, through a lane 2
-       fanout tree in the history macro's kept corner. No register stage
-       was added.
+       fanout tree in the history macro's kept corner. The ECO finishing
+       round (``make eco-finish``) on that layout meets setup (+0.062 ns)
+       and hold (+0.002 ns) in sign-off's timing checks (f8f, not a release
+       run). No register stage was added.
    * - L2
      - medium
      - The plan check did not see which unit sits where.

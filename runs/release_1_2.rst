@@ -136,6 +136,60 @@ on the net of ``place30756``'s split (an sg13g2_buf_1 at 305 fF), whose
 new buffer stood there. So from the fourth run a net near the corner is
 not split; whether that split was the cause is shown only by that run.
 
+The fourth run (``dda1299``'s script, ``make eco-finish NUM_CORES=14``,
+38 minutes) left ``place30756``'s net unsplit and made the other edits:
+five buffers beside their drivers and one resize for slew, three splits
+for capacitance, one setup resize, and 72 hold cells. Its counter reads 11
+nets edited, the one left among them. 166 nets were routed again, with
+markers 782, 136, 133, 11, 10, 10 and 0 after passes 0 to 6, and no
+antenna violation. The stage's own report on its extraction: setup
++0.062 ns in func, hold +0.002 ns in both modes, no slew miss, and 3
+capacitance pins.
+
+Sign-off's timing on it (f8f): ``make gds`` in the base build (10 min) and
+``signoff run --only slack,electrical,clocks -j 14`` (7 min). It is not a
+release run and is not recorded in ``runs/signoff.csv``.
+
+.. list-table:: The finishing round on F8, sign-off's timing checks
+   :header-rows: 1
+
+   * - figure
+     - release2 (e5)
+     - f8f (e5 and the finishing round)
+   * - setup, func (slow, typical, fast)
+     - -0.104 (3 endpoints), +2.634, +3.087 ns
+     - +0.062, +2.761, +3.086 ns
+   * - setup, shift
+     - +10.81, +12.47, +13.37 ns
+     - +10.81, +12.47, +13.37 ns
+   * - hold, func
+     - -0.002, -0.005, -0.013 ns
+     - +0.047, +0.022, +0.002 ns
+   * - hold, shift
+     - -0.014, -0.005, -0.031 ns
+     - +0.047, +0.022, +0.002 ns
+   * - slew, slow corner
+     - 20 pins (worst 3.311 ns)
+     - none
+   * - capacitance over 300 fF
+     - 4 pins slow, 1 typical
+     - 3 pins slow (``place28734/X`` 379.2 fF, a register output 321.0 fF,
+       ``place30756/X`` 305.3 fF), 1 typical (340.6 fF), 1 fast (302.1 fF)
+   * - clocks check
+     - pass
+     - pass, 19 of 19 items
+
+The slack check's one failed item is "nothing fails under the pending row
+arran_ttr:slack: remove the row", so the row is gone and the finishing
+round is in the flow by default (``ECO_FINISH ?= 1``).
+
+The split of ``place28734``'s net made its capacitance worse, 355.3 to
+379.2 fF: the net has two loads, so the far one moved to an sg13g2_buf_8
+halfway along, and the driver still sees half the wire, the near load's
+branch and a larger input. Cutting such a net needs the buffer nearer the
+driver, or the driver itself moved; that is the next step for the three
+pins.
+
 ``flow/eco.tcl`` keeps its own copies of the reading and routing steps
 that ``flow/eco_lib.tcl`` now holds. Merging them changes the ECO stage's
 inputs, and with them its 112-minute run, so it waits for that stage's

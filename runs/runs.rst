@@ -604,6 +604,34 @@ any timing repair and is not comparable.
      - DRC and LVS pass
      - release 1.2; SIGNOFF OPEN (28 passed; slack and electrical open);
        hold buffers 1.52%; ``runs/signoff.csv``
+   * - fin1 to fin3
+     - drafts of the ECO finishing round before ``dda1299``'s rule against
+       splits at the history macro's corner, ``make eco-finish``, 6 to 8
+       threads
+     - 3
+     - ECO finishing round, stopped or failed in detailed routing
+     - +0.072 (session's estimate)
+     - 0.000
+     - +0.024 (session's estimate)
+     - none
+     - fin1: 123 markers after pass 7 at the history macro's west end;
+       fin2 and fin3: 2 to 4 shorts between ``_120698_`` and the macro's
+       supply pins to pass 16 and after routing it again
+     - edits kept from that corner from fin2, one more routing try from
+       fin3; no split there from fin4
+   * - fin4, f8f
+     - ``dda1299``'s finishing round, ``make eco-finish NUM_CORES=14`` on
+       run e5's result; then ``make gds`` and ``signoff --only
+       slack,electrical,clocks``
+     - 3
+     - ECO finishing round (38 min), GDS, sign-off's timing checks
+     - +0.062 func slow; +2.761 typical, +3.086 fast
+     - 0.000
+     - +0.002 (fast, both modes)
+     - none
+     - 782, 136, 133, 11, 10, 10, 0 markers; no antenna violation
+     - timing met in sign-off's checks; no slew miss; 3 capacitance pins;
+       clocks pass; not a release run
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
@@ -612,4 +640,4 @@ trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
 "Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
 and F3B), "Run F4: bands sized from the units, and the clock tree" (F4a to
 F4d), "Run F5: the banded floorplan's global route" (f5a to f5k), "Run F6:
-placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1, release1, e4, sh1 and e5), "Release 1.2 and the ECO finishing round" (release2 and the finishing round) and "Flow and plan checks on bad inputs".
+placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1, release1, e4, sh1 and e5), "Release 1.2 and the ECO finishing round" (release2, fin1 to fin4 and f8f) and "Flow and plan checks on bad inputs".

@@ -11,16 +11,17 @@ buffers over a valid/ready link. The block holds six SRAM macros (the sample
 ring, three keystream buffers, the measurement history and the holdover log)
 and runs on four clocks in two modes, `func` and `shift`.
 
-![Routed layout of release 1.1](runs/arran_ttr_release1_routed.png)
+![Routed layout of f8f](runs/arran_ttr_f8f_routed.png)
 
-The picture is the latest routed layout, run F8 with ECO run e3, which is
-release 1.1's layout (`scripts/picture.tcl` on release1's final database):
-cell density after routing and fill, the six SRAM macros in their two
-columns, and the key-fuse keep-out at the south-west corner; the densest
-cells sit in the middle column between the macro columns.
-`runs/arran_ttr_f8_routed.png` is
-run F8's without the ECO stage (release 1.0), `runs/arran_ttr_f6_routed.png`
-run F6's and `runs/arran_ttr_final.png` run F2's.
+The picture is the latest routed layout, f8f: run F8 with the ECO stage of
+run e5 and the ECO finishing round (`scripts/picture.tcl` on its final
+database). It shows cell density after routing and fill, the six SRAM
+macros in their two columns, and the key-fuse keep-out at the south-west
+corner; the densest cells sit in the middle column between the macro
+columns. `runs/arran_ttr_release1_routed.png` is release 1.1's layout,
+`runs/arran_ttr_f8_routed.png` run F8's without the ECO stage (release
+1.0), `runs/arran_ttr_f6_routed.png` run F6's and `runs/arran_ttr_final.png`
+run F2's.
 
 ## Targets and measured results
 
@@ -44,6 +45,14 @@ slow corner are open, each with its figure in `signoff/pending`. Release
 1.1 was release1 (`85b402b`, one ECO round: setup -0.313 ns), release 1.0
 release0 (`421d53d`, F8 without the ECO stage: setup -0.872 ns, hold
 -0.160 ns).
+
+The ECO finishing round (`make eco-finish`, in the flow by default) makes
+targeted edits on the two rounds' result for what repair leaves. On F8 it
+took the layout to f8f (`make gds` and `signoff run --only
+slack,electrical,clocks` on it, not a release run), which meets setup
+(+0.062 ns) and hold (+0.002 ns) in both modes at every corner, passes the
+clocks check, and leaves no slew miss and 3 capacitance pins at the slow
+corner. A release run of it is the next step.
 
 The ECO stage (`make eco`) repairs on the extracted routed layout and
 routes the changed nets again. It keeps its repair off the history
@@ -75,8 +84,8 @@ without the ECO stage).
 | Busy core cycles per sample | at most 3.0 | 3.0 | bench `test=workload`, `fbb0d83` |
 | Epoch tick to steering word | at most 417.75 ns | 235.3 ns (worst run) | bench, all twelve runs, `fbb0d83` |
 | Starting utilisation, outline | 54%, 1.3:1 | 54.20%, core 2,041.0 x 1,564.9 um (1.304:1), die 2,081.4 x 1,610.3 um | F1, `scripts/check_outline.tcl` |
-| Setup slack, all modes and corners | at least 0 | -0.104 ns, func, slow corner, 3 endpoints, TNS -0.122 ns (missed); +2.634 typical, +3.087 fast; shift +10.81 ns and more; release1 -0.313 ns, release0 -0.872 ns, F2 -2.62 ns | release2 (`62c4bc5`, F8 with ECO run e5, `make signoff`); release1 (`85b402b`), release0 (`421d53d`) and F2, whole `signoff` runs |
-| Hold and removal slack, all modes and corners | at least 0 | func -0.002 ns slow (1 endpoint), -0.005 ns typical (1), -0.013 ns fast (2); shift -0.014 ns slow (2), -0.005 ns typical (1), -0.031 ns fast (25) (missed); release1 -0.032 ns; release0 -0.160 ns; F2 -0.061 ns; removal met on all | release2 (`62c4bc5`, F8 with ECO run e5, `make signoff`); release1, release0 and F2, whole `signoff` runs |
+| Setup slack, all modes and corners | at least 0 | f8f (finishing round): +0.062 ns func slow, met in both modes at every corner; release2: -0.104 ns, func, slow corner, 3 endpoints, TNS -0.122 ns (missed); +2.634 typical, +3.087 fast; shift +10.81 ns and more; release1 -0.313 ns, release0 -0.872 ns, F2 -2.62 ns | f8f (`signoff --only slack`, not a release run); release2 (`62c4bc5`, F8 with ECO run e5, `make signoff`); release1 (`85b402b`), release0 (`421d53d`) and F2, whole `signoff` runs |
+| Hold and removal slack, all modes and corners | at least 0 | f8f (finishing round): +0.002 ns at worst (fast corner, both modes), met; release2: func -0.002 ns slow (1 endpoint), -0.005 ns typical (1), -0.013 ns fast (2); shift -0.014 ns slow (2), -0.005 ns typical (1), -0.031 ns fast (25) (missed); release1 -0.032 ns; release0 -0.160 ns; F2 -0.061 ns; removal met on all | f8f (`signoff --only slack`, not a release run); release2 (`62c4bc5`, F8 with ECO run e5, `make signoff`); release1, release0 and F2, whole `signoff` runs |
 | Hold buffers and delay cells | at most 8% of cell area | 1.52% (1,563 cells: crossings 0.16%, macro pins 0.62%, scan hops 0.62%, ports 0.07%, other 0.06%); release0 1.31%; F2 1.71% | release2 (`62c4bc5`, F8 with ECO run e5, `make signoff`), `scripts/check_hold_buffers.tcl`; release0 `421d53d`; F2 `0964a13` |
 | RTL lines and branches covered | at least 90% | 99.5% and 97.6% | `signoff --only coverage`, `fbb0d83`; passed again in F1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants`, `854e765` |
@@ -100,31 +109,25 @@ Liberty views match the flat timing on release0, release1 and release2), clock s
 the integration notes. The RTL is frozen at `cbbf5ed` (see the "First full
 pass" record in `runs/`).
 
-What is open, each with its figure in `signoff/pending` (keys `slack`,
-`electrical`, `clock_targets` and `plan_bands`):
+What is open, each with its figure in `signoff/pending` (keys
+`electrical`, `clock_targets` and `plan_bands`; the `slack` row is gone,
+since nothing fails under it in the flow as it now stands):
 
-- setup: -0.104 ns in release2 at 3 endpoints, lane 2's reader channel
-  register to `s2_carrier_low[15]` through a fanout tree in the history
-  macro's kept corner, which the second ECO round did not size (release1
-  -0.313 ns, release0 -0.872 ns, F2 -2.62 ns);
-- hold: -0.031 ns at worst in release2, 25 endpoints in `shift` at the
-  fast corner (crossings that `shift` times on test_clk) and 2 in `func`,
-  since the ECO stage's hold repair times `func` alone (release0
-  -0.160 ns);
-- slew and capacitance (20 and 4 pins at the slow corner), the worst on a
-  filter net (`_169885_`, an sg13g2_o21ai_1 with no larger size driving
-  219.8 fF, 3.3 ns), which `repair_design` leaves because its Steiner
-  estimate of the net meets the limit;
+- setup and hold in a release run: release2 misses setup by 0.104 ns (3
+  endpoints, a lane 2 fanout tree in the history macro's kept corner) and
+  hold by 0.031 ns (25 endpoints in `shift` at the fast corner, 2 in
+  `func`); the finishing round's layout f8f meets both in sign-off's
+  timing checks, but has had no release run;
+- capacitance: 3 pins over 300 fF at the slow corner in f8f (the worst
+  `place28734/X`, 379.2 fF, an sg13g2_buf_1 whose split left its driver
+  more wire than before), 1 at the typical and fast corners; release2 had
+  20 slew and 4 capacitance pins;
 - every tree's insertion delay, core_clk's skew, and sec_clk's skew since
   the clock leaf split (0.721 ns) at the slow corner;
 - each unit's share of its band (16.6% to 69.1% in f6a, against 95%), since
   placement no longer holds the units to their bands;
-- the ECO stage's time (112 minutes against about an hour);
-- the ECO finishing round (`make eco-finish`): on F8 its edits met setup
-  (+0.072 ns), hold (+0.024 ns) and the slew and capacitance limits by
-  its own estimates, but its routing has not yet ended, since an unchanged
-  filter net over the history macro stayed shorted to the macro's supply
-  pins; it is off by default;
+- the ECO stage's time (112 minutes against about an hour, and the
+  finishing round 38 minutes more on 14 threads);
 - CI takes 25 to 30 minutes, against an aim of 20.
 
 The run records in `runs/` give the cause found for each open item and the
@@ -162,7 +165,7 @@ constraint, an illegal macro or an unconnected supply. Each step's log is in
 | `make picture` | the placed and routed layout pictures |
 | `make lane-count` | trial synthesis at three, four and five lanes |
 | `make signoff` | every stage to GDS, then `scripts/signoff.sh`: the whole `signoff` run, and our own checks on the final layout |
-| `make eco-finish` | the ECO finishing round on the two rounds' result: a buffer or a larger size for each slew and capacitance miss, setup by sizing, and a delay cell at each hold endpoint under 0.03 ns in `func` and `shift` where func setup has room; `make gds ECO_FINISH=1` and `make signoff ECO_FINISH=1` take its result; off by default until its routing ends on F8 |
+| `make eco-finish` | the ECO finishing round on the two rounds' result: a buffer or a larger size for each slew and capacitance miss, setup by sizing, and a delay cell at each hold endpoint under 0.03 ns in `func` and `shift` where func setup has room; `make gds` and `make signoff` take its result, or the two rounds' with `ECO_FINISH=0` |
 | `make gds ECO=0`, `make signoff ECO=0` | the same from the routed layout without the ECO stage (`5_3_fillcell.odb` to GDS), for a release while the ECO stage's detailed routing does not end |
 | `make eco-shift`, `make signoff ECO_SHIFT=1` | the ECO stage's hold round in `shift` on its func rounds' result, and a sign-off run that takes it to GDS; off by default, since its electrical repair does not see func timing (trial sh1) |
 
