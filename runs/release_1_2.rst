@@ -179,6 +179,13 @@ release run and is not recorded in ``runs/signoff.csv``.
      - pass
      - pass, 19 of 19 items
 
+``scripts/check_hold_buffers.tcl``, which now also counts the finishing
+round's cells (named ``arran_finish_hold_N``, most of them sg13g2_buf_1 or
+sg13g2_dlygate4sd1_1), reads 1.56% of standard-cell area on f8f's final
+database: 1,635 cells, crossings 0.18%, macro pins 0.62%, scan hops
+0.62%, ports 0.07%, other 0.08%. The targets script's clock checks and the
+views were not run on f8f.
+
 The slack check's one failed item is "nothing fails under the pending row
 arran_ttr:slack: remove the row", so the row is gone and the finishing
 round is in the flow by default (``ECO_FINISH ?= 1``).

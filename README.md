@@ -86,7 +86,7 @@ without the ECO stage).
 | Starting utilisation, outline | 54%, 1.3:1 | 54.20%, core 2,041.0 x 1,564.9 um (1.304:1), die 2,081.4 x 1,610.3 um | F1, `scripts/check_outline.tcl` |
 | Setup slack, all modes and corners | at least 0 | f8f (finishing round): +0.062 ns func slow, met in both modes at every corner; release2: -0.104 ns, func, slow corner, 3 endpoints, TNS -0.122 ns (missed); +2.634 typical, +3.087 fast; shift +10.81 ns and more; release1 -0.313 ns, release0 -0.872 ns, F2 -2.62 ns | f8f (`signoff --only slack`, not a release run); release2 (`62c4bc5`, F8 with ECO run e5, `make signoff`); release1 (`85b402b`), release0 (`421d53d`) and F2, whole `signoff` runs |
 | Hold and removal slack, all modes and corners | at least 0 | f8f (finishing round): +0.002 ns at worst (fast corner, both modes), met; release2: func -0.002 ns slow (1 endpoint), -0.005 ns typical (1), -0.013 ns fast (2); shift -0.014 ns slow (2), -0.005 ns typical (1), -0.031 ns fast (25) (missed); release1 -0.032 ns; release0 -0.160 ns; F2 -0.061 ns; removal met on all | f8f (`signoff --only slack`, not a release run); release2 (`62c4bc5`, F8 with ECO run e5, `make signoff`); release1, release0 and F2, whole `signoff` runs |
-| Hold buffers and delay cells | at most 8% of cell area | 1.52% (1,563 cells: crossings 0.16%, macro pins 0.62%, scan hops 0.62%, ports 0.07%, other 0.06%); release0 1.31%; F2 1.71% | release2 (`62c4bc5`, F8 with ECO run e5, `make signoff`), `scripts/check_hold_buffers.tcl`; release0 `421d53d`; F2 `0964a13` |
+| Hold buffers and delay cells | at most 8% of cell area | f8f 1.56% (1,635 cells, 72 of them the finishing round's); release2 1.52% (1,563 cells: crossings 0.16%, macro pins 0.62%, scan hops 0.62%, ports 0.07%, other 0.06%); release0 1.31%; F2 1.71% | f8f and release2 (`62c4bc5`, F8 with ECO run e5, `make signoff`), `scripts/check_hold_buffers.tcl`; release0 `421d53d`; F2 `0964a13` |
 | RTL lines and branches covered | at least 90% | 99.5% and 97.6% | `signoff --only coverage`, `fbb0d83`; passed again in F1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants`, `854e765` |
 | Clock insertion delay | at most 2.7 ns | core_clk 3.341 ns, bus_clk 3.055, sec_clk 3.051, smp_clk 2.791 at the slow corner with sign-off's capacitance factor (missed); every tree met at the fast corner; release0 sec_clk 2.870; F2 core_clk 2.860 ns | release2 (`62c4bc5`, F8 with ECO run e5, `make signoff`), release0 and F2, `scripts/check_clocks.tcl` |
