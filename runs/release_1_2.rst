@@ -134,7 +134,7 @@ and both sets of shorts lie on Metal4 inside the macro's north edge, where
 its supply pins stand. The markers of passes 2 to 4 at that corner were
 on the net of ``place30756``'s split (an sg13g2_buf_1 at 305 fF), whose
 new buffer stood there. So from the fourth run a net near the corner is
-not split; whether that split was the cause is shown only by that run.
+not split, and that run's routing ended clean.
 
 The fourth run (``dda1299``'s script, ``make eco-finish NUM_CORES=14``,
 38 minutes) left ``place30756``'s net unsplit and made the other edits:
