@@ -25,16 +25,17 @@ run F2's.
 
 ## Targets and measured results
 
-The design is **not signed off**. Release 1.2 is made from the best routed
-database, run F8's layout with the two-round ECO stage of ECO run e5: the
+The design is **not signed off**. Release 1.2, the latest release, is made
+from run F8's layout with the two-round ECO stage of ECO run e5: the
 release run release2 (record "Release 1.2 and the ECO finishing round") is
 `make signoff SIGNOFF_ARGS=--record` from a clean clone of `62c4bc5`, whose
 figures are in `runs/signoff.csv`. Its build folder held copies of the
 stage results through the ECO stage, which were taken by their input
 checksums and not run again; from there it ran GDS, the whole `signoff` run
 and our own checks, and built every hand-off view with its check. Its
-verdict is SIGNOFF OPEN: 28 checks pass, and slack and electrical are open
-under their pending rows. The design has one hardened level, so this flat
+verdict is SIGNOFF OPEN: 28 checks pass, and slack and electrical were
+open under their pending rows (the slack row has since gone, as f8f below
+meets it). The design has one hardened level, so this flat
 timing is the sign-off timing itself. The RTL comparison, the gate-level
 bench, power and drop, routing, antennas, DRC (without the kit's extra
 rules, which it leaves out above 10,000 cells, and without the density
