@@ -120,9 +120,15 @@ proc ::arran_driver {net} {
 # Repair leaves these because its buffering works on the Steiner estimate, which misses the
 # routed detour and the antenna diodes: on F8 the filter's _169885_, an sg13g2_o21ai_1 with no
 # larger size, drove 219.8 fF at 3.3 ns after every round. A weak buffer or inverter is sized up,
-# another driver gets a buffer beside it, and a net over its capacitance limit has its farther
-# half of loads moved to a buffer halfway between the driver and their centre, which halves the
-# wire that the driver sees.
+# and another driver gets a buffer beside it.
+#
+# A net over its capacitance limit has its farther half of loads moved to a buffer halfway
+# between the driver and their centre, which halves the wire that the driver sees. Each antenna
+# diode goes with the load nearest to it: in run fin4 the diodes stayed on the driver's net
+# beside the loads that had moved, so the driver still saw the whole wire (place28734/X read
+# 379.2 fF after its split, against 355.3 fF before). A net at the history macro's west end is
+# not split there; if its driver stands outside that corner, the loads within half the farthest
+# load's distance move to a buffer beside the driver instead, which takes their wires off it.
 proc ::arran_electrical_misses {} {
     set misses [dict create]
     with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
@@ -147,7 +153,41 @@ proc ::arran_electrical_misses {} {
     return $misses
 }
 
+proc ::arran_in_corner {x y} {
+    foreach box [list $::arran_row $::arran_end] {
+        lassign $box x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The chosen loads of a net with the antenna diodes nearest to them. Loads and diodes are lists
+# of {distance x y iterm}.
+proc ::arran_with_diodes {chosen loads diodes} {
+    set pins [lmap load $chosen {lindex $load 3}]
+    foreach diode $diodes {
+        lassign $diode - x y
+        set nearest ""
+        set best ""
+        foreach load $loads {
+            set d [expr {abs([lindex $load 1] - $x) + abs([lindex $load 2] - $y)}]
+            if {$best eq "" || $d < $best} {
+                set best $d
+                set nearest [lindex $load 3]
+            }
+        }
+        if {[lsearch -exact $pins $nearest] >= 0} {
+            lappend pins [lindex $diode 3]
+        }
+    }
+    return $pins
+}
+
 set count 0
+set edited 0
+set unedited 0
 dict for {name check} [::arran_electrical_misses] {
     set net [$block findNet $name]
     set driver [::arran_driver $net]
@@ -161,24 +201,51 @@ dict for {name check} [::arran_electrical_misses] {
     if {$check eq "slew" && [regexp {^sg13g2_(buf|inv)_(1|2|4)$} $master -> kind]} {
         replace_cell [sta::find_instance [$inst getName]] sg13g2_${kind}_8
         puts "ECO: $name ($check): $master [$inst getName] sized to sg13g2_${kind}_8"
+        incr edited
         continue
     }
     if {$check eq "slew" && ![regexp {^sg13g2_(buf|inv)_} $master]} {
         set buffer [::arran_insert sg13g2_buf_8 $net {} $dx $dy arran_finish_drive_$count]
         puts "ECO: $name ($check): [$buffer getName] beside its driver $master [$inst getName]"
-        continue
-    }
-    if {[::arran_near_end $net]} {
-        puts "ECO: $name ($check) left: a split buffer would stand in the history macro's west-end corner"
+        incr edited
         continue
     }
     set loads {}
+    set diodes {}
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [string match *antenna* [[[$iterm getInst] getMaster] getName]]} continue
+        if {![$iterm isInputSignal]} continue
         lassign [::arran_pin_xy $iterm] x y
-        lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $iterm]
+        set entry [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $iterm]
+        if {[string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+            lappend diodes $entry
+        } else {
+            lappend loads $entry
+        }
     }
-    set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    set loads [lsort -real -index 0 $loads]
+    if {[llength $loads] == 0} {
+        error "ECO: net $name with a $check miss has no load"
+    }
+    if {[::arran_near_end $net]} {
+        set reach [expr {[lindex $loads end 0] / 2.0}]
+        set near {}
+        foreach load $loads {
+            if {[lindex $load 0] < $reach} {
+                lappend near $load
+            }
+        }
+        if {[llength $near] == 0 || [::arran_in_corner $dx $dy]} {
+            puts "ECO: $name ($check) left: a split buffer would stand in the history macro's west-end corner"
+            incr unedited
+            continue
+        }
+        set pins [::arran_with_diodes $near $loads $diodes]
+        set buffer [::arran_insert sg13g2_buf_8 $net $pins $dx $dy arran_finish_near_$count]
+        puts "ECO: $name ($check): [llength $pins] near pins of [expr {[llength $loads] + [llength $diodes]}] moved to [$buffer getName] beside $master [$inst getName], at the history macro's west end"
+        incr edited
+        continue
+    }
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
     set sx 0.0
     set sy 0.0
     foreach load $far {
@@ -187,10 +254,12 @@ dict for {name check} [::arran_electrical_misses] {
     }
     set x [expr {($dx + $sx / [llength $far]) / 2}]
     set y [expr {($dy + $sy / [llength $far]) / 2}]
-    set buffer [::arran_insert sg13g2_buf_8 $net [lmap load $far {lindex $load 3}] $x $y arran_finish_split_$count]
-    puts "ECO: $name ($check): [llength $far] of [llength $loads] loads moved to [$buffer getName] by $master [$inst getName]"
+    set pins [::arran_with_diodes $far $loads $diodes]
+    set buffer [::arran_insert sg13g2_buf_8 $net $pins $x $y arran_finish_split_$count]
+    puts "ECO: $name ($check): [llength $pins] of [expr {[llength $loads] + [llength $diodes]}] pins moved to [$buffer getName] by $master [$inst getName]"
+    incr edited
 }
-puts "ECO: nets with a slew or capacitance miss edited: $count"
+puts "ECO: nets with a slew or capacitance miss: $count, edited $edited, left $unedited"
 
 # Setup by sizing
 foreach net $near_end {
