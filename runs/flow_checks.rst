@@ -151,6 +151,17 @@ band check on run F4's placed database and the view checks on F2's final one.
      - each of the ten caught; the LEF check printed "Metal3 obstruction
        enters the keep-out", "pin bus_clk differs from the database" and
        "TopMetal1 metal of the block lies outside its obstructions and pins"
+   * - the hold-buffer check's count of the ECO finishing round's cells
+       (``scripts/check_hold_buffers.tcl``, which takes cells named
+       ``arran_finish_hold_N`` as hold cells whatever their type), with an
+       eleventh fault in ``make views-faults``
+     - an sg13g2_buf_1 named ``arran_finish_hold_0`` planted before
+       ``u_meas_store.history_captured[32]``'s D pin, on an SRAM read path,
+       in a copy of release3's final database (``20d3016``'s flow, the
+       scripts of the commit that adds the fault)
+     - "hold cells on the SRAM read paths or the accumulator loop", the
+       report naming ``arran_finish_hold_0``; the other ten caught too
+       (05:31 to 05:42 on 2026-12-28, after release3)
 
 On the unchanged P6 database the TopMetal2 check finds 124 shapes, none wider
 than 5 um (the straps are 5.0 um wide at a 50 um pitch), so no pair falls

@@ -220,14 +220,15 @@ planted_faults() {
     expect_failure scan_lockup_bypassed python3 scripts/scan_description.py "$faults/bypass.v" "${scan_liberty[@]}" \
         --out "$faults/scan.txt"
 
-    # A delay cell planted on an SRAM read path and one on the accumulator loop, in a copy of the database
+    # A delay cell planted on an SRAM read path and one on the accumulator loop, in a copy of the
+    # database; in a second copy, a plain buffer named as the ECO finishing round names its hold
+    # cells, on the same read path, which only its name marks as a hold cell
     cat > "$faults/plant.tcl" << 'EOF'
 read_db $::env(VIEWS_DB)
 set block [ord::get_db_block]
-set delay [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-proc plant {name iterm} {
+proc plant {name iterm {master sg13g2_dlygate4sd3_1}} {
     set net [$iterm getNet]
-    set inst [odb::dbInst_create $::block $::delay $name]
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
     set inner [odb::dbNet_create $::block ${name}_net]
     $iterm disconnect
     $iterm connect $inner
@@ -255,12 +256,16 @@ foreach inst [$block getInsts] {
         break
     }
 }
-plant hold_fault_read $read_target
-plant hold_fault_loop $loop_target
+if {$::env(VIEWS_PLANT) eq "finish"} {
+    plant arran_finish_hold_0 $read_target sg13g2_buf_1
+} else {
+    plant hold_fault_read $read_target
+    plant hold_fault_loop $loop_target
+}
 write_db $::env(VIEWS_PLANTED)
 EOF
     planted="$faults/planted.odb"
-    session VIEWS_DB="$database" VIEWS_PLANTED="$planted" "$faults/plant.tcl" > "$faults/plant.log" 2>&1 \
+    session VIEWS_DB="$database" VIEWS_PLANTED="$planted" VIEWS_PLANT=delay "$faults/plant.tcl" > "$faults/plant.log" 2>&1 \
         || fail "the planted database could not be written (see $faults/plant.log)"
     hold_on_paths() {
         if ! session TARGET_DB="$planted" TARGET_FUNC_SDC="$out/arran_ttr_func.sdc" TARGET_HOLD_REPORT="$faults/hold_cells.txt" \
@@ -275,6 +280,10 @@ EOF
         done
     }
     expect_failure hold_cell_on_read_path_and_loop hold_on_paths
+    rm -f "$planted"
+    session VIEWS_DB="$database" VIEWS_PLANTED="$planted" VIEWS_PLANT=finish "$faults/plant.tcl" > "$faults/plant_finish.log" 2>&1 \
+        || fail "the planted database could not be written (see $faults/plant_finish.log)"
+    expect_failure finish_hold_cell_on_read_path hold_on_paths
     rm -f "$planted"
 
     hold_limit() {
