@@ -284,8 +284,11 @@ are in the flow, the plan check and the specification.
        stage of run e5) misses by 0.104 ns at 3 endpoints, through a lane 2
        fanout tree in the history macro's kept corner. The ECO finishing
        round (``make eco-finish``) on that layout meets setup (+0.062 ns)
-       and hold (+0.002 ns) in sign-off's timing checks (f8f, not a release
-       run). No register stage was added.
+       and hold (+0.002 ns): release run release3 (``20d3016``) reads
+       these figures with 3 capacitance pins open, and release run
+       release4 (``1d8f302``, the finishing round's capacitance splits
+       mended) ends SIGNOFF PASS with setup +0.062 ns and hold +0.002 ns in
+       both modes at every corner. No register stage was added.
    * - L2
      - medium
      - The plan check did not see which unit sits where.
@@ -392,7 +395,10 @@ are in the flow, the plan check and the specification.
        and sign-off's clocks check passes all its items; the buffers raised
        sec_clk's skew at the slow corner from 0.544 to 0.723 ns (insertion
        3.051 ns), and core_clk reads 3.337 ns (skew 1.067 ns). Release
-       run release2 (``62c4bc5``) reads the same within 4 ps
+       runs release2 (``62c4bc5``), release3 (``20d3016``) and release4
+       (``1d8f302``) read the same within 5 ps (release4: core_clk 2.270 to
+       3.342 ns, skew 1.072 ns; sec_clk skew 0.721 ns; clock slew 129.2 ps
+       at worst at the typical corner)
    * - L5
      - low
      - This document showed stale states (R7 "planned", R12 "not met in F1").
@@ -417,8 +423,10 @@ are in the flow, the plan check and the specification.
        6 (placement step 27.4 min, about 30 min in all), and one of
        ``07653f4`` (port buffers restored) beside a global route run passed
        6 of 6 (placement step 25.6 min, about 28 min in all); the landing CI
-       of ``dbba258`` took 1,825 s (30.4 min), that of ``1b6771c`` 1,532 s
-       and that of ``30baf9f`` 1,953 s; placement is about 23 of those
+       of ``dbba258`` took 1,825 s (30.4 min), that of ``1b6771c`` 1,532 s,
+       that of ``30baf9f`` 1,953 s and that of ``20d3016`` 1,553 s; a
+       clean-clone rehearsal of ``ef789b0`` passed 6 of 6 in 23.3 min
+       (placement step 1,286 s); placement is about 23 of those
        minutes (global placement 8.9 min of it, detailed placement with its
        improvement passes 6.2 min in a contended run); 20 min is not reached
    * - L7

@@ -12,7 +12,11 @@ The block is built with three lanes, so it has nine channels and ``ks_room`` is
 nine bits wide (the interface's examples use four lanes). Ports and registers
 are specified in the Arran-TTR interface.
 
-The block is not signed off. The clock, port and crossing figures below come
+Release 1.4 (release run release4, commit ``1d8f302``) passes sign-off:
+setup, hold, slew and capacitance are met in both modes at every corner
+(setup +0.062 ns, hold +0.002 ns at worst). The specification's clock
+insertion delay and skew targets are still missed at the slow corner, as
+the figures below show. The clock, port and crossing figures below come
 from release run release0 (commit ``421d53d``): run F8's routed layout taken
 to GDS without the ECO stage, and the whole sign-off run on it (record "Release
 1.0 and the ECO stage on F8"). That run left setup (-0.872 ns in the clock
@@ -25,14 +29,16 @@ figures only a little: core_clk 2.270 to 3.337 ns, bus_clk 2.932 to 3.055 ns
 and smp_clk 2.638 to 2.791 ns at the slow corner as before, but sec_clk 2.328
 to 3.051 ns (fast 1.033 to 1.392 ns), since its ECO stage put a buffer before
 eleven registers of lane 0's keystream buffer; the core_clk to bus_clk
-difference reads 0.190 ns slow and 0.035 ns fast. Release 1.2 (release
-run release2, commit ``62c4bc5``, with the ECO stage's second round) reads
-the same clock figures within 4 ps (core_clk to bus_clk 0.188 ns slow and
-0.034 ns fast). The tables below keep
+difference reads 0.190 ns slow and 0.035 ns fast. Releases 1.2 (release
+run release2, commit ``62c4bc5``, with the ECO stage's second round), 1.3
+(release3, ``20d3016``) and 1.4 (release4, ``1d8f302``, with the ECO
+finishing round) read the same clock figures within 5 ps (release4:
+core_clk 2.270 to 3.342 ns at the slow corner and 1.007 to 1.452 ns at the
+fast; core_clk to bus_clk 0.188 ns slow and 0.034 ns fast). The tables below keep
 release0's figures. Figures that name run F2 (commit
 ``73f1636``) come from the earlier routed layout and were not measured again.
-The clock figures in particular will move with the next layout, so the chip
-team should plan with them and check again when a layout is signed off.
+The clock figures in particular will move with any later layout; the
+Liberty views of a release carry that release's own figures.
 
 Pins
 ----

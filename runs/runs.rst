@@ -632,6 +632,46 @@ any timing repair and is not comparable.
      - 782, 136, 133, 11, 10, 10, 0 markers; no antenna violation
      - timing met in sign-off's checks; no slew miss; 3 capacitance pins;
        clocks pass; not a release run
+   * - release3
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of
+       ``20d3016`` (stage results through the finishing round, run fin4's,
+       taken by checksum)
+     - 3
+     - GDS, whole sign-off run, own checks and views (96 min)
+     - +0.062 func slow; +2.761 typical, +3.086 fast
+     - 0.000
+     - +0.002 (fast, both modes)
+     - none
+     - DRC and LVS pass
+     - release 1.3; SIGNOFF OPEN (29 passed; electrical open: 3
+       capacitance pins); hold buffers 1.56%
+   * - fin5
+     - ``1d8f302``'s finishing round (antenna diodes follow their loads;
+       near loads to a buffer beside the driver at the history macro's
+       corner), ``make eco-finish NUM_CORES=6`` and ``make gds`` on run
+       e5's result; ``signoff --only slack,electrical,clocks``
+     - 3
+     - ECO finishing round (about 60 min), GDS, sign-off's timing checks
+     - +0.062 func slow; +2.760 typical, +3.087 fast
+     - 0.000
+     - +0.002 (fast, both modes)
+     - none
+     - 721, 144, 140, 11, 10, 10, 0 markers; no antenna violation
+     - no slew or capacitance pin over its limit (worst 297.3 fF); clocks
+       pass; the electrical pending row removed; not a release run
+   * - release4
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of
+       ``1d8f302`` (stage results through the finishing round, trial fin5's,
+       taken by checksum)
+     - 3
+     - GDS, whole sign-off run, own checks and views
+     - +0.062 func slow; +2.760 typical, +3.087 fast
+     - 0.000
+     - +0.002 (fast, both modes)
+     - none
+     - DRC and LVS pass
+     - release 1.4; SIGNOFF PASS (30 passed); own checks 6 passed, 1
+       failed (clock targets); hold buffers 1.56%; ``runs/signoff.csv``
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
@@ -640,4 +680,4 @@ trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
 "Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
 and F3B), "Run F4: bands sized from the units, and the clock tree" (F4a to
 F4d), "Run F5: the banded floorplan's global route" (f5a to f5k), "Run F6:
-placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1, release1, e4, sh1 and e5), "Release 1.2 and the ECO finishing round" (release2, fin1 to fin4 and f8f) and "Flow and plan checks on bad inputs".
+placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1, release1, e4, sh1 and e5), "Release 1.2 and the ECO finishing round" (release2, fin1 to fin4 and f8f), "Release 1.3, the capacitance splits and release 1.4" (release3, fin5 and release4) and "Flow and plan checks on bad inputs".

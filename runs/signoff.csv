@@ -1,16 +1,16 @@
 name,figure,value
 arran_ttr,bench_core_cycles_per_sample,3
 arran_ttr,bench_steer_latency_ns,234.662
-arran_ttr,cell_area_um2,1.68034e+06
+arran_ttr,cell_area_um2,1.68132e+06
 arran_ttr,core_area_um2,3.19394e+06
 arran_ttr,die_area_um2,3.35154e+06
 arran_ttr,excepted_endpoints,520
 arran_ttr,exceptions,22
-arran_ttr,hold_slack_ns,-0.031275
+arran_ttr,hold_slack_ns,0.001736
 arran_ttr,max_delays_ns,7
 arran_ttr,period_ns,7.2727
-arran_ttr,power_mw,110.993
-arran_ttr,setup_slack_ns,-0.103585
+arran_ttr,power_mw,110.995
+arran_ttr,setup_slack_ns,0.06249
 arran_ttr,synth_cells,148024
 arran_ttr,timed_endpoints,78313
-arran_ttr,wire_length_um,5.84855e+06
+arran_ttr,wire_length_um,5.84931e+06
