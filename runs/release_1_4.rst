@@ -180,6 +180,14 @@ passed, the Liberty comparison with 0 failures over 10,812 figures.
 
 ``runs/signoff.csv`` is from this run.
 
+The release bars: ``signoff run signoff/arran_ttr.toml --release -j 6
+--out build/signoff_release`` in the same clone and build folder, after
+the run above had written ``runs/signoff.csv`` and beside its own checks
+and views (06:31 to 07:36), ended ``SIGNOFF PASS arran_ttr: 31 passed;
+not applicable: frozen, rebuilt, levels``; its record check compared 17
+figures with ``runs/signoff.csv`` and passed. Its bench note read 46 s of
+runs in all, with our own checks and the views beside it.
+
 Where the finishing round's time goes
 -------------------------------------
 

@@ -43,8 +43,10 @@ through the ECO finishing round (trial fin5's), which were taken by their
 input checksums and not run again. From there it ran GDS, the whole
 `signoff` run (record is not applicable there, since the run writes the
 figures) and our own checks, and built every hand-off view with its check.
-The design has one hardened level, so this flat timing is the sign-off
-timing itself. The release has not been rebuilt from an empty build
+`signoff run --release` on the same build, which applies the release
+bars, also ends SIGNOFF PASS (31 passed, the record check among them). The
+design has one hardened level, so this flat timing is the sign-off timing
+itself. The release has not been rebuilt from an empty build
 folder: from there the flow takes about 6.5 hours to detailed routing, and
 the ECO stage with the finishing round about 2.5 hours more.
 
