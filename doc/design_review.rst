@@ -426,7 +426,11 @@ are in the flow, the plan check and the specification.
        of ``dbba258`` took 1,825 s (30.4 min), that of ``1b6771c`` 1,532 s,
        that of ``30baf9f`` 1,953 s and that of ``20d3016`` 1,553 s; a
        clean-clone rehearsal of ``ef789b0`` passed 6 of 6 in 23.3 min
-       (placement step 1,286 s); placement is about 23 of those
+       (placement step 1,286 s), and one of ``8797ceb`` on an otherwise
+       idle machine passed 6 of 6 in 36.4 min (placement step 2,004 s),
+       with every step slower. Synthesis of the same netlist took 182.9 s
+       of user CPU time there against 138.7 s in the earlier rehearsal, so
+       the machine itself ran slower; placement is about 23 of those
        minutes (global placement 8.9 min of it, detailed placement with its
        improvement passes 6.2 min in a contended run); 20 min is not reached
    * - L7

@@ -132,7 +132,8 @@ target (rows `clock_targets` and `plan_bands`):
   capacitance 2.7 fF and slew 10 ps under their limits;
 - the ECO stage's time (112 minutes for the two rounds on 8 threads, and
   the finishing round 38 minutes more on 14, against about an hour);
-- CI takes about 23 to 26 minutes, against an aim of 20;
+- CI takes about 23 to 26 minutes, against an aim of 20 (36 minutes in
+  the last rehearsal, on a machine that ran every step slower);
 - no release has been built from an empty build folder in one run.
 
 The run records in `runs/` give the cause found for each open item and the
