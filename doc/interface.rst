@@ -7,7 +7,7 @@ document gives every port, register and record field, and the outcome wherever
 two requests can meet on one address or resource. ``NUM_LANES`` is the number
 of correlator lanes (3 to 5) and ``NUM_CHANNELS`` is ``3 * NUM_LANES``. A
 channel is numbered ``lane * 3 + slot``. The examples below use the built
-configuration of four lanes (twelve channels).
+configuration of three lanes (nine channels).
 
 Ports
 -----
@@ -213,6 +213,12 @@ link, since at most two words for one channel can be in flight when its room
 bit falls. The security module is expected to serve every channel that shows
 room, so each channel is supplied at its own rate.
 
+``ks_room[c]`` is low while the link holds the region stopped for a restart.
+Words for a channel sent between the ``CHAN_RESTART`` write and the end of its
+restart are lost, and those taken before the link stops the region are not
+counted in ``KS_DROPPED``. The security module starts the channel's new stream
+once the host has seen ``CHAN_RESTART`` clear.
+
 .. list-table:: Outcome of a keystream word
    :header-rows: 1
 
@@ -242,8 +248,8 @@ and change only on ``core_clk``.
 Register map
 ------------
 
-Registers are 32 bits wide at word-aligned byte addresses. Byte strobes are
-honoured: a byte whose strobe is low keeps its value, and on action and
+Registers are 32 bits wide at word-aligned byte addresses. The low two address
+bits are ignored. Byte strobes are honoured: a byte whose strobe is low keeps its value, and on action and
 write-one registers the bits of that byte do nothing. Reserved bits read zero.
 An access to an address that is not listed completes with ``SLVERR`` and reads
 zero. A write to a read-only register completes with ``OKAY`` and changes
@@ -386,7 +392,8 @@ reset value on ``core_rst_n``.
      - ``TOD_SET_NS``
      - RW
      - 0
-     - nanoseconds loaded by TOD_LOAD
+     - nanoseconds loaded by TOD_LOAD; a value above 999,999,999 loads as
+       999,999,999
    * - 0x068
      - ``TOD_SEC``
      - RO
@@ -495,8 +502,10 @@ to 0x1FFF. Entry *e* of either is read at ``base + 8e`` (bits ``[31:0]``) and
 ``base + 8e + 4`` (bits ``[63:32]``). A read of the low word reads the memory
 and keeps the high word, and a read of the high word returns what the last
 low-word read of the same memory kept, so a low then high read pair is one
-record even if the writer changes the entry between them. Writes to both
-windows complete with ``OKAY`` and change nothing.
+record even if the writer changes the entry between them. ``core_rst_n`` clears
+both kept high words, and a low-word read cut off by ``bus_rst_n`` may still
+have replaced one. Writes to both windows complete with ``OKAY`` and change
+nothing.
 
 Channel processing
 ------------------
@@ -554,10 +563,12 @@ A channel is enabled by ``CHAN_ENABLE``. After a restart or whenever it is
 enabled, it clears its accumulators, waits until its region holds two words,
 loads them as current and next, and then runs from ``CODE_START`` with the
 carrier phase at zero and the previous word's last chip taken as +1. A running
-channel that needs a word from an empty region keeps its current word as both
+channel whose next word has not arrived when its code phase carries out of bit
+31 keeps its current word as both
 current and next, lets its code phase run on, sets its ``CHAN_UNDERRUN`` bit and
 loses its valid bit. A disabled channel holds its NCOs, accumulators and dumps
-and does not dump. A restarting channel dumps zeros. Refilling the next word
+and does not dump. A disable leaves the words in the region, and an enable
+without a restart takes them. A restarting channel dumps zeros. Refilling the next word
 takes about four core cycles, so a sustained code rate of 16 chips per sample
 or more underruns. The nominal rate is 0.25 chip per sample.
 
@@ -595,10 +606,11 @@ channel order.
    48-bit value and saturated to 32 bits.
 4. A channel is accepted when it is enabled, valid and running, and
    ``|residual - CENTRE|`` is at most the gate (``GATE_MAX`` on a RESEED walk,
-   else ``GATE``).
+   else ``GATE``). Gates and ``|residual - CENTRE|`` are unsigned, and
+   ``GATE + GATE_STEP`` does not wrap.
 
 With *n* accepted channels and their residual sum *S*, the mean is
-``(S * R[n]) >>> 16`` with ``R[n] = round(65536 / n)``.
+``(S * R[n]) >>> 16``, saturated to 32 bits, with ``R[n] = round(65536 / n)``.
 
 .. list-table:: Filter update
    :header-rows: 1
@@ -611,11 +623,14 @@ With *n* accepted channels and their residual sum *S*, the mean is
        to 32 bits; ``GATE = GATE_BASE``; holdover ends
    * - fewer
      - holdover: ``CENTRE`` and ``INTEGRATOR`` held; ``STEER = INTEGRATOR``;
-       ``GATE = min(GATE + GATE_STEP, GATE_MAX)``; one holdover record
+       ``GATE = min(GATE + GATE_STEP, GATE_MAX)``, unsigned and without wrap;
+       one holdover record
    * - no strobe for ``3.5 * L`` core cycles since the last walk or reset, where
        ``L`` is the largest of ``EPOCH_LEN`` now and at the last two walks
      - a timer walk: the holdover update without history records, repeated at
-       that interval
+       that interval. A timer walk accepts no channel, so ``STATUS[12:8]`` then
+       reads 0. After ``core_rst_n`` both lengths of the last two walks count
+       as 40,920
 
 The core leaves reset in holdover with ``GATE = GATE_MAX``. The steering word
 takes effect, and ``ts_steer`` pulses, at most 44 core cycles plus 4 ``smp_clk``
@@ -691,7 +706,9 @@ Where requests meet
    * - host write of a rate during an epoch
      - used from the channel's next sample
    * - host write of ``EPOCH_LEN`` during an epoch
-     - carried to the sample domain and applied at the next epoch boundary.
+     - carried to the sample domain and applied at the next epoch boundary,
+       except in the first epoch after ``smp_rst_n``, which takes a new length
+       that arrives before its count reaches it.
        Two writes in one epoch, a longer one and then a shorter one between
        the boundary and its walk, can leave the timer on the shorter length
        for one epoch, which then gives one timer walk.
@@ -732,7 +749,9 @@ synchroniser.
      - reader, lanes, filter (into holdover at ``GATE_MAX``), time scale to
        zero, every register of the map, history and log pointers
      - the AXI slave holds its ready outputs low; the packer drops samples and
-       holds its pointer; the link holds ``ks_ready`` low and restarts every
+       holds its pointer, and keeps its own epoch length, and the core's length
+       (40,920 after the reset) takes effect at the first boundary after it
+       arrives; the link holds ``ks_ready`` low and restarts every
        region once the core is out of reset
    * - ``bus_rst_n``
      - AXI slave, ``irq``

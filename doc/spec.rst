@@ -175,7 +175,9 @@ whether the ring is full. The reader's peak fill goes to ``RING_PEAK``.
 When the ring is full the packer drops the word it cannot store and raises
 RING_OVERFLOW and SMP_LOST, and the core clears all valid bits.
 This happens only when the core stalls, since the reader drains 8 samples in
-24 of the 26.9 core cycles that they take to arrive.
+24 of the 26.9 core cycles that they take to arrive. The core stalls only when
+core_clk, and with it bus_clk, stops while smp_clk runs, and the ring is full
+50 us later.
 
 A reset of either side flushes the ring. The side in reset returns its pointer
 to zero. The other side sees the reset through its synchroniser, stops (the
@@ -324,7 +326,9 @@ bench run prints ``FIGURE steer_latency_ns``, its worst epoch from the smp_clk
 edge of the epoch's last sample to the ``ts_steer`` pulse.
 
 The epoch length register lives in the core domain. It crosses to smp_clk as
-held data with a toggle and takes effect at the next epoch boundary. Writes
+held data with a toggle and takes effect at the next epoch boundary, except
+in the first epoch after smp_rst_n, which takes a new length that arrives
+before its count reaches it. Writes
 are rounded down to a multiple of 8 and clamped to 1,024 to 40,920 samples.
 
 Channel valid bit
