@@ -27,7 +27,14 @@ CTS_INPUTS       = $(STAMPS)/place.done $(FLOW_SETTINGS) constraints/shift.sdc f
                    flow/shift_hold.tcl
 GRT_INPUTS       = $(STAMPS)/cts.done $(FLOW_SETTINGS) flow/route.mk flow/grt_layers.tcl flow/route_check.tcl
 ROUTE_INPUTS     = $(STAMPS)/grt.done $(FLOW_SETTINGS) flow/route.mk
-ECO_INPUTS       = $(STAMPS)/route.done $(FLOW_SETTINGS) flow/route.mk flow/grt_layers.tcl flow/eco.tcl flow/eco_extract.tcl
+# The repair rounds start from the routed layout, which in the functional ECO's variant is the
+# base layout with the patched logic in it (eco.mk)
+ifeq ($(FLOW_VARIANT),eco)
+ROUTED_DONE      = $(STAMPS)/functional.done
+else
+ROUTED_DONE      = $(STAMPS)/route.done
+endif
+ECO_INPUTS       = $(ROUTED_DONE) $(FLOW_SETTINGS) flow/route.mk flow/grt_layers.tcl flow/eco.tcl flow/eco_extract.tcl
 ECO_FINISH_INPUTS = $(STAMPS)/eco.done $(FLOW_SETTINGS) constraints/shift.sdc flow/route.mk flow/grt_layers.tcl \
                    flow/eco.tcl flow/eco_extract.tcl flow/eco_lib.tcl flow/eco_finish.tcl
 ECO_SHIFT_INPUTS = $(STAMPS)/eco.done $(FLOW_SETTINGS) constraints/shift.sdc flow/route.mk flow/grt_layers.tcl \
@@ -56,7 +63,7 @@ GDS_DB           = 5_4_eco_2.odb
 endif
 GDS_INPUTS       = $(STAMPS)/$(GDS_FROM).done $(FLOW_SETTINGS)
 
-.PHONY: all synth floorplan place cts grt route eco eco-finish eco-shift gds bench mutants signoff ci lane-count early check-plan check-chains check-tm2 picture FORCE
+.PHONY: all synth floorplan place cts grt route eco eco-finish eco-shift gds bench mutants signoff signoff-base ci lane-count early check-plan check-chains check-tm2 picture FORCE
 
 all: gds
 
@@ -83,7 +90,7 @@ $(STAMPS)/place.inputs: $(STAMPS)/floorplan.done
 $(STAMPS)/cts.inputs: $(STAMPS)/place.done
 $(STAMPS)/grt.inputs: $(STAMPS)/cts.done
 $(STAMPS)/route.inputs: $(STAMPS)/grt.done
-$(STAMPS)/eco.inputs: $(STAMPS)/route.done
+$(STAMPS)/eco.inputs: $(ROUTED_DONE)
 $(STAMPS)/eco_finish.inputs: $(STAMPS)/eco.done
 $(STAMPS)/eco_shift.inputs: $(STAMPS)/eco.done
 $(STAMPS)/gds.inputs: $(STAMPS)/$(GDS_FROM).done
@@ -211,15 +218,23 @@ $(STAMPS)/gds.done: $(STAMPS)/gds.inputs
 # Hand-off views
 include views.mk
 
+# Functional ECO: patched RTL and its layout
+include eco.mk
+
 # Sign-off runs
-bench:
-	signoff run signoff/arran_ttr.toml --only lock,design,bench --out build/signoff_bench
+bench: eco-src
+	signoff run signoff/arran_ttr_eco.toml --only lock,design,bench --out build/signoff_bench
 
-mutants:
-	signoff run signoff/arran_ttr.toml --only mutants --out build/signoff_mutants -j 8
+mutants: eco-src
+	signoff run signoff/arran_ttr_eco.toml --only mutants --out build/signoff_mutants -j 8
 
-# Every stage to GDS, then the whole sign-off run and the project's own checks on the layout
-signoff: gds
+# Every stage to GDS, then the whole sign-off run and the project's own checks on the layout:
+# the base layout to detailed routing, the functional ECO in it, and the ECO's repair rounds
+signoff: eco-layout
+	FLOW_VARIANT=eco SOURCE_ROOT=$(ECO_SRC) SIGNOFF_CONFIG=signoff/arran_ttr_eco.toml bash scripts/signoff.sh
+
+# The same on the base layout alone, release 1.4, whose RTL lacks the ECO's mends
+signoff-base: gds
 	bash scripts/signoff.sh
 
 # Landing check, the test command of the README

@@ -1,11 +1,12 @@
 # Clock tree insertion delay, skew and clock-path slew, for one mode at one corner
 
-set results build/flow/results/ihp-sg13g2/arran_ttr/base
+set results build/flow/results/ihp-sg13g2/arran_ttr/[expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "base"}]
 set mode [expr {[info exists ::env(TARGET_MODE)] ? $::env(TARGET_MODE) : "func"}]
 set corner [expr {[info exists ::env(TARGET_CORNER)] ? $::env(TARGET_CORNER) : "slow"}]
 set database [expr {[info exists ::env(TARGET_DB)] ? $::env(TARGET_DB) : "$results/6_final.odb"}]
 set func_sdc [expr {[info exists ::env(TARGET_FUNC_SDC)] ? $::env(TARGET_FUNC_SDC) : "$results/6_final.sdc"}]
-set shift_sdc [expr {[info exists ::env(TARGET_SHIFT_SDC)] ? $::env(TARGET_SHIFT_SDC) : "constraints/shift.sdc"}]
+set source_root [expr {[info exists ::env(SOURCE_ROOT)] ? $::env(SOURCE_ROOT) : "."}]
+set shift_sdc [expr {[info exists ::env(TARGET_SHIFT_SDC)] ? $::env(TARGET_SHIFT_SDC) : "$source_root/constraints/shift.sdc"}]
 set spef [expr {[info exists ::env(TARGET_SPEF)] ? $::env(TARGET_SPEF) : "$results/6_final.spef"}]
 set insertion_limit [expr {[info exists ::env(TARGET_INSERTION_NS)] ? $::env(TARGET_INSERTION_NS) : 2.7}]
 set skew_limit [expr {[info exists ::env(TARGET_SKEW_NS)] ? $::env(TARGET_SKEW_NS) : 0.6}]

@@ -1,6 +1,6 @@
 # Hold buffers and delay cells as a share of standard-cell area, by cause
 
-set results build/flow/results/ihp-sg13g2/arran_ttr/base
+set results build/flow/results/ihp-sg13g2/arran_ttr/[expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "base"}]
 set database [expr {[info exists ::env(TARGET_DB)] ? $::env(TARGET_DB) : "$results/6_final.odb"}]
 set sdc [expr {[info exists ::env(TARGET_FUNC_SDC)] ? $::env(TARGET_FUNC_SDC) : "$results/6_final.sdc"}]
 set share_limit [expr {[info exists ::env(TARGET_HOLD_SHARE_PCT)] ? $::env(TARGET_HOLD_SHARE_PCT) : 8.0}]

@@ -1,7 +1,8 @@
 # Die and core outline, aspect ratio and starting utilisation
 
-set database [expr {[info exists ::env(TARGET_DB)] ? $::env(TARGET_DB) : "build/flow/results/ihp-sg13g2/arran_ttr/base/6_final.odb"}]
-set synth_stat [expr {[info exists ::env(TARGET_SYNTH_STAT)] ? $::env(TARGET_SYNTH_STAT) : "build/flow/reports/ihp-sg13g2/arran_ttr/base/synth_stat.txt"}]
+set variant [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "base"}]
+set database [expr {[info exists ::env(TARGET_DB)] ? $::env(TARGET_DB) : "build/flow/results/ihp-sg13g2/arran_ttr/$variant/6_final.odb"}]
+set synth_stat [expr {[info exists ::env(TARGET_SYNTH_STAT)] ? $::env(TARGET_SYNTH_STAT) : "build/flow/reports/ihp-sg13g2/arran_ttr/$variant/synth_stat.txt"}]
 set aspect_target [expr {[info exists ::env(TARGET_ASPECT)] ? $::env(TARGET_ASPECT) : 1.3}]
 set aspect_tolerance [expr {[info exists ::env(TARGET_ASPECT_TOLERANCE)] ? $::env(TARGET_ASPECT_TOLERANCE) : 0.01}]
 set utilisation_target [expr {[info exists ::env(TARGET_UTILISATION_PCT)] ? $::env(TARGET_UTILISATION_PCT) : 54.0}]

@@ -69,13 +69,17 @@ not_run() {
     echo "ci: $name failed, not run: $*"
 }
 
+# The ECO's patched copy of the RTL, bench and constraints, which the bench and mutants test
+start eco_src make eco-src
+finish
+
 # Testbench first and alone. Its figure rtl_simulation_s adds up the runs' CPU time, which
 # grows on a loaded machine, and the runs must stay under 40 s together.
-start bench signoff run signoff/arran_ttr.toml --only lock,design,bench --out build/signoff_ci_bench -j 8
+start bench signoff run signoff/arran_ttr_eco.toml --only lock,design,bench --out build/signoff_ci_bench -j 8
 finish
 
 # Coverage and mutants beside the flow through detailed placement, 6 and 8 threads
-start mutants signoff run signoff/arran_ttr.toml --only coverage,mutants --out build/signoff_ci -j 6
+start mutants signoff run signoff/arran_ttr_eco.toml --only coverage,mutants --out build/signoff_ci -j 6
 start place make place
 finish
 

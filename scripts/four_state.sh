@@ -56,8 +56,9 @@ liberty=(
     --liberty "$srams/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib"
     --liberty "$srams/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib"
 )
-mapfile -t rtl < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
-[ "${#rtl[@]}" -gt 0 ] || fail "design.json lists no RTL"
+source_root=${SOURCE_ROOT:-.}
+mapfile -t rtl < <(python3 -c "import json; print('\n'.join(json.load(open('$source_root/design.json'))['files']))")
+[ "${#rtl[@]}" -gt 0 ] || fail "$source_root/design.json lists no RTL"
 for file in "${models[@]}" "${rtl[@]}" "${liberty[1]}" "${liberty[3]}" "${liberty[5]}"; do
     [ -f "$file" ] || fail "missing $file"
 done
@@ -106,14 +107,14 @@ if [ "$fault" -eq 1 ]; then
         sources+=("$out/rtl/$(basename "$file")")
     done
     sed -i '/if (!bus_rst_n) begin/,/end else begin/{/s_axi_bvalid *<=/d}' "$out/rtl/reg_axi.sv"
-    if cmp -s rtl/reg_axi.sv "$out/rtl/reg_axi.sv"; then
+    if cmp -s "$source_root/rtl/reg_axi.sv" "$out/rtl/reg_axi.sv"; then
         fail "the fault could not be planted in reg_axi.sv"
     fi
     echo "fault: s_axi_bvalid reset removed from $out/rtl/reg_axi.sv"
-    diff rtl/reg_axi.sv "$out/rtl/reg_axi.sv"
+    diff "$source_root/rtl/reg_axi.sv" "$out/rtl/reg_axi.sv"
 fi
-lanes=$(sed -nE 's/.*parameter int NUM_LANES = ([0-9]+).*/\1/p' rtl/arran_ttr.sv | head -1)
-[ -n "$lanes" ] || fail "no NUM_LANES default in rtl/arran_ttr.sv"
+lanes=$(sed -nE 's/.*parameter int NUM_LANES = ([0-9]+).*/\1/p' "$source_root/rtl/arran_ttr.sv" | head -1)
+[ -n "$lanes" ] || fail "no NUM_LANES default in $source_root/rtl/arran_ttr.sv"
 run rtl $((3 * lanes)) 300 "${sources[@]}"
 
 # Gate netlist, with a simulation copy as the scan shift uses

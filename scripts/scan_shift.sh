@@ -20,7 +20,7 @@ case "$fault" in
     ""|rewire|bypass|invert|skip|length) ;;
     *) fail "unknown fault $fault" ;;
 esac
-netlist="${1:-build/flow/results/ihp-sg13g2/arran_ttr/base/6_final.v}"
+netlist="${1:-build/flow/results/ihp-sg13g2/arran_ttr/${FLOW_VARIANT:-base}/6_final.v}"
 window="${SCAN_WINDOW:-256}"
 
 # A flow database is written out as a netlist first

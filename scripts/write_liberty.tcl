@@ -39,7 +39,7 @@ if {![dict exists $corners $corner]} {
     error "write_liberty: corner $corner is none of [dict keys $corners]"
 }
 lassign [dict get $corners $corner] stdcell_corner sram_corner
-set sdc $root/constraints/$mode.sdc
+set sdc $root/[expr {[info exists ::env(SOURCE_ROOT)] ? $::env(SOURCE_ROOT) : "."}]/constraints/$mode.sdc
 set spef $out/arran_ttr_$corner.spef
 set database [file normalize $::env(VIEWS_DB)]
 foreach file [list $database $sdc $spef] {

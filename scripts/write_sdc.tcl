@@ -2,7 +2,8 @@
 
 set database $::env(VIEWS_DB)
 set mode $::env(VIEWS_MODE)
-set source_sdc [expr {[info exists ::env(VIEWS_SDC_SOURCE)] ? $::env(VIEWS_SDC_SOURCE) : "constraints/$mode.sdc"}]
+set source_root [expr {[info exists ::env(SOURCE_ROOT)] ? $::env(SOURCE_ROOT) : "."}]
+set source_sdc [expr {[info exists ::env(VIEWS_SDC_SOURCE)] ? $::env(VIEWS_SDC_SOURCE) : "$source_root/constraints/$mode.sdc"}]
 set target $::env(VIEWS_OUT)/arran_ttr_$mode.sdc
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
