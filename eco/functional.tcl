@@ -11,5 +11,33 @@ set cells_before [::arran_eco_cells]
 source $::env(ARRAN_FLOW)/../eco/apply.tcl
 ::arran_functional_apply $::env(ARRAN_ECO_EDITS)
 
+# A register that synthesis named otherwise keeps its place and wires under its new name, so
+# the signatures taken before the edits follow the rename, and only nets whose pins changed
+# are routed again
+set renamed [dict create {*}$::arran_functional_renamed]
+if {[dict size $renamed] > 0} {
+    set following [dict create]
+    dict for {net pins} $nets_before {
+        set pins_now {}
+        foreach pin $pins {
+            set fields [split $pin /]
+            set inst [join [lrange $fields 0 end-4] /]
+            if {[dict exists $renamed $inst]} {
+                set pin [join [list [dict get $renamed $inst] {*}[lrange $fields end-3 end]] /]
+            }
+            lappend pins_now $pin
+        }
+        dict set following $net [lsort $pins_now]
+    }
+    set nets_before $following
+    dict for {old new} $renamed {
+        if {[dict exists $cells_before $old]} {
+            dict set cells_before $new [dict get $cells_before $old]
+            dict unset cells_before $old
+        }
+    }
+}
+puts "ECO: [dict size $renamed] renamed registers kept in place"
+
 ::arran_eco_legalise $cells_before
 ::arran_eco_route $nets_before $::env(ARRAN_ECO_OUTPUT)
