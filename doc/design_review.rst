@@ -447,3 +447,78 @@ are in the flow, the plan check and the specification.
        clock ports and tied outputs, as in F3 and f5f
      - fixed: F8's routed layout (f8r, ``1b6771c``, whole sign-off run)
        has no unbuffered port
+
+A review of the signed-off block's resets and crossings found four more cases.
+Their fixes are the functional ECO (``eco/reset_crossings.patch``), described in
+the specification (Clocks, crossings and modes; Resets) and the interface
+(Where requests meet; Resets).
+
+.. list-table:: Review of resets and crossings
+   :header-rows: 1
+   :widths: 5 7 30 30 18 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - C1
+     - high
+     - A ring overflow while core_clk is stopped is lost when an even number
+       of words is dropped. The packer flipped its overflow toggle once per
+       dropped word, and flips made while the core's clock was stopped
+       cancelled in pairs, so RING_OVERFLOW and SMP_LOST stayed clear and
+       channels that lost samples stayed valid and steered.
+     - The overflow toggle changes again only after the core has returned
+       the value it took; overflows in between are held and sent after the
+       acknowledge.
+     - bench run ``test=overflow``: stalls that drop an odd and an even
+       number of words
+     - mended in the patched RTL, where the run passes; on the frozen RTL
+       it reads IRQ_STATUS 00 after the 16-word stall; the ECO's layout is
+       not built yet
+   * - C2
+     - high
+     - The same loss for the other events that can change more than once
+       while the receiver's clock is stopped: two epoch ticks in one stall of
+       core_clk cancel, and more than 15 keystream words dropped in one stall
+       wrap the four-bit dropped-word count.
+     - The tick changes again only after the core's acknowledge; a tick that
+       finds the last one unacknowledged is lost and reported as a lost tick
+       (SMP_LOST, valid bits cleared). The link takes no word while 12 drops
+       are uncounted by the core.
+     - bench runs ``test=overflow`` (two epoch ends in one stall) and
+       ``test=keystream`` (24 words dropped in one stall)
+     - mended in the patched RTL, where both runs pass; on the frozen RTL
+       IRQ_STATUS reads 01 after the two epoch ends and KS_DROPPED 16 short;
+       layout not built yet
+   * - C3
+     - high
+     - The AXI ready outputs, ``ks_ready`` and ``ks_room`` fell between clock
+       edges when core_rst_n was asserted, through synchronisers that the
+       raw reset cleared at once. A host that sampled READY high at that edge
+       retired a beat that the slave never took, and its bus hung.
+     - Every reset is asserted, as it is released, through the two-flop
+       synchroniser of its own domain's clock, so every output changes only
+       on its own clock's edge; the readies are plain registers and fall at
+       the fourth bus_clk edge, and a beat taken before then is answered.
+     - sign-off's crossings check with the reset entry narrowed to the reset
+       synchronisers' first stages; bench run ``test=resets_alone``
+     - the crossings check passes on the patched synthesis and fails on
+       the frozen one (9 crossings with no entry); the bench's edge monitor
+       fails on the frozen RTL; layout not built yet
+   * - C4
+     - high
+     - Registers of one domain sampled registers that another domain's raw
+       reset cleared between edges: a bus reset during a write could leave
+       the core with a whole write edge but part of its address, and a core
+       reset during a read could answer with part-cleared data.
+     - The same synchronous assertion: a reset reaches every register at its
+       own clock's edge, and core_clk and bus_clk are timed together, so no
+       register samples another in the middle of its reset.
+     - ``scripts/check_resets.tcl`` (each raw reset reaches only its own
+       synchroniser's first stage) in ``make signoff``; sign-off's crossings
+       check does not trace through a register's asynchronous clear
+     - passes on the patched synthesis, 16 failures on the frozen one;
+       layout not built yet

@@ -9,8 +9,17 @@ and its ``VDD`` and ``VSS`` pins are TopMetal2 straps across the whole core.
 Inside are six SRAM macros and four clock trees. A 380 x 300 um keep-out at the
 south-west corner of the core is left for the security module's key-fuse bank.
 The block is built with three lanes, so it has nine channels and ``ks_room`` is
-nine bits wide (the interface's examples use four lanes). Ports and registers
-are specified in the Arran-TTR interface.
+nine bits wide. Ports and registers are specified in the Arran-TTR
+interface.
+
+The resets described below are those of the functional ECO on release 1.4
+(``eco/reset_crossings.patch``): every reset is asserted, as it is released,
+through its own domain's synchroniser, so every port changes only on its own
+clock's edge. The ECO's layout has not been built yet. In release 1.4's
+layout the AXI ready outputs, ``ks_ready`` and ``ks_room`` still fall at
+once, between clock edges, when ``core_rst_n`` is asserted, and a ring
+overflow, two epoch ticks or more than 15 dropped keystream words while
+core_clk is stopped can go unreported.
 
 Release 1.4 (release run release4, commit ``1d8f302``) passes sign-off:
 setup, hold, slew and capacitance are met in both modes at every corner
@@ -260,11 +269,13 @@ timing at every corner rests on the kit's models.
 Resets
 ------
 
-The four resets are active low, asserted asynchronously and released through a
-two-flop synchroniser of their own clock. Any low pulse on a reset pin is a
-reset and must last at least 100 ns, which is four ``smp_clk`` periods rounded
-up. The other domains learn of a reset through synchronisers of their own
-clocks, so the 100 ns holds only while all four clocks run. The resets may be
+The four resets are active low, and each is asserted and released through a
+two-flop synchroniser of its own clock, so every port changes only on its own
+clock's edge. Any low pulse on a reset pin is a reset and must last at least
+100 ns, which is four ``smp_clk`` periods rounded up. A domain takes its reset
+only on its clock's edges, and the other domains learn of it through
+synchronisers of their own clocks, so the 100 ns holds only while all four
+clocks run. The resets may be
 asserted alone or together and released in any order, so the chip needs no
 sequencer. At power-up it can hold all four low until the clocks are stable and
 then release them.
@@ -278,9 +289,11 @@ then release them.
      - what the ports do
    * - ``core_rst_n``
      - core_clk
-     - The AXI ready outputs stay low. ``ks_ready`` and every ``ks_room`` bit
-       stay low until the link has restarted every region, and samples are
-       dropped. ``ts_tod`` restarts from zero, so ``ts_pps`` is high for the
+     - The AXI ready outputs fall at the fourth ``bus_clk`` edge after the
+       reset pin falls and stay low; a beat taken before then is answered.
+       ``ks_ready`` and every ``ks_room`` bit fall a few ``sec_clk`` edges
+       later and stay low until the link has restarted every region, and
+       samples are dropped. ``ts_tod`` restarts from zero, so ``ts_pps`` is high for the
        first 100 ms unless the host loads the time first.
    * - ``bus_rst_n``
      - bus_clk

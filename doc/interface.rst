@@ -234,6 +234,10 @@ once the host has seen ``CHAN_RESTART`` clear.
    * - any, while ``sec_rst_n`` or ``core_rst_n`` is asserted, or while the
        link restart after a reset runs
      - not accepted, ``ks_ready`` and every ``ks_room`` bit are low
+   * - any, while 12 dropped words are still to be counted by the core (which
+       happens only while ``core_clk`` is stopped)
+     - not accepted, ``ks_ready`` is low until the core has counted them, so
+       ``KS_DROPPED`` counts every dropped word
 
 Time outputs
 ------------
@@ -290,8 +294,8 @@ reset value on ``core_rst_n``.
      - 0
      - ``[0]`` EPOCH, walk done; ``[1]`` DUMP, lanes passed an epoch sample;
        ``[2]`` HOLDOVER_ENTER; ``[3]`` HOLDOVER_EXIT; ``[4]`` RING_OVERFLOW;
-       ``[5]`` UNDERRUN, any channel; ``[6]`` SMP_LOST, samples lost to a
-       reset or overflow
+       ``[5]`` UNDERRUN, any channel; ``[6]`` SMP_LOST, samples or an epoch
+       tick lost to a reset, an overflow or a stopped ``core_clk``
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -719,7 +723,12 @@ Where requests meet
      - see the keystream link table
    * - sample ring full
      - the packer drops each word it cannot store, RING_OVERFLOW and SMP_LOST
-       are raised and every valid bit is cleared
+       are raised and every valid bit is cleared, however many words a stall
+       of ``core_clk`` drops
+   * - epoch tick while the core has not taken the last one (``core_clk``
+       stopped across an epoch end)
+     - the tick is lost, SMP_LOST is raised and every valid bit is cleared;
+       RING_OVERFLOW is raised only if words were dropped too
    * - sample ring empty
      - the reader waits and counts ``WAIT_CYCLES``
    * - epoch strobe while a strobe walk runs
@@ -732,8 +741,10 @@ Where requests meet
 Resets
 ------
 
-Each domain has an active-low reset, asserted asynchronously and released
-through a two-flop synchroniser of its own clock. ``test_mode`` bypasses the
+Each domain has an active-low reset, which enters a two-flop synchroniser of
+its own clock and is asserted and released from there, so every register and
+output of the domain changes only on its own clock's rising edge. Each clock
+must run while its reset is asserted. ``test_mode`` bypasses the
 synchronisers. The minimum length of every reset is 100 ns, four ``smp_clk``
 periods, which lets the slowest domain see it through its own two-flop
 synchroniser.
@@ -755,7 +766,9 @@ synchroniser.
        region once the core is out of reset
    * - ``bus_rst_n``
      - AXI slave, ``irq``
-     - the core runs on; a transfer in progress is abandoned
+     - the core runs on and no core register changes; a transfer in progress
+       is abandoned, and a write that the core took before the reset reached
+       the slave is complete
    * - ``smp_rst_n``
      - capture, packer, sample and epoch counters
      - the reader empties the ring, every valid bit is cleared and SMP_LOST is
@@ -766,9 +779,17 @@ synchroniser.
      - every channel stops fetching and loses its valid bit; each region is
        restarted once the link is out of reset
 
-No port accepts a transfer while the logic behind it is in reset: the AXI
-ready outputs are low while ``bus_rst_n`` or ``core_rst_n`` holds its domain in
-reset, ``ks_ready`` and ``ks_room`` are low while either side of the link is in
-reset or restarting, and samples are dropped while either side of the ring is
-in reset. The first transfer after a reset is accepted once the synchroniser
-has released the domain.
+No port takes a transfer that it does not answer. The AXI ready outputs are
+registers, low while ``bus_rst_n`` holds the slave in reset and while the core
+is in reset. The core enters reset at the second ``core_clk`` rising edge after
+``core_rst_n`` falls, and the ready outputs fall at the fourth ``bus_clk``
+rising edge after it (the fifth where the fall meets the synchroniser's setup
+window), since the slave sees the core's state through two registers of its
+own. A beat taken in between is answered: a write with ``OKAY`` or ``SLVERR``,
+its effect cleared by the core's reset, and a read with ``SLVERR`` unless the
+core answered it first. ``ks_ready`` and ``ks_room`` are registers, low while
+either side of the link is in reset or restarting; after ``core_rst_n`` they
+fall at the third ``sec_clk`` rising edge after the core has entered reset, and
+a word taken before then is dropped with the buffers' contents. Samples are
+dropped while either side of the ring is in reset. The first transfer after a
+reset is accepted once the synchroniser has released the domain.

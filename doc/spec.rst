@@ -414,10 +414,15 @@ false path for hold.
      - nine-bit Gray count
    * - epoch tick and epoch word address
      - smp to core
-     - held data with toggle
-   * - ring overflow and sample loss events
+     - held data with a toggle that changes again only after the core's
+       acknowledge
+   * - ring overflow and lost-tick events
      - smp to core
-     - toggle
+     - toggle that changes again only after the core's acknowledge; events
+       in between are held and sent after it
+   * - acknowledges of the tick, overflow and lost-tick toggles
+     - core to smp
+     - the toggle value that the core has taken
    * - epoch length
      - core to smp
      - held data with toggle
@@ -435,11 +440,24 @@ false path for hold.
      - held data with toggle
    * - dropped-word count
      - sec to core
-     - Gray count
+     - four-bit Gray count
+   * - dropped words counted by the core
+     - core to sec
+     - the same count as the core has synchronised it
    * - reset state of the other side
      - between core, smp and sec, each way
      - one bit through a two-flop synchroniser, changing once on entry and
        once on exit
+
+No event is lost while its receiver's clock is stopped. An event toggle
+changes again only once the receiver has returned the value that it took, so
+two changes can never cancel, and the packer holds an overflow that comes
+meanwhile and sends it after the acknowledge. An epoch tick that finds the
+last one unacknowledged is lost, and the packer reports it as a lost tick,
+which raises SMP_LOST and clears every valid bit. The link takes no keystream
+word while 12 dropped words are uncounted by the core, so the four-bit count
+never runs a whole wrap ahead. With core_clk running, every acknowledge is
+back within about 100 ns, long before the next tick or overflow.
 
 A receiver's edge register is loaded from its synchroniser output when either
 side leaves reset. Edges are ignored while the sending side is in reset, and
@@ -455,14 +473,18 @@ Resets
 ------
 
 Each domain has an active-low reset (``core_rst_n``, ``bus_rst_n``,
-``smp_rst_n``, ``sec_rst_n``), asserted asynchronously and released through a
-two-flop synchroniser of its own clock. What each reset clears, what the other
+``smp_rst_n``, ``sec_rst_n``), asserted and released through a two-flop
+synchroniser of its own clock. The raw reset is the synchroniser's data, so
+every register changes only on its own clock's edge, and no register can take
+a value from another domain's register in the middle of that register's
+reset. Each clock must run while its reset is asserted. What each reset clears, what the other
 domains do meanwhile, and how the ports behave are given in the Arran-TTR
 interface, section Resets. ``test_mode`` bypasses the reset synchronisers.
 
-Every reset has a minimum length of 100 ns. Assertion clears the domain's
-flops at once, so the length is set by the other domains, which learn of the
-reset through two-flop synchronisers of their own clocks. We require each
+Every reset has a minimum length of 100 ns. The domain's own synchroniser
+needs the reset for two of its clock's edges, so the length is set by the
+other domains, which learn of the reset through two-flop synchronisers of
+their own clocks. We require each
 domain to have registered a reset before it ends, so that each domain sees one
 clean interval that overlaps the real one and does not see a reset start after
 it has ended. The slowest clock is smp_clk.

@@ -1,0 +1,147 @@
+The reset and crossing ECO
+==========================
+
+A review of the signed-off block (rows C1 to C4 of the design review) found
+that an event crossing could lose events while its receiver's clock was
+stopped, and that a raw reset reached registers and ports of other domains
+between clock edges. The block is laid out, so the mend is a functional ECO:
+``eco/reset_crossings.patch`` changes the RTL, the bench and the constraints'
+comments in a copy (``make eco-src``), the copy is synthesised with the
+base's settings (``make eco-synth``), and ``make eco-functional`` copies the
+changed logic into the base's routed layout before the base's repair rounds
+run on it as the ``eco`` variant. This record covers the mend and its checks
+on the synthesised netlists and on the base's tree database. The ECO's layout
+has not been built yet.
+
+The mend
+--------
+
+Resets are asserted as they are released, through the two-flop synchroniser
+of the domain's own clock, so no register changes between its clock's edges.
+The AXI readies become plain registers, and the two extra synchronisers that
+gated the readies and the link's outputs with the raw core reset are gone.
+The overflow and lost-tick toggles change again only after the core returns
+the value that it took, and events in between are held; the tick waits for
+its own acknowledge and a tick that finds it missing is reported as lost.
+The link takes no keystream word while 12 dropped words are uncounted by the
+core. The patched synthesis has 12,803 flip-flops against the base's 12,786
+(25 new, 8 removed).
+
+Checks that fail before the mend and pass after it
+--------------------------------------------------
+
+Sign-off's crossings check, with the configuration's reset entry narrowed to
+the four reset synchronisers' first stages, run on each synthesised netlist
+(``signoff run --only crossings`` on ``1_synth.odb``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - netlist
+     - result
+   * - frozen RTL (base synthesis)
+     - FAIL, 9 crossings with no entry: each raw reset to its own
+       synchroniser's second stage (an asynchronous clear), and
+       ``core_rst_n`` to ``u_core_reset_link`` and
+       ``u_reg_axi.u_core_reset``
+   * - patched RTL (eco synthesis)
+     - PASS, 10 of 10 items, 87 s
+
+The check does not trace through a register's asynchronous clear, so it does
+not see C4's paths (a core register sampling a bus register that the bus
+reset clears). ``scripts/check_resets.tcl`` stands for that: each raw reset
+may reach only the data input of its own domain's first synchroniser stage.
+On the base synthesis it reports 16 failures (for example ``core_rst_n
+reaches u_reg_axi.u_core_reset.stage1$_DFF_PN0_/RESET_B``); on the patched
+synthesis it passes. It runs in ``make signoff``, and a planted fault (the raw
+core reset on ``u_reg_axi.awready_held``'s clear) is listed under
+``[[fault]]``.
+
+The bench's new checks, in existing runs (12 runs, the limit):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - run
+     - check
+     - on the frozen RTL
+   * - overflow
+     - stalls of core_clk and bus_clk that drop 15 and 16 words: RING_OVERFLOW
+       and SMP_LOST set, CHAN_VALID 0; a 28 us stall over two epoch ends at
+       EPOCH_LEN 1,024: SMP_LOST, no RING_OVERFLOW, CHAN_VALID 0
+     - ``R1: overflow while core_clk is stopped: IRQ_STATUS 00 after a stall
+       that dropped 16 words (RING_PEAK 256)``; with the R1 stalls left out,
+       ``IRQ_STATUS 01 after a stall over two epoch ends``
+   * - keystream
+     - 24 words for a disabled channel during a 3 us stall, all counted
+     - ``register 028 reads 00000166, expected 00000176``
+   * - resets_alone, resets_min, epoch_resets
+     - every AXI ready and valid, ``ks_ready`` and ``ks_room`` change only at
+       their clock's rising edge; 16 core resets 3 or 10 ns after a bus_clk
+       edge during a write or read, every beat taken answered
+     - ``AXI ready or valid output changed 1.000 ns after a bus_clk edge``,
+       ``ks_ready ... changed 15.431 ns after a sec_clk edge``
+
+All twelve runs pass on the patched RTL (``signoff run --only bench``: 18 of
+18 items, ``rtl_simulation_s`` 34.3 s with 4 jobs, 39.1 s beside a 14-thread
+routing run; the frozen bench read 36.6 s). The "no transfer in reset" checks
+now allow a port four edges of its own clock to close, since the readies fall
+at the fourth ``bus_clk`` edge. Two faults of the bench showed on the way:
+the time-scale check looped without advancing time when the first judged
+cycles were not yet in reset (it now counts such a cycle), and Verilator
+5.046 folded a counter read after nested loops that hold a ``fork ...
+join_none`` to its value before the loops (the task now keeps a queue).
+
+Mutants on the patched RTL (``signoff run --only coverage,mutants``): 29 of
+30 caught, 17 of 20 in control, coverage passes; no survivor is in the new
+logic, but only two of the sampled mutants touched it (the lost-tick toggle
+and the overflow clear of the valid bits, both caught by ``test=overflow``).
+
+The engine on the base's tree database
+--------------------------------------
+
+``eco/cones.py`` compares the patched synthesis with a netlist written from a
+layout database at 27,960 sinks (register data and clear pins, clock gate
+inputs, macro inputs, output ports), by 2,048 random vectors and, where a
+cone has at most 16 inputs, every input pattern; a sink whose cone reads other
+boundary signals counts as changed too. On ``4_cts.odb``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - step
+     - result
+   * - comparison (44 s)
+     - 183 sinks differ; 25 new, 8 removed and 46 renamed registers
+   * - edits (``eco/apply.tcl``, 10 s)
+     - 436 cells added (8 ties), 244 removed (236 swept), 208 pins
+       reconnected; 25 registers clocked from the nearest leaf of their
+       tree and stitched into the chains, 13 flops moved between chains;
+       chains of 1,600 to 1,602 flops
+   * - legalisation (5 s)
+     - new cells moved 4.4 um on average; no cell that was there before
+       moved
+   * - nets that the routing would take again
+     - 1,047
+   * - re-comparison (``--expect-none``)
+     - no sink differs
+   * - planted faults
+     - a data pin left unconnected: reported (exit 1); an output port left
+       unconnected: the edits stop on the register that still drives it
+
+Not run yet: the stage on the routed base (``5_3_fillcell.odb``), its
+routing, the repair rounds, GDS and the ECO's sign-off run. The base was
+rebuilt from an empty build folder in this session up to detailed routing
+(synthesis, floorplan and placement about 25 minutes, clock tree and global
+route about 55, detailed routing since then).
+
+Weaknesses: a change behind a rare condition in a cone of more than 16 inputs
+that reads the same signals as before could be missed by the comparison (sign-
+off's equivalence check would still see it); about 28 unchanged sinks are
+rebuilt because synthesis took their inputs from other copies of a register;
+the scan order changes, so the ECO's scan description comes from its own
+database; the bench checks no walk that spans several epochs after a lost
+tick, since a sample reset follows that stall.

@@ -26,6 +26,26 @@ macro columns. `runs/arran_ttr_f8f_routed.png` is release 1.3's layout,
 
 ## Targets and measured results
 
+The block now carries a functional ECO that is not yet laid out. It mends
+the resets and the event crossings (design review rows C1 to C4, record
+"The reset and crossing ECO"): every reset is asserted, as it is released,
+through its own domain's synchroniser, the AXI readies are registers, and no
+overflow, epoch tick or dropped keystream word is lost while core_clk is
+stopped. The frozen RTL, constraints and flow stay as release 1.4 built them;
+the change is `eco/reset_crossings.patch`, applied to a copy under
+`build/eco/src` (`make eco-src`), and the ECO's sign-off configuration is
+`signoff/arran_ttr_eco.toml` (the same locked limits, a `[frozen]` table
+holding the base's outline, pins and ports, and the reset crossing entry
+narrowed to the reset synchronisers' first stages). On the patched RTL the
+bench passes (12 runs, `rtl_simulation_s` 34.3 s) and so do the mutants and
+coverage; sign-off's crossings check passes on the patched synthesis and
+fails on the frozen one. `make signoff` now builds the base to detailed
+routing, copies the patched logic into it (`make eco-functional`), runs the
+base's repair rounds and GDS on that layout as the `eco` variant, and signs
+off the ECO's configuration. That run has not been made, so the ECO is not
+signed off, and the figures below are release 1.4's, whose RTL lacks the
+mends. `make signoff-base` is release 1.4's sign-off run.
+
 Release 1.4, the latest release, passes `signoff`: its release run ends
 `SIGNOFF PASS arran_ttr: 30 passed; not applicable: frozen, rebuilt,
 levels, record`. Three of the specification's targets that `signoff` does
@@ -123,6 +143,11 @@ report and the integration notes. The RTL is frozen at `cbbf5ed` (see the
 What is open, each with its figure in `signoff/pending` where it is a
 target (rows `clock_targets` and `plan_bands`):
 
+- the ECO's layout and its sign-off run: the changed logic has been copied
+  into the base's clock-tree database and compared (no difference left), but
+  not yet into the routed layout, and the repair rounds, GDS and `signoff`
+  have not run on it;
+
 - every tree's insertion delay, core_clk's skew, and sec_clk's skew since
   the ECO stage's clock leaf split (0.721 ns) at the slow corner; three
   attempts have missed them;
@@ -149,8 +174,9 @@ whether the design is signed off. The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the testbench alone first (`signoff run --only lock,design,bench`),
-then coverage and the mutants (`signoff run --only coverage,mutants`) beside
+It makes the ECO's patched copy, runs the testbench on it alone
+(`signoff run signoff/arran_ttr_eco.toml --only lock,design,bench`), then
+coverage and the mutants on it (`--only coverage,mutants`) beside
 the flow through detailed placement, and then, side by side, the placed design
 against the floorplan, the unit bands and the scan plan
 (`scripts/check_plan.tcl`), the TopMetal2 spacing rule on its grid
@@ -170,7 +196,9 @@ constraint, an illegal macro or an unconnected supply. Each step's log is in
 | `make views` | hand-off views from the final database into `build/views`: GDS, netlists with the scan description, SDC per mode, SPEF and Liberty per corner, LEF abstract, and the hold-buffer report, each with its check; `make views-faults` plants a fault for each check |
 | `make picture` | the placed and routed layout pictures |
 | `make lane-count` | trial synthesis at three, four and five lanes |
-| `make signoff` | every stage to GDS, then `scripts/signoff.sh`: the whole `signoff` run, and our own checks on the final layout |
+| `make signoff` | every stage to GDS with the functional ECO (`make eco-layout`), then `scripts/signoff.sh`: the whole `signoff` run on `signoff/arran_ttr_eco.toml`, and our own checks on the ECO's final layout |
+| `make signoff-base` | the same for release 1.4's base layout without the ECO (`signoff/arran_ttr.toml`) |
+| `make eco-src`, `eco-synth`, `eco-functional`, `eco-layout` | the functional ECO: the patched copy, its synthesis, the changed logic copied into the routed base layout and routed (`eco/cones.py`, `eco/apply.tcl`, `eco/functional.tcl`), and the repair rounds and GDS on it as the `eco` variant |
 | `make eco-finish` | the ECO finishing round on the two rounds' result: a buffer or a larger size for each slew miss, a buffer taking the farther loads (or, at the history macro's west end, the nearer ones) with their antenna diodes for each capacitance miss, setup by sizing, and a delay cell at each hold endpoint under 0.03 ns in `func` and `shift` where func setup has room; `make gds` and `make signoff` take its result, or the two rounds' with `ECO_FINISH=0` |
 | `make gds ECO=0`, `make signoff ECO=0` | the same from the routed layout without the ECO stage (`5_3_fillcell.odb` to GDS), for a release while the ECO stage's detailed routing does not end |
 | `make eco-shift`, `make signoff ECO_SHIFT=1` | the ECO stage's hold round in `shift` on its func rounds' result, and a sign-off run that takes it to GDS; off by default, since its electrical repair does not see func timing (trial sh1) |
@@ -182,7 +210,9 @@ SDC limits it, hold buffers by cause, outline and starting utilisation), the
 TopMetal2 spacing check, the plan check on the final database,
 `scripts/scan_shift.sh` (every chain traced and shifted in Icarus) and
 `scripts/four_state.sh` (no control output unknown after reset, on the RTL and
-the final netlist), and `make views` (the hand-off views, each checked, with
+the final netlist), `scripts/check_resets.tcl` (each raw reset reaches only
+its own reset synchroniser's first stage, which release 1.4's netlist fails),
+and `make views` (the hand-off views, each checked, with
 the hold-buffer report). It ends with a line `signoff: N passed, N failed`, and a
 miss stands in `signoff/pending` under a key without a colon.
 
@@ -192,7 +222,8 @@ Build results go to `build/`, which is never committed.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL, one module per file, as release 1.4 froze it |
+| `eco/` | the functional ECO: its patch to the RTL, bench and constraints, and the scripts that copy the changed logic into the routed layout |
 | `tb/`, `model/` | self-checking testbench and its reference model, the scan shift and four-state benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration (`config.mk`, and `route.mk` over it for the route stage) and our hook scripts |
