@@ -8,6 +8,9 @@ misreading of the specification show up as a disagreement that someone has to
 resolve. The testbench builds with Verilator (``--binary --timing``) and runs
 once for each entry of ``bench.plusargs`` in ``design.json``. A run ends with
 ``BENCH PASS`` or with ``BENCH FAIL`` followed by the name of the failed check.
+The bench described here is the functional ECO's, which
+``eco/reset_crossings.patch`` makes from ``tb/arran_ttr_tb.sv``; the file as
+committed is release 1.4's bench.
 
 How the testbench works
 -----------------------
@@ -67,7 +70,10 @@ Two further checks run in the background. The time scale is checked in every
 steering word, wrap its nanoseconds at 10\ :sup:`9` and agree with
 ``ts_pps``. Each ``ts_steer`` pulse must belong to a walk, and the new
 steering word takes effect from that pulse. The ready outputs of the AXI slave
-and of the keystream link are checked against the resets. After every reset,
+and of the keystream link are checked against the resets: each must be low
+from the fifth edge of its own clock after a reset is asserted, and in the
+reset runs every AXI ready and valid, ``ks_ready`` and ``ks_room`` must
+change only at a rising edge of its own clock. After every reset,
 ``ks_ready`` must not rise more than 300 ns before ``STATUS`` shows the link
 restart done, since the link accepts nothing while it restarts.
 
@@ -119,7 +125,9 @@ runs many times and the twelve together must stay within 40 s.
        first cycle after the reset ends, what each reset clears, ready outputs
        low during reset, two ``core_rst_n`` pulses on successive epochs, and
        ``bus_rst_n`` in each of the first seven bus cycles of a read and of a
-       write with no response to the abandoned transfer afterwards
+       write with no response to the abandoned transfer afterwards, and 16
+       ``core_rst_n`` pulses 3 or 10 ns after a bus edge during a write or a
+       read, every beat taken answered
      - R5, second review case 4
    * - ``resets_min`` (seeds 1 and 2)
      - every reset together for 100 ns from a random channel set, noise and
@@ -137,7 +145,8 @@ runs many times and the twelve together must stay within 40 s.
        chip checked, words for a disabled channel and
        for absent channels accepted and counted, ``ks_room`` falling at 77
        words, a word for a full region held with ``ks_ready`` low, a starved
-       channel underrunning and losing its valid bit
+       channel underrunning and losing its valid bit, 24 words for a disabled
+       channel during a 3 us stop of ``core_clk``, every one counted
      - R2, R4, second review case 1
    * - ``restart``
      - host restarts of every channel mid-epoch, one slot of every lane at a
@@ -150,7 +159,10 @@ runs many times and the twelve together must stay within 40 s.
      - R4, second review case 5
    * - ``overflow``
      - ``core_clk`` stopped until the sample ring overflows, ``RING_OVERFLOW``,
-       ``SMP_LOST``, valid bits cleared, ``RING_PEAK``, recovery
+       ``SMP_LOST``, valid bits cleared, ``RING_PEAK``, recovery; stalls that
+       drop an odd and an even number of words (15 and 16), each with both
+       bits set and no valid bit, and a stall over two epoch ends that the
+       ring holds, with ``SMP_LOST`` and no ``RING_OVERFLOW``
      - R8
    * - ``holdover``
      - epoch strobes 20 to 70 ns into a timer walk, which cancel it with no
