@@ -132,11 +132,23 @@ boundary signals counts as changed too. On ``4_cts.odb``:
      - a data pin left unconnected: reported (exit 1); an output port left
        unconnected: the edits stop on the register that still drives it
 
-Not run yet: the stage on the routed base (``5_3_fillcell.odb``), its
-routing, the repair rounds, GDS and the ECO's sign-off run. The base was
-rebuilt from an empty build folder in this session up to detailed routing
-(synthesis, floorplan and placement about 25 minutes, clock tree and global
-route about 55, detailed routing since then).
+The base was rebuilt from an empty build folder with the landed scripts, at
+the thread counts of run F8's stages: floorplan 1.6 min, global placement
+9.3 min, detailed placement 4.6 min, clock tree 13.5 min (12 threads), global
+route and its repair 26.7 min (12 threads), detailed routing with two antenna
+rounds 4 h 3 min (14 threads), ending with no marker and no antenna
+violation. Whether that layout equals F8's was not checked, since F8's
+database was not at hand.
+
+``make eco-functional NUM_CORES=14`` then ran on that routed layout (run
+eco1). The comparison found the same 183 sinks, and the edits added 436
+cells and removed 254 (among them 10 antenna diodes left on dead nets), with
+the chains at 1,600 to 1,602 flops; legalisation changed no wire length to
+speak of (delta HPWL 0%). Detailed routing of the 1,047 changed nets left
+5,644, 1,560, 1,581, 542 and 466 markers after passes 0 to 4, about two
+minutes a pass, and was stopped in pass 5 at the end of the session, so the stage has
+no result yet. Not run yet: the stage to its end, the repair rounds, GDS and
+the ECO's sign-off run on the patched layout.
 
 Weaknesses: a change behind a rare condition in a cone of more than 16 inputs
 that reads the same signals as before could be missed by the comparison (sign-

@@ -688,6 +688,20 @@ any timing repair and is not comparable.
        in the tree database, 1,047 nets to route again; crossings check with
        the narrowed reset entry passes on the patched synthesis and fails
        on the base's (9 unlisted)
+   * - eco1
+     - the landed ``eco.mk`` and engine, ``make eco-functional
+       NUM_CORES=14`` on the rebuilt base's routed layout (its detailed
+       routing 4 h 3 min on 14 threads, no marker, no antenna violation)
+     - 3
+     - functional edits and detailed routing of 1,047 nets, stopped in
+       pass 5 at the end of the session
+     - not run
+     - not run
+     - not run
+     - not run
+     - 5,644, 1,560, 1,581, 542, 466 markers after passes 0 to 4
+     - 436 cells added, 254 removed; 183 sinks changed, as on the tree
+       database
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
@@ -696,4 +710,4 @@ trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
 "Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
 and F3B), "Run F4: bands sized from the units, and the clock tree" (F4a to
 F4d), "Run F5: the banded floorplan's global route" (f5a to f5k), "Run F6:
-placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1, release1, e4, sh1 and e5), "Release 1.2 and the ECO finishing round" (release2, fin1 to fin4 and f8f), "Release 1.3, the capacitance splits and release 1.4" (release3, fin5 and release4), "The reset and crossing ECO" (eco0) and "Flow and plan checks on bad inputs".
+placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1, release1, e4, sh1 and e5), "Release 1.2 and the ECO finishing round" (release2, fin1 to fin4 and f8f), "Release 1.3, the capacitance splits and release 1.4" (release3, fin5 and release4), "The reset and crossing ECO" (eco0 and eco1) and "Flow and plan checks on bad inputs".

@@ -144,9 +144,10 @@ What is open, each with its figure in `signoff/pending` where it is a
 target (rows `clock_targets` and `plan_bands`):
 
 - the ECO's layout and its sign-off run: the changed logic has been copied
-  into the base's clock-tree database and compared (no difference left), but
-  not yet into the routed layout, and the repair rounds, GDS and `signoff`
-  have not run on it;
+  into the base's clock-tree database and compared (no difference left), and
+  into the routed base layout (run eco1), whose routing of the 1,047 changed
+  nets was stopped at 466 markers after its fifth pass; the repair rounds,
+  GDS and `signoff` have not run on it;
 
 - every tree's insertion delay, core_clk's skew, and sec_clk's skew since
   the ECO stage's clock leaf split (0.721 ns) at the slow corner; three
