@@ -40,4 +40,8 @@ if {[dict size $renamed] > 0} {
 puts "ECO: [dict size $renamed] renamed registers kept in place"
 
 ::arran_eco_legalise $cells_before
+
+# The edits connect existing nets to cells far from their old wires, so every changed net is
+# made again and routed whole (flow/eco_lib.tcl, ::arran_eco_remake_nets)
+set ::arran_eco_remake_nets 1
 ::arran_eco_route $nets_before $::env(ARRAN_ECO_OUTPUT)

@@ -148,11 +148,16 @@ proc ::arran_eco_route_pass {stem} {
             lappend unrouted_before [$net getName]
         }
     }
+    set names [lmap net $nets {$net getName}]
     global_route -start_incremental
     foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
+        }
+        if {$::arran_eco_remake_nets} {
+            ::arran_eco_remake $net
+            continue
         }
         set iterm [lindex [$net getITerms] 0]
         $iterm disconnect
@@ -165,7 +170,7 @@ proc ::arran_eco_route_pass {stem} {
             error "ECO: net [$net getName] has no wire and no route guides"
         }
     }
-    puts "ECO: $markers markers after the last pass; [join [lmap net $nets {$net getName}] {, }] routed again"
+    puts "ECO: $markers markers after the last pass; [join $names {, }] routed again"
     lassign [::arran_eco_detailed_route ${stem}_again] markers text
     if {$markers > 0} {
         error "ECO: detailed routing left $markers markers ($::env(REPORTS_DIR)/${stem}_again.rpt)"
@@ -178,6 +183,38 @@ proc ::arran_eco_route_pass {stem} {
 # a pin off and putting it back. Opened earlier, it holds dirty every net that an edit tried and
 # undid, and -end_incremental deletes their wires too. Nets made by the edits are made again
 # inside the session, which does not route them otherwise.
+#
+# A net marked by a pin taken off and put back is not routed again either: it keeps its old
+# guides, which do not reach a pin that the edits added. The repair rounds add pins beside the
+# old ones, and detailed routing reaches them outside the guides. The functional ECO connects
+# existing nets to cells across the die: on the routed base (run eco2) the session routed only
+# the 436 nets made by the edits, and 17 existing nets, whose new pins lay across a macro from
+# their guides, were drawn over the macros on Metal4 and stayed shorted to the macros' supply
+# pins (457 markers after 16 passes, 895 after routing them again). With ::arran_eco_remake_nets
+# set, every changed net and every net routed again is made again, so that all are routed.
+if {![info exists ::arran_eco_remake_nets]} {
+    set ::arran_eco_remake_nets 0
+}
+proc ::arran_eco_remake {net} {
+    if {[$net getNonDefaultRule] ne "NULL" || [$net isDoNotTouch]} {
+        error "ECO: net [$net getName] has a routing rule or is not to be touched and cannot be made again"
+    }
+    set block [ord::get_db_block]
+    set name [$net getName]
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    set type [$net getSigType]
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    foreach bterm $bterms {
+        $bterm connect $net
+    }
+    return $net
+}
 proc ::arran_eco_route {nets_before output} {
     set block [ord::get_db_block]
     set nets_after [::arran_eco_nets]
@@ -209,24 +246,14 @@ proc ::arran_eco_route {nets_before output} {
         }
         set name [$net getName]
         set iterms [$net getITerms]
-        if {[dict exists $nets_before $name]} {
+        if {[dict exists $nets_before $name] && !$::arran_eco_remake_nets} {
             foreach iterm [lrange $iterms 0 0] {
                 $iterm disconnect
                 $iterm connect $net
             }
             continue
         }
-        set bterms [$net getBTerms]
-        set type [$net getSigType]
-        odb::dbNet_destroy $net
-        set net [odb::dbNet_create $block $name]
-        $net setSigType $type
-        foreach iterm $iterms {
-            $iterm connect $net
-        }
-        foreach bterm $bterms {
-            $bterm connect $net
-        }
+        ::arran_eco_remake $net
     }
     global_route -end_incremental -resistance_aware
     set changed [lmap name [array names is_changed] {$block findNet $name}]
