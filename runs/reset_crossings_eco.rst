@@ -146,9 +146,67 @@ cells and removed 254 (among them 10 antenna diodes left on dead nets), with
 the chains at 1,600 to 1,602 flops; legalisation changed no wire length to
 speak of (delta HPWL 0%). Detailed routing of the 1,047 changed nets left
 5,644, 1,560, 1,581, 542 and 466 markers after passes 0 to 4, about two
-minutes a pass, and was stopped in pass 5 at the end of the session, so the stage has
-no result yet. Not run yet: the stage to its end, the repair rounds, GDS and
-the ECO's sign-off run on the patched layout.
+minutes a pass, and was stopped in pass 5 at the end of the session.
+
+Routing the changed nets on the routed base
+-------------------------------------------
+
+Run eco2 repeated eco1 at ``3beddd1`` on the same build (14 threads) and
+gave the same markers pass for pass, down to 457 after pass 16. All of them
+lay over a macro: 184 over lane 0's keystream buffer, 158 over the sample
+ring and 85 over the holdover log in the report written after pass 16,
+nearly all shorts between a signal wire
+on Metal4 and the macro's Metal4 supply pins, on 17 nets. Routing those 17
+nets again (the stage's last try) made it worse, 895 markers after its
+sixteen passes, and the run was stopped.
+
+Probes on the same edits, each a copy of the stage up to its global route,
+found the cause:
+
+- the 17 nets are existing nets to which the edits added a pin on the far
+  side of a macro (for example a new NAND above lane 0's buffer, whose other
+  pins are 270 um below it);
+- the stage marks an existing changed net by taking one pin off and putting
+  it back inside the incremental global route. That route re-routed only
+  the 436 nets made by the edits (``rerouting 436 nets``); the 611 existing
+  ones kept their old guides, which do not reach the added pins, so detailed
+  routing went straight across the macro;
+- a routing adjustment or a Metal4 obstruction over the macros changed
+  nothing in that route, since those nets were not routed at all;
+- making every changed net again, as the stage already did for new nets,
+  had the route take all 1,047 (``rerouting 1047 nets``, 1,314 routed with
+  the unchanged nets it moved), and their guides reach every pin.
+
+The base was routed by a full global route, which drew no Metal4 wire
+across any macro (a count over the base's 42,632 Metal4 segments found
+none). The repair rounds keep their old marking: their edits add pins beside
+the old ones, and release 1.4's rounds ended with no marker.
+
+Run eco3 (``fa2c3cd``: the stage makes every changed net again, 14
+threads) routed the 1,047 changed nets and 267 unchanged nets that the
+global route moved. Detailed routing left 10,582, 2,690, 2,512, 1,330,
+1,214, 1,159, 1,027, 1,025, 991, 987, 915 and 876 markers after passes 0 to
+11, with nothing left over the macros' middles: the markers in the report written after pass 6 lie at
+the ring's east end (x 700 to 750 um, 628 of the report's 1,027) and the
+history macro's west end (x 1,200 to 1,300 um, 378), where vertical wires go round the macro
+rows, the channels that were already the fullest in the base's routing.
+The passes took 7 to 9 minutes on about two busy threads, since the markers
+sit in few places. The run was stopped in pass 12 at the end of the session,
+so the stage still has no result.
+
+A trial (side1, not routed) placed each new cell at whichever of its mean
+and the points it connects to gives the shortest wire once a vertical wire
+has to go round a macro: it moved 317 of the 436 cells off their mean, cut
+the half-perimeter wire of the 908 nets with a new cell from 108.3 to
+97.0 mm, and left 31 of them with pins above and below the same macro (32
+before). Since the nets that need a detour stay, it is not taken into the
+stage; it is kept out of the repository.
+
+Not run yet: the stage to its end, the repair rounds, GDS and the ECO's
+sign-off run on the patched layout. What could shorten the stage: routing
+with the unchanged nets held (the global route moved 267 of them through
+the same two channels), or new cells for the links that cross a macro row
+placed at the row's end.
 
 Weaknesses: a change behind a rare condition in a cone of more than 16 inputs
 that reads the same signals as before could be missed by the comparison (sign-

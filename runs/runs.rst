@@ -702,6 +702,33 @@ any timing repair and is not comparable.
      - 5,644, 1,560, 1,581, 542, 466 markers after passes 0 to 4
      - 436 cells added, 254 removed; 183 sinks changed, as on the tree
        database
+   * - eco2
+     - eco1 again at ``3beddd1``, ``make eco-functional NUM_CORES=14``
+     - 3
+     - functional edits and detailed routing of 1,047 nets, 16 passes and
+       the stage's last try on the 17 nets left; stopped
+     - not run
+     - not run
+     - not run
+     - not run
+     - 457 after pass 16, all over macros (Metal4 shorts to their supply
+       pins); 895 after routing the 17 nets again
+     - cause: the incremental global route re-routed only the 436 nets the
+       edits made; existing nets kept guides that miss their added pins
+   * - eco3
+     - ``fa2c3cd``: every changed net made again before the global route,
+       ``make eco-functional NUM_CORES=14``
+     - 3
+     - functional edits, global route of 1,047 changed and 267 moved nets,
+       detailed routing stopped in pass 12 at the end of the session
+     - not run
+     - not run
+     - not run
+     - not run
+     - 10,582, 2,690, 2,512, 1,330, 1,214, 1,159, 1,027, 1,025, 991, 987,
+       915, 876 after passes 0 to 11
+     - markers at the ring's east end and the history macro's west end,
+       none over a macro's middle; 7 to 9 minutes a pass
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
@@ -710,4 +737,4 @@ trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
 "Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
 and F3B), "Run F4: bands sized from the units, and the clock tree" (F4a to
 F4d), "Run F5: the banded floorplan's global route" (f5a to f5k), "Run F6:
-placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1, release1, e4, sh1 and e5), "Release 1.2 and the ECO finishing round" (release2, fin1 to fin4 and f8f), "Release 1.3, the capacitance splits and release 1.4" (release3, fin5 and release4), "The reset and crossing ECO" (eco0 and eco1) and "Flow and plan checks on bad inputs".
+placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1, release1, e4, sh1 and e5), "Release 1.2 and the ECO finishing round" (release2, fin1 to fin4 and f8f), "Release 1.3, the capacitance splits and release 1.4" (release3, fin5 and release4), "The reset and crossing ECO" (eco0 to eco3 and the trial side1) and "Flow and plan checks on bad inputs".

@@ -145,9 +145,12 @@ target (rows `clock_targets` and `plan_bands`):
 
 - the ECO's layout and its sign-off run: the changed logic has been copied
   into the base's clock-tree database and compared (no difference left), and
-  into the routed base layout (run eco1), whose routing of the 1,047 changed
-  nets was stopped at 466 markers after its fifth pass; the repair rounds,
-  GDS and `signoff` have not run on it;
+  into the routed base layout (runs eco1 to eco3). The stage now makes every
+  changed net again, so that the global route reaches the pins the edits
+  added (eco2 stalled at 457 markers over the macros without it); eco3's
+  detailed routing was at 876 markers after pass 11, in the two channels
+  round the ring's east end and the history macro's west end, when the
+  session ended. The repair rounds, GDS and `signoff` have not run on it;
 
 - every tree's insertion delay, core_clk's skew, and sec_clk's skew since
   the ECO stage's clock leaf split (0.721 ns) at the slow corner; three
