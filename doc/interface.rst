@@ -785,8 +785,10 @@ is in reset. The core enters reset at the second ``core_clk`` rising edge after
 ``core_rst_n`` falls, and the ready outputs fall at the fourth ``bus_clk``
 rising edge after it (the fifth where the fall meets the synchroniser's setup
 window), since the slave sees the core's state through two registers of its
-own. A beat taken in between is answered: a write with ``OKAY`` or ``SLVERR``,
-its effect cleared by the core's reset, and a read with ``SLVERR`` unless the
+own. A write whose address and data beats are both taken in between is
+answered with ``OKAY`` or ``SLVERR`` and has no effect. A write with one beat
+taken in between takes effect once its other beat is taken after the core has
+left reset. A read taken in between is answered with ``SLVERR`` unless the
 core answered it first. ``ks_ready`` and ``ks_room`` are registers, low while
 either side of the link is in reset or restarting; after ``core_rst_n`` they
 fall at the third ``sec_clk`` rising edge after the core has entered reset, and
