@@ -22,7 +22,10 @@ ECO_ORFS_ROUTE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CU
 .PHONY: eco-src eco-synth eco-functional eco-layout
 
 INPUTS_eco_src        = $(ECO_PATCH) $(ECO_COPIED) scripts/eco_design.py
-INPUTS_eco_synth      = $(ECO_STAMPS)/eco_src.done $(FLOW_SETTINGS)
+# Synthesis reads only the copy's RTL and constraints, so a change to the patch's bench alone
+# leaves it and the layout in place
+ECO_SRC_RTL           = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['files']))")
+INPUTS_eco_synth      = $(ECO_SRC_RTL) $(ECO_SRC)/constraints/func.sdc $(FLOW_SETTINGS)
 INPUTS_functional     = $(ECO_STAMPS)/eco_synth.done $(BASE_ROUTED) $(FLOW_SETTINGS) flow/route.mk flow/grt_layers.tcl \
                         flow/eco_lib.tcl eco/cones.py eco/apply.tcl eco/functional.tcl eco/netlist.tcl
 

@@ -37,6 +37,40 @@ proc ::arran_functional_distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# Wire length between two points when vertical wires cannot cross a macro: the macros' Metal4
+# is their supply pins, so a net with pins above and below a macro goes round its nearer end
+proc ::arran_functional_detour {a b} {
+    lassign $a ax ay
+    lassign $b bx by
+    set length [expr {abs($ax - $bx) + abs($ay - $by)}]
+    foreach box $::arran_functional_macros {
+        lassign $box x_min y_min x_max y_max
+        if {min($ay, $by) < $y_min && max($ay, $by) > $y_max && min($ax, $bx) < $x_max && max($ax, $bx) > $x_min} {
+            set west [expr {max($ax, $bx) - $x_min}]
+            set east [expr {$x_max - min($ax, $bx)}]
+            incr length [expr {2 * max(0, min($west, $east))}]
+        }
+    }
+    return $length
+}
+
+# Nearest row position to a point: lower left corner and orientation
+proc ::arran_functional_site {master x y} {
+    set width [$master getWidth]
+    set best ""
+    foreach row $::arran_functional_rows {
+        lassign $row row_y x_min x_max site orient
+        set left [expr {$x - $width / 2}]
+        set outside [expr {max($x_min - $left, $left + $width - $x_max, 0)}]
+        set cost [expr {abs($row_y - ($y - [$master getHeight] / 2)) + $outside}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set column [expr {max(0, min(($left - $x_min + $site / 2) / $site, ($x_max - $x_min - $width) / $site))}]
+            set best [list $cost [expr {$x_min + $column * $site}] $row_y $orient]
+        }
+    }
+    return [lrange $best 1 end]
+}
+
 proc ::arran_functional_sequential {inst} {
     set master [$inst getMaster]
     return [expr {[$master isBlock] || [regexp {^sg13g2_(s?dfr|sdfbb|dl[hl]|s?lgcp|sighold)} [$master getName]]}]
@@ -93,20 +127,7 @@ proc ::arran_functional_net {reference} {
 
 # Row and site nearest to a point, as a start for legalisation
 proc ::arran_functional_place {inst x y} {
-    set master [$inst getMaster]
-    set width [$master getWidth]
-    set best ""
-    foreach row $::arran_functional_rows {
-        lassign $row row_y x_min x_max site orient
-        set left [expr {$x - $width / 2}]
-        set outside [expr {max($x_min - $left, $left + $width - $x_max, 0)}]
-        set cost [expr {abs($row_y - ($y - [$master getHeight] / 2)) + $outside}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-            set column [expr {max(0, min(($left - $x_min + $site / 2) / $site, ($x_max - $x_min - $width) / $site))}]
-            set best [list $cost [expr {$x_min + $column * $site}] $row_y $orient]
-        }
-    }
-    lassign $best cost place_x place_y orient
+    lassign [::arran_functional_site [$inst getMaster] $x $y] place_x place_y orient
     $inst setOrient $orient
     $inst setLocation $place_x $place_y
     $inst setPlacementStatus PLACED
@@ -447,6 +468,18 @@ proc ::arran_functional_apply {edits} {
             }
         }
     }
+    set ::arran_functional_rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend ::arran_functional_rows [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+    }
+    set ::arran_functional_macros {}
+    foreach macro [$block getInsts] {
+        if {[[$macro getMaster] isBlock]} {
+            set box [$macro getBBox]
+            lappend ::arran_functional_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
     set position [dict create]
     for {set pass 0} {$pass < 30} {incr pass} {
         foreach inst $created {
@@ -467,11 +500,45 @@ proc ::arran_functional_apply {edits} {
             dict set position $name [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
         }
     }
-    set ::arran_functional_rows {}
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        lappend ::arran_functional_rows [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+
+    # The mean of points on both sides of a macro can fall on it, and the nearest row is then on
+    # either side, so a net goes from the new cell round the macro's end. Each cell takes, of its
+    # mean and the points that it connects to, the row position with the shortest wire round
+    # the macros.
+    set mean $position
+    for {set pass 0} {$pass < 2} {incr pass} {
+        foreach inst $created {
+            set name [$inst getName]
+            if {![dict exists $position $name]} continue
+            set master [$inst getMaster]
+            set points [dict get $fixed $name]
+            foreach other [dict get $linked $name] {
+                if {[dict exists $position $other]} {
+                    lappend points [dict get $position $other]
+                }
+            }
+            set best ""
+            foreach candidate [list [dict get $position $name] {*}$points] {
+                lassign [::arran_functional_site $master {*}$candidate] site_x site_y
+                set site_centre [list [expr {$site_x + [$master getWidth] / 2}] [expr {$site_y + [$master getHeight] / 2}]]
+                set cost 0
+                foreach point $points {
+                    incr cost [::arran_functional_detour $site_centre $point]
+                }
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $candidate]
+                }
+            }
+            dict set position $name [lindex $best 1]
+        }
     }
+    set off_mean 0
+    dict for {name point} $position {
+        if {$point ne [dict get $mean $name]} {
+            incr off_mean
+        }
+    }
+    puts "ECO: $off_mean new cells placed at a pin they connect to rather than at the mean, for a shorter wire round the macros"
     set core [$block getCoreArea]
     set unplaced 0
     foreach inst $created {

@@ -41,7 +41,8 @@ puts "ECO: [dict size $renamed] renamed registers kept in place"
 
 ::arran_eco_legalise $cells_before
 
-# The edits connect existing nets to cells far from their old wires, so every changed net is
-# made again and routed whole (flow/eco_lib.tcl, ::arran_eco_remake_nets)
-set ::arran_eco_remake_nets 1
+# The edits connect some existing nets to cells far from their old wires, so a changed net with
+# a pin outside its old guides is made again and routed whole (flow/eco_lib.tcl,
+# ::arran_eco_remake_nets)
+set ::arran_eco_remake_nets uncovered
 ::arran_eco_route $nets_before $::env(ARRAN_ECO_OUTPUT)

@@ -155,7 +155,7 @@ proc ::arran_eco_route_pass {stem} {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
-        if {$::arran_eco_remake_nets} {
+        if {$::arran_eco_remake_nets ne "0"} {
             ::arran_eco_remake $net
             continue
         }
@@ -187,13 +187,44 @@ proc ::arran_eco_route_pass {stem} {
 # A net marked by a pin taken off and put back is not routed again either: it keeps its old
 # guides, which do not reach a pin that the edits added. The repair rounds add pins beside the
 # old ones, and detailed routing reaches them outside the guides. The functional ECO connects
-# existing nets to cells across the die: on the routed base (run eco2) the session routed only
-# the 436 nets made by the edits, and 17 existing nets, whose new pins lay across a macro from
-# their guides, were drawn over the macros on Metal4 and stayed shorted to the macros' supply
-# pins (457 markers after 16 passes, 895 after routing them again). With ::arran_eco_remake_nets
-# set, every changed net and every net routed again is made again, so that all are routed.
+# existing nets to cells across the die, so ::arran_eco_remake_nets picks how a changed net
+# is marked: 0 by a pin taken off and put back, 1 by making it again, and "uncovered" by making
+# it again only where one of its pins lies outside its old guides. A net made again is routed
+# whole by global route and pulls the nets around it into the same channels, so "uncovered"
+# makes again only the nets whose old guides cannot serve.
 if {![info exists ::arran_eco_remake_nets]} {
     set ::arran_eco_remake_nets 0
+}
+proc ::arran_eco_uncovered {net} {
+    set guides [lmap guide [$net getGuides] {$guide getBox}]
+    if {[llength $guides] == 0} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            return 1
+        }
+        set inside 0
+        foreach box $guides {
+            if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            return 1
+        }
+    }
+    return 0
+}
+proc ::arran_eco_made_again {net} {
+    switch -- $::arran_eco_remake_nets {
+        0 { return 0 }
+        1 { return 1 }
+        uncovered { return [::arran_eco_uncovered $net] }
+        default { error "ECO: ::arran_eco_remake_nets is $::arran_eco_remake_nets, not 0, 1 or uncovered" }
+    }
 }
 proc ::arran_eco_remake {net} {
     if {[$net getNonDefaultRule] ne "NULL" || [$net isDoNotTouch]} {
@@ -238,6 +269,7 @@ proc ::arran_eco_route {nets_before output} {
 
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     source $::env(PRE_GLOBAL_ROUTE_TCL)
+    set made_again 0
     global_route -start_incremental
     foreach net $changed {
         set wire [$net getWire]
@@ -246,7 +278,7 @@ proc ::arran_eco_route {nets_before output} {
         }
         set name [$net getName]
         set iterms [$net getITerms]
-        if {[dict exists $nets_before $name] && !$::arran_eco_remake_nets} {
+        if {[dict exists $nets_before $name] && ![::arran_eco_made_again $net]} {
             foreach iterm [lrange $iterms 0 0] {
                 $iterm disconnect
                 $iterm connect $net
@@ -254,7 +286,9 @@ proc ::arran_eco_route {nets_before output} {
             continue
         }
         ::arran_eco_remake $net
+        incr made_again
     }
+    puts "ECO: nets made again: $made_again"
     global_route -end_incremental -resistance_aware
     set changed [lmap name [array names is_changed] {$block findNet $name}]
 
