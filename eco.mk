@@ -59,15 +59,23 @@ $(ECO_STAMPS)/eco_synth.done: $(ECO_STAMPS)/eco_synth.eco_inputs
 # layout and of the result are each compared with the patched synthesis: the first comparison
 # lists the edits, and the second must find none left.
 eco-functional: $(ECO_STAMPS)/functional.done
+# The stage keeps its routed database after each call of detailed routing (eco/functional.tcl),
+# and a run whose inputs match the kept database's resumes from it.
+ECO_CHECKPOINT = $(ECO_RESULTS)/5_2_functional.odb
 $(ECO_STAMPS)/functional.done: $(ECO_STAMPS)/functional.eco_inputs
-	rm -f $(ECO_RESULTS)/5_*
-	$(ECO_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/eco/netlist.tcl RUN_LOG_NAME_STEM=5_0_base_netlist \
-	    ARRAN_NETLIST_DB=$(CURDIR)/$(BASE_RESULTS)/5_3_fillcell.odb ARRAN_NETLIST=$(CURDIR)/$(ECO_RESULTS)/5_0_base.v
-	python3 eco/cones.py --reference $(ECO_RESULTS)/1_2_yosys.v --layout $(ECO_RESULTS)/5_0_base.v \
-	    --edits $(ECO_RESULTS)/5_0_edits.tcl
+	if cmp -s $< $(ECO_CHECKPOINT).inputs && test -s $(ECO_CHECKPOINT) && test -s $(ECO_CHECKPOINT).calls; then \
+	    echo "eco-functional: resuming from $(ECO_CHECKPOINT), call $$(cat $(ECO_CHECKPOINT).calls)"; \
+	else \
+	    rm -f $(ECO_RESULTS)/5_* && \
+	    $(ECO_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/eco/netlist.tcl RUN_LOG_NAME_STEM=5_0_base_netlist \
+	        ARRAN_NETLIST_DB=$(CURDIR)/$(BASE_RESULTS)/5_3_fillcell.odb ARRAN_NETLIST=$(CURDIR)/$(ECO_RESULTS)/5_0_base.v && \
+	    python3 eco/cones.py --reference $(ECO_RESULTS)/1_2_yosys.v --layout $(ECO_RESULTS)/5_0_base.v \
+	        --edits $(ECO_RESULTS)/5_0_edits.tcl && \
+	    cp $< $(ECO_CHECKPOINT).inputs; \
+	fi
 	$(ECO_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/eco/functional.tcl RUN_LOG_NAME_STEM=5_0_functional \
 	    ARRAN_ECO_INPUT=$(CURDIR)/$(BASE_RESULTS)/5_3_fillcell.odb ARRAN_ECO_EDITS=$(CURDIR)/$(ECO_RESULTS)/5_0_edits.tcl \
-	    ARRAN_ECO_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/5_3_fillcell.odb
+	    ARRAN_ECO_CHECKPOINT=$(CURDIR)/$(ECO_CHECKPOINT) ARRAN_ECO_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/5_3_fillcell.odb
 	test -s $(ECO_RESULTS)/5_3_fillcell.odb
 	$(ECO_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/eco/netlist.tcl RUN_LOG_NAME_STEM=5_0_functional_netlist \
 	    ARRAN_NETLIST_DB=$(CURDIR)/$(ECO_RESULTS)/5_3_fillcell.odb ARRAN_NETLIST=$(CURDIR)/$(ECO_RESULTS)/5_0_functional.v

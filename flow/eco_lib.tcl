@@ -105,9 +105,9 @@ proc ::arran_eco_legalise {cells_before} {
     check_placement
 }
 
-proc ::arran_eco_detailed_route {stem} {
+proc ::arran_eco_detailed_route {stem {passes 16}} {
     set report $::env(REPORTS_DIR)/$stem.rpt
-    detailed_route -output_drc $report -drc_report_iter_step 2 -droute_end_iter 16 -verbose 1
+    detailed_route -output_drc $report -drc_report_iter_step 2 -droute_end_iter $passes -verbose 1
     set stream [open $report]
     set text [read $stream]
     close $stream
@@ -247,6 +247,14 @@ proc ::arran_eco_remake {net} {
     return $net
 }
 proc ::arran_eco_route {nets_before output} {
+    ::arran_eco_global_route $nets_before
+    set stem [file rootname [file tail $output]]
+    ::arran_eco_route_pass ${stem}_drc
+    ::arran_eco_complete $stem $output
+}
+
+# Global route of the changed nets, and of unchanged nets that it moves
+proc ::arran_eco_global_route {nets_before} {
     set block [ord::get_db_block]
     set nets_after [::arran_eco_nets]
     set changed {}
@@ -307,9 +315,10 @@ proc ::arran_eco_route {nets_before output} {
             error "ECO: net [$net getName] has lost its wire and has no route guides"
         }
     }
+}
 
-    set stem [file rootname [file tail $output]]
-    ::arran_eco_route_pass ${stem}_drc
+# Antennas, fill and the database, once detailed routing is clean
+proc ::arran_eco_complete {stem output} {
     set rounds 0
     while {[check_antennas] && $rounds < 3} {
         repair_antennas
