@@ -448,12 +448,13 @@ are in the flow, the plan check and the specification.
      - fixed: F8's routed layout (f8r, ``1b6771c``, whole sign-off run)
        has no unbuffered port
 
-A review of the signed-off block's resets and crossings found four more cases.
-Their fixes are the functional ECO (``eco/reset_crossings.patch``), described in
-the specification (Clocks, crossings and modes; Resets) and the interface
-(Where requests meet; Resets).
+A review of the signed-off block's resets and crossings found four more cases,
+and a fifth was found in the clock filter's walk restart. Their fixes are the
+functional ECO (``eco/reset_crossings.patch``), described in the specification
+(Holdover timer; Clocks, crossings and modes; Resets) and the interface (Where
+requests meet; Resets).
 
-.. list-table:: Review of resets and crossings
+.. list-table:: Review of resets, crossings and the walk restart
    :header-rows: 1
    :widths: 5 7 30 30 18 10
 
@@ -522,3 +523,17 @@ the specification (Clocks, crossings and modes; Resets) and the interface
        check does not trace through a register's asynchronous clear
      - passes on the patched synthesis, 16 failures on the frozen one;
        layout not built yet
+   * - C5
+     - medium
+     - An epoch strobe in the update cycle of a timer walk restarted the walk
+       after the timer walk's holdover update had taken effect, so the strobe
+       walk widened GATE a second time and HOLD_COUNT grew with no record of
+       the timer walk. From lock, the same cycle also raised HOLDOVER_ENTER
+       with no record.
+     - The update is skipped in the cycle in which a strobe restarts the
+       walk, so a cancelled timer walk changes nothing.
+     - bench run ``test=holdover``: a strobe in each cycle of a timer walk in
+       holdover below GATE_MAX
+     - mended in the patched RTL, where the run passes; on the frozen RTL
+       the strobe in cycle 21 leaves the gate one step too wide; layout not
+       built yet

@@ -172,8 +172,11 @@ runs many times and the twelve together must stay within 40 s.
        a forced re-seed, channels left out after ``smp_rst_n`` until the host
        sets them valid, timer walks with bit 63 set while ``smp_clk`` is
        stopped and steering equal to the integrator, first lock after
-       ``core_rst_n`` from ``GATE_MAX``
-     - R3, second review cases 2 and 3
+       ``core_rst_n`` from ``GATE_MAX``; in holdover below ``GATE_MAX``, an
+       epoch strobe in each cycle from one before a timer walk to its end,
+       each leaving ``GATE`` one step wider and one record where it cancels the
+       walk, and two of each where it follows the walk's record
+     - R3, second review cases 2 and 3, review row C5
    * - ``steering``
      - ``core_clk`` 500 ppm slow, predictions written as a code rate in time
        of day, the PI loop pulling the time of day in against the model: over
