@@ -24,7 +24,10 @@ The overflow and lost-tick toggles change again only after the core returns
 the value that it took, and events in between are held; the tick waits for
 its own acknowledge and a tick that finds it missing is reported as lost.
 The link takes no keystream word while 12 dropped words are uncounted by the
-core. The patched synthesis has 12,803 flip-flops against the base's 12,786
+core. In the clock filter, an epoch strobe that restarts a timer walk in the
+walk's update cycle now also cancels that update (review row C5): before, the
+update stood, so the strobe walk widened GATE a second time and HOLD_COUNT grew
+with no record of the timer walk. The patched synthesis has 12,803 flip-flops against the base's 12,786
 (25 new, 8 removed).
 
 Checks that fail before the mend and pass after it
@@ -83,10 +86,20 @@ The bench's new checks, in existing runs (12 runs, the limit):
        edge during a write or read, every beat taken answered
      - ``AXI ready or valid output changed 1.000 ns after a bus_clk edge``,
        ``ks_ready ... changed 15.431 ns after a sec_clk edge``
+   * - holdover
+     - in holdover below GATE_MAX (MIN_CHANNELS 15, EPOCH_LEN 1,024), an
+       epoch strobe placed by a pause of smp_clk in each cycle from one
+       before a timer walk to its end; after each walk GATE, HOLD_COUNT, the
+       records and STATUS. Strobes in cycles 1 to 21 cancel the timer walk,
+       those in 22 to 24 follow its record
+     - without the clock filter's mend: ``R3: gate widening: holdover record
+       gate 00280000, model 00270000`` at cycle 21 (the sweep's own check,
+       with that one switched off in a scratch copy: ``cycle 21: GATE
+       00280000 after 00260000 with 0 timer records``)
 
-All twelve runs pass on the patched RTL (``signoff run --only bench``: 18 of
-18 items, ``rtl_simulation_s`` 34.3 s with 4 jobs, 39.1 s beside a 14-thread
-routing run; the frozen bench read 36.6 s). The "no transfer in reset" checks
+All twelve runs pass on the patched RTL (``make bench`` at ``d1bdd77``: 18 of
+18 items, ``rtl_simulation_s`` 33.4 s beside a 12-thread routing run; the
+holdover run takes 6.0 s, about 2 s more than without the strobe sweep). The "no transfer in reset" checks
 now allow a port four edges of its own clock to close, since the readies fall
 at the fourth ``bus_clk`` edge. Two faults of the bench showed on the way:
 the time-scale check looped without advancing time when the first judged
@@ -94,10 +107,13 @@ cycles were not yet in reset (it now counts such a cycle), and Verilator
 5.046 folded a counter read after nested loops that hold a ``fork ...
 join_none`` to its value before the loops (the task now keeps a queue).
 
-Mutants on the patched RTL (``signoff run --only coverage,mutants``): 29 of
-30 caught, 17 of 20 in control, coverage passes; no survivor is in the new
-logic, but only two of the sampled mutants touched it (the lost-tick toggle
-and the overflow clear of the valid bits, both caught by ``test=overflow``).
+Mutants on the patched RTL (``signoff run --only coverage,mutants`` at
+``d1bdd77``): 29 of 30 caught, 17 of 20 in control, lines 99.5% and branches
+97.9%. The survivors are a missing reset on a keystream read-count
+synchroniser's first stage, on a sample reader lane flag and on a lane's
+code-phase carry flag, and an inverted ``pending`` in the measurement store,
+the four that the verification plan lists; none is in the mended logic, but
+few of the sampled mutants touch it.
 
 The engine on the base's tree database
 --------------------------------------
