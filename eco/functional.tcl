@@ -10,6 +10,14 @@ source $::env(ARRAN_FLOW)/eco_lib.tcl
 # pin outside its old guides is made again and routed whole (flow/eco_lib.tcl,
 # ::arran_eco_remake_nets)
 set ::arran_eco_remake_nets uncovered
+
+# The macro ends' supply via stacks block most tracks at four corners, the ring's east end and
+# the history macro's west end, which global route does not see. Routed with their full capacity,
+# they held 459 of the 466 markers left after pass 6 of run eco4, so they are given 30% less.
+# Global route then leaves some overflow rather than move unchanged nets, and detailed routing
+# clears it (trial cornerB: no marker left after pass 7).
+set ::arran_eco_crowded {{690 790 760 850} {690 950 760 1010} {1230 740 1300 800} {1230 600 1300 670}}
+set ::arran_eco_global_route_options -allow_congestion
 set checkpoint $::env(ARRAN_ECO_CHECKPOINT)
 if {[file exists $checkpoint]} {
     puts "ECO: resuming from $checkpoint"

@@ -195,6 +195,14 @@ proc ::arran_eco_route_pass {stem} {
 if {![info exists ::arran_eco_remake_nets]} {
     set ::arran_eco_remake_nets 0
 }
+# Regions whose global-route capacity is lowered, as {x_min y_min x_max y_max} in um, and extra
+# options of the incremental global route; the functional ECO sets both (eco/functional.tcl)
+if {![info exists ::arran_eco_crowded]} {
+    set ::arran_eco_crowded {}
+}
+if {![info exists ::arran_eco_global_route_options]} {
+    set ::arran_eco_global_route_options {}
+}
 proc ::arran_eco_uncovered {net} {
     set guides [lmap guide [$net getGuides] {$guide getBox}]
     if {[llength $guides] == 0} {
@@ -277,6 +285,11 @@ proc ::arran_eco_global_route {nets_before} {
 
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     source $::env(PRE_GLOBAL_ROUTE_TCL)
+    foreach box $::arran_eco_crowded {
+        foreach layer {Metal2 Metal3 Metal4 Metal5} {
+            set_global_routing_region_adjustment $box -layer $layer -adjustment 0.3
+        }
+    }
     set made_again 0
     global_route -start_incremental
     foreach net $changed {
@@ -297,7 +310,7 @@ proc ::arran_eco_global_route {nets_before} {
         incr made_again
     }
     puts "ECO: nets made again: $made_again"
-    global_route -end_incremental -resistance_aware
+    global_route -end_incremental -resistance_aware {*}$::arran_eco_global_route_options
     set changed [lmap name [array names is_changed] {$block findNet $name}]
 
     # Unchanged nets whose wires global route deleted go with the changed ones
