@@ -212,17 +212,62 @@ so the stage still has no result.
 
 A trial (side1, not routed) placed each new cell at whichever of its mean
 and the points it connects to gives the shortest wire once a vertical wire
-has to go round a macro: it moved 317 of the 436 cells off their mean, cut
+has to go round a macro: it moved 317 of the 436 cells off their mean and cut
 the half-perimeter wire of the 908 nets with a new cell from 108.3 to
-97.0 mm, and left 31 of them with pins above and below the same macro (32
-before). Since the nets that need a detour stay, it is not taken into the
-stage; it is kept out of the repository.
+97.0 mm. The stage now places new cells that way.
 
-Not run yet: the stage to its end, the repair rounds, GDS and the ECO's
-sign-off run on the patched layout. What could shorten the stage: routing
-with the unchanged nets held (the global route moved 267 of them through
-the same two channels), or new cells for the links that cross a macro row
-placed at the row's end.
+With the clock filter's mend in the patch, the comparison first listed 414
+changed sinks and 2,151 cells to copy. Synthesis had merged the filter's
+``centre`` and ``mean`` registers, under ``mean`` in the base and under
+``centre`` in the patched netlist, and since the mend changes their D input
+the comparison no longer paired them by function: 32 registers came out as
+new, 32 as removed, and every adder reading them was copied. The comparison
+now pairs registers that are left over by clock, scope and bit index where
+that is unique on both sides, which gives 285 changed sinks and 798 cells
+(310 sinks and 806 cells in the stage's own count).
+
+Runs on that patch (``make eco-functional``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - run
+     - change
+     - result
+   * - eco4
+     - ``608059c``, ``4300019``: changed nets made again only where a pin
+       lies outside their old guides (1,501 of 1,792, against all 1,047 in
+       eco3), new cells placed as in side1; 12 threads
+     - global route moved 108 unchanged nets (267 in eco3); markers 9,023,
+       2,842, 2,635, 680, 525, 472, 466, 461, 447 after passes 0 to 8, 459
+       of the 466 after pass 6 at four macro corners (the ring's south-east
+       and north-east, the history macro's north-west and south-west);
+       stopped, since a stopped run kept nothing
+   * - cornerA (trial)
+     - those four corners given half their global-route capacity on Metal2
+       to Metal5
+     - global route failed, ``GRT-0232 Routing congestion too high``: the
+       existing wires already fill more than that
+   * - eco5
+     - ``4a9f9b4``: the stage keeps its database after global route and
+       after each call of eight passes, and resumes from it
+     - first call as eco4 (447); the second call started its passes afresh
+       and stood at 895, 895, 894, 883; stopped
+   * - cornerB (trial)
+     - the four corners given 30% less capacity, and the incremental global
+       route allowed to leave overflow rather than move unchanged nets
+       (6 threads)
+     - no unchanged net moved; markers 5,724, 1,857, 1,825, 120, 16, 6, 6, 0
+       after passes 0 to 7, 32 minutes of detailed routing
+   * - eco6
+     - ``04c1791``: cornerB's settings in the stage, 6 threads
+     - see below
+
+The corners are where the macros' supply via stacks block most tracks at
+their ends, which the global route does not model. The base met the same
+at its first full pass, whose detailed routing started from 57,727 markers,
+mostly Metal2 shorts by those via stacks (record "First full pass").
 
 Weaknesses: a change behind a rare condition in a cone of more than 16 inputs
 that reads the same signals as before could be missed by the comparison (sign-
@@ -230,4 +275,7 @@ off's equivalence check would still see it); about 28 unchanged sinks are
 rebuilt because synthesis took their inputs from other copies of a register;
 the scan order changes, so the ECO's scan description comes from its own
 database; the bench checks no walk that spans several epochs after a lost
-tick, since a sample reset follows that stall.
+tick, since a sample reset follows that stall; a strobe in the last two
+cycles of a timer walk restarts the walk before the timer walk's end, so
+that walk raises no EPOCH interrupt of its own (the strobe walk raises one),
+which the bench does not check.

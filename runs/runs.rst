@@ -729,6 +729,52 @@ any timing repair and is not comparable.
        915, 876 after passes 0 to 11
      - markers at the ring's east end and the history macro's west end,
        none over a macro's middle; 7 to 9 minutes a pass
+   * - eco4
+     - ``4300019``: with the clock filter's mend, nets made again only where
+       a pin is outside their guides, new cells placed for the shortest wire
+       round the macros, ``NUM_CORES=12``
+     - 3
+     - functional edits (806 cells added, 635 removed), global route of
+       1,792 changed and 108 moved nets, detailed routing stopped in pass 9
+     - not run
+     - not run
+     - not run
+     - not run
+     - 9,023, 2,842, 2,635, 680, 525, 472, 466, 461, 447 after passes 0 to 8
+     - 459 of the 466 markers after pass 6 at four macro-end corners
+   * - cornerA
+     - trial on eco4's edits: those corners at half capacity in the global
+       route
+     - 3
+     - global route failed (``GRT-0232``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - the existing wires already use more than half
+   * - eco5
+     - ``4a9f9b4``: database kept after global route and after each call of
+       eight passes
+     - 3
+     - first call as eco4 (447 markers); second call stopped after pass 3
+     - not run
+     - not run
+     - not run
+     - not run
+     - 895, 895, 894, 883 in the second call
+     - a call that starts its passes afresh loses the first call's progress
+   * - cornerB
+     - trial on eco4's edits: the corners at 70% capacity, global route
+       allowed to leave overflow, 6 threads
+     - 3
+     - functional edits and detailed routing to no marker
+     - not run
+     - not run
+     - not run
+     - not run
+     - 5,724, 1,857, 1,825, 120, 16, 6, 6, 0 after passes 0 to 7
+     - no unchanged net moved; 32 minutes of detailed routing
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
@@ -737,4 +783,4 @@ trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
 "Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
 and F3B), "Run F4: bands sized from the units, and the clock tree" (F4a to
 F4d), "Run F5: the banded floorplan's global route" (f5a to f5k), "Run F6:
-placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1, release1, e4, sh1 and e5), "Release 1.2 and the ECO finishing round" (release2, fin1 to fin4 and f8f), "Release 1.3, the capacitance splits and release 1.4" (release3, fin5 and release4), "The reset and crossing ECO" (eco0 to eco3 and the trial side1) and "Flow and plan checks on bad inputs".
+placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1, release1, e4, sh1 and e5), "Release 1.2 and the ECO finishing round" (release2, fin1 to fin4 and f8f), "Release 1.3, the capacitance splits and release 1.4" (release3, fin5 and release4), "The reset and crossing ECO" (eco0 to eco6 and the trials side1, cornerA and cornerB) and "Flow and plan checks on bad inputs".

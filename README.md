@@ -31,14 +31,16 @@ the resets and the event crossings (design review rows C1 to C4, record
 "The reset and crossing ECO"): every reset is asserted, as it is released,
 through its own domain's synchroniser, the AXI readies are registers, and no
 overflow, epoch tick or dropped keystream word is lost while core_clk is
-stopped. The frozen RTL, constraints and flow stay as release 1.4 built them;
+stopped. It also mends the clock filter's walk restart (row C5): an epoch
+strobe that cancels a timer walk in its update cycle leaves no trace of it.
+The frozen RTL, constraints and flow stay as release 1.4 built them;
 the change is `eco/reset_crossings.patch`, applied to a copy under
 `build/eco/src` (`make eco-src`), and the ECO's sign-off configuration is
 `signoff/arran_ttr_eco.toml` (the same locked limits, a `[frozen]` table
 holding the base's outline, pins and ports, and the reset crossing entry
 narrowed to the reset synchronisers' first stages). On the patched RTL the
-bench passes (12 runs, `rtl_simulation_s` 34.3 s) and so do the mutants and
-coverage; sign-off's crossings check passes on the patched synthesis and
+bench passes (12 runs, `rtl_simulation_s` 33.4 s at `d1bdd77`) and so do
+the mutants and coverage; sign-off's crossings check passes on the patched synthesis and
 fails on the frozen one. `make signoff` now builds the base to detailed
 routing, copies the patched logic into it (`make eco-functional`), runs the
 base's repair rounds and GDS on that layout as the `eco` variant, and signs
@@ -145,12 +147,14 @@ target (rows `clock_targets` and `plan_bands`):
 
 - the ECO's layout and its sign-off run: the changed logic has been copied
   into the base's clock-tree database and compared (no difference left), and
-  into the routed base layout (runs eco1 to eco3). The stage now makes every
-  changed net again, so that the global route reaches the pins the edits
-  added (eco2 stalled at 457 markers over the macros without it); eco3's
-  detailed routing was at 876 markers after pass 11, in the two channels
-  round the ring's east end and the history macro's west end, when the
-  session ended. The repair rounds, GDS and `signoff` have not run on it;
+  into the routed base layout (runs eco1 to eco6). The stage makes again each
+  changed net with a pin outside its old guides, places new cells for the
+  shortest wire round the macros, gives the four macro-end corners where
+  the markers stayed 30% less global-route capacity, and keeps its database
+  after each call of detailed routing so that a stopped run resumes. With
+  those settings trial cornerB routed the ECO to no marker in 32 minutes;
+  the stage's own run of them is eco6. The repair rounds, GDS and `signoff`
+  have not run on it;
 
 - every tree's insertion delay, core_clk's skew, and sec_clk's skew since
   the ECO stage's clock leaf split (0.721 ns) at the slow corner; three
