@@ -163,7 +163,8 @@ proc ::arran_eco_route_pass {stem} {
         $iterm disconnect
         $iterm connect $net
     }
-    global_route -end_incremental -resistance_aware
+    global_route -end_incremental -resistance_aware {*}$::arran_eco_global_route_options
+    ::arran_eco_allow_congestion
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getName] in $unrouted_before} continue
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
@@ -202,6 +203,14 @@ if {![info exists ::arran_eco_crowded]} {
 }
 if {![info exists ::arran_eco_global_route_options]} {
     set ::arran_eco_global_route_options {}
+}
+# Global route marks its guides congested, and detailed routing then refuses them, unless it is
+# allowed congestion. The option of global_route holds for that call alone, while repair_antennas
+# routes its diodes' nets again with the router's own setting, so the setting follows the option.
+proc ::arran_eco_allow_congestion {} {
+    if {"-allow_congestion" in $::arran_eco_global_route_options} {
+        grt::set_allow_congestion 1
+    }
 }
 proc ::arran_eco_uncovered {net} {
     set guides [lmap guide [$net getGuides] {$guide getBox}]
@@ -311,6 +320,7 @@ proc ::arran_eco_global_route {nets_before} {
     }
     puts "ECO: nets made again: $made_again"
     global_route -end_incremental -resistance_aware {*}$::arran_eco_global_route_options
+    ::arran_eco_allow_congestion
     set changed [lmap name [array names is_changed] {$block findNet $name}]
 
     # Unchanged nets whose wires global route deleted go with the changed ones
@@ -333,6 +343,7 @@ proc ::arran_eco_global_route {nets_before} {
 # Antennas, fill and the database, once detailed routing is clean
 proc ::arran_eco_complete {stem output} {
     set rounds 0
+    ::arran_eco_allow_congestion
     while {[check_antennas] && $rounds < 3} {
         repair_antennas
         incr rounds
