@@ -62,6 +62,13 @@ eco-functional: $(ECO_STAMPS)/functional.done
 # The stage keeps its routed database after each call of detailed routing (eco/functional.tcl),
 # and a run whose inputs match the kept database's resumes from it.
 ECO_CHECKPOINT = $(ECO_RESULTS)/5_2_functional.odb
+# In the session that ran the global route, the antenna round's detailed routing refuses the
+# diode nets' guides as congested (DRT-0352, run eco7) although the routing is clean; a new
+# session on the kept database routes them (trial antB). So a run that stops with its routing
+# clean is resumed once.
+ECO_FUNCTIONAL_RUN = $(ECO_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/eco/functional.tcl \
+	    ARRAN_ECO_INPUT=$(CURDIR)/$(BASE_RESULTS)/5_3_fillcell.odb ARRAN_ECO_EDITS=$(CURDIR)/$(ECO_RESULTS)/5_0_edits.tcl \
+	    ARRAN_ECO_CHECKPOINT=$(CURDIR)/$(ECO_CHECKPOINT) ARRAN_ECO_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/5_3_fillcell.odb
 $(ECO_STAMPS)/functional.done: $(ECO_STAMPS)/functional.eco_inputs
 	if cmp -s $< $(ECO_CHECKPOINT).inputs && test -s $(ECO_CHECKPOINT) && test -s $(ECO_CHECKPOINT).calls; then \
 	    echo "eco-functional: resuming from $(ECO_CHECKPOINT), call $$(cat $(ECO_CHECKPOINT).calls)"; \
@@ -73,9 +80,10 @@ $(ECO_STAMPS)/functional.done: $(ECO_STAMPS)/functional.eco_inputs
 	        --edits $(ECO_RESULTS)/5_0_edits.tcl && \
 	    cp $< $(ECO_CHECKPOINT).inputs; \
 	fi
-	$(ECO_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/eco/functional.tcl RUN_LOG_NAME_STEM=5_0_functional \
-	    ARRAN_ECO_INPUT=$(CURDIR)/$(BASE_RESULTS)/5_3_fillcell.odb ARRAN_ECO_EDITS=$(CURDIR)/$(ECO_RESULTS)/5_0_edits.tcl \
-	    ARRAN_ECO_CHECKPOINT=$(CURDIR)/$(ECO_CHECKPOINT) ARRAN_ECO_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/5_3_fillcell.odb
+	$(ECO_FUNCTIONAL_RUN) RUN_LOG_NAME_STEM=5_0_functional || \
+	{ test "$$(cut -d' ' -f2 $(ECO_CHECKPOINT).calls)" = 0 && \
+	  echo "eco-functional: routing clean, resuming in a new session" && \
+	  $(ECO_FUNCTIONAL_RUN) RUN_LOG_NAME_STEM=5_0_functional_resumed; }
 	test -s $(ECO_RESULTS)/5_3_fillcell.odb
 	$(ECO_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/eco/netlist.tcl RUN_LOG_NAME_STEM=5_0_functional_netlist \
 	    ARRAN_NETLIST_DB=$(CURDIR)/$(ECO_RESULTS)/5_3_fillcell.odb ARRAN_NETLIST=$(CURDIR)/$(ECO_RESULTS)/5_0_functional.v
