@@ -10,8 +10,9 @@ comments in a copy (``make eco-src``), the copy is synthesised with the
 base's settings (``make eco-synth``), and ``make eco-functional`` copies the
 changed logic into the base's routed layout before the base's repair rounds
 run on it as the ``eco`` variant. This record covers the mend and its checks
-on the synthesised netlists and on the base's tree database. The ECO's layout
-has not been built yet.
+on the synthesised netlists and on the base's tree database, and the
+functional stage on the routed base (run eco7). The repair rounds, GDS and the
+ECO's sign-off run have not been made.
 
 The mend
 --------
@@ -262,7 +263,24 @@ Runs on that patch (``make eco-functional``):
        after passes 0 to 7, 32 minutes of detailed routing
    * - eco6
      - ``04c1791``: cornerB's settings in the stage, 6 threads
-     - see below
+     - stopped in its first call once cornerB's antenna round had failed:
+       ``repair_antennas`` inserted diodes and routed their nets again with
+       the global router's own setting, which marked the guides congested,
+       and detailed routing refused them (``DRT-0352 Input route guides are
+       congested``)
+   * - antB (trial)
+     - ``06e1d24``: the router's setting follows the option; the stage run
+       on a copy of cornerB's kept database, so it resumed there
+     - the resumed call found no marker; 4 antenna violations, 7 diodes,
+       then 28, 1, 0 markers; the stage ended and wrote its database
+   * - eco7
+     - ``06e1d24``, 6 threads
+     - markers as cornerB's, none after pass 7 (1 h 12 min from the start);
+       the antenna round in the same session stopped again on
+       ``DRT-0352``. ``make eco-functional`` run again resumed from the kept
+       database in a new session (``6254c51`` makes the stage do this
+       itself): no marker, 7 diodes, markers 28, 1, 0. The comparison of the routed netlist with the patched
+       synthesis: 27,960 sinks, 0 differ (``cones: EQUIVALENT``)
 
 The corners are where the macros' supply via stacks block most tracks at
 their ends, which the global route does not model. The base met the same

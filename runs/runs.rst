@@ -775,6 +775,37 @@ any timing repair and is not comparable.
      - not run
      - 5,724, 1,857, 1,825, 120, 16, 6, 6, 0 after passes 0 to 7
      - no unchanged net moved; 32 minutes of detailed routing
+   * - eco6
+     - ``04c1791``: cornerB's settings in the stage
+     - 3
+     - stopped in detailed routing once cornerB's antenna round had failed
+     - not run
+     - not run
+     - not run
+     - not run
+     - as cornerB's while it ran
+     - cornerB's antenna round: ``DRT-0352``, guides marked congested
+   * - antB
+     - trial at ``06e1d24`` on a copy of cornerB's kept database
+     - 3
+     - functional stage resumed and ended
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0; 7 diodes, then 28, 1, 0
+     - a new session routes the diode nets
+   * - eco7
+     - ``06e1d24``, ``make eco-functional NUM_CORES=6``, resumed once (as
+       ``6254c51`` does)
+     - 3
+     - functional stage done (``functional.done``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 5,724 to 0 in passes 0 to 7; 7 diodes, 28, 1, 0
+     - routed netlist equal to the patched synthesis at 27,960 sinks
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
@@ -783,4 +814,4 @@ trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
 "Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
 and F3B), "Run F4: bands sized from the units, and the clock tree" (F4a to
 F4d), "Run F5: the banded floorplan's global route" (f5a to f5k), "Run F6:
-placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1, release1, e4, sh1 and e5), "Release 1.2 and the ECO finishing round" (release2, fin1 to fin4 and f8f), "Release 1.3, the capacitance splits and release 1.4" (release3, fin5 and release4), "The reset and crossing ECO" (eco0 to eco6 and the trials side1, cornerA and cornerB) and "Flow and plan checks on bad inputs".
+placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1, release1, e4, sh1 and e5), "Release 1.2 and the ECO finishing round" (release2, fin1 to fin4 and f8f), "Release 1.3, the capacitance splits and release 1.4" (release3, fin5 and release4), "The reset and crossing ECO" (eco0 to eco7 and the trials side1, cornerA, cornerB and antB) and "Flow and plan checks on bad inputs".

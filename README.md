@@ -151,9 +151,9 @@ target (rows `clock_targets` and `plan_bands`):
   changed net with a pin outside its old guides, places new cells for the
   shortest wire round the macros, gives the four macro-end corners where
   the markers stayed 30% less global-route capacity, and keeps its database
-  after each call of detailed routing so that a stopped run resumes. With
-  those settings trial cornerB routed the ECO to no marker in 32 minutes;
-  the stage's own run of them is eco6. The repair rounds, GDS and `signoff`
+  after each call of detailed routing so that a stopped run resumes. Run
+  eco7 routed it to no marker with 7 antenna diodes, and its netlist equals
+  the patched synthesis at every sink. The repair rounds, GDS and `signoff`
   have not run on it;
 
 - every tree's insertion delay, core_clk's skew, and sec_clk's skew since
