@@ -364,7 +364,6 @@ foreach net [[ord::get_db_block] getNets] {
 # nets that repair made, so those are made again inside it.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-source $::env(ARRAN_FLOW)/grt_macros.tcl
 global_route -start_incremental
 set block [ord::get_db_block]
 foreach net $changed {

@@ -333,6 +333,4 @@ puts "ECO: hold endpoints under $hold_target ns: [dict size $need] ($listed list
 
 ::arran_eco_summary "after the finishing edits"
 ::arran_eco_legalise $cells_before
-# Region adjustments hold for the session, so the global route inside ::arran_eco_route keeps them
-source $::env(ARRAN_FLOW)/grt_macros.tcl
 ::arran_eco_route $nets_before $::env(ARRAN_ECO_OUTPUT)
