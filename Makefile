@@ -34,11 +34,12 @@ ROUTED_DONE      = $(STAMPS)/functional.done
 else
 ROUTED_DONE      = $(STAMPS)/route.done
 endif
-ECO_INPUTS       = $(ROUTED_DONE) $(FLOW_SETTINGS) flow/route.mk flow/grt_layers.tcl flow/eco.tcl flow/eco_extract.tcl
+ECO_INPUTS       = $(ROUTED_DONE) $(FLOW_SETTINGS) flow/route.mk flow/grt_layers.tcl flow/eco.tcl flow/eco_extract.tcl \
+                   flow/eco_lib.tcl
 ECO_FINISH_INPUTS = $(STAMPS)/eco.done $(FLOW_SETTINGS) constraints/shift.sdc flow/route.mk flow/grt_layers.tcl \
                    flow/eco.tcl flow/eco_extract.tcl flow/eco_lib.tcl flow/eco_finish.tcl
 ECO_SHIFT_INPUTS = $(STAMPS)/eco.done $(FLOW_SETTINGS) constraints/shift.sdc flow/route.mk flow/grt_layers.tcl \
-                   flow/eco.tcl flow/eco_extract.tcl
+                   flow/eco.tcl flow/eco_extract.tcl flow/eco_lib.tcl
 # ECO=0 takes the routed layout to GDS without the ECO stage, for a release from the routed
 # database where the ECO stage's detailed routing does not end (run F8). ECO_FINISH=0 takes the
 # two repair rounds' result without the finishing round (make eco-finish). ECO_SHIFT=1 takes the

@@ -9,9 +9,8 @@
 # ARRAN_ECO_REPORT set it only reports ARRAN_ECO_REPORT's database on its extracted parasitics,
 # as the stage's check after repair.
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(PLATFORM_TCL)
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# The finishing round's procedures, for ::arran_eco_uncovered and ::arran_eco_remake below
+source $::env(ARRAN_FLOW)/eco_lib.tcl
 set report_only [expr {[info exists ::env(ARRAN_ECO_REPORT)] && $::env(ARRAN_ECO_REPORT) ne ""}]
 read_db [expr {$report_only ? $::env(ARRAN_ECO_REPORT) : $::env(ARRAN_ECO_INPUT)}]
 
@@ -362,10 +361,17 @@ foreach net [[ord::get_db_block] getNets] {
 # started from 23,051 markers. So the session opens only now, and each changed net is marked
 # by taking a pin off and putting it back. A session opened after repair does not route the
 # nets that repair made, so those are made again inside it.
+#
+# A net marked so keeps its old guides. Where repair put a pin outside them, detailed routing
+# has to reach it off its guides: in run eco8 a wire buffer placed 200 um from the old guides of
+# a net that the functional ECO had routed round the lane 0 keystream buffer was reached across
+# that macro on Metal4, and 25 shorts with its supply pins stayed after 16 passes. So a changed
+# net with a pin outside its old guides is made again and routed whole.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 set block [ord::get_db_block]
+set made_again 0
 foreach net $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -373,11 +379,18 @@ foreach net $changed {
     }
     set name [$net getName]
     set iterms [$net getITerms]
-    if {[dict exists $nets_before $name]} {
+    # A net with a routing rule (clock) keeps its rule only if it is not made again
+    set keep_rule [expr {[$net getNonDefaultRule] ne "NULL" || [$net isDoNotTouch]}]
+    if {[dict exists $nets_before $name] && ($keep_rule || ![::arran_eco_uncovered $net])} {
         foreach iterm [lrange $iterms 0 0] {
             $iterm disconnect
             $iterm connect $net
         }
+        continue
+    }
+    if {[dict exists $nets_before $name]} {
+        ::arran_eco_remake $net
+        incr made_again
         continue
     }
     set bterms [$net getBTerms]
@@ -392,6 +405,7 @@ foreach net $changed {
         $bterm connect $net
     }
 }
+puts "ECO: changed nets with a pin outside their old guides, made again: $made_again"
 global_route -end_incremental -resistance_aware
 set changed [lmap name [array names is_changed] {$block findNet $name}]
 
