@@ -379,9 +379,11 @@ foreach net $changed {
     }
     set name [$net getName]
     set iterms [$net getITerms]
-    # A net with a routing rule (clock) keeps its rule only if it is not made again
-    set keep_rule [expr {[$net getNonDefaultRule] ne "NULL" || [$net isDoNotTouch]}]
-    if {[dict exists $nets_before $name] && ($keep_rule || ![::arran_eco_uncovered $net])} {
+    # A net with a routing rule (clock) keeps its rule only if it is not made again, and
+    # destroying a net destroys its ports (run eco10 stopped on GRT-0042 at a freed port), so
+    # those are marked as before
+    set keep [expr {[$net getNonDefaultRule] ne "NULL" || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0}]
+    if {[dict exists $nets_before $name] && ($keep || ![::arran_eco_uncovered $net])} {
         foreach iterm [lrange $iterms 0 0] {
             $iterm disconnect
             $iterm connect $net
