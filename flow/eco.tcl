@@ -9,7 +9,7 @@
 # ARRAN_ECO_REPORT set it only reports ARRAN_ECO_REPORT's database on its extracted parasitics,
 # as the stage's check after repair.
 
-# The finishing round's procedures, for ::arran_eco_uncovered and ::arran_eco_remake below
+# The finishing round's procedures, for ::arran_eco_remake below
 source $::env(ARRAN_FLOW)/eco_lib.tcl
 set report_only [expr {[info exists ::env(ARRAN_ECO_REPORT)] && $::env(ARRAN_ECO_REPORT) ne ""}]
 read_db [expr {$report_only ? $::env(ARRAN_ECO_REPORT) : $::env(ARRAN_ECO_INPUT)}]
@@ -366,12 +366,41 @@ foreach net [[ord::get_db_block] getNets] {
 # has to reach it off its guides: in run eco8 a wire buffer placed 200 um from the old guides of
 # a net that the functional ECO had routed round the lane 0 keystream buffer was reached across
 # that macro on Metal4, and 25 shorts with its supply pins stayed after 16 passes. So a changed
-# net with a pin outside its old guides is made again and routed whole.
+# net with a pin more than 10 um from its old guides is made again and routed whole.
+# Nearer pins are joined to the guides by the router's own short patches. Making again every
+# net with a pin just off its guides (225 nets in run eco11) made global route move 637
+# unchanged nets, and detailed routing started from 15,402 markers and still had 926 after
+# pass 10. A copy of run eco9's round stopped before detailed routing found 27 of its 831 nets
+# to route with a pin 10 um or more from their guides, and 4 with one 50 um or more.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 set block [ord::get_db_block]
 set made_again 0
+# Largest distance from a pin of the net to the nearest of its guides, in database units (a
+# net with no guide, or with a pin of no location, counts as uncovered)
+proc ::arran_eco_pin_gap {net} {
+    set guides [lmap guide [$net getGuides] {$guide getBox}]
+    if {[llength $guides] == 0} {
+        return inf
+    }
+    set gap 0
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            return inf
+        }
+        set nearest inf
+        foreach box $guides {
+            set dx [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+            set dy [expr {max(0, [$box yMin] - $y, $y - [$box yMax])}]
+            set nearest [expr {min($nearest, $dx + $dy)}]
+        }
+        set gap [expr {max($gap, $nearest)}]
+    }
+    return $gap
+}
+set gap_limit [expr {10.0 * [$block getDbUnitsPerMicron]}]
 foreach net $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -383,7 +412,7 @@ foreach net $changed {
     # destroying a net destroys its ports (run eco10 stopped on GRT-0042 at a freed port), so
     # those are marked as before
     set keep [expr {[$net getNonDefaultRule] ne "NULL" || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0}]
-    if {[dict exists $nets_before $name] && ($keep || ![::arran_eco_uncovered $net])} {
+    if {[dict exists $nets_before $name] && ($keep || [::arran_eco_pin_gap $net] <= $gap_limit)} {
         foreach iterm [lrange $iterms 0 0] {
             $iterm disconnect
             $iterm connect $net
@@ -407,7 +436,7 @@ foreach net $changed {
         $bterm connect $net
     }
 }
-puts "ECO: changed nets with a pin outside their old guides, made again: $made_again"
+puts "ECO: changed nets with a pin more than 10 um from their old guides, made again: $made_again"
 global_route -end_incremental -resistance_aware
 set changed [lmap name [array names is_changed] {$block findNet $name}]
 
