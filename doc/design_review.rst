@@ -449,7 +449,7 @@ are in the flow, the plan check and the specification.
        has no unbuffered port
 
 A review of the signed-off block's resets and crossings found four more cases,
-and a fifth was found in the clock filter's walk restart. Their fixes are the
+and a fifth and a sixth were found in the clock filter's walk restart. Their fixes are the
 functional ECO (``eco/reset_crossings.patch``), described in the specification
 (Holdover timer; Clocks, crossings and modes; Resets) and the interface (Where
 requests meet; Resets).
@@ -537,3 +537,20 @@ requests meet; Resets).
      - mended in the patched RTL, where the run passes; on the frozen RTL
        the strobe in cycle 21 leaves the gate one step too wide; layout not
        built yet
+   * - C6
+     - medium
+     - A timer walk that a strobe cancelled still shifted the lengths of the
+       last two walks that the holdover timer keeps, so the length at the
+       walk before it was lost. After ``EPOCH_LEN`` was shortened just after
+       a walk, the timer then walked on the shorter length 3.5 times it after
+       the strobe walk, in the middle of an epoch that still had the longer
+       length or was stretched.
+     - A strobe that cancels a timer walk, up to its update cycle, takes the
+       new length into the last walk's place and keeps the one before, so a
+       cancelled timer walk is not one of the last two walks.
+     - bench run ``test=holdover``: each round shortens ``EPOCH_LEN`` from
+       1,152 to 1,024 just after a walk, places the strobe in one cycle of
+       the timer walk and stretches the next epoch to 3,850 core cycles
+     - mended in the patched RTL, where the run passes; without the mend the
+       run fails at cycle 1 with a timer walk before the next strobe; layout
+       not built yet

@@ -174,9 +174,13 @@ runs many times and the twelve together must stay within 40 s.
        stopped and steering equal to the integrator, first lock after
        ``core_rst_n`` from ``GATE_MAX``; in holdover below ``GATE_MAX``, an
        epoch strobe in each cycle from one before a timer walk to its end,
+       each just after ``EPOCH_LEN`` is shortened from 1,152 to 1,024, and
        each leaving ``GATE`` one step wider and one record where it cancels the
-       walk, and two of each where it follows the walk's record
-     - R3, second review cases 2 and 3, review row C5
+       walk, and two of each where it follows the walk's record; the next
+       epoch stretched to 3,850 core cycles, past 3.5 x 1,024, with no timer
+       walk before its strobe where the strobe cancelled the timer walk (the
+       timer keeps 1,152) and one where the timer walk completed
+     - R3, second review cases 2 and 3, review rows C5 and C6
    * - ``steering``
      - ``core_clk`` 500 ppm slow, predictions written as a code rate in time
        of day, the PI loop pulling the time of day in against the model: over

@@ -31,17 +31,21 @@ the resets and the event crossings (design review rows C1 to C4, record
 "The reset and crossing ECO"): every reset is asserted, as it is released,
 through its own domain's synchroniser, the AXI readies are registers, and no
 overflow, epoch tick or dropped keystream word is lost while core_clk is
-stopped. It also mends the clock filter's walk restart (row C5): an epoch
-strobe that cancels a timer walk in its update cycle leaves no trace of it.
+stopped. It also mends the clock filter's walk restart (rows C5 and C6): an
+epoch strobe that cancels a timer walk, up to its update cycle, leaves no trace
+of it, in the filter's state or in the lengths that the holdover timer keeps.
 The frozen RTL, constraints and flow stay as release 1.4 built them;
 the change is `eco/reset_crossings.patch`, applied to a copy under
 `build/eco/src` (`make eco-src`), and the ECO's sign-off configuration is
 `signoff/arran_ttr_eco.toml` (the same locked limits, a `[frozen]` table
 holding the base's outline, pins and ports, and the reset crossing entry
 narrowed to the reset synchronisers' first stages). On the patched RTL the
-bench passes (12 runs, `rtl_simulation_s` 33.4 s at `d1bdd77`) and so do
-the mutants and coverage; sign-off's crossings check passes on the patched synthesis and
-fails on the frozen one. `make signoff` now builds the base to detailed
+bench passes (12 runs). Its runs took 55.6 s in all with the C6 mend, in
+sign-off's bench step on a copy while a layout run held 12 of the 15 cores,
+over the 40 s that sign-off advises for gate simulation and mutants; at
+`d1bdd77`, with no other run, they took 33.4 s. The mutants and coverage
+passed at `d1bdd77` and have not been run since the C6 mend. Sign-off's
+crossings check passes on the patched synthesis and fails on the frozen one. `make signoff` now builds the base to detailed
 routing, copies the patched logic into it (`make eco-functional`), runs the
 base's repair rounds and GDS on that layout as the `eco` variant, and signs
 off the ECO's configuration. That run has not been made, so the ECO is not
