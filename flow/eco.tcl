@@ -365,42 +365,61 @@ foreach net [[ord::get_db_block] getNets] {
 # A net marked so keeps its old guides. Where repair put a pin outside them, detailed routing
 # has to reach it off its guides: in run eco8 a wire buffer placed 200 um from the old guides of
 # a net that the functional ECO had routed round the lane 0 keystream buffer was reached across
-# that macro on Metal4, and 25 shorts with its supply pins stayed after 16 passes. So a changed
-# net with a pin more than 10 um from its old guides is made again and routed whole.
-# Nearer pins are joined to the guides by the router's own short patches. Making again every
-# net with a pin just off its guides (225 nets in run eco11) made global route move 637
-# unchanged nets, and detailed routing started from 15,402 markers and still had 926 after
-# pass 10. A copy of run eco9's round stopped before detailed routing found 27 of its 831 nets
-# to route with a pin 10 um or more from their guides, and 4 with one 50 um or more.
+# that macro on Metal4, and 25 shorts with its supply pins stayed after 16 passes; every other
+# pin off its guides in that round was reached with no marker left. So a changed net with a pin whose straight join to its nearest old guide
+# crosses a macro is made again and routed whole; the others are marked. In a copy of run eco9's
+# round stopped before detailed routing, that net was the only one of the 831 to route with such
+# a pin. Making again more nets moved more unchanged nets in global route and left markers in
+# the dense ECO logic: all 225 with a pin off their guides (run eco11) moved 637, and 926
+# markers stayed after pass 10; the 27 with a pin 10 um or more away (run eco12) moved 144, and
+# 76 markers stayed after passes 7 and 8, where run eco8 had only that net's 25.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 set block [ord::get_db_block]
 set made_again 0
-# Largest distance from a pin of the net to the nearest of its guides, in database units (a
-# net with no guide, or with a pin of no location, counts as uncovered)
-proc ::arran_eco_pin_gap {net} {
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+# 1 if a pin of the net, joined straight to the nearest point of its guides, crosses a macro; a
+# net with no guide, or with a pin of no location, counts as crossing
+proc ::arran_eco_join_crosses_macro {net macro_boxes} {
     set guides [lmap guide [$net getGuides] {$guide getBox}]
     if {[llength $guides] == 0} {
-        return inf
+        return 1
     }
-    set gap 0
     foreach iterm [$net getITerms] {
         lassign [$iterm getAvgXY] found x y
         if {!$found} {
-            return inf
+            return 1
         }
         set nearest inf
         foreach box $guides {
-            set dx [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
-            set dy [expr {max(0, [$box yMin] - $y, $y - [$box yMax])}]
-            set nearest [expr {min($nearest, $dx + $dy)}]
+            set near_x [expr {min(max($x, [$box xMin]), [$box xMax])}]
+            set near_y [expr {min(max($y, [$box yMin]), [$box yMax])}]
+            set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set join_x $near_x
+                set join_y $near_y
+            }
         }
-        set gap [expr {max($gap, $nearest)}]
+        if {$nearest == 0} continue
+        set x0 [expr {min($x, $join_x)}]
+        set x1 [expr {max($x, $join_x)}]
+        set y0 [expr {min($y, $join_y)}]
+        set y1 [expr {max($y, $join_y)}]
+        foreach macro $macro_boxes {
+            if {$x1 > [$macro xMin] && $x0 < [$macro xMax] && $y1 > [$macro yMin] && $y0 < [$macro yMax]} {
+                return 1
+            }
+        }
     }
-    return $gap
+    return 0
 }
-set gap_limit [expr {10.0 * [$block getDbUnitsPerMicron]}]
 foreach net $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -412,7 +431,7 @@ foreach net $changed {
     # destroying a net destroys its ports (run eco10 stopped on GRT-0042 at a freed port), so
     # those are marked as before
     set keep [expr {[$net getNonDefaultRule] ne "NULL" || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0}]
-    if {[dict exists $nets_before $name] && ($keep || [::arran_eco_pin_gap $net] <= $gap_limit)} {
+    if {[dict exists $nets_before $name] && ($keep || ![::arran_eco_join_crosses_macro $net $macro_boxes])} {
         foreach iterm [lrange $iterms 0 0] {
             $iterm disconnect
             $iterm connect $net
@@ -436,7 +455,7 @@ foreach net $changed {
         $bterm connect $net
     }
 }
-puts "ECO: changed nets with a pin more than 10 um from their old guides, made again: $made_again"
+puts "ECO: changed nets with a pin joined to their old guides across a macro, made again: $made_again"
 global_route -end_incremental -resistance_aware
 set changed [lmap name [array names is_changed] {$block findNet $name}]
 
