@@ -28,7 +28,11 @@ The link takes no keystream word while 12 dropped words are uncounted by the
 core. In the clock filter, an epoch strobe that restarts a timer walk in the
 walk's update cycle now also cancels that update (review row C5): before, the
 update stood, so the strobe walk widened GATE a second time and HOLD_COUNT grew
-with no record of the timer walk. The patched synthesis has 12,803 flip-flops against the base's 12,786
+with no record of the timer walk. A strobe that cancels a timer walk, up to
+its update cycle, also keeps the length at the walk before it among the two
+that the holdover timer keeps (row C6): before, the cancelled timer walk
+shifted them, and after ``EPOCH_LEN`` was shortened just after a walk the timer
+walked on the shorter length in the next epoch. The patched synthesis has 12,803 flip-flops against the base's 12,786
 (25 new, 8 removed).
 
 Checks that fail before the mend and pass after it
@@ -196,8 +200,10 @@ found the cause:
 
 The base was routed by a full global route, which drew no Metal4 wire
 across any macro (a count over the base's 42,632 Metal4 segments found
-none). The repair rounds keep their old marking: their edits add pins beside
-the old ones, and release 1.4's rounds ended with no marker.
+none). The repair rounds kept their old marking then, since their edits add
+pins beside the old ones and release 1.4's rounds ended with no marker; run
+eco8 showed that they too can add a pin far from a net's guides (section "The
+repair rounds on the ECO layout").
 
 Run eco3 (``fa2c3cd``: the stage makes every changed net again, 14
 threads) routed the 1,047 changed nets and 267 unchanged nets that the
@@ -297,3 +303,71 @@ tick, since a sample reset follows that stall; a strobe in the last two
 cycles of a timer walk restarts the walk before the timer walk's end, so
 that walk raises no EPOCH interrupt of its own (the strobe walk raises one),
 which the bench does not check.
+
+The repair rounds on the ECO layout
+-----------------------------------
+
+``make eco-layout`` runs the base's two repair rounds (``make eco``), the
+finishing round (``make eco-finish``) and GDS on the functional stage's
+result, as the ``eco`` variant, here on 12 threads. Before repair, the
+first round read a worst setup slack of -14.378 ns at the slow corner
+(total -893.1 ns) and slews up to 6.42 ns: the ECO's new cells keep
+synthesis's sizes and several drive nets that go round a macro. Its repair
+left -0.631 ns by its own estimates (109 cells sized up, 107 buffers, 209
+hold buffers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - run
+     - change
+     - result
+   * - eco8
+     - ``0f8cf84``; 762 nets routed again, 69 unchanged nets moved by the
+       global route
+     - markers 5,683, 890, 837, 134, 82, 56, 56, 26, 26, 26, 26, then 25
+       after passes 0 to 15, all Metal4 shorts between net ``_025857_`` and
+       the VDD and VSS pins of lane 0's keystream buffer; the round stopped
+       on its marker check
+   * - eco9
+     - ``4038803``: no Metal4 capacity over the SRAMs in the rounds' global
+       route
+     - the same markers pass for pass. A copy of the round up to its
+       detailed routing found no Metal4 guide over a macro: ``_025857_``
+       kept the functional stage's guides, which go round the macro's west
+       end to a new cell south of it, while repair had connected the net to
+       a wire buffer at (284.2, 530.9) um, north of the macro. Detailed
+       routing reached that pin straight across the macro: the cause found
+       for run eco2, now in the repair rounds. Reverted (``de03202``)
+   * - eco10
+     - ``d562bf2``: the rounds make again each changed net with a pin
+       outside its old guides
+     - 227 nets to be made again; global route stopped on ``GRT-0042`` at a
+       pin with no name, a port that destroying its net had freed
+   * - eco11
+     - ``8be6b8c``: nets with a routing rule, dont-touch or ports are marked,
+       never made again
+     - 225 nets made again, 637 unchanged nets moved by the global route;
+       markers 15,402, 3,369, 2,947, 1,761, 1,554, 1,450, 1,333, 1,272,
+       1,102, 1,033 and 926 after passes 0 to 10, 2 h 40 min into detailed
+       routing; stopped
+   * - eco12
+     - ``1757dde``: only nets with a pin more than 10 um from their old
+       guides are made again
+     - 27 nets made again, 144 unchanged nets moved; markers 7,524, 1,074,
+       956, 157, 95, 83, 80, 76 and 76 after passes 0 to 8, in clusters
+       among the functional stage's new cells in the clock filter (near
+       (1,500, 1,270) um) and in four smaller spots, where run eco8 had
+       none; stopped
+
+Making again a net that repair changed routes it whole, and the global router
+then moves unchanged nets out of its way; the more nets are made again, the
+more markers detailed routing starts from in the dense ECO logic. A copy of
+run eco9's round, stopped before detailed routing, was searched for the nets
+to route that have a pin whose straight join to the nearest of its guides
+crosses a macro: there is one, ``_025857_``, the net of run eco8's shorts.
+From ``58cf4f4`` the rounds make again only such nets and mark the others as
+run eco8 did. That rule has not been run on this layout: the C6 mend changed
+the patch, so the functional stage runs again first (next section).
+

@@ -806,6 +806,56 @@ any timing repair and is not comparable.
      - not run
      - 5,724 to 0 in passes 0 to 7; 7 diodes, 28, 1, 0
      - routed netlist equal to the patched synthesis at 27,960 sinks
+   * - eco8
+     - ``0f8cf84``, ``make eco-layout NUM_CORES=12``
+     - 3
+     - first repair round, stopped on its marker check
+     - -14.378 before repair, -0.631 by its estimates after
+     - -893.1 before repair
+     - 209 hold buffers
+     - none
+     - 5,683 to 25 in passes 0 to 15, all shorts of one net across a macro
+     - 762 nets routed again, 69 moved
+   * - eco9
+     - ``4038803`` (reverted)
+     - 3
+     - first repair round, stopped
+     - as eco8
+     - as eco8
+     - as eco8
+     - none
+     - as eco8, pass for pass
+     - no Metal4 capacity over the SRAMs in the rounds' global route
+   * - eco10
+     - ``d562bf2``
+     - 3
+     - first repair round's global route, stopped on ``GRT-0042``
+     - as eco8
+     - as eco8
+     - as eco8
+     - not reached
+     - not reached
+     - 227 nets to be made again
+   * - eco11
+     - ``8be6b8c``
+     - 3
+     - first repair round, stopped after pass 10
+     - as eco8
+     - as eco8
+     - as eco8
+     - none
+     - 15,402 to 926 in passes 0 to 10
+     - 225 nets made again, 637 moved
+   * - eco12
+     - ``1757dde``
+     - 3
+     - first repair round, stopped after pass 8
+     - as eco8
+     - as eco8
+     - as eco8
+     - none
+     - 7,524 to 76 in passes 0 to 8
+     - 27 nets made again, 144 moved
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
@@ -814,4 +864,4 @@ trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
 "Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
 and F3B), "Run F4: bands sized from the units, and the clock tree" (F4a to
 F4d), "Run F5: the banded floorplan's global route" (f5a to f5k), "Run F6:
-placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1, release1, e4, sh1 and e5), "Release 1.2 and the ECO finishing round" (release2, fin1 to fin4 and f8f), "Release 1.3, the capacitance splits and release 1.4" (release3, fin5 and release4), "The reset and crossing ECO" (eco0 to eco7 and the trials side1, cornerA, cornerB and antB) and "Flow and plan checks on bad inputs".
+placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1, release1, e4, sh1 and e5), "Release 1.2 and the ECO finishing round" (release2, fin1 to fin4 and f8f), "Release 1.3, the capacitance splits and release 1.4" (release3, fin5 and release4), "The reset and crossing ECO" (eco0 to eco12 and the trials side1, cornerA, cornerB and antB) and "Flow and plan checks on bad inputs".
