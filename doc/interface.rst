@@ -633,7 +633,8 @@ With *n* accepted channels and their residual sum *S*, the mean is
        ``L`` is the largest of ``EPOCH_LEN`` now and at the last two walks
      - a timer walk: the holdover update without history records, repeated at
        that interval. A timer walk accepts no channel, so ``STATUS[12:8]`` then
-       reads 0. After ``core_rst_n`` both lengths of the last two walks count
+       reads 0. A timer walk that a strobe cancels is not one of the last two
+       walks. After ``core_rst_n`` both lengths of the last two walks count
        as 40,920
 
 The core leaves reset in holdover with ``GATE = GATE_MAX``. The steering word

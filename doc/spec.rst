@@ -352,7 +352,8 @@ with bit 63 set, and it repeats this at the same interval while no strobe
 arrives. A new epoch length reaches the sample counter only at the next epoch
 boundary, so the timer takes the largest of the length now and the lengths at
 the last two walks. A strobe that arrives during a timer walk, up to the cycle of
-its update, cancels it with no change and no record, so no epoch is lost. An epoch takes 3.36 x ``EPOCH_LEN`` core cycles, so the timer fires
+its update, cancels it with no change and no record, so no epoch is lost; the
+cancelled timer walk is not one of the last two walks. An epoch takes 3.36 x ``EPOCH_LEN`` core cycles, so the timer fires
 when a tick is 4.2% of an epoch late (143,220 cycles or 1.042 ms at 40,920
 samples).
 
