@@ -88,8 +88,12 @@ while {1} {
     if {$markers == 0} {
         break
     }
+    # A call that leaves no fewer markers than the one before gives them one more try, with
+    # their signal nets routed again on new guides (run eco13: two shorts of one net with the
+    # history macro's VDD pins on Metal4 stayed through call 1, and call 2 left four)
     if {$best ne "" && $markers >= $best} {
-        error "ECO: detailed routing call $call left $markers markers, no fewer than the $best before it"
+        ::arran_eco_route_again ${stem}_drc_call$call $markers $text
+        break
     }
     set best $markers
 }

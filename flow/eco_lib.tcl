@@ -125,6 +125,11 @@ proc ::arran_eco_route_pass {stem} {
     if {$markers == 0} {
         return
     }
+    ::arran_eco_route_again $stem $markers $text
+}
+# The signal nets in the markers of a report lose their wires, get new guides and are routed
+# again; markers left after that stop the stage
+proc ::arran_eco_route_again {stem markers text} {
     set block [ord::get_db_block]
     set nets {}
     foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
