@@ -371,3 +371,32 @@ From ``58cf4f4`` the rounds make again only such nets and mark the others as
 run eco8 did. That rule has not been run on this layout: the C6 mend changed
 the patch, so the functional stage runs again first (next section).
 
+
+The C6 mend and the functional stage again
+------------------------------------------
+
+The C6 mend (``ab2be85``) changes the clock filter in the patch, so the patched
+copy, its synthesis and the functional stage run again, here in a build
+folder that holds the base's stage results. The patched synthesis still has
+12,803 flip-flops. On it, sign-off's crossings check with the narrowed reset
+entry passes (``signoff run --only crossings`` on ``1_synth.odb``), and so
+does ``scripts/check_resets.tcl``. ``eco/cones.py`` finds 296 sinks that
+differ from the base layout (285 before the C6 mend), and the stage changes
+321 sinks, adds 847 cells and removes 664.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - run
+     - change
+     - result
+   * - eco13
+     - ``58cf4f4``, ``make eco-functional NUM_CORES=12``
+     - 1,866 nets to route, 1,545 made again, none moved; markers 5,302,
+       1,762, 1,778, 47, 5, 5, 2, 2 and 2 in call 1's passes 0 to 8, both
+       Metal4 shorts of ``u_rx_front.u_dropped_sync.synced_gray[2]`` with
+       the VDD pins at the north edge of the history macro near its west end
+       (x 1,293.5 and 1,314.6 um); call 2 left four and stopped the stage,
+       and a resumed call 3 still had two after four passes, when it was
+       stopped
