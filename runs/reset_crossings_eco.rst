@@ -302,7 +302,13 @@ database; the bench checks no walk that spans several epochs after a lost
 tick, since a sample reset follows that stall; a strobe in the last two
 cycles of a timer walk restarts the walk before the timer walk's end, so
 that walk raises no EPOCH interrupt of its own (the strobe walk raises one),
-which the bench does not check.
+which the bench does not check. The bench is built with the default three
+lanes: a copy of the patched sources with ``NUM_LANES`` set to 5 fails its
+holdover run at 681.8 us on a channel restart's code phase ("channel 0 phase
+00011ea2b38b is not CODE_START plus a whole number of samples"), before the
+timer walk sweep, and so does the same copy without the C6 mend; the cause
+has not been looked for. With five lanes the sweep would also need about
+0.37 ms more than three lanes, past the run's 2,500 us watchdog.
 
 The repair rounds on the ECO layout
 -----------------------------------
