@@ -406,3 +406,12 @@ differ from the base layout (285 before the C6 mend), and the stage changes
        (x 1,293.5 and 1,314.6 um); call 2 left four and stopped the stage,
        and a resumed call 3 still had two after four passes, when it was
        stopped
+   * - eco14
+     - ``4a92c37``: a call that leaves no fewer markers than the one before
+       routes their signal nets again on new guides once
+     - calls 1 and 2 as in run eco13 (the same markers pass for pass); the
+       second try made ``synced_gray[2]`` again and its routing had 92, 20
+       and 11 markers after passes 0 to 2, then OpenROAD stopped on signal
+       11 at pass 2's report, where the router replaces the marker category
+       "DRC - iter 2", which still held call 2's four markers on the
+       destroyed net
