@@ -43,14 +43,18 @@ narrowed to the reset synchronisers' first stages). On the patched RTL the
 bench passes (12 runs). Its runs took 55.6 s in all with the C6 mend, in
 sign-off's bench step on a copy while a layout run held 12 of the 15 cores,
 over the 40 s that sign-off advises for gate simulation and mutants; at
-`d1bdd77`, with no other run, they took 33.4 s. The mutants and coverage
-passed at `d1bdd77` and have not been run since the C6 mend. Sign-off's
+`d1bdd77`, with no other run, they took 33.4 s. Sign-off's mutants and
+coverage steps pass with the C6 mend (on the same copy: mutants with 4 jobs in
+739 s, coverage in 102 s). Sign-off's
 crossings check passes on the patched synthesis and fails on the frozen one. `make signoff` now builds the base to detailed
 routing, copies the patched logic into it (`make eco-functional`), runs the
 base's repair rounds and GDS on that layout as the `eco` variant, and signs
 off the ECO's configuration. That run has not been made, so the ECO is not
-signed off, and the figures below are release 1.4's, whose RTL lacks the
-mends. `make signoff-base` is release 1.4's sign-off run.
+laid out or signed off, and the figures below are release 1.4's, whose RTL
+lacks the mends. On the patch with all six mends the functional stage has not
+yet ended (runs eco13 to eco15), and the repair rounds, run on the layout of
+the patch before the C6 mend, have not yet ended without markers (runs eco8 to
+eco12); record "The reset and crossing ECO" gives each run. `make signoff-base` is release 1.4's sign-off run.
 
 Release 1.4, the latest release, passes `signoff`: its release run ends
 `SIGNOFF PASS arran_ttr: 30 passed; not applicable: frozen, rebuilt,
