@@ -856,6 +856,27 @@ any timing repair and is not comparable.
      - none
      - 7,524 to 76 in passes 0 to 8
      - 27 nets made again, 144 moved
+   * - eco13
+     - ``58cf4f4``, ``make eco-functional NUM_CORES=12`` on the C6 patch
+     - 3
+     - functional stage, stopped after call 2 (and a resumed call 3)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 5,302 to 2 in call 1, 4 after call 2
+     - 1,866 nets routed, 1,545 made again; two Metal4 shorts of one net
+       with the history macro's VDD pins
+   * - eco14
+     - ``4a92c37``
+     - 3
+     - functional stage, OpenROAD stopped on signal 11
+     - not run
+     - not run
+     - not run
+     - not run
+     - as eco13 to call 2; second try 92, 20, 11 in passes 0 to 2
+     - crash at a marker category that named the net made again
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
@@ -864,4 +885,4 @@ trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
 "Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
 and F3B), "Run F4: bands sized from the units, and the clock tree" (F4a to
 F4d), "Run F5: the banded floorplan's global route" (f5a to f5k), "Run F6:
-placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1, release1, e4, sh1 and e5), "Release 1.2 and the ECO finishing round" (release2, fin1 to fin4 and f8f), "Release 1.3, the capacitance splits and release 1.4" (release3, fin5 and release4), "The reset and crossing ECO" (eco0 to eco12 and the trials side1, cornerA, cornerB and antB) and "Flow and plan checks on bad inputs".
+placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1, release1, e4, sh1 and e5), "Release 1.2 and the ECO finishing round" (release2, fin1 to fin4 and f8f), "Release 1.3, the capacitance splits and release 1.4" (release3, fin5 and release4), "The reset and crossing ECO" (eco0 to eco15 and the trials side1, cornerA, cornerB and antB) and "Flow and plan checks on bad inputs".
