@@ -253,13 +253,6 @@ proc ::arran_eco_remake {net} {
         error "ECO: net [$net getName] has a routing rule or is not to be touched and cannot be made again"
     }
     set block [ord::get_db_block]
-    # A marker of the router or the global router that names a destroyed net points at freed
-    # memory, and the router crashes when it replaces that marker's category (run eco14: signal 11
-    # at pass 2 of the second try on a net that the last call's markers named). The categories are
-    # only the tools' lists of markers, whose reports are files, so they go first.
-    foreach category [$block getMarkerCategories] {
-        odb::dbMarkerCategory_destroy $category
-    }
     set name [$net getName]
     set iterms [$net getITerms]
     set bterms [$net getBTerms]
