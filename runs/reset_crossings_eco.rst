@@ -415,3 +415,10 @@ differ from the base layout (285 before the C6 mend), and the stage changes
        11 at pass 2's report, where the router replaces the marker category
        "DRC - iter 2", which still held call 2's four markers on the
        destroyed net
+   * - eco15
+     - ``843acf4``: the marker categories dropped before a net is made
+       again (reverted)
+     - the same markers pass for pass and the same crash at pass 2 of the
+       second try, so the categories were not the cause; the cause has not
+       been found. The stage's database after call 2 is kept, and a run on
+       the same inputs resumes from it

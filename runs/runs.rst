@@ -876,7 +876,17 @@ any timing repair and is not comparable.
      - not run
      - not run
      - as eco13 to call 2; second try 92, 20, 11 in passes 0 to 2
-     - crash at a marker category that named the net made again
+     - crash at pass 2 of the second try
+   * - eco15
+     - ``843acf4`` (reverted)
+     - 3
+     - functional stage, OpenROAD stopped on signal 11
+     - not run
+     - not run
+     - not run
+     - not run
+     - as eco14
+     - the same crash; marker categories were not its cause
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
