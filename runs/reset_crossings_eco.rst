@@ -412,9 +412,7 @@ differ from the base layout (285 before the C6 mend), and the stage changes
      - calls 1 and 2 as in run eco13 (the same markers pass for pass); the
        second try made ``synced_gray[2]`` again and its routing had 92, 20
        and 11 markers after passes 0 to 2, then OpenROAD stopped on signal
-       11 at pass 2's report, where the router replaces the marker category
-       "DRC - iter 2", which still held call 2's four markers on the
-       destroyed net
+       11 at pass 2's report
    * - eco15
      - ``843acf4``: the marker categories dropped before a net is made
        again (reverted)
