@@ -5,40 +5,57 @@ FLOW_VARIANT ?= base
 NUM_CORES    ?= 8
 
 ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-          FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+          FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) $(SOURCE_ARGS)
 ORFS_ROUTE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/route.mk \
-          FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+          FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) $(SOURCE_ARGS)
 RESULTS = build/flow/results/ihp-sg13g2/arran_ttr/$(FLOW_VARIANT)
 STAMPS  = build/flow/stamps/$(FLOW_VARIANT)
 PLACED  = $(RESULTS)/3_place.odb
 
 RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-FLOW_SETTINGS    = flow/config.mk flow/strict_sdc.tcl flow/layer_rc.tcl constraints/func.sdc
-SYNTH_INPUTS     = $(RTL) design.json $(FLOW_SETTINGS)
+# Sources. The mended variant takes the RTL and constraints from the ECO's patched copy (eco.mk)
+# and lays them out from synthesis with every stage of the base flow. It holds the base's die and
+# core (release 1.4's outline, which the utilisation and aspect ratio of flow/config.mk gave) and
+# takes the base's pin placement, so that its footprint and pins are the base's.
+ifeq ($(FLOW_VARIANT),mended)
+SOURCE_DIR  = build/eco/src/
+SOURCE_RTL  = $(shell python3 -c "import json; print(' '.join(json.load(open('$(SOURCE_DIR)design.json'))['files']))")
+else
+SOURCE_DIR  =
+SOURCE_RTL  = $(RTL)
+endif
+BASE_DIE_AREA  = 0 0 2081.35 1610.27
+BASE_CORE_AREA = 20.16 22.68 2061.12 1587.6
+ifeq ($(FLOW_VARIANT),mended)
+SOURCE_ARGS = VERILOG_FILES="$(addprefix $(CURDIR)/,$(SOURCE_RTL))" \
+              SDC_FILE=$(CURDIR)/$(SOURCE_DIR)constraints/func.sdc ARRAN_SDC=$(CURDIR)/$(SOURCE_DIR)constraints/func.sdc \
+              ARRAN_SHIFT_SDC=$(CURDIR)/$(SOURCE_DIR)constraints/shift.sdc \
+              CORE_UTILIZATION= DIE_AREA="$(BASE_DIE_AREA)" CORE_AREA="$(BASE_CORE_AREA)" \
+              PRE_IO_PLACEMENT_TCL=$(CURDIR)/flow/io_pins_held.tcl ARRAN_PIN_PLACEMENT=$(CURDIR)/$(BASE_PINS)
+# The base's pin placement, which the base's place stage writes (make place)
+BASE_PINS = build/flow/results/ihp-sg13g2/arran_ttr/base/3_2_place_iop.tcl
+SOURCE_PLACE_INPUTS = flow/io_pins_held.tcl build/flow/stamps/base/place.done $(BASE_PINS)
+endif
+
+FLOW_SETTINGS    = flow/config.mk flow/strict_sdc.tcl flow/layer_rc.tcl $(SOURCE_DIR)constraints/func.sdc
+SYNTH_INPUTS     = $(SOURCE_RTL) $(SOURCE_DIR)design.json $(FLOW_SETTINGS)
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(FLOW_SETTINGS) flow/netlist.tcl flow/floorplan.tcl flow/macro_place.tcl flow/units.tcl \
                    flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl flow/make_tracks.tcl \
                    flow/fastroute.tcl flow/timing_check.tcl
 PLACE_INPUTS     = $(STAMPS)/floorplan.done $(FLOW_SETTINGS) flow/io_pins.tcl flow/place_bands.tcl flow/units.tcl flow/global_place_check.tcl \
                    flow/place_check.tcl flow/pdn_check.tcl \
-                   flow/timing_check.tcl
-CTS_INPUTS       = $(STAMPS)/place.done $(FLOW_SETTINGS) constraints/shift.sdc flow/pre_cts.tcl flow/clock_regions.tcl \
+                   flow/timing_check.tcl $(SOURCE_PLACE_INPUTS)
+CTS_INPUTS       = $(STAMPS)/place.done $(FLOW_SETTINGS) $(SOURCE_DIR)constraints/shift.sdc flow/pre_cts.tcl flow/clock_regions.tcl \
                    flow/scan_stitch.tcl flow/cts.tcl \
                    flow/shift_hold.tcl
 GRT_INPUTS       = $(STAMPS)/cts.done $(FLOW_SETTINGS) flow/route.mk flow/grt_layers.tcl flow/route_check.tcl
 ROUTE_INPUTS     = $(STAMPS)/grt.done $(FLOW_SETTINGS) flow/route.mk
-# The repair rounds start from the routed layout, which in the functional ECO's variant is the
-# base layout with the patched logic in it (eco.mk)
-ifeq ($(FLOW_VARIANT),eco)
-ROUTED_DONE      = $(STAMPS)/functional.done
-else
-ROUTED_DONE      = $(STAMPS)/route.done
-endif
-ECO_INPUTS       = $(ROUTED_DONE) $(FLOW_SETTINGS) flow/route.mk flow/grt_layers.tcl flow/eco.tcl flow/eco_extract.tcl \
+ECO_INPUTS       = $(STAMPS)/route.done $(FLOW_SETTINGS) flow/route.mk flow/grt_layers.tcl flow/eco.tcl flow/eco_extract.tcl \
                    flow/eco_lib.tcl
-ECO_FINISH_INPUTS = $(STAMPS)/eco.done $(FLOW_SETTINGS) constraints/shift.sdc flow/route.mk flow/grt_layers.tcl \
+ECO_FINISH_INPUTS = $(STAMPS)/eco.done $(FLOW_SETTINGS) $(SOURCE_DIR)constraints/shift.sdc flow/route.mk flow/grt_layers.tcl \
                    flow/eco.tcl flow/eco_extract.tcl flow/eco_lib.tcl flow/eco_finish.tcl
-ECO_SHIFT_INPUTS = $(STAMPS)/eco.done $(FLOW_SETTINGS) constraints/shift.sdc flow/route.mk flow/grt_layers.tcl \
+ECO_SHIFT_INPUTS = $(STAMPS)/eco.done $(FLOW_SETTINGS) $(SOURCE_DIR)constraints/shift.sdc flow/route.mk flow/grt_layers.tcl \
                    flow/eco.tcl flow/eco_extract.tcl flow/eco_lib.tcl
 # ECO=0 takes the routed layout to GDS without the ECO stage, for a release from the routed
 # database where the ECO stage's detailed routing does not end (run F8). ECO_FINISH=0 takes the
@@ -87,11 +104,14 @@ INPUTS_eco_shift = $(ECO_SHIFT_INPUTS)
 INPUTS_gds       = $(GDS_INPUTS)
 
 $(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done
+ifeq ($(FLOW_VARIANT),mended)
+$(STAMPS)/synth.inputs: build/flow/stamps/eco/eco_src.done
+endif
 $(STAMPS)/place.inputs: $(STAMPS)/floorplan.done
 $(STAMPS)/cts.inputs: $(STAMPS)/place.done
 $(STAMPS)/grt.inputs: $(STAMPS)/cts.done
 $(STAMPS)/route.inputs: $(STAMPS)/grt.done
-$(STAMPS)/eco.inputs: $(ROUTED_DONE)
+$(STAMPS)/eco.inputs: $(STAMPS)/route.done
 $(STAMPS)/eco_finish.inputs: $(STAMPS)/eco.done
 $(STAMPS)/eco_shift.inputs: $(STAMPS)/eco.done
 $(STAMPS)/gds.inputs: $(STAMPS)/$(GDS_FROM).done
@@ -169,7 +189,7 @@ ECO_FINISH_RUN = $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl
 eco-finish: $(STAMPS)/eco_finish.done
 $(STAMPS)/eco_finish.done: $(STAMPS)/eco_finish.inputs
 	rm -f $(RESULTS)/5_6_eco_finish*
-	$(ECO_FINISH_RUN) RUN_LOG_NAME_STEM=5_6_eco_finish_list ARRAN_SDC=$(CURDIR)/constraints/shift.sdc \
+	$(ECO_FINISH_RUN) RUN_LOG_NAME_STEM=5_6_eco_finish_list ARRAN_SDC=$(CURDIR)/$(SOURCE_DIR)constraints/shift.sdc \
 	    ARRAN_ECO_INPUT=$(CURDIR)/$(RESULTS)/5_4_eco_2.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_4_eco_2_after.spef \
 	    ARRAN_HOLD_LIST_OUT=$(CURDIR)/$(RESULTS)/5_6_eco_finish_shift_hold.txt
 	test -f $(RESULTS)/5_6_eco_finish_shift_hold.txt
@@ -182,7 +202,7 @@ $(STAMPS)/eco_finish.done: $(STAMPS)/eco_finish.inputs
 	test -s $(RESULTS)/5_6_eco_finish_after.spef
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_6_eco_finish_report \
 	    ARRAN_ECO_REPORT=$(CURDIR)/$(RESULTS)/5_6_eco_finish.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_6_eco_finish_after.spef
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_6_eco_finish_report_shift ARRAN_SDC=$(CURDIR)/constraints/shift.sdc \
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_6_eco_finish_report_shift ARRAN_SDC=$(CURDIR)/$(SOURCE_DIR)constraints/shift.sdc \
 	    ARRAN_ECO_REPORT=$(CURDIR)/$(RESULTS)/5_6_eco_finish.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_6_eco_finish_after.spef
 	cp $(RESULTS)/5_6_eco_finish.odb $(RESULTS)/5_route.odb
 	cp $< $@
@@ -196,7 +216,7 @@ $(STAMPS)/eco_finish.done: $(STAMPS)/eco_finish.inputs
 eco-shift: $(STAMPS)/eco_shift.done
 $(STAMPS)/eco_shift.done: $(STAMPS)/eco_shift.inputs
 	rm -f $(RESULTS)/5_5_eco_shift*.odb $(RESULTS)/5_5_eco_shift*.spef
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_shift ARRAN_SDC=$(CURDIR)/constraints/shift.sdc \
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_shift ARRAN_SDC=$(CURDIR)/$(SOURCE_DIR)constraints/shift.sdc \
 	    ARRAN_ECO_INPUT=$(CURDIR)/$(RESULTS)/5_4_eco_2.odb ARRAN_ECO_OUTPUT=$(CURDIR)/$(RESULTS)/5_5_eco_shift.odb \
 	    ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_4_eco_2_after.spef
 	test -s $(RESULTS)/5_5_eco_shift.odb
@@ -205,7 +225,7 @@ $(STAMPS)/eco_shift.done: $(STAMPS)/eco_shift.inputs
 	test -s $(RESULTS)/5_5_eco_shift_after.spef
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_shift_report \
 	    ARRAN_ECO_REPORT=$(CURDIR)/$(RESULTS)/5_5_eco_shift.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_5_eco_shift_after.spef
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_shift_report_shift ARRAN_SDC=$(CURDIR)/constraints/shift.sdc \
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_shift_report_shift ARRAN_SDC=$(CURDIR)/$(SOURCE_DIR)constraints/shift.sdc \
 	    ARRAN_ECO_REPORT=$(CURDIR)/$(RESULTS)/5_5_eco_shift.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_5_eco_shift_after.spef
 	cp $(RESULTS)/5_5_eco_shift.odb $(RESULTS)/5_route.odb
 	cp $< $@
@@ -229,10 +249,10 @@ bench: eco-src
 mutants: eco-src
 	signoff run signoff/arran_ttr_eco.toml --only mutants --out build/signoff_mutants -j 8
 
-# Every stage to GDS, then the whole sign-off run and the project's own checks on the layout:
-# the base layout to detailed routing, the functional ECO in it, and the ECO's repair rounds
+# Every stage to GDS, then the whole sign-off run and the project's own checks on the layout: the
+# functional ECO's patched RTL laid out in the mended variant (eco.mk)
 signoff: eco-layout
-	FLOW_VARIANT=eco SOURCE_ROOT=$(ECO_SRC) SIGNOFF_CONFIG=signoff/arran_ttr_eco.toml bash scripts/signoff.sh
+	FLOW_VARIANT=mended SOURCE_ROOT=$(ECO_SRC) SIGNOFF_CONFIG=signoff/arran_ttr_eco.toml bash scripts/signoff.sh
 
 # The same on the base layout alone, release 1.4, whose RTL lacks the ECO's mends
 signoff-base: gds

@@ -1,5 +1,6 @@
-# The functional ECO of the reset and crossing mends on the routed base layout (eco.mk): the
-# patched copy of the RTL, bench and constraints, its synthesis, and the eco variant's layout
+# The functional ECO of the reset, crossing and clock filter mends: the patched copy of the RTL,
+# bench and constraints (eco.mk), laid out from synthesis in the mended variant with the base's
+# outline and pins (Makefile)
 include = "signoff/arran_ttr.limits.toml"
 design = "build/eco/src/design.json"
 
@@ -8,7 +9,7 @@ design = "build/eco/src/design.json"
 related_clocks = [["bus_clk", "core_clk"]]
 
 [vars]
-variant = "eco"
+variant = "mended"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/arran_ttr/$variant/1_2_yosys.v"
@@ -16,10 +17,10 @@ odb = "build/flow/results/ihp-sg13g2/arran_ttr/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/arran_ttr/$variant/6_final.gds"
 
 # Scan chains are stitched on the placed design, so the RTL has the ports but not the muxes
-# The ECO starts from the base's routed layout. Its logic changes by the patch, and its repair
-# rounds move, resize and add cells, so only the block's outside is held.
+# The mended layout is made anew from the patched RTL, so only the block's outside is held: the
+# base's placed database carries the same die, core and pins as its routed one
 [frozen]
-start = "build/flow/results/ihp-sg13g2/arran_ttr/base/5_3_fillcell.odb"
+start = "build/flow/results/ihp-sg13g2/arran_ttr/base/3_place.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "a chip top that holds the block's footprint, pins and ports takes the ECO's views in place of the base's"
 
@@ -130,6 +131,6 @@ reason = "the restarted channel is held in core_clk and taken in sec_clk only af
 [[fault]]
 name = "raw_reset_on_clear"
 build = "openroad -no_init -exit tests/faults/raw_reset_clear.tcl"
-command = "env CHECK_DB=build/flow/results/ihp-sg13g2/arran_ttr/eco/6_final.odb CHECK_SDC=build/eco/src/constraints/func.sdc openroad -no_init -exit -threads 4 scripts/check_resets.tcl"
+command = "env CHECK_DB=build/flow/results/ihp-sg13g2/arran_ttr/mended/6_final.odb CHECK_SDC=build/eco/src/constraints/func.sdc openroad -no_init -exit -threads 4 scripts/check_resets.tcl"
 says = "core_rst_n reaches u_reg_axi.awready_held"
-needs = ["build/flow/results/ihp-sg13g2/arran_ttr/eco/6_final.odb", "build/eco/src/constraints/func.sdc"]
+needs = ["build/flow/results/ihp-sg13g2/arran_ttr/mended/6_final.odb", "build/eco/src/constraints/func.sdc"]

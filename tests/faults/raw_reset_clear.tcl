@@ -1,5 +1,5 @@
 # Deliberate test fault: the raw core reset on the asynchronous clear of an AXI ready register
-set final build/flow/results/ihp-sg13g2/arran_ttr/eco/6_final.odb
+set final build/flow/results/ihp-sg13g2/arran_ttr/mended/6_final.odb
 if {[info exists ::env(FAULT_DB)]} {
     set final $::env(FAULT_DB)
 }
