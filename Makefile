@@ -35,7 +35,7 @@ SOURCE_ARGS = VERILOG_FILES="$(addprefix $(CURDIR)/,$(SOURCE_RTL))" \
               PRE_IO_PLACEMENT_TCL=$(CURDIR)/flow/io_pins_held.tcl ARRAN_PIN_PLACEMENT=$(CURDIR)/$(BASE_PINS)
 # The base's pin placement, which the base's place stage writes (make place)
 BASE_PINS = build/flow/results/ihp-sg13g2/arran_ttr/base/3_2_place_iop.tcl
-SOURCE_PLACE_INPUTS = flow/io_pins_held.tcl build/flow/stamps/base/place.done $(BASE_PINS)
+SOURCE_PLACE_INPUTS = flow/io_pins_held.tcl $(BASE_PINS)
 endif
 
 FLOW_SETTINGS    = flow/config.mk flow/strict_sdc.tcl flow/layer_rc.tcl $(SOURCE_DIR)constraints/func.sdc

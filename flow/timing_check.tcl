@@ -1,13 +1,41 @@
 # Constraint checks: every endpoint timed, every exception on a path
 
+# check_setup lists as unconstrained an endpoint that only a set_max_delay from an unclocked
+# input bounds, such as a reset synchroniser's first stage behind its raw reset port, although
+# the timer times that path. Such an endpoint is timed and is no finding; every other line is.
 set report $::env(REPORTS_DIR)/check_setup.txt
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
 set stream [open $report]
-set findings [string trim [read $stream]]
+set lines [split [string trim [read $stream]] "\n"]
 close $stream
-if {$findings ne ""} {
-    puts $findings
+set findings {}
+set bounded {}
+set in_unconstrained 0
+foreach line $lines {
+    if {[regexp {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.$} $line]} {
+        set in_unconstrained 1
+        continue
+    }
+    if {$in_unconstrained && [regexp {^  (\S+)$} $line -> name]} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] == 1 && [llength [find_timing_paths -to $pin -path_delay max]] > 0} {
+            lappend bounded $name
+        } else {
+            lappend findings "unconstrained endpoint $name"
+        }
+        continue
+    }
+    set in_unconstrained 0
+    if {[string trim $line] ne ""} {
+        lappend findings $line
+    }
+}
+if {[llength $findings] > 0} {
+    puts [join $findings "\n"]
     error "Timing setup is incomplete, see $report"
+}
+if {[llength $bounded] > 0} {
+    puts "Endpoints bounded only by a path delay from an unclocked input: [join $bounded {, }]"
 }
 
 # Each exception of the SDC must cover at least one path. A hold-only false path is tested
