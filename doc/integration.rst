@@ -15,11 +15,15 @@ interface.
 The resets described below are those of the functional ECO on release 1.4
 (``eco/reset_crossings.patch``): every reset is asserted, as it is released,
 through its own domain's synchroniser, so every port changes only on its own
-clock's edge. The ECO's layout has not been built yet. In release 1.4's
-layout the AXI ready outputs, ``ks_ready`` and ``ks_room`` still fall at
-once, between clock edges, when ``core_rst_n`` is asserted, and a ring
-overflow, two epoch ticks or more than 15 dropped keystream words while
-core_clk is stopped can go unreported.
+clock's edge. The ECO is not laid out or signed off, so the delivered block
+is release 1.4 without it. In release 1.4 the AXI ready outputs,
+``ks_ready`` and ``ks_room`` fall at once, between clock edges, when
+``core_rst_n`` is asserted; a ring overflow, two epoch ticks or more than 15
+dropped keystream words while core_clk is stopped can go unreported; and the
+clock filter's walk restart can widen the gate or run a holdover walk where
+none is due (design review, rows C1 to C6). The ECO's layout holds the die,
+the core and the pin placement of the base flow rebuilt from the frozen RTL;
+its pins have not been compared with release 1.4's own views.
 
 Release 1.4 (release run release4, commit ``1d8f302``) passes sign-off:
 setup, hold, slew and capacitance are met in both modes at every corner

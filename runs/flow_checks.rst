@@ -162,6 +162,22 @@ band check on run F4's placed database and the view checks on F2's final one.
      - "hold cells on the SRAM read paths or the accumulator loop", the
        report naming ``arran_finish_hold_0``; the other ten caught too
        (05:31 to 05:42 on 2026-12-28, after release3)
+   * - the mended variant's pin places (``flow/io_pins_held.tcl``, which
+       places every port as the base's pin placement does and fails on a
+       port that it leaves without a place)
+     - the base's ``3_2_place_iop.tcl`` without its ``ks_chan[0]`` line, on a
+       copy of the base's ``3_1_place_gp_skip_io.odb`` (``5c4d707``)
+     - "io_pins_held: port ks_chan[0] has no place"; on the whole file it
+       placed every port, and ``place_pins`` after it placed none, the pins
+       as the base's file gives them (2026-12-31)
+   * - the constraint check's reading of ``check_setup`` (``flow/timing_check.tcl``
+       at ``c817f84``, which takes a listed unconstrained endpoint as timed
+       only where ``find_timing_paths`` reaches it)
+     - the patched ``func.sdc`` without ``core_rst_n``'s ``set_max_delay``, on
+       the mended variant's placed database
+     - "unconstrained endpoint u_core_reset.stage1$_DFF_P_/D" and "Timing setup
+       is incomplete"; with the whole SDC it passed, naming the four reset
+       synchronisers' first stages as bounded by a path delay (2026-12-31)
 
 On the unchanged P6 database the TopMetal2 check finds 124 shapes, none wider
 than 5 um (the straps are 5.0 um wide at a 50 um pitch), so no pair falls

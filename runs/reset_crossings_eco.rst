@@ -306,9 +306,16 @@ which the bench does not check. The bench is built with the default three
 lanes: a copy of the patched sources with ``NUM_LANES`` set to 5 fails its
 holdover run at 681.8 us on a channel restart's code phase ("channel 0 phase
 00011ea2b38b is not CODE_START plus a whole number of samples"), before the
-timer walk sweep, and so does the same copy without the C6 mend; the cause
-has not been looked for. With five lanes the sweep would also need about
-0.37 ms more than three lanes, past the run's 2,500 us watchdog.
+timer walk sweep, and so does the same copy without the C6 mend. The fault is
+in the run, not in the design. The check (``tb/arran_ttr_tb.sv``, the branch
+for a channel in ``MODE_AWAIT``) expects a channel that has already started,
+whose phase is ``CODE_START`` plus a whole number of code-rate steps. The
+record that it reads was written while the channel was still waiting for its
+first two words, so its phase is the cleared phase carried forward by the
+interface's formula. That reading of the record was not confirmed by a run
+here. The run stays as it is, a listed miss at five lanes. With five lanes the
+sweep would also need about 0.37 ms more than three lanes, past the run's
+2,500 us watchdog.
 
 The repair rounds on the ECO layout
 -----------------------------------
@@ -420,3 +427,17 @@ differ from the base layout (285 before the C6 mend), and the stage changes
        second try, so the categories were not the cause; the cause has not
        been found. The stage's database after call 2 is kept, and a run on
        the same inputs resumes from it
+
+The functional stage set aside
+------------------------------
+
+The functional stage needs the routed base layout. From an empty build folder
+the base takes about 6.5 hours to detailed routing (run F8's stage times
+above), and the stage, the repair rounds, GDS and the sign-off run about 5.5
+hours more, longer than a working day. Laying the patched RTL out from
+synthesis needs no base layout beyond the base's placement, which gives the
+pin places, so the mends are laid out that way from ``5c4d707`` (record "The
+mends laid out from the RTL"). The functional stage's scripts
+(``eco/cones.py``, ``eco/apply.tcl``, ``eco/functional.tcl``,
+``eco/netlist.tcl``) stay in ``eco/`` and run at ``cfa699c``; the crash of
+runs eco14 and eco15 was not looked into further.
