@@ -22,8 +22,20 @@ foreach iterm [[$block findNet sec_clk] getITerms] {
     incr sum_y [lindex $location 1]
     incr count
 }
-if {$count == 0 || [llength $synchroniser] != 2} {
+# The ECO's patched RTL (the mended variant) has no such synchroniser: the link takes its
+# reset from the sec_clk reset synchroniser alone. A netlist with any instance of it must show
+# both its stages on sec_clk.
+set in_netlist 0
+foreach inst [$block getInsts] {
+    if {[string match "u_core_reset_link.*" [$inst getName]]} {
+        incr in_netlist
+    }
+}
+if {$count == 0 || ($in_netlist > 0 && [llength $synchroniser] != 2)} {
     error "sec_clk: $count registers and [llength $synchroniser] synchroniser stages found"
+}
+if {$in_netlist == 0} {
+    puts "sec_clk: the netlist has no core-reset synchroniser for the link, so none is moved"
 }
 set x [expr {$sum_x / $count}]
 set y [expr {$sum_y / $count}]
