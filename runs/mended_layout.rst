@@ -1,0 +1,83 @@
+The mends laid out from the RTL
+===============================
+
+This record follows "The reset and crossing ECO". The functional stage copied
+the patched logic into the routed base layout, so it needed the base routed
+first: from an empty build folder about 6.5 hours, before the stage, the repair
+rounds, GDS and the sign-off run. From ``5c4d707`` the patched RTL is laid out
+from synthesis instead, as the ``mended`` variant, with every stage of the base
+flow and the base's settings:
+
+- the RTL and constraints are the patched copy under ``build/eco/src``
+  (``make eco-src``);
+- the die and core are held at the base's (die 0 0 2,081.35 1,610.27 um, core
+  20.16 22.68 2,061.12 1,587.60 um, read off the base's floorplan), in place of
+  the utilisation and aspect ratio that gave them;
+- every port takes its place from the base's pin placement
+  (``3_2_place_iop.tcl``, which the base's place stage writes), through
+  ``flow/io_pins_held.tcl``, and ``place_pins`` then places none;
+- sign-off's ``[frozen]`` check compares the outline, pins, pin order and
+  ports with the base's placed database.
+
+``make eco-layout`` runs the base's placement, then every mended stage to GDS
+with the repair rounds and the finishing round; ``make signoff`` adds the
+whole sign-off run on ``signoff/arran_ttr_eco.toml`` and our own checks.
+
+The raw resets' constraints
+---------------------------
+
+The first mended floorplan (``5c4d707``'s flow with the patch of ``cfa699c``)
+stopped in the flow's constraint check: ``check_setup`` listed the D pins of
+the four reset synchronisers' first stages as unconstrained endpoints, since
+the patched synchroniser samples its raw reset as data and the ports have no
+clock. The timer does time those paths: each reset keeps ``set_max_delay 7.0
+-ignore_clock_latency`` from its port, and ``report_checks`` reads
+``u_core_reset.stage1``'s D pin in the path delay group with 6.46 ns of slack
+on the mended placement.
+
+Clocking each reset as an input of its own domain (``5c4d707``'s patch) made
+the endpoints constrained, but an early sign-off run on the mended placement
+(``signoff run signoff/arran_ttr_eco.toml --early``) failed its sdc check:
+the limits' ``*`` port entry asks at least 8 ns of outside delay of
+``core_rst_n``, ``bus_rst_n`` and ``sec_rst_n``, which core_clk's 7.27 ns
+cycle cannot hold. With the resets unclocked, as in the patch of ``cfa699c``,
+the same early run on the same placement passed constrained (19 of 19), sdc
+(25 of 25) and exceptions (3 of 3). From ``c817f84`` the patch keeps those
+constraints, and ``flow/timing_check.tcl`` takes a listed endpoint as timed
+where ``find_timing_paths`` reaches it (record "Flow and plan checks on bad
+inputs" shows it failing without ``core_rst_n``'s bound).
+
+Run m1
+------
+
+Run m1 is the first mended layout from an empty build folder: ``make grt
+FLOW_VARIANT=mended`` then ``make route FLOW_VARIANT=mended``, after the base's
+synthesis, floorplan and placement on 12 threads (``make place``), which wrote
+the pin placement. Its clock tree first stopped on the link's core-reset
+synchroniser, which the patched RTL no longer has; from ``6b38193`` the clock
+tree moves it only where the netlist has one, and the run went on from the
+placed database (clock tree and global route on 14 threads, detailed routing
+on 15).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - stage
+     - time
+     - result
+   * - synthesis, floorplan
+     - 1.6 and 1.9 min
+     - 12,803 flip-flops; die and core as the base's; starting utilisation
+       54.60% as the floorplan counts it (base 54.20%); the four reset
+       synchronisers' first stages bounded by their path delay
+   * - placement (12 threads)
+     - 12 min
+     - every port placed from the base's file, ``place_pins`` placed none;
+       worst setup slack -0.03 ns, total -0.10 ns at the slow corner in
+       ``func`` with ideal clocks; an early sign-off run on it passed
+       constrained, sdc and exceptions
+
+The base's floorplan and placement were run again on ``c817f84``'s constraint
+check (its inputs had changed) at the same 12 threads and wrote the same pin
+placement file, byte for byte.

@@ -13,169 +13,130 @@ and runs on four clocks in two modes, `func` and `shift`.
 
 ![Routed layout of release 1.4](runs/arran_ttr_release4_routed.png)
 
-The picture is the routed layout of release 1.4: run F8 with the ECO stage
-of run e5 and the ECO finishing round of trial fin5 (`scripts/picture.tcl`
-on its final database). It shows cell density after routing and fill, the
-six SRAM macros in their two columns, and the key-fuse keep-out at the
-south-west corner; the densest cells sit in the middle column between the
-macro columns. `runs/arran_ttr_f8f_routed.png` is release 1.3's layout,
-`runs/arran_ttr_release1_routed.png` release 1.1's,
-`runs/arran_ttr_f8_routed.png` run F8's without the ECO stage (release
-1.0), `runs/arran_ttr_f6_routed.png` run F6's and
-`runs/arran_ttr_final.png` run F2's.
+The picture is the routed layout of release 1.4 (`scripts/picture.tcl` on
+its final database): cell density after routing and fill, the six SRAM
+macros in their two columns, and the key-fuse keep-out at the south-west
+corner. The other pictures in `runs/` are earlier layouts, each named in its
+run record.
+
+## What is delivered
+
+The delivered layout, netlist and views are release 1.4's, the last layout
+that finished: release run release4 from commit `1d8f302` (`make
+signoff-base`), whose run ends `SIGNOFF PASS arran_ttr: 30 passed; not
+applicable: frozen, rebuilt, levels, record`. The design has one hardened
+level, so this flat timing is the sign-off timing itself. The frozen RTL in
+`rtl/`, the bench in `tb/` and the constraints in `constraints/` are release
+1.4's.
+
+Release 1.4's RTL has five faults that are open in what is delivered (design
+review, rows C1 to C6):
+
+- a ring overflow while core_clk is stopped is lost when an even number of
+  words is dropped, and so are two epoch ticks in one stall and more than 15
+  dropped keystream words, so channels that lost samples go on steering (C1,
+  C2);
+- the AXI ready outputs, `ks_ready` and `ks_room` fall between clock edges
+  when `core_rst_n` is asserted, so a host can retire a beat that the block
+  never took, and its bus hangs (C3);
+- registers of one domain sample registers that the other domain's reset
+  clears between edges, so a bus reset during a write can write a register
+  that the host never addressed, and a core reset during a read can answer
+  with part-cleared data (C4);
+- an epoch strobe in the update cycle of a timer walk leaves that walk's gate
+  step and HOLD_COUNT increment without a record (C5);
+- a timer walk that a strobe cancels still replaces the length of the walk
+  before it in the holdover timer, so a holdover walk runs where none is due
+  (C6).
+
+Their mends are the functional ECO `eco/reset_crossings.patch`, which `make
+eco-src` applies to a copy of the RTL, bench and constraints under
+`build/eco/src`. The bench, coverage and mutants pass on that copy, and each
+fault's check fails without its mend (design review, rows C1 to C6). None of the mends is in what is delivered until the
+patched RTL is laid out and `make signoff` ends SIGNOFF PASS on
+`signoff/arran_ttr_eco.toml`, the ECO's sign-off configuration (the same
+locked limits, the base's outline, pins and ports held, and the reset
+crossing entry narrowed to the reset synchronisers' first stages).
+
+`make signoff` lays the patched RTL out from synthesis in the `mended`
+variant, with every stage of the base flow, the base's die and core and the
+base's pin placement, then runs the repair rounds, the finishing round, GDS,
+the whole `signoff` run on the ECO's configuration and our own checks. That
+layout has not finished. Run m1 (record "The mends laid out from the RTL")
+is its first run from an empty build folder; the record gives the stage it
+reached and its figures.
+
+The scripts that copied the patched logic into the routed base layout
+(`eco/cones.py`, `eco/apply.tcl`, `eco/functional.tcl`, `eco/netlist.tcl`)
+are not needed by the mended layout. They stay in `eco/`, outside the build
+and CI, and run at commit `cfa699c` (`make eco-functional`).
 
 ## Targets and measured results
 
-The block now carries a functional ECO that is not yet laid out. It mends
-the resets and the event crossings (design review rows C1 to C4, record
-"The reset and crossing ECO"): every reset is asserted, as it is released,
-through its own domain's synchroniser, the AXI readies are registers, and no
-overflow, epoch tick or dropped keystream word is lost while core_clk is
-stopped. It also mends the clock filter's walk restart (rows C5 and C6): an
-epoch strobe that cancels a timer walk, up to its update cycle, leaves no trace
-of it, in the filter's state or in the lengths that the holdover timer keeps.
-The frozen RTL, constraints and flow stay as release 1.4 built them;
-the change is `eco/reset_crossings.patch`, applied to a copy under
-`build/eco/src` (`make eco-src`), and the ECO's sign-off configuration is
-`signoff/arran_ttr_eco.toml` (the same locked limits, a `[frozen]` table
-holding the base's outline, pins and ports, and the reset crossing entry
-narrowed to the reset synchronisers' first stages). On the patched RTL the
-bench passes (12 runs). Its runs took 55.6 s in all with the C6 mend, in
-sign-off's bench step on a copy while a layout run held 12 of the 15 cores,
-over the 40 s that sign-off advises for gate simulation and mutants; at
-`d1bdd77`, with no other run, they took 33.4 s. Sign-off's mutants and
-coverage steps pass with the C6 mend (on the same copy: mutants with 4 jobs in
-739 s, coverage in 102 s). Sign-off's
-crossings check passes on the patched synthesis and fails on the frozen one. `make signoff` now builds the base to detailed
-routing, copies the patched logic into it (`make eco-functional`), runs the
-base's repair rounds and GDS on that layout as the `eco` variant, and signs
-off the ECO's configuration. That run has not been made, so the ECO is not
-laid out or signed off, and the figures below are release 1.4's, whose RTL
-lacks the mends. On the patch with all six mends the functional stage has not
-yet ended (runs eco13 to eco15), and the repair rounds, run on the layout of
-the patch before the C6 mend, have not yet ended without markers (runs eco8 to
-eco12); record "The reset and crossing ECO" gives each run. `make signoff-base` is release 1.4's sign-off run.
-
-Release 1.4, the latest release, passes `signoff`: its release run ends
-`SIGNOFF PASS arran_ttr: 30 passed; not applicable: frozen, rebuilt,
-levels, record`. Three of the specification's targets that `signoff` does
-not judge are still missed, and our own checks say so: the clock trees'
-insertion delay and skew at the slow corner, and each unit's share of its
-floorplan band. Each is listed with its figure in `signoff/pending`
-(rows `clock_targets` and `plan_bands`), and `scripts/signoff.sh` ends
-`signoff: 6 passed, 1 failed` on the clock targets.
-
-Release 1.4 is the release run release4 (record "Release 1.3, the
-capacitance splits and release 1.4"): `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of `1d8f302`, whose figures are
-in `runs/signoff.csv`. Its build folder held copies of the stage results
-through the ECO finishing round (trial fin5's), which were taken by their
-input checksums and not run again. From there it ran GDS, the whole
-`signoff` run (record is not applicable there, since the run writes the
-figures) and our own checks, and built every hand-off view with its check.
-`signoff run --release` on the same build, which applies the release
-bars, also ends SIGNOFF PASS (31 passed, the record check among them). The
-design has one hardened level, so this flat timing is the sign-off timing
-itself. The release has not been rebuilt from an empty build
-folder: from there the flow takes about 6.5 hours to detailed routing, and
-the ECO stage with the finishing round about 2.5 hours more.
-
-Earlier releases were not signed off: 1.3 (release3, `20d3016`, SIGNOFF
-OPEN, the finishing round before its capacitance splits were mended: 3
-capacitance pins), 1.2 (release2, `62c4bc5`, OPEN: setup -0.104 ns, hold
--0.031 ns), 1.1 (release1, `85b402b`, FAIL on a stale pending row: setup
--0.313 ns) and 1.0 (release0, `421d53d`, OPEN, F8 without the ECO stage:
-setup -0.872 ns, hold -0.160 ns). Earlier whole
-sign-off runs: F2 (`73f1636`, setup -2.62 ns), F6's routed layout (f6r,
-`029b8cb`, -0.56 ns) and F8's (f8r, `1b6771c`).
-
-The ECO stage (`make eco`) repairs on the extracted routed layout and
-routes the changed nets again. It keeps its repair off the history
-macro's row and inner end, where the routing is full, and gives clock
-leaves with far registers a buffer beside them. Its first round met setup
-by its own estimates and missed on its extraction, so a second round
-repairs on the first one's extraction, and the keep gives way on nets with
-an electrical miss or on a failing setup path. The finishing round (`make
-eco-finish`) then makes targeted edits for what repair leaves: a buffer
-or a larger size for each slew miss, a split for each capacitance miss
-(each antenna diode goes with its nearest load), setup by sizing, and a
-delay cell at each hold endpoint under 0.03 ns in `func` and `shift`
-where func setup has room. On F8 the two rounds took 112 minutes on 8
-threads (run e5) and the finishing round 38 minutes on 14 threads (fin4)
-or about an hour on 6 (fin5), against an aim of about an hour for the
-whole stage. A hold round in `shift` alone (`make eco-shift`) is not taken
-to GDS (`ECO_SHIFT=0`), since its electrical repair, which times `shift`
-alone, cost func setup 0.4 ns in trial sh1.
-
-Since F2 the floorplan's bands are derived from the synthesised area of the
-units that they hold. Held to their bands (runs F4 and F5), the units could
-not be routed, since the lanes, the filter and the register block share about
-2,500 nets that then crossed a macro row. From run F6 placement runs without
-the bands, timing-driven, on the same floorplan; the plan check's target of
-95% of each unit in its band is missed by every unit and stays open
-(`plan_bands`). From run F7 each clock pin sits on a tree of its own region
-between the macros, which took hold from F6's -1.14 ns to F8's -0.160 ns and
-typical clock slew from 438.8 ps at 32 pins to 162.8 ps at 8.
+The figures are release 1.4's unless another run is named. Three of the
+specification's targets that `signoff` does not judge are missed, and our
+own checks say so: the clock trees' insertion delay and skew at the slow
+corner, and each unit's share of its floorplan band. Each is listed with its
+figure in `signoff/pending` (rows `clock_targets` and `plan_bands`), and
+`scripts/signoff.sh` ends `signoff: 6 passed, 1 failed` on the clock
+targets.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | Busy core cycles per sample | at most 3.0 | 3.0 | bench `test=workload`, `fbb0d83`; 3.0 again in release4 |
 | Epoch tick to steering word | at most 417.75 ns | 240.9 ns in the worst bench run (232.8 to 240.9 ns over the runs; `bench_steer_latency_ns` 234.7 ns) | bench in release4 (`1d8f302`, `make signoff`); 235.3 ns at `fbb0d83` |
 | Starting utilisation, outline | 54%, 1.3:1 | 54.20%, core 2,041.0 x 1,564.9 um (1.304:1), die 2,081.4 x 1,610.3 um | F1, `scripts/check_outline.tcl`; again in release4 |
-| Setup slack, all modes and corners | at least 0 | +0.062 ns func slow (a register-block write-enable register to a byte clock gate copy), +2.760 typical, +3.087 fast; shift +10.81, +12.47, +13.37 ns; release2 -0.104 ns, release1 -0.313 ns, release0 -0.872 ns, F2 -2.62 ns | release4 (`1d8f302`, `make signoff`); earlier releases and F2, whole `signoff` runs |
-| Hold and removal slack, all modes and corners | at least 0 | func +0.047 ns slow, +0.022 typical, +0.002 fast; shift +0.047, +0.022, +0.002 ns (fast: `offset_residual[31]` to a filter residual register); removal met on all; release2 -0.031 ns, release0 -0.160 ns, F2 -0.061 ns | release4 (`1d8f302`, `make signoff`); earlier releases and F2 |
-| Slew, capacitance and fanout, every corner | Liberty and the SDC | none over; worst capacitance 297.3 fF of 300 (a register-block byte register), worst slew 2.497 ns of 2.507 at the slow corner; release3 3 capacitance pins, release2 20 slew and 4 capacitance pins | release4 (`1d8f302`, `make signoff`); release3 (`20d3016`) and release2 (`62c4bc5`) |
-| Hold buffers and delay cells | at most 8% of cell area | 1.56% (1,635 cells: crossings 0.18%, macro pins 0.62%, scan hops 0.62%, ports 0.07%, other 0.08%); none on an SRAM read path or the lane accumulator loop; release0 1.31%; F2 1.71% | release4 (`1d8f302`, `make signoff`), `scripts/check_hold_buffers.tcl` and the views' hold-buffer report (excerpt `runs/hold_buffers_release4.txt`); release0 `421d53d`; F2 `0964a13` |
+| Setup slack, all modes and corners | at least 0 | +0.062 ns func slow (a register-block write-enable register to a byte clock gate copy), +2.760 typical, +3.087 fast; shift +10.81, +12.47, +13.37 ns | release4 (`1d8f302`, `make signoff`) |
+| Hold and removal slack, all modes and corners | at least 0 | func +0.047 ns slow, +0.022 typical, +0.002 fast; shift +0.047, +0.022, +0.002 ns (fast: `offset_residual[31]` to a filter residual register); removal met on all | release4 (`1d8f302`, `make signoff`) |
+| Slew, capacitance and fanout, every corner | Liberty and the SDC | none over; worst capacitance 297.3 fF of 300 (a register-block byte register), worst slew 2.497 ns of 2.507 at the slow corner | release4 (`1d8f302`, `make signoff`) |
+| Hold buffers and delay cells | at most 8% of cell area | 1.56% (1,635 cells: crossings 0.18%, macro pins 0.62%, scan hops 0.62%, ports 0.07%, other 0.08%); none on an SRAM read path or the lane accumulator loop | release4 (`1d8f302`, `make signoff`), `scripts/check_hold_buffers.tcl` and the views' hold-buffer report (excerpt `runs/hold_buffers_release4.txt`) |
 | RTL lines and branches covered | at least 90% | 99.5% and 97.6% | `signoff --only coverage`, `fbb0d83`; passed again in release4 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants`, `854e765`; passed again in release4 |
-| Clock insertion delay | at most 2.7 ns | core_clk 3.342 ns, bus_clk 3.055, sec_clk 3.051, smp_clk 2.791 at the slow corner with sign-off's capacitance factor (missed); every tree met at the fast corner (core_clk 1.452 ns); release0 sec_clk 2.870; F2 core_clk 2.860 ns | release4 (`1d8f302`, `make signoff`), release0 and F2, `scripts/check_clocks.tcl` |
-| Clock skew per domain | at most 0.6 ns | core_clk 1.072 ns and sec_clk 0.721 ns at the slow corner (missed; sec_clk 0.544 in release0, before the clock leaf split), bus_clk 0.123, smp_clk 0.154; met at the fast corner (core_clk 0.445 ns); F2 0.796 ns | release4 (`1d8f302`, `make signoff`), release0 and F2, `scripts/check_clocks.tcl` |
-| Skew across the four trees in shift | at most 0.6 ns | 1.072 ns at the slow corner (missed, core_clk's own); met at the fast corner; F2 0.795 ns | release4 (`1d8f302`, `make signoff`) and F2, `scripts/check_clocks.tcl` |
-| core_clk and bus_clk insertion difference | at most 0.3 ns | 0.188 ns slow, 0.034 ns fast; F2 0.136 ns slow | release4 (`1d8f302`, `make signoff`) and F2, `scripts/check_clocks.tcl` |
-| Clock slew at register clock pins | at most 150 ps, typical corner | 129.2 ps at worst; release0 162.8 ps at 8 pins | release4 (`1d8f302`, sign-off's clocks check); release0 `421d53d` |
-| Static IR drop per rail | at most 3% | 0.066% (0.80 mV, VSS) and 0.061% (VDD) at 111.0 mW; 0.086% in F2 | release4 (`1d8f302`, `make signoff`) and F2, whole `signoff` runs |
+| Clock insertion delay | at most 2.7 ns | core_clk 3.342 ns, bus_clk 3.055, sec_clk 3.051, smp_clk 2.791 at the slow corner with sign-off's capacitance factor (missed); every tree met at the fast corner (core_clk 1.452 ns) | release4 (`1d8f302`, `make signoff`), `scripts/check_clocks.tcl` |
+| Clock skew per domain | at most 0.6 ns | core_clk 1.072 ns and sec_clk 0.721 ns at the slow corner (missed), bus_clk 0.123, smp_clk 0.154; met at the fast corner (core_clk 0.445 ns) | release4 (`1d8f302`, `make signoff`), `scripts/check_clocks.tcl` |
+| Skew across the four trees in shift | at most 0.6 ns | 1.072 ns at the slow corner (missed, core_clk's own); met at the fast corner | release4 (`1d8f302`, `make signoff`), `scripts/check_clocks.tcl` |
+| core_clk and bus_clk insertion difference | at most 0.3 ns | 0.188 ns slow, 0.034 ns fast | release4 (`1d8f302`, `make signoff`), `scripts/check_clocks.tcl` |
+| Clock slew at register clock pins | at most 150 ps, typical corner | 129.2 ps at worst | release4 (`1d8f302`, sign-off's clocks check) |
+| Static IR drop per rail | at most 3% | 0.066% (0.80 mV, VSS) and 0.061% (VDD) at 111.0 mW | release4 (`1d8f302`, `make signoff`) |
 | TopMetal2 spacing beside wide lines | 5 um | 0 misses in 124 shapes (no line wider than 5 um) | release4 (`1d8f302`, `make signoff`), `scripts/check_tm2_spacing.tcl` |
 | Scan shift through every chain | every bit | 8 chains of 1,597 to 1,599 flops, 18 lockup latches, every bit exact | release4 (`1d8f302`, `make signoff`), `scripts/scan_shift.sh` |
 | Control outputs known after reset | no unknown | none unknown, RTL and final netlist | release4 (`1d8f302`, `make signoff`), `scripts/four_state.sh` |
 | Routing markers | none | 0 after the finishing round's routing (markers 721, 144, 140, 11, 10, 10, 0 in fin5) and no antenna violation; DRC and LVS clean in release4 | fin5, release4 (`1d8f302`) |
 
-What is closed: the specification, the RTL at full size with three lanes,
-the testbench (twelve runs, all passing), coverage and mutants, the
-equivalence of the final netlist with the synthesised one, the crossing
-schemes, the gate-level bench runs, the power grid and its drop, the
-sign-off constraints, setup, hold, slew, capacitance and clock slew in both
-modes at every corner, the floorplan's band sizes and the band check in CI
-(its target a listed miss), the hand-off views with their checks (the
-Liberty views match the flat timing in every release run), the hold-buffer
-report and the integration notes. The RTL is frozen at `cbbf5ed` (see the
-"First full pass" record in `runs/`).
+What is closed in release 1.4: the specification, the RTL at full size with
+three lanes, the testbench (twelve runs, all passing on release 1.4's RTL and
+on the patched copy), coverage and mutants, the equivalence of the final
+netlist with the synthesised one, the crossing schemes, the gate-level bench
+runs, the power grid and its drop, the sign-off constraints, setup, hold,
+slew, capacitance and clock slew in both modes at every corner, the
+floorplan's band sizes and the band check in CI (its target a listed miss),
+the hand-off views with their checks, the hold-buffer report and the
+integration notes.
 
 What is open, each with its figure in `signoff/pending` where it is a
-target (rows `clock_targets` and `plan_bands`):
+target:
 
-- the ECO's layout and its sign-off run: the changed logic has been copied
-  into the base's clock-tree database and compared (no difference left), and
-  into the routed base layout (runs eco1 to eco6). The stage makes again each
-  changed net with a pin outside its old guides, places new cells for the
-  shortest wire round the macros, gives the four macro-end corners where
-  the markers stayed 30% less global-route capacity, and keeps its database
-  after each call of detailed routing so that a stopped run resumes. Run
-  eco7 routed it to no marker with 7 antenna diodes, and its netlist equals
-  the patched synthesis at every sink. The repair rounds, GDS and `signoff`
-  have not run on it;
-
-- every tree's insertion delay, core_clk's skew, and sec_clk's skew since
-  the ECO stage's clock leaf split (0.721 ns) at the slow corner; three
-  attempts have missed them;
-- each unit's share of its band (16.6% to 69.1% in f6a, against 95%), since
-  placement no longer holds the units to their bands;
+- the five faults above, until the mended layout signs off;
+- every tree's insertion delay, core_clk's skew and sec_clk's skew at the
+  slow corner (`clock_targets`); three attempts have missed them;
+- each unit's share of its floorplan band (16.6% to 69.1% in run f6a,
+  against 95%; `plan_bands`): placement runs without the bands, since held
+  to them the units could not be routed (specification, Placement without
+  the bands);
 - thin margins in release 1.4: hold +1.7 ps at the fast corner,
   capacitance 2.7 fF and slew 10 ps under their limits;
-- the ECO stage's time (112 minutes for the two rounds on 8 threads, and
-  the finishing round 38 minutes more on 14, against about an hour);
-- CI takes about 23 to 26 minutes, against an aim of 20 (36 minutes in
-  the last rehearsal, on a machine that ran every step slower);
-- no release has been built from an empty build folder in one run.
+- the ECO stage's time (112 minutes for the two repair rounds on 8 threads
+  in run e5, and the finishing round 38 minutes more on 14 in run fin4),
+  against about an hour;
+- a whole build from an empty build folder takes longer than a working day:
+  about 5 hours to detailed routing, then about 2.5 hours of repair rounds
+  and the finishing round and 1.5 hours of sign-off;
+- the bench's runs on the patched copy took 55.6 s in all on a loaded
+  machine (33.4 s unloaded, at `d1bdd77`), over the 40 s that sign-off
+  advises;
+- CI takes 23 to 38 minutes, against an aim of 20;
+- the bench's holdover run fails with five lanes, on a run expectation
+  (record "The reset and crossing ECO"); the block is built with three.
 
 The run records in `runs/` give the cause found for each open item and the
 next step.
@@ -212,9 +173,9 @@ constraint, an illegal macro or an unconnected supply. Each step's log is in
 | `make views` | hand-off views from the final database into `build/views`: GDS, netlists with the scan description, SDC per mode, SPEF and Liberty per corner, LEF abstract, and the hold-buffer report, each with its check; `make views-faults` plants a fault for each check |
 | `make picture` | the placed and routed layout pictures |
 | `make lane-count` | trial synthesis at three, four and five lanes |
-| `make signoff` | every stage to GDS with the functional ECO (`make eco-layout`), then `scripts/signoff.sh`: the whole `signoff` run on `signoff/arran_ttr_eco.toml`, and our own checks on the ECO's final layout |
-| `make signoff-base` | the same for release 1.4's base layout without the ECO (`signoff/arran_ttr.toml`) |
-| `make eco-src`, `eco-synth`, `eco-functional`, `eco-layout` | the functional ECO: the patched copy, its synthesis, the changed logic copied into the routed base layout and routed (`eco/cones.py`, `eco/apply.tcl`, `eco/functional.tcl`), and the repair rounds and GDS on it as the `eco` variant |
+| `make signoff` | the patched RTL laid out to GDS in the `mended` variant (`make eco-layout`), then `scripts/signoff.sh`: the whole `signoff` run on `signoff/arran_ttr_eco.toml`, and our own checks on that layout |
+| `make signoff-base` | the same for release 1.4's layout from the frozen RTL (`signoff/arran_ttr.toml`) |
+| `make eco-src`, `eco-layout` | the functional ECO: the patched copy of the RTL, bench and constraints under `build/eco/src`, and its layout: the base's placement for its pin places, then every stage to GDS on the patched copy with `FLOW_VARIANT=mended` (each stage alone as `make STAGE FLOW_VARIANT=mended`) |
 | `make eco-finish` | the ECO finishing round on the two rounds' result: a buffer or a larger size for each slew miss, a buffer taking the farther loads (or, at the history macro's west end, the nearer ones) with their antenna diodes for each capacitance miss, setup by sizing, and a delay cell at each hold endpoint under 0.03 ns in `func` and `shift` where func setup has room; `make gds` and `make signoff` take its result, or the two rounds' with `ECO_FINISH=0` |
 | `make gds ECO=0`, `make signoff ECO=0` | the same from the routed layout without the ECO stage (`5_3_fillcell.odb` to GDS), for a release while the ECO stage's detailed routing does not end |
 | `make eco-shift`, `make signoff ECO_SHIFT=1` | the ECO stage's hold round in `shift` on its func rounds' result, and a sign-off run that takes it to GDS; off by default, since its electrical repair does not see func timing (trial sh1) |
@@ -239,7 +200,7 @@ Build results go to `build/`, which is never committed.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, as release 1.4 froze it |
-| `eco/` | the functional ECO: its patch to the RTL, bench and constraints, and the scripts that copy the changed logic into the routed layout |
+| `eco/` | the functional ECO: its patch to the RTL, bench and constraints; the scripts that copied the changed logic into the routed base layout, which run at `cfa699c` |
 | `tb/`, `model/` | self-checking testbench and its reference model, the scan shift and four-state benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration (`config.mk`, and `route.mk` over it for the route stage) and our hook scripts |
