@@ -77,6 +77,22 @@ on 15).
        worst setup slack -0.03 ns, total -0.10 ns at the slow corner in
        ``func`` with ideal clocks; an early sign-off run on it passed
        constrained, sdc and exceptions
+   * - clock tree (14 threads)
+     - 8.2 min, then the shift hold round
+     - trees balanced to core_clk's mid-point (2.820 ns at the slow corner):
+       core_clk 2.360 to 3.280 ns (skew 0.920), bus_clk 2.610 to 2.940,
+       smp_clk 2.650 to 3.000, sec_clk 2.540 to 3.010 ns, by the stage's own
+       estimate; setup met and hold +0.06 ns after its repair, with 987 hold
+       buffers, and 146 more in the shift round (F8: +0.30 ns setup, +0.06
+       ns hold, 1,208 and 136 buffers)
+   * - global route and its repair (14 threads)
+     - 15.5 min
+     - no overflow; worst setup slack -0.61 ns, total -2.89 ns (F8 -0.10 and
+       -0.90), worst path ``u_core_regs.read_address[2]`` to
+       ``field_word_held[108]``, the register block's read selection; hold
+       -0.04 ns (``u_core_regs.field_word_held[20]`` to a channel byte
+       register); repair left 6 endpoints failing, all in that read
+       selection
 
 The base's floorplan and placement were run again on ``c817f84``'s constraint
 check (its inputs had changed) at the same 12 threads and wrote the same pin
