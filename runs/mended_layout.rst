@@ -91,8 +91,8 @@ on 15).
        -0.90), worst path ``u_core_regs.read_address[2]`` to
        ``field_word_held[108]``, the register block's read selection; hold
        -0.04 ns (``u_core_regs.field_word_held[20]`` to a channel byte
-       register); repair left 6 endpoints failing, all in that read
-       selection
+       register); its repair ended with 6 failing endpoints, the
+       worst in that read selection
 
 The base's floorplan and placement were run again on ``c817f84``'s constraint
 check (its inputs had changed) at the same 12 threads and wrote the same pin
