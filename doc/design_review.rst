@@ -477,8 +477,8 @@ requests meet; Resets).
      - bench run ``test=overflow``: stalls that drop an odd and an even
        number of words
      - mended in the patched RTL, where the run passes; on the frozen RTL
-       it reads IRQ_STATUS 00 after the 16-word stall; the ECO's layout is
-       not built yet
+       it reads IRQ_STATUS 00 after the 16-word stall. Open in release
+       1.4 as delivered: the mended layout has not finished (run m1)
    * - C2
      - high
      - The same loss for the other events that can change more than once
@@ -492,8 +492,8 @@ requests meet; Resets).
      - bench runs ``test=overflow`` (two epoch ends in one stall) and
        ``test=keystream`` (24 words dropped in one stall)
      - mended in the patched RTL, where both runs pass; on the frozen RTL
-       IRQ_STATUS reads 01 after the two epoch ends and KS_DROPPED 16 short;
-       layout not built yet
+       IRQ_STATUS reads 01 after the two epoch ends and KS_DROPPED 16 short.
+       Open in release 1.4 as delivered (run m1 not finished)
    * - C3
      - high
      - The AXI ready outputs, ``ks_ready`` and ``ks_room`` fell between clock
@@ -508,7 +508,8 @@ requests meet; Resets).
        synchronisers' first stages; bench run ``test=resets_alone``
      - the crossings check passes on the patched synthesis and fails on
        the frozen one (9 crossings with no entry); the bench's edge monitor
-       fails on the frozen RTL; layout not built yet
+       fails on the frozen RTL. Open in release 1.4 as delivered (run m1
+       not finished)
    * - C4
      - high
      - Registers of one domain sampled registers that another domain's raw
@@ -521,8 +522,8 @@ requests meet; Resets).
      - ``scripts/check_resets.tcl`` (each raw reset reaches only its own
        synchroniser's first stage) in ``make signoff``; sign-off's crossings
        check does not trace through a register's asynchronous clear
-     - passes on the patched synthesis, 16 failures on the frozen one;
-       layout not built yet
+     - passes on the patched synthesis, 16 failures on the frozen one.
+       Open in release 1.4 as delivered (run m1 not finished)
    * - C5
      - medium
      - An epoch strobe in the update cycle of a timer walk restarted the walk
@@ -535,8 +536,8 @@ requests meet; Resets).
      - bench run ``test=holdover``: a strobe in each cycle of a timer walk in
        holdover below GATE_MAX
      - mended in the patched RTL, where the run passes; on the frozen RTL
-       the strobe in cycle 21 leaves the gate one step too wide; layout not
-       built yet
+       the strobe in cycle 21 leaves the gate one step too wide. Open in
+       release 1.4 as delivered (run m1 not finished)
    * - C6
      - medium
      - A timer walk that a strobe cancelled still shifted the lengths of the
@@ -552,5 +553,5 @@ requests meet; Resets).
        1,152 to 1,024 just after a walk, places the strobe in one cycle of
        the timer walk and stretches the next epoch to 3,850 core cycles
      - mended in the patched RTL, where the run passes; without the mend the
-       run fails at cycle 1 with a timer walk before the next strobe; layout
-       not built yet
+       run fails at cycle 1 with a timer walk before the next strobe. Open in
+       release 1.4 as delivered (run m1 not finished)
