@@ -93,6 +93,12 @@ on 15).
        -0.04 ns (``u_core_regs.field_word_held[20]`` to a channel byte
        register); its repair ended with 6 failing endpoints, the
        worst in that read selection
+   * - detailed routing, fill (15 threads)
+     - 47.4 min
+     - 0 markers after pass 30 (1,781 s); antenna repair for 63 violations
+       and then 4, each followed by routing to 0 markers; no antenna
+       violation left; 5,867 mm of wire, 717,423 vias (F8: 0 markers after
+       pass 16 and two antenna rounds in 3 h 56 min on 14 threads)
 
 The base's floorplan and placement were run again on ``c817f84``'s constraint
 check (its inputs had changed) at the same 12 threads and wrote the same pin
