@@ -96,9 +96,8 @@ on 15).
    * - detailed routing, fill (15 threads)
      - 47.4 min
      - markers 44,242, 18,546, 16,685, 1,043, 146 and 82 after passes 0 to
-       5, two from pass 6 to 26, none after pass 27 (1,781 s); antenna
-       repair for 63 violations
-       and then 4, each followed by routing to 0 markers; no antenna
+       5, then 2 for about twenty passes and 0 at the end (1,781 s);
+       antenna repair for 63 violations and then 4, each followed by routing to 0 markers; no antenna
        violation left; 5,867 mm of wire, 717,423 vias (F8: 0 markers after
        pass 16 and two antenna rounds in 3 h 56 min on 14 threads)
 
