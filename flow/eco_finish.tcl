@@ -226,6 +226,27 @@ dict for {name check} [::arran_electrical_misses] {
     if {[llength $loads] == 0} {
         error "ECO: net $name with a $check miss has no load"
     }
+    # At the west end a driver with a larger size of its own kind takes the load instead: in run
+    # m1 the near loads of sg13g2_buf_1 place30082 moved to a buffer beside it, and the wire to
+    # its far loads still held it at 330.2 fF; a register's Q pin read 318.1 fF the same way.
+    # Each larger size there has at least twice the capacitance limit (0.3 pF for size 1).
+    if {$check eq "capacitance" && [::arran_near_end $net] \
+        && [regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
+        set larger ""
+        foreach candidate {2 4 8 16} {
+            if {$candidate > $size && [[ord::get_db] findMaster ${family}_$candidate] ne "NULL"} {
+                set larger ${family}_$candidate
+                if {[regexp {^sg13g2_(buf|inv)$} $family] && $candidate < 8} continue
+                break
+            }
+        }
+        if {$larger ne ""} {
+            replace_cell [sta::find_instance [$inst getName]] $larger
+            puts "ECO: $name ($check): $master [$inst getName] sized to $larger, at the history macro's west end"
+            incr edited
+            continue
+        }
+    }
     if {[::arran_near_end $net]} {
         set reach [expr {[lindex $loads end 0] / 2.0}]
         set near {}

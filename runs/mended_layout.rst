@@ -100,7 +100,43 @@ on 15).
        antenna repair for 63 violations and then 4, each followed by routing to 0 markers; no antenna
        violation left; 5,867 mm of wire, 717,423 vias (F8: 0 markers after
        pass 16 and two antenna rounds in 3 h 56 min on 14 threads)
+   * - two repair rounds (``make eco``, 15 threads)
+     - 36 min
+     - first round: 299 setup and 260 hold endpoints repaired, 616 nets
+       routed again to 0 markers; after the second round, on its own
+       extraction: setup -0.278 ns, total -0.320 ns, hold -0.055 ns, 18 slew
+       pins, 3 fanout pins and 3 capacitance pins over
+   * - finishing round (15 threads), GDS
+     - 16 and 6 min
+     - 11 nets with a slew or capacitance miss edited, 97 hold endpoints
+       given a delay cell; 0 markers after routing its 221 nets again
+   * - whole sign-off run (m1s1, ``make signoff NUM_CORES=15
+       SIGNOFF_ARGS=--record`` at ``ea3b0dd``), stopped
+     - about 8 min of ``signoff``
+     - lock, design, size, bench (18 of 18), placement, structure, antenna,
+       crossings (8 of 8), equiv, grid, parasitics, corners, slack (42 of
+       42, both modes at every corner), frozen (4 of 4: ports, pins, pin
+       order and outline as the base's), macros, coverage, clocks, exceptions
+       and constrained passed; electrical failed on 3 capacitance pins at
+       the slow corner in both modes: ``place30082/X`` 330.2 fF, a register
+       block byte register's Q 318.1 fF and a third, of 300 fF. The run was
+       stopped there, before DRC, LVS, IR drop, gate-level simulation,
+       mutants and the rest, to mend the three pins
 
 The base's floorplan and placement were run again on ``c817f84``'s constraint
 check (its inputs had changed) at the same 12 threads and wrote the same pin
 placement file, byte for byte.
+
+The three capacitance pins
+--------------------------
+
+All three stand at the history macro's west end, where the finishing round
+does not split a net but moves the loads within half the farthest load's
+distance to a buffer beside the driver. For ``place30082`` (an sg13g2_buf_1,
+7 pins) it moved 2 near pins and the wire to the far ones still held the
+driver at 330 fF; the two registers were treated the same way. From
+``eco_finish.tcl`` of the commit after ``ea3b0dd`` a capacitance miss there
+whose driver has a larger size of its own kind is sized up instead (a buffer
+or inverter to size 8, whose limit is 2.4 pF; a register to the next size,
+whose limit is twice the 0.3 pF of size 1), and only a driver with no larger
+size keeps the near-load move.
