@@ -140,3 +140,40 @@ whose driver has a larger size of its own kind is sized up instead (a buffer
 or inverter to size 8, whose limit is 2.4 pF; a register to the next size,
 whose limit is twice the 0.3 pF of size 1), and only a driver with no larger
 size keeps the near-load move.
+
+Run m2
+------
+
+Run m2 is ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` at ``97b4c99``
+from an empty build folder on a new machine: the base's synthesis, floorplan
+and placement, then every mended stage, the repair rounds, the finishing
+round with the capacitance rule above, GDS, the whole sign-off run and our
+own checks, all on 14 threads. Up to the end of detailed routing its figures
+equal run m1's where both logs give them: placement -0.03 ns and -0.10 ns,
+global route -0.61 ns and -2.89 ns with hold -0.04 ns and no overflow,
+detailed routing's markers 44,242, 18,546, 16,685 and 1,043 after passes 0
+to 3 and 0 at the end, antenna repair for 63 violations and then 4, none
+left, and 717,423 vias.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - stage
+     - time
+     - result
+   * - base synthesis, floorplan, placement
+     - 1.8, 2.5 and 15.4 min
+     - the pin placement for the mended variant
+   * - mended synthesis, floorplan, placement
+     - 2.0, 2.5 and 14.0 min
+     - worst setup slack -0.03 ns, total -0.10 ns, as m1
+   * - clock tree, shift hold round
+     - 11.9 min, then the shift round
+     - as m1
+   * - global route and its repair
+     - 24.8 min
+     - no overflow; -0.61 ns, total -2.89 ns, hold -0.04 ns, as m1
+   * - detailed routing, antenna rounds
+     - 98.1 min (the first detailed routing 60.4 min)
+     - 0 markers, no antenna violation left
