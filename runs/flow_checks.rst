@@ -178,6 +178,17 @@ band check on run F4's placed database and the view checks on F2's final one.
      - "unconstrained endpoint u_core_reset.stage1$_DFF_P_/D" and "Timing setup
        is incomplete"; with the whole SDC it passed, naming the four reset
        synchronisers' first stages as bounded by a path delay (2026-12-31)
+   * - the hand-off views' SDC check's reading of ``check_setup``
+       (``scripts/write_sdc_check.tcl``, the same rule as the constraint
+       check above), with a fault ``sdc_reset_bound_dropped`` in ``make
+       views-faults``
+     - run m2's written ``arran_ttr_func.sdc`` without ``core_rst_n``'s
+       ``set_max_delay`` and its reason, read back on run m2's netlist
+     - "check_setup reports an unconstrained endpoint
+       u_core_reset.stage1$_DFF_P_/D" and exit 1; on the whole written SDC it
+       passed, the four reset synchronisers' first stages bounded by a path
+       delay. Before this rule the views check failed on run m2's own SDC,
+       on those four endpoints (2026-12-31)
 
 On the unchanged P6 database the TopMetal2 check finds 124 shapes, none wider
 than 5 um (the straps are 5.0 um wide at a 50 um pitch), so no pair falls

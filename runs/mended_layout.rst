@@ -177,3 +177,87 @@ left, and 717,423 vias.
    * - detailed routing, antenna rounds
      - 98.1 min (the first detailed routing 60.4 min)
      - 0 markers, no antenna violation left
+   * - two repair rounds and their extractions
+     - 75 min
+     - the same figures as m1: 299 setup and 260 hold endpoints in the
+       first round (244 hold buffers), and after the second, on its own
+       extraction, setup -0.278 ns, total -0.320 ns, hold -0.055 ns, 18
+       slew pins, 3 fanout pins and 3 capacitance pins over
+   * - finishing round, its extraction and reports
+     - 18 min
+     - the three capacitance misses sized up (``place30082`` sg13g2_buf_1 to
+       sg13g2_buf_8; two sg13g2_sdfrbpq_1 registers to sg13g2_sdfrbpq_2),
+       eight slew misses given a buffer beside the driver or sized up, 11
+       of 11 edited; 97 of 101 hold endpoints under 0.03 ns given a delay
+       cell, 4 left met at the west end; 229 nets routed again to 0 markers
+       and no antenna violation; on its own extraction setup +0.058 ns,
+       hold +0.012 ns, no slew or capacitance pin over, 3 fanout pins over
+   * - final report, GDS
+     - 13 min
+     - GDS written at 20:09, 4 h 44 min after the run started
+
+The layout picture of run m2 is ``runs/arran_ttr_mended_routed.png``
+(``scripts/picture.tcl`` on its final database).
+
+Our own checks on run m2
+------------------------
+
+The commands of ``scripts/signoff.sh`` after ``signoff``, run on m2's final
+database beside its sign-off run:
+
+- targets: the clock trees miss at the slow corner as in release 1.4
+  (``clock_targets``): core_clk 2.236 to 3.287 ns (skew 1.052 ns), bus_clk
+  2.925 to 3.012 ns, sec_clk 2.377 to 2.635 ns (skew 0.257 ns), smp_clk
+  2.602 to 2.684 ns, and 1.052 ns across the four trees in shift; every
+  tree meets at the fast corner (core_clk 1.006 to 1.431 ns, skew 0.425 ns);
+  hold buffers and delay cells 1.42% of the standard-cell area (1,479 cells:
+  crossings 0.19%, macro pins 0.54%, scan hops 0.52%, ports 0.06%, other
+  0.11%); outline 2,041.0 x 1,564.9 um at 1.304:1;
+- TopMetal2 spacing: 124 shapes, 0 misses;
+- plan: failed. Six units miss the 95% band target as listed
+  (``plan_bands``: lane 0 50.8%, lane 1 60.0%, lane 2 41.0%, filter 69.5%,
+  register block 22.0%, front 32.2%, each above its floor), and the link
+  has 60.7% of its cell area in its band, under its floor of 60.8% (its F6
+  share less 5 points), with 173 cells outside: a miss that is not listed;
+- resets: passed (each raw reset reaches only its own synchroniser's first
+  stage);
+- scan shift: passed, 8 chains of 1,600 to 1,601 flops, 12,803 scan flops,
+  18 lockup latches, every bit exact;
+- four-state: passed, no control output unknown after reset on the RTL and
+  the final netlist;
+- views: the first run failed at the func SDC's check, whose reading of
+  ``check_setup`` took the four reset synchronisers' first stages, bounded
+  only by their ports' ``set_max_delay``, as unconstrained. From the commit
+  after ``655da42`` it reads them as the flow's constraint check does (record
+  "Flow and plan checks on bad inputs").
+
+The capacitance pin of run m2
+-----------------------------
+
+``hold33302`` is an sg13g2_dlygate4sd3_1 that the first repair round's hold
+repair put on the filter register ``u_clock_filter.extrapolated_code[46]``'s
+output, beside the register in the east column (1,625.8 um, 635.0 um). It
+drives one load, the inverter ``_179424_`` 215 um north of it. Its net's
+extracted capacitance is the same after the second repair round and after
+the finishing round (265.57 and 265.52 fF in the flow's extraction, before
+the slow corner's factor); times the factor of 1.12, with the inverter's
+2.70 fF of pin capacitance, that is 300.09 fF, as sign-off reads (300.1 fF
+against the sg13g2_dlygate4sd3_1 output's 300 fF). The finishing round's
+report on that extraction (``report_check_types -max_capacitance
+-violators``) listed no capacitance pin, so the round had no miss to edit;
+why the report passes a pin that the same figures put 0.09 fF over has not
+been found. The cell has no larger size in the kit. Next step: the
+finishing round takes as a capacitance miss every driver whose net, from
+the extraction, comes within 1% of its limit, and the stage fails when its
+report after routing still finds one; a single-load net such as this one
+is split by a buffer halfway to its load.
+
+The link unit's band
+--------------------
+
+The plan check holds each unit to its share of its band in run F6 less 5
+points. The patch changes the link (the keystream link takes no word while
+12 dropped words are uncounted, and its core-reset synchroniser goes), and
+on run m2 the link has 60.7% of its cell area in its band against a floor of
+60.8%. The floor is not lowered; the miss stays open until a mended
+placement meets it or the cause is found in the link's placement.

@@ -898,6 +898,17 @@ any timing repair and is not comparable.
      - not run
      - not run
      - die and core as the base's, 54.60% starting utilisation
+   * - m2
+     - ``97b4c99``, ``make signoff NUM_CORES=14``
+     - 3
+     - the patched RTL from an empty build folder to GDS and sign-off
+       (mended variant); electrical failed on one capacitance pin
+     - +0.058 finishing round
+     - 0.000 finishing round
+     - +0.012 finishing round
+     - none
+     - 0 markers
+     - die and core as the base's; 148,705 cells in synthesis
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
@@ -906,4 +917,4 @@ trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
 "Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
 and F3B), "Run F4: bands sized from the units, and the clock tree" (F4a to
 F4d), "Run F5: the banded floorplan's global route" (f5a to f5k), "Run F6:
-placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1, release1, e4, sh1 and e5), "Release 1.2 and the ECO finishing round" (release2, fin1 to fin4 and f8f), "Release 1.3, the capacitance splits and release 1.4" (release3, fin5 and release4), "The reset and crossing ECO" (eco0 to eco15 and the trials side1, cornerA, cornerB and antB), "The mends laid out from the RTL" (m1) and "Flow and plan checks on bad inputs".
+placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1, release1, e4, sh1 and e5), "Release 1.2 and the ECO finishing round" (release2, fin1 to fin4 and f8f), "Release 1.3, the capacitance splits and release 1.4" (release3, fin5 and release4), "The reset and crossing ECO" (eco0 to eco15 and the trials side1, cornerA, cornerB and antB), "The mends laid out from the RTL" (m1 and m2) and "Flow and plan checks on bad inputs".

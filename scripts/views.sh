@@ -204,6 +204,10 @@ planted_faults() {
     awk '/^set_false_path -hold -from \[get_clocks \{sec_clk\}\]/ { next } { print }' \
         "$out/arran_ttr_func.sdc" > "$faults/dropped.sdc"
     expect_failure sdc_exception_dropped sdc_check "$faults/dropped.sdc"
+    awk '/^# core_rst_n is asynchronous to core_clk and enters only/ { next }
+         /^set_max_delay .* -from \[get_ports \{core_rst_n\}\]/ { next } { print }' \
+        "$out/arran_ttr_func.sdc" > "$faults/unbounded.sdc"
+    expect_failure sdc_reset_bound_dropped sdc_check "$faults/unbounded.sdc"
 
     awk '{ print } /^    LAYER Metal3 ;$/ && !done { print "      RECT 100 100 200 200 ;"; done = 1 }' \
         "$out/arran_ttr.lef" > "$faults/keepout.lef"

@@ -102,11 +102,31 @@ foreach message [split $messages "\n"] {
 }
 # Unclocked or unconstrained paths would show a constraint lost on the way. The resets have no
 # input delay in func, only their bound from the port, so that finding is printed and not judged.
+# check_setup lists as unconstrained an endpoint that only a set_max_delay from an unclocked
+# input bounds, such as a reset synchroniser's first stage behind its raw reset port, although
+# the timer times that path: such an endpoint is printed as bounded, and every other line fails.
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set messages [string trim [utl::teeStringEnd]]
-if {$messages ne ""} {
-    fail "check_setup reports: [lindex [split $messages "\n"] 0]"
+set in_unconstrained 0
+foreach line [split $messages "\n"] {
+    if {[regexp {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.$} $line]} {
+        set in_unconstrained 1
+        continue
+    }
+    if {$in_unconstrained && [regexp {^  (\S+)$} $line -> name]} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] == 1 && [llength [find_timing_paths -to $pin -path_delay max]] > 0} {
+            puts "ok   $name is unconstrained to check_setup and bounded by a path delay"
+        } else {
+            fail "check_setup reports an unconstrained endpoint $name"
+        }
+        continue
+    }
+    set in_unconstrained 0
+    if {[string trim $line] ne ""} {
+        fail "check_setup reports: $line"
+    }
 }
 utl::redirectStringBegin
 check_setup -verbose -no_input_delay -no_output_delay

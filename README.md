@@ -62,9 +62,16 @@ crossing entry narrowed to the reset synchronisers' first stages).
 variant, with every stage of the base flow, the base's die and core and the
 base's pin placement, then runs the repair rounds, the finishing round, GDS,
 the whole `signoff` run on the ECO's configuration and our own checks. That
-layout has not finished. Run m1 (record "The mends laid out from the RTL")
-is its first run from an empty build folder; the record gives the stage it
-reached and its figures.
+layout has reached GDS but does not sign off. Run m2 (`make signoff
+NUM_CORES=14` at `97b4c99`, from an empty build folder; record "The mends
+laid out from the RTL") ends detailed routing and the finishing round with
+0 markers and no antenna violation, and its sign-off run passes setup and
+hold in both modes at every corner (slack 42 of 42), crossings, equivalence,
+the frozen outline and pins and the bench; it fails electrical on one
+capacitance pin, the repair rounds' hold buffer `hold33302`, at 300.1 fF
+against 300 fF at the slow corner. Our plan check on it also misses the
+link unit's band floor by 0.1 point (60.7% against 60.8%). Both are open;
+the record gives the sign-off run's other checks and the next step.
 
 The scripts that copied the patched logic into the routed base layout
 (`eco/cones.py`, `eco/apply.tcl`, `eco/functional.tcl`, `eco/netlist.tcl`)
@@ -117,6 +124,8 @@ What is open, each with its figure in `signoff/pending` where it is a
 target:
 
 - the five faults above, until the mended layout signs off;
+- the mended layout's capacitance pin (`hold33302/X`, 300.1 fF of 300) and
+  the link unit's band floor (60.7% of 60.8%), both in run m2;
 - every tree's insertion delay, core_clk's skew and sec_clk's skew at the
   slow corner (`clock_targets`); three attempts have missed them;
 - each unit's share of its floorplan band (16.6% to 69.1% in run f6a,
@@ -130,7 +139,9 @@ target:
   against about an hour;
 - a whole build from an empty build folder takes longer than a working day:
   about 5 hours to detailed routing, then about 2.5 hours of repair rounds
-  and the finishing round and 1.5 hours of sign-off;
+  and the finishing round and 1.5 hours of sign-off; the mended layout took
+  4 h 44 min from an empty build folder to GDS on 14 threads (run m2), and
+  its sign-off run about an hour more;
 - the bench's runs on the patched copy took 55.6 s in all on a loaded
   machine (33.4 s unloaded, at `d1bdd77`), over the 40 s that sign-off
   advises;
