@@ -227,9 +227,45 @@ database beside its sign-off run:
   the final netlist;
 - views: the first run failed at the func SDC's check, whose reading of
   ``check_setup`` took the four reset synchronisers' first stages, bounded
-  only by their ports' ``set_max_delay``, as unconstrained. From the commit
-  after ``655da42`` it reads them as the flow's constraint check does (record
-  "Flow and plan checks on bad inputs").
+  only by their ports' ``set_max_delay``, as unconstrained. From ``66e7868``
+  it reads them as the flow's constraint check does (record "Flow and plan
+  checks on bad inputs"). The second run (``make views`` at ``66e7868``)
+  passed the GDS, netlist, scan, SDC, SPEF, LEF and hold-buffer views and
+  their checks, and failed the Liberty views' comparison with flat timing:
+  180 of 10,812 figures off by more than 1% or 5 ps, every one a setup or
+  hold check at an ``s_axi_araddr`` input against bus_clk, in all six views
+  (largest -0.0289 ns at ``s_axi_araddr[9]``'s hold, func slow). Its cause
+  has not been looked into.
+
+The sign-off run of run m2
+--------------------------
+
+``signoff run signoff/arran_ttr_eco.toml -j 8 --record`` on m2's layout, from
+``scripts/signoff.sh`` (about 46 minutes), ended ``SIGNOFF FAIL arran_ttr_eco (not
+signed off): 29 passed; failed: electrical, faults; not applicable: rebuilt,
+levels, record``:
+
+- passed: lock, design, bench (18 of 18), size, structure, placement,
+  antenna, crossings (8 of 8), equiv, grid, macros, coverage, parasitics,
+  slack (42 of 42), corners, frozen (4 of 4), constrained, clocks,
+  exceptions, sdc, power, routing, gatesim (24 of 24), ir, mutants, lvs
+  (11 of 11), drc (3 of 3), rtl and goals (4 of 4);
+- electrical failed on one pin, ``hold33302/X`` at 300.1 fF of 300 at the
+  slow corner in both modes (below);
+- faults stopped on ``raw_reset_on_clear``, whose planting script looked for
+  ``u_reg_axi.awready_held``, a name that the patched RTL's synthesis does
+  not give: the register takes the name of the port it drives,
+  ``u_reg_axi.s_axi_awready``. With that name (the commit after
+  ``66e7868``), ``signoff run --only faults`` on m2's build passed 4 of 4, and
+  ``scripts/check_resets.tcl`` on the planted copy reported "core_rst_n
+  reaches u_reg_axi.s_axi_awready$_DFF_PN0_/RESET_B";
+- its figures, which ``--record`` wrote to ``runs/signoff.csv`` under
+  ``arran_ttr_eco``: setup slack +0.058 ns, hold slack +0.012 ns, 111.78 mW,
+  5,879 mm of wire, 78,416 timed endpoints, 3.0 busy core cycles per sample
+  and 234.7 ns of steering latency in the bench.
+
+``scripts/signoff.sh`` was stopped after the sign-off run, since its own
+checks had been run beside it, as listed above.
 
 The capacitance pin of run m2
 -----------------------------

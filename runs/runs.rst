@@ -902,10 +902,11 @@ any timing repair and is not comparable.
      - ``97b4c99``, ``make signoff NUM_CORES=14``
      - 3
      - the patched RTL from an empty build folder to GDS and sign-off
-       (mended variant); electrical failed on one capacitance pin
-     - +0.058 finishing round
+       (mended variant); sign-off failed electrical (one capacitance pin)
+       and faults (a planting script, since mended)
+     - +0.058 sign-off
      - 0.000 finishing round
-     - +0.012 finishing round
+     - +0.012 sign-off
      - none
      - 0 markers
      - die and core as the base's; 148,705 cells in synthesis

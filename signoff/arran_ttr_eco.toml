@@ -132,5 +132,5 @@ reason = "the restarted channel is held in core_clk and taken in sec_clk only af
 name = "raw_reset_on_clear"
 build = "openroad -no_init -exit tests/faults/raw_reset_clear.tcl"
 command = "env CHECK_DB=build/flow/results/ihp-sg13g2/arran_ttr/mended/6_final.odb CHECK_SDC=build/eco/src/constraints/func.sdc openroad -no_init -exit -threads 4 scripts/check_resets.tcl"
-says = "core_rst_n reaches u_reg_axi.awready_held"
+says = "core_rst_n reaches u_reg_axi.s_axi_awready"
 needs = ["build/flow/results/ihp-sg13g2/arran_ttr/mended/6_final.odb", "build/eco/src/constraints/func.sdc"]

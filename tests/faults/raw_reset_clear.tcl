@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 set port_net [[$block findBTerm core_rst_n] getNet]
 set planted 0
 foreach inst [$block getInsts] {
-    if {[string match "u_reg_axi.awready_held*" [$inst getName]]} {
+    # Synthesis names the register after the port that it drives
+    if {[string match "u_reg_axi.s_axi_awready\$*" [$inst getName]]} {
         set clear [$inst findITerm RESET_B]
         $clear disconnect
         $clear connect $port_net

@@ -66,12 +66,18 @@ layout has reached GDS but does not sign off. Run m2 (`make signoff
 NUM_CORES=14` at `97b4c99`, from an empty build folder; record "The mends
 laid out from the RTL") ends detailed routing and the finishing round with
 0 markers and no antenna violation, and its sign-off run passes setup and
-hold in both modes at every corner (slack 42 of 42), crossings, equivalence,
-the frozen outline and pins and the bench; it fails electrical on one
-capacitance pin, the repair rounds' hold buffer `hold33302`, at 300.1 fF
-against 300 fF at the slow corner. Our plan check on it also misses the
-link unit's band floor by 0.1 point (60.7% against 60.8%). Both are open;
-the record gives the sign-off run's other checks and the next step.
+hold in both modes at every corner (slack 42 of 42), DRC, LVS, IR drop,
+crossings, equivalence, gate-level simulation, mutants, the frozen outline
+and pins and the bench: `SIGNOFF FAIL arran_ttr_eco (not signed off): 29
+passed; failed: electrical, faults`. Electrical fails on one capacitance
+pin, the repair rounds' hold buffer `hold33302`, at 300.1 fF against 300 fF
+at the slow corner. Faults stopped on a planting script that looked for a
+register name that the patched RTL does not give; with the name mended,
+`signoff run --only faults` on the same build passes 4 of 4. Of our own
+checks, the plan check misses the link unit's band floor by 0.1 point
+(60.7% against 60.8%), and the Liberty views differ from flat timing at the
+`s_axi_araddr` inputs' setup and hold checks by up to 29 ps. These are open;
+the record gives every check's result and the next step.
 
 The scripts that copied the patched logic into the routed base layout
 (`eco/cones.py`, `eco/apply.tcl`, `eco/functional.tcl`, `eco/netlist.tcl`)
@@ -124,8 +130,9 @@ What is open, each with its figure in `signoff/pending` where it is a
 target:
 
 - the five faults above, until the mended layout signs off;
-- the mended layout's capacitance pin (`hold33302/X`, 300.1 fF of 300) and
-  the link unit's band floor (60.7% of 60.8%), both in run m2;
+- in run m2, the mended layout's capacitance pin (`hold33302/X`, 300.1 fF
+  of 300), the link unit's band floor (60.7% of 60.8%) and the Liberty
+  views' `s_axi_araddr` checks (180 of 10,812 figures off flat timing);
 - every tree's insertion delay, core_clk's skew and sec_clk's skew at the
   slow corner (`clock_targets`); three attempts have missed them;
 - each unit's share of its floorplan band (16.6% to 69.1% in run f6a,
@@ -141,7 +148,7 @@ target:
   about 5 hours to detailed routing, then about 2.5 hours of repair rounds
   and the finishing round and 1.5 hours of sign-off; the mended layout took
   4 h 44 min from an empty build folder to GDS on 14 threads (run m2), and
-  its sign-off run about an hour more;
+  its sign-off run 46 minutes more;
 - the bench's runs on the patched copy took 55.6 s in all on a loaded
   machine (33.4 s unloaded, at `d1bdd77`), over the 40 s that sign-off
   advises;
