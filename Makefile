@@ -54,7 +54,8 @@ ROUTE_INPUTS     = $(STAMPS)/grt.done $(FLOW_SETTINGS) flow/route.mk
 ECO_INPUTS       = $(STAMPS)/route.done $(FLOW_SETTINGS) flow/route.mk flow/grt_layers.tcl flow/eco.tcl flow/eco_extract.tcl \
                    flow/eco_lib.tcl
 ECO_FINISH_INPUTS = $(STAMPS)/eco.done $(FLOW_SETTINGS) $(SOURCE_DIR)constraints/shift.sdc flow/route.mk flow/grt_layers.tcl \
-                   flow/eco.tcl flow/eco_extract.tcl flow/eco_lib.tcl flow/eco_finish.tcl
+                   flow/eco.tcl flow/eco_extract.tcl flow/eco_lib.tcl flow/eco_finish.tcl flow/eco_checks.tcl \
+                   flow/eco_electrical.tcl
 ECO_SHIFT_INPUTS = $(STAMPS)/eco.done $(FLOW_SETTINGS) $(SOURCE_DIR)constraints/shift.sdc flow/route.mk flow/grt_layers.tcl \
                    flow/eco.tcl flow/eco_extract.tcl flow/eco_lib.tcl
 # ECO=0 takes the routed layout to GDS without the ECO stage, for a release from the routed
@@ -81,7 +82,7 @@ GDS_DB           = 5_4_eco_2.odb
 endif
 GDS_INPUTS       = $(STAMPS)/$(GDS_FROM).done $(FLOW_SETTINGS)
 
-.PHONY: all synth floorplan place cts grt route eco eco-finish eco-shift gds bench mutants signoff signoff-base ci lane-count early check-plan check-chains check-tm2 picture FORCE
+.PHONY: all synth floorplan place cts grt route eco eco-finish eco-shift gds bench mutants signoff signoff-base ci lane-count early check-plan check-chains check-tm2 check-eco-checks picture FORCE
 
 all: gds
 
@@ -186,6 +187,9 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 # (slew on drivers with no larger size, setup by sizing, hold endpoints in func and in shift).
 # Shift's hold misses are listed first with the shift SDC, then the edits are made in func.
 ECO_FINISH_RUN = $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl
+# The finished layout fails the stage with a pin over its slew or capacitance limit by the
+# timer's full listing, in each mode (flow/eco_electrical.tcl)
+ECO_ELECTRICAL = $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_electrical.tcl
 eco-finish: $(STAMPS)/eco_finish.done
 $(STAMPS)/eco_finish.done: $(STAMPS)/eco_finish.inputs
 	rm -f $(RESULTS)/5_6_eco_finish*
@@ -203,6 +207,10 @@ $(STAMPS)/eco_finish.done: $(STAMPS)/eco_finish.inputs
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_6_eco_finish_report \
 	    ARRAN_ECO_REPORT=$(CURDIR)/$(RESULTS)/5_6_eco_finish.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_6_eco_finish_after.spef
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_6_eco_finish_report_shift ARRAN_SDC=$(CURDIR)/$(SOURCE_DIR)constraints/shift.sdc \
+	    ARRAN_ECO_REPORT=$(CURDIR)/$(RESULTS)/5_6_eco_finish.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_6_eco_finish_after.spef
+	$(ECO_ELECTRICAL) RUN_LOG_NAME_STEM=5_6_eco_finish_electrical \
+	    ARRAN_ECO_REPORT=$(CURDIR)/$(RESULTS)/5_6_eco_finish.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_6_eco_finish_after.spef
+	$(ECO_ELECTRICAL) RUN_LOG_NAME_STEM=5_6_eco_finish_electrical_shift ARRAN_SDC=$(CURDIR)/$(SOURCE_DIR)constraints/shift.sdc \
 	    ARRAN_ECO_REPORT=$(CURDIR)/$(RESULTS)/5_6_eco_finish.odb ARRAN_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_6_eco_finish_after.spef
 	cp $(RESULTS)/5_6_eco_finish.odb $(RESULTS)/5_route.odb
 	cp $< $@
@@ -281,6 +289,10 @@ check-chains: $(STAMPS)/cts.done
 # TopMetal2 spacing beside wide lines, on the placed database until there is a final one
 check-tm2: $(STAMPS)/place.done
 	CHECK_DB=$(PLACED) openroad -no_init -exit -threads 4 scripts/check_tm2_spacing.tcl
+
+# The finishing round's slew and capacitance checks on a test netlist with a pin just over its limit
+check-eco-checks:
+	openroad -no_init -exit -threads 1 tests/eco_checks.tcl
 
 # Layout pictures for the run records
 picture: build/picture/arran_ttr_placed.png build/picture/arran_ttr_final.png

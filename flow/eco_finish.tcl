@@ -1,6 +1,7 @@
 # ECO finishing round: targeted edits for what the repair rounds leave, on their extraction
 
 source $::env(ARRAN_FLOW)/eco_lib.tcl
+source $::env(ARRAN_FLOW)/eco_checks.tcl
 
 set hold_target 0.03
 set list_mode [expr {[info exists ::env(ARRAN_HOLD_LIST_OUT)] && $::env(ARRAN_HOLD_LIST_OUT) ne ""}]
@@ -120,7 +121,10 @@ proc ::arran_driver {net} {
 # Repair leaves these because its buffering works on the Steiner estimate, which misses the
 # routed detour and the antenna diodes: on F8 the filter's _169885_, an sg13g2_o21ai_1 with no
 # larger size, drove 219.8 fF at 3.3 ns after every round. A weak buffer or inverter is sized up,
-# and another driver gets a buffer beside it.
+# and another driver gets a buffer beside it. The misses are read from the timer's full listing
+# (flow/eco_checks.tcl), and a driver within 1% of its capacitance limit counts as a miss, so that
+# a net that the extraction puts at its limit (a delay cell with no larger size on a long wire to
+# one load, say) is edited here rather than read over its limit by sign-off.
 #
 # A net over its capacitance limit has its farther half of loads moved to a buffer halfway
 # between the driver and their centre, which halves the wire that the driver sees. Each antenna
@@ -128,23 +132,28 @@ proc ::arran_driver {net} {
 # beside the loads that had moved, so the driver still saw the whole wire (place28734/X read
 # 379.2 fF after its split, against 355.3 fF before). A net at the history macro's west end is
 # not split there; if its driver stands outside that corner, the loads within half the farthest
-# load's distance move to a buffer beside the driver instead, which takes their wires off it.
+# load's distance move to a buffer beside the driver instead, which takes their wires off it; with
+# no load that near, the buffer beside the driver takes them all.
+set ::arran_cap_margin 0.01
 proc ::arran_electrical_misses {} {
     set misses [dict create]
-    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
-    set check ""
-    foreach line [split $text "\n"] {
-        if {[regexp {^max (slew|capacitance)} $line -> check]} continue
-        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    foreach {check margin} [list slew 0.0 capacitance $::arran_cap_margin] {
+        foreach entry [::arran_check_listing $check $margin] {
+            lassign $entry name limit value slack
             set pin [sta::find_pin $name]
             if {$pin eq "NULL" || $pin eq ""} {
-                error "ECO: no pin $name from the electrical report"
+                if {$slack < 0} {
+                    error "ECO: no pin $name from the $check listing"
+                }
+                puts "ECO: $name ($check) left: a port, $value against $limit"
+                continue
             }
             set iterm [sta::sta_to_db_pin $pin]
             if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
-                error "ECO: pin $name from the electrical report is on no net"
+                error "ECO: pin $name from the $check listing is on no net"
             }
             set net [[$iterm getNet] getName]
+            puts "ECO: $name ($check): $value against $limit"
             if {$check eq "capacitance" || ![dict exists $misses $net]} {
                 dict set misses $net $check
             }
@@ -255,9 +264,17 @@ dict for {name check} [::arran_electrical_misses] {
                 lappend near $load
             }
         }
-        if {[llength $near] == 0 || [::arran_in_corner $dx $dy]} {
+        if {[::arran_in_corner $dx $dy]} {
             puts "ECO: $name ($check) left: a split buffer would stand in the history macro's west-end corner"
             incr unedited
+            continue
+        }
+        # With no load within half the farthest one's distance (a single load, say), a buffer
+        # beside the driver takes the whole wire
+        if {[llength $near] == 0} {
+            set buffer [::arran_insert sg13g2_buf_8 $net {} $dx $dy arran_finish_drive_$count]
+            puts "ECO: $name ($check): [$buffer getName] beside its driver $master [$inst getName], at the history macro's west end"
+            incr edited
             continue
         }
         set pins [::arran_with_diodes $near $loads $diodes]

@@ -189,6 +189,20 @@ band check on run F4's placed database and the view checks on F2's final one.
        passed, the four reset synchronisers' first stages bounded by a path
        delay. Before this rule the views check failed on run m2's own SDC,
        on those four endpoints (2026-12-31)
+   * - the ECO finishing round's slew and capacitance checks
+       (``flow/eco_checks.tcl``: the misses that the round edits, with
+       capacitance within 1% of its limit counted, and the stage's check
+       after routing, ``flow/eco_electrical.tcl``), as ``make
+       check-eco-checks`` (``tests/eco_checks.tcl``, a CI step)
+     - a test netlist with an sg13g2_dlygate4sd3_1 at 300.5 fF against its
+       300 fF limit, one at 299.1 fF and a buffer at 103.1 fF
+     - "capacitance over its limit at u_filter.code_reg[46]/X: 0.300501
+       against 0.300000" and "1 pins over their slew or capacitance limits
+       after the finishing round"; the margin took both delay cells; with the
+       first at 293.1 fF the check passed. The same test with the listing
+       read through ``report_check_types -violators`` stopped at "the timer's
+       capacitance listing has no rows": that listing leaves out the pin at
+       300.5 fF (2027-01-01)
 
 On the unchanged P6 database the TopMetal2 check finds 124 shapes, none wider
 than 5 um (the straps are 5.0 um wide at a 50 um pitch), so no pair falls

@@ -69,8 +69,10 @@ not_run() {
     echo "ci: $name failed, not run: $*"
 }
 
-# The ECO's patched copy of the RTL, bench and constraints, which the bench and mutants test
+# The ECO's patched copy of the RTL, bench and constraints, which the bench and mutants test,
+# and the finishing round's electrical checks on their test netlist
 start eco_src make eco-src
+start eco_checks make check-eco-checks
 finish
 
 # Testbench first and alone. Its figure rtl_simulation_s adds up the runs' CPU time, which

@@ -169,7 +169,8 @@ whether the design is signed off. The test command, which `.ci/run` calls, is
 
     make ci
 
-It makes the ECO's patched copy, runs the testbench on it alone
+It makes the ECO's patched copy and runs the ECO finishing round's electrical
+checks on their test netlist (`make check-eco-checks`), runs the testbench on it alone
 (`signoff run signoff/arran_ttr_eco.toml --only lock,design,bench`), then
 coverage and the mutants on it (`--only coverage,mutants`) beside
 the flow through detailed placement, and then, side by side, the placed design
@@ -188,13 +189,14 @@ constraint, an illegal macro or an unconnected supply. Each step's log is in
 | `make early` | constraints against the limits on the placed database |
 | `make check-plan` | the placed design against the floorplan and scan plan |
 | `make check-tm2` | TopMetal2 spacing beside lines wider than 5 um |
+| `make check-eco-checks` | the ECO finishing round's slew and capacitance checks on a test netlist with a pin 0.5 fF over its limit |
 | `make views` | hand-off views from the final database into `build/views`: GDS, netlists with the scan description, SDC per mode, SPEF and Liberty per corner, LEF abstract, and the hold-buffer report, each with its check; `make views-faults` plants a fault for each check |
 | `make picture` | the placed and routed layout pictures |
 | `make lane-count` | trial synthesis at three, four and five lanes |
 | `make signoff` | the patched RTL laid out to GDS in the `mended` variant (`make eco-layout`), then `scripts/signoff.sh`: the whole `signoff` run on `signoff/arran_ttr_eco.toml`, and our own checks on that layout |
 | `make signoff-base` | the same for release 1.4's layout from the frozen RTL (`signoff/arran_ttr.toml`) |
 | `make eco-src`, `eco-layout` | the functional ECO: the patched copy of the RTL, bench and constraints under `build/eco/src`, and its layout: the base's placement for its pin places, then every stage to GDS on the patched copy with `FLOW_VARIANT=mended` (each stage alone as `make STAGE FLOW_VARIANT=mended`) |
-| `make eco-finish` | the ECO finishing round on the two rounds' result: a buffer or a larger size for each slew miss, a buffer taking the farther loads (or, at the history macro's west end, the nearer ones) with their antenna diodes for each capacitance miss, setup by sizing, and a delay cell at each hold endpoint under 0.03 ns in `func` and `shift` where func setup has room; `make gds` and `make signoff` take its result, or the two rounds' with `ECO_FINISH=0` |
+| `make eco-finish` | the ECO finishing round on the two rounds' result: a buffer or a larger size for each slew miss, a buffer taking the farther loads (or, at the history macro's west end, the nearer ones) with their antenna diodes for each capacitance miss (a driver within 1% of its limit counts, from the timer's full listing), setup by sizing, and a delay cell at each hold endpoint under 0.03 ns in `func` and `shift` where func setup has room; the stage fails if its extraction after routing finds a pin over its slew or capacitance limit in either mode; `make gds` and `make signoff` take its result, or the two rounds' with `ECO_FINISH=0` |
 | `make gds ECO=0`, `make signoff ECO=0` | the same from the routed layout without the ECO stage (`5_3_fillcell.odb` to GDS), for a release while the ECO stage's detailed routing does not end |
 | `make eco-shift`, `make signoff ECO_SHIFT=1` | the ECO stage's hold round in `shift` on its func rounds' result, and a sign-off run that takes it to GDS; off by default, since its electrical repair does not see func timing (trial sh1) |
 
