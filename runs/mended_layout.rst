@@ -278,15 +278,21 @@ extracted capacitance is the same after the second repair round and after
 the finishing round (265.57 and 265.52 fF in the flow's extraction, before
 the slow corner's factor); times the factor of 1.12, with the inverter's
 2.70 fF of pin capacitance, that is 300.09 fF, as sign-off reads (300.1 fF
-against the sg13g2_dlygate4sd3_1 output's 300 fF). The finishing round's
-report on that extraction (``report_check_types -max_capacitance
--violators``) listed no capacitance pin, so the round had no miss to edit;
-why the report passes a pin that the same figures put 0.09 fF over has not
-been found. The cell has no larger size in the kit. Next step: the
-finishing round takes as a capacitance miss every driver whose net, from
-the extraction, comes within 1% of its limit, and the stage fails when its
-report after routing still finds one; a single-load net such as this one
-is split by a buffer halfway to its load.
+against the sg13g2_dlygate4sd3_1 output's 300 fF). The cell has no larger
+size in the kit.
+
+The finishing round took its misses from ``report_check_types -max_slew
+-max_capacitance -violators``, and with this flow's timer that listing leaves
+out a pin less than about a femtofarad over its limit: on a test netlist it
+leaves out an sg13g2_dlygate4sd3_1 at 300.5 fF of 300, which the listing
+without ``-violators`` marks VIOLATED (``tests/eco_checks.tcl``). From
+``4c7c823`` the finishing round reads the listing sorted by slack instead
+(``flow/eco_checks.tcl``), counts a driver within 1% of its capacitance limit
+as a miss, splits a single-load net such as this one with a buffer halfway to
+its load (or, at the history macro's west end, puts a buffer beside the
+driver), and its stage fails when the listing on its extraction after routing
+finds a pin over its slew or capacitance limit in either mode
+(``flow/eco_electrical.tcl``).
 
 The link unit's band
 --------------------
