@@ -294,12 +294,86 @@ driver), and its stage fails when the listing on its extraction after routing
 finds a pin over its slew or capacitance limit in either mode
 (``flow/eco_electrical.tcl``).
 
+Run m3
+------
+
+Run m3 is the finishing round of ``4c7c823`` on the same layout: the base's
+synthesis, floorplan and placement, then every mended stage and the repair
+rounds from an empty build folder on 14 threads (``make eco-src``, ``make
+place`` and ``make eco FLOW_VARIANT=mended``, 06:58 to 10:35), then ``make
+signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` at ``f21cfaa``, which took the
+repair rounds' result as it stood. Every stage up to the repair rounds gave
+run m2's figures: after the second round, on its own extraction, setup
+-0.278 ns, total -0.320 ns, hold -0.055 ns, 18 slew pins, 3 fanout pins and
+3 capacitance pins over in the ``-violators`` report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - stage
+     - time
+     - result
+   * - base synthesis, floorplan, placement
+     - 06:58 to 07:20
+     - the pin placement for the mended variant
+   * - mended synthesis to detailed routing
+     - 07:20 to 09:33
+     - as m2
+   * - two repair rounds and their extractions
+     - 09:33 to 10:35
+     - as m2
+   * - finishing round, its extraction, reports and electrical checks
+     - 10:52 to 11:38
+     - 13 misses in the timer's full listing, 13 edited: the listing
+       found ``hold33302/X`` at 300.2 fF against 300 fF, which the
+       ``-violators`` report had not listed, and a register's Q pin at 299.4
+       fF, within the 1% margin. ``hold33302``'s net, at the history
+       macro's west end, took an sg13g2_buf_8 beside the delay cell
+       (``arran_finish_drive_1234447``); ``place30082`` and m2's two
+       registers sized up as in m2, and the register at 299.4 fF
+       (``carrier_rate[169]``'s) from sg13g2_sdfrbpq_1 to
+       sg13g2_sdfrbpq_2; eight slew misses given a
+       buffer beside the driver or sized up. 97 of 101 hold endpoints under 0.03 ns
+       given a delay cell, 4 left met at the west end; 237 nets routed
+       again (markers 1,227, 185, 160, 23, 22, 22 and 0), one antenna
+       violation repaired (39 markers, then 0); on its own extraction
+       setup +0.051 ns, hold +0.013 ns, and the electrical checks found no
+       pin over its slew or capacitance limit in func or in shift
+   * - final report, GDS
+     - 11:38 to 11:46
+     - GDS 4 h 48 min after the run started, 14 threads throughout
+
+The layout picture of run m3 is ``runs/arran_ttr_mended_routed.png``
+(``scripts/picture.tcl`` on its final database).
+
+Its sign-off run (``signoff run signoff/arran_ttr_eco.toml -j 8 --record``
+from ``scripts/signoff.sh``, 11:47 to 12:31) ended ``SIGNOFF PASS arran_ttr_eco: 31 passed; not applicable: rebuilt, levels, record``.
+Electrical passed 19 of 19; slack 42 of 42, DRC 3 of 3, LVS 11 of 11,
+gate-level simulation 24 of 24, the bench 18 of 18, crossings 8 of 8,
+frozen 4 of 4, faults 4 of 4, mutants, IR and power passed with the rest: setup slack +0.051 ns, hold slack +0.013 ns, 111.78 mW, 5,880 mm of wire. ``--record``
+wrote its figures to ``runs/signoff.csv`` under ``arran_ttr_eco``.
+
+Our own checks on m3's final database, run beside its sign-off run with the
+commands of ``scripts/signoff.sh``, gave run m2's results: targets fail only
+on the listed clock targets (core_clk 3.287 ns and skew 1.052 ns, bus_clk
+3.012 ns at the slow corner, 1.052 ns across the trees in shift; every tree
+met at the fast corner); hold buffers and delay cells 1.42%; outline
+2,041.0 x 1,564.9 um at 1.304:1; TopMetal2 0 misses; resets, scan shift (8
+chains of 1,600 to 1,601 flops, 12,803 scan flops, 18 lockup latches) and
+four-state passed; plan failed on the link unit's band floor (60.7% against
+60.8%, 173 cells outside), beside the six listed band misses; views failed
+on the Liberty views' comparison with flat timing alone (180 of 10,812
+figures, all at ``s_axi_araddr`` inputs against bus_clk, largest -0.0289 ns
+at ``s_axi_araddr[9]``'s hold, func slow), the other views passing their
+checks.
+
 The link unit's band
 --------------------
 
 The plan check holds each unit to its share of its band in run F6 less 5
 points. The patch changes the link (the keystream link takes no word while
 12 dropped words are uncounted, and its core-reset synchroniser goes), and
-on run m2 the link has 60.7% of its cell area in its band against a floor of
+on runs m2 and m3 the link has 60.7% of its cell area in its band against a floor of
 60.8%. The floor is not lowered; the miss stays open until a mended
 placement meets it or the cause is found in the link's placement.

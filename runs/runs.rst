@@ -910,6 +910,17 @@ any timing repair and is not comparable.
      - none
      - 0 markers
      - die and core as the base's; 148,705 cells in synthesis
+   * - m3
+     - ``4c7c823``; ``make signoff NUM_CORES=14`` at ``f21cfaa``
+     - 3
+     - run m2's layout with the finishing round's full electrical listing
+       and 1% capacitance margin (mended variant); SIGNOFF PASS, 31 passed
+     - +0.051 finishing round
+     - 0.000 finishing round
+     - +0.013 finishing round
+     - none
+     - 0 markers
+     - as m2; sign-off electrical 19 of 19
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
@@ -918,4 +929,4 @@ trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
 "Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
 and F3B), "Run F4: bands sized from the units, and the clock tree" (F4a to
 F4d), "Run F5: the banded floorplan's global route" (f5a to f5k), "Run F6:
-placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1, release1, e4, sh1 and e5), "Release 1.2 and the ECO finishing round" (release2, fin1 to fin4 and f8f), "Release 1.3, the capacitance splits and release 1.4" (release3, fin5 and release4), "The reset and crossing ECO" (eco0 to eco15 and the trials side1, cornerA, cornerB and antB), "The mends laid out from the RTL" (m1 and m2) and "Flow and plan checks on bad inputs".
+placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1, release1, e4, sh1 and e5), "Release 1.2 and the ECO finishing round" (release2, fin1 to fin4 and f8f), "Release 1.3, the capacitance splits and release 1.4" (release3, fin5 and release4), "The reset and crossing ECO" (eco0 to eco15 and the trials side1, cornerA, cornerB and antB), "The mends laid out from the RTL" (m1, m2 and m3) and "Flow and plan checks on bad inputs".

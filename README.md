@@ -61,23 +61,18 @@ crossing entry narrowed to the reset synchronisers' first stages).
 `make signoff` lays the patched RTL out from synthesis in the `mended`
 variant, with every stage of the base flow, the base's die and core and the
 base's pin placement, then runs the repair rounds, the finishing round, GDS,
-the whole `signoff` run on the ECO's configuration and our own checks. That
-layout has reached GDS but does not sign off. Run m2 (`make signoff
-NUM_CORES=14` at `97b4c99`, from an empty build folder; record "The mends
-laid out from the RTL") ends detailed routing and the finishing round with
-0 markers and no antenna violation, and its sign-off run passes setup and
-hold in both modes at every corner (slack 42 of 42), DRC, LVS, IR drop,
-crossings, equivalence, gate-level simulation, mutants, the frozen outline
-and pins and the bench: `SIGNOFF FAIL arran_ttr_eco (not signed off): 29
-passed; failed: electrical, faults`. Electrical fails on one capacitance
-pin, the repair rounds' hold buffer `hold33302`, at 300.1 fF against 300 fF
-at the slow corner. Faults stopped on a planting script that looked for a
-register name that the patched RTL does not give; with the name mended,
-`signoff run --only faults` on the same build passes 4 of 4. Of our own
-checks, the plan check misses the link unit's band floor by 0.1 point
-(60.7% against 60.8%), and the Liberty views differ from flat timing at the
-`s_axi_araddr` inputs' setup and hold checks by up to 29 ps. These are open;
-the record gives every check's result and the next step.
+the whole `signoff` run on the ECO's configuration and our own checks. Run m3
+(`make signoff NUM_CORES=14` at `f21cfaa`, the repair rounds from an empty
+build folder; record "The mends laid out from the RTL") signs that layout
+off: `SIGNOFF PASS arran_ttr_eco: 31 passed; not applicable: rebuilt, levels, record`, with electrical 19 of 19, slack 42 of 42 (setup
+and hold met in both modes at every corner), DRC, LVS, IR drop, crossings,
+equivalence, gate-level simulation, mutants, faults, the frozen outline and
+pins and the bench. Our own checks on it still fail in two places, so the
+mends are not yet delivered: the plan check misses the link unit's band
+floor by 0.1 point (60.7% against 60.8%), and the Liberty views differ from
+flat timing at the `s_axi_araddr` inputs' setup and hold checks by up to 29
+ps (180 of 10,812 figures). The clock targets miss as listed. The record
+gives every check's result.
 
 The scripts that copied the patched logic into the routed base layout
 (`eco/cones.py`, `eco/apply.tcl`, `eco/functional.tcl`, `eco/netlist.tcl`)
@@ -130,9 +125,9 @@ What is open, each with its figure in `signoff/pending` where it is a
 target:
 
 - the five faults above, until the mended layout signs off;
-- in run m2, the mended layout's capacitance pin (`hold33302/X`, 300.1 fF
-  of 300), the link unit's band floor (60.7% of 60.8%) and the Liberty
-  views' `s_axi_araddr` checks (180 of 10,812 figures off flat timing);
+- in run m3, the mended layout's link unit band floor (60.7% of 60.8%) and
+  the Liberty views' `s_axi_araddr` checks (180 of 10,812 figures off flat
+  timing);
 - every tree's insertion delay, core_clk's skew and sec_clk's skew at the
   slow corner (`clock_targets`); three attempts have missed them;
 - each unit's share of its floorplan band (16.6% to 69.1% in run f6a,
