@@ -12,7 +12,7 @@ set corner $::env(VIEWS_CORNER)
 set out [file normalize $::env(VIEWS_OUT)]
 
 # Each mode in sessions of its own: first the flat port timing (VIEWS_FLAT), which
-# scripts/compare_liberty.py checks the view against and whose pin slews the view takes, then the view
+# scripts/compare_liberty.py checks the view against and whose driving-cell delays the view takes out, then the view
 if {![info exists ::env(VIEWS_MODE)] || $::env(VIEWS_MODE) eq ""} {
     foreach mode $modes {
         set ::env(VIEWS_MODE) $mode
@@ -74,10 +74,16 @@ foreach {kind file} [list database $database sdc $sdc spef $spef script $script 
 }
 
 # The clock ports lose their driving cell, since write_timing_model counts its delay into every
-# arc. A view's arcs start at the pins, where the chip's own drivers end, so the view leaves out
-# the data ports' driving cell too and takes instead the slew that the cell gives each pin in the
-# flat report. The flat report keeps it and times its paths from the pins. Loads are kept for the
-# flat report, and write_timing_model sets them aside.
+# arc. The data ports keep theirs in the view session as in the flat report. The timer gives a
+# driven pin's net its delay inside the driving cell's arc; from a pin held only to the cell's
+# slew, as the views were once written, the same net got its wire delay and a slower slew at its
+# loads again, which on the long nets of three address inputs (150 fF) put each of their checks
+# 20 to 30 ps off flat timing. The driving cell must also see the same load as in the flat report:
+# write_timing_model sets the ports' loads aside, so in the view session each data input's load
+# is added to its pin's node in a copy of the parasitics instead. A view's arcs start at the pins,
+# where the chip's own drivers end, so the driving cell's arc delay at each data pin, which the
+# flat report gives, is taken out of the view's checks after write_timing_model. The flat report
+# times its paths from the pins. Output loads are kept for the flat report only.
 set port_loads [dict create]
 rename ::set_driving_cell ::views_set_driving_cell
 proc ::set_driving_cell {args} {
@@ -92,7 +98,7 @@ proc ::set_driving_cell {args} {
     }
     set ports {}
     foreach port [lindex $args end] {
-        if {$::flat ne "" && [get_full_name $port] ni $clock_ports} {
+        if {[get_full_name $port] ni $clock_ports} {
             lappend ports $port
         }
     }
@@ -117,39 +123,124 @@ rename ::set_driving_cell {}
 rename ::views_set_driving_cell ::set_driving_cell
 rename ::set_load {}
 rename ::views_set_load ::set_load
-read_spef $spef
+# The view session reads the parasitics with each data input's load on its pin's node
+proc loaded_spef {spef out} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        lappend clock_ports {*}[lmap source [$clock sources] {get_full_name $source}]
+    }
+    set loads [dict create]
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        # A pin that reaches no cell, such as the unused low address bits, has no parasitics
+        set bterm [[ord::get_db_block] findBTerm $name]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0} continue
+        if {$name ni $clock_ports && [dict exists $::port_loads $name] && [dict get $::port_loads $name] != 0} {
+            dict set loads $name [dict get $::port_loads $name]
+        }
+    }
+    set unit ""
+    set names [dict create]
+    set added [dict create]
+    set net_line -1
+    set lines {}
+    set in_cap 0
+    set stream [open $spef]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+([0-9.]+)\s+(PF|FF)\s*$} $line -> factor scale]} {
+            set unit [expr {$factor * ($scale eq "PF" ? 1.0 : 1e-3)}]
+        } elseif {[regexp {^\*(\d+)\s+(\S+)\s*$} $line -> index name]} {
+            dict set names "*$index" $name
+        } elseif {[regexp {^\*D_NET\s} $line]} {
+            set net_line [llength $lines]
+            set in_cap 0
+        } elseif {[string match {\*CAP*} $line]} {
+            set in_cap 1
+        } elseif {[string match {\**} $line]} {
+            set in_cap 0
+        } elseif {$in_cap && [regexp {^(\d+)\s+(\S+)\s+([-0-9.eE+]+)\s*$} $line -> number node value]} {
+            set port [expr {[dict exists $names $node] ? [dict get $names $node] : $node}]
+            if {[string first ":" $node] < 0 && [dict exists $loads $port]} {
+                if {$unit eq "" || $net_line < 0 || [dict exists $added $port]} {
+                    error "write_liberty: pin node $port in $spef read out of place"
+                }
+                set extra [expr {[dict get $loads $port] / $unit}]
+                set line "$number $node [expr {$value + $extra}]"
+                lassign [lindex $lines $net_line] keyword net total
+                lset lines $net_line "$keyword $net [expr {$total + $extra}]"
+                dict set added $port 1
+            }
+        }
+        lappend lines $line
+    }
+    close $stream
+    foreach port [dict keys $loads] {
+        if {![dict exists $added $port]} {
+            error "write_liberty: no node of data input $port in $spef, to carry its load"
+        }
+    }
+    set copy $out/arran_ttr_view_loaded_[pid].spef
+    set stream [open $copy w]
+    puts $stream [join $lines "\n"]
+    close $stream
+    puts "write_liberty: [dict size $added] data inputs' loads added to their pins' nodes in a copy of $spef"
+    return $copy
+}
+if {$flat eq ""} {
+    set copy [loaded_spef $spef $out]
+    read_spef $copy
+    file delete $copy
+} else {
+    read_spef $spef
+}
 suppress_message STA 1010
 
 if {$flat eq ""} {
-    # Pin slews from the flat report, which must come from the same inputs
+    # Each data pin's driving-cell arc delay from the flat report's pass without derates, which must
+    # come from the same inputs: per pin, transition and side, the delay of its "(in)" line
     set report $out/arran_ttr_${mode}_$corner.flat.rpt
     if {![file exists $report]} {
-        error "write_liberty: missing $report, which gives the pins' slews"
+        error "write_liberty: missing $report, which gives the pins' driving-cell delays"
     }
     set stream [open $report]
     set title [gets $stream]
     set report_inputs {}
-    set slews {}
-    while {[gets $stream line] >= 0 && ![string match "pass *" $line]} {
-        if {[string match "input *" $line]} {
-            lappend report_inputs $line
-        } elseif {[string match "slew *" $line]} {
-            lappend slews [lrange $line 1 end]
+    set section header
+    set pin_delays [dict create]
+    set side ""
+    while {[gets $stream line] >= 0} {
+        if {$section eq "header"} {
+            if {[string match "input *" $line]} {
+                lappend report_inputs $line
+            } elseif {[string match "pass *" $line]} {
+                set section other
+            }
+        }
+        if {$line eq "pass none"} {
+            set section none
+        } elseif {$section ne "none"} {
+            continue
+        } elseif {[string match "output *" $line] || $line eq "latency"} {
+            break
+        } elseif {[regexp {^Path Type: (min|max)$} $line -> side]} {
+        } elseif {[regexp {^\s+(-?[0-9.]+)\s+(-?[0-9.]+) ([\^v]) (\S+) \(in\)$} $line -> delay at marker port]} {
+            if {$side eq ""} {
+                error "write_liberty: $report has an input pin line before a path type"
+            }
+            set key [list $port [expr {$marker eq "^" ? "rise" : "fall"}] $side]
+            if {[dict exists $pin_delays $key] && abs([dict get $pin_delays $key] - $delay) > 1e-5} {
+                error "write_liberty: $report gives $key two driving-cell delays"
+            }
+            dict set pin_delays $key $delay
+            set side ""
         }
     }
     close $stream
     if {$title ne "flat arran_ttr $mode $corner" || $report_inputs ne $inputs} {
         error "write_liberty: $report comes from other inputs"
     }
-    if {[llength $slews] == 0} {
-        error "write_liberty: $report gives no slews"
-    }
-    foreach entry $slews {
-        lassign $entry port rise_max fall_max rise_min fall_min
-        set_input_transition -rise -max $rise_max [get_ports $port]
-        set_input_transition -fall -max $fall_max [get_ports $port]
-        set_input_transition -rise -min $rise_min [get_ports $port]
-        set_input_transition -fall -min $fall_min [get_ports $port]
+    if {[dict size $pin_delays] == 0} {
+        error "write_liberty: $report gives no driving-cell delays in its pass without derates"
     }
 
     set view $out/arran_ttr_${mode}_$corner.lib
@@ -186,6 +277,9 @@ if {$flat eq ""} {
     set loads {}
     set supply_count 0
     set shifted 0
+    set timing_type ""
+    set constraint ""
+    set moved_checks 0
     for {set number 0} {$number < [llength $lines]} {incr number} {
         set line [lindex $lines $number]
         if {[regexp {^(\s*)pin\("([^"]+)"\) \{$} $line -> indent pin]} {
@@ -205,6 +299,25 @@ if {$flat eq ""} {
             }
         } elseif {[regexp {^\s*direction : (\w+);$} $line -> value] && $pin ne ""} {
             set direction $value
+        } elseif {[regexp {^\s*timing_type : (\w+);$} $line -> timing_type]} {
+        } elseif {[regexp {^\s*(rise|fall)_constraint\((\w+)\) \{$} $line -> constraint template]} {
+            if {$template ne "scalar" || $direction ne "input"} {
+                error "write_liberty: a $template constraint on $direction pin $pin, at line [expr {$number + 1}]"
+            }
+        } elseif {[regexp {^(\s*)values\("([^",]+)"\);$} $line -> indent value] && $constraint ne ""} {
+            # The check less the driving cell's arc: a setup needs that much less from the pin, a hold more
+            switch -glob -- $timing_type {
+                setup_* { set side max; set sign -1 }
+                hold_* { set side min; set sign 1 }
+                default { error "write_liberty: check $timing_type on $pin is neither setup nor hold" }
+            }
+            set key [list $pin $constraint $side]
+            if {![dict exists $pin_delays $key]} {
+                error "write_liberty: the flat report gives no driving-cell delay for $key"
+            }
+            set line "${indent}values(\"[format %.5f [expr {$value + $sign * [dict get $pin_delays $key]}]]\");"
+            set constraint ""
+            incr moved_checks
         } elseif {[regexp {^\s*capacitance : ([0-9.]+);$} $line -> value] && $direction eq "output"} {
             set wire_load $value
         } elseif {[regexp {^\s*nom_voltage\s*:\s*([0-9.]+);$} $line -> voltage]} {
@@ -240,7 +353,10 @@ if {$flat eq ""} {
     set stream [open $out/arran_ttr_${mode}_$corner.source w]
     puts $stream [join $inputs "\n"]
     close $stream
-    puts "write_liberty: $view ($shifted output tables read at their wire load, $supply_count supply pins)"
+    if {$moved_checks == 0} {
+        error "write_liberty: no input check found in $view"
+    }
+    puts "write_liberty: $view ($shifted output tables read at their wire load, $moved_checks input checks less their pin's driving-cell delay, $supply_count supply pins)"
     exit
 }
 
