@@ -372,8 +372,66 @@ The link unit's band
 --------------------
 
 The plan check holds each unit to its share of its band in run F6 less 5
-points. The patch changes the link (the keystream link takes no word while
-12 dropped words are uncounted, and its core-reset synchroniser goes), and
-on runs m2 and m3 the link has 60.7% of its cell area in its band against a floor of
-60.8%. The floor is not lowered; the miss stays open until a mended
-placement meets it or the cause is found in the link's placement.
+points; the link's floor is 60.8%. On runs m2 and m3 the link had 60.7%, with
+173 cells outside its band (the band runs from x 400.2 to 1,020.5 um and from
+y 22.7 to 122.7 um, and the check allows 20 um round it). Read on m3's placed
+database against the base's placement of release 1.4's RTL (65.9%, 151 cells
+outside), the cells outside differ in the counted-word synchroniser that the
+patch adds to the link (``u_rx_front.u_link.u_counted_sync``, eight
+flip-flops of 63.5 um2, 4.2 points of the link's 11,979 um2) and the gates
+around it: placement left it 490 to 520 um north of the band, beside the
+core-clock dropped-word synchroniser that feeds it. Nothing pulls a
+synchroniser's first stage toward its own unit: its input comes from another
+clock's logic, and the flow moves its second stage beside it after global
+placement, so timing-driven placement leaves it near its source.
+
+From ``538da56`` the flow's check after global placement
+(``flow/global_place_check.tcl``) first moves each first stage of a
+synchroniser into the link's clock (sec_clk) whose source, whose source's
+other loads and whose second stage's loads are all the link's cells to the
+nearest place in the link's band, then its second stage beside it. On the
+mended netlist that is the counted-word synchroniser's four first stages; on
+the base's netlist one first stage. The wire that this lengthens is the
+crossing's, which the constraints bound at 7 ns.
+
+Trial m4a moved every first stage of the link's synchronisers instead (21 of
+them): the link then had 82.1% at placement, but the core-clock status
+synchroniser's path to the front's dropped-word count read -0.68 ns after
+placement and a channel enable's path into lane 2 -0.39 ns (m3's placement:
+-0.03 ns), since the first of these synchronisers serves the front and the
+second's source also feeds lane 2. It was stopped in the clock tree stage,
+and the rule was narrowed to synchronisers that are the link's on both
+sides. With it, run m4's placement gives the link 66.1% of its cell area in
+its band, and worst setup slack -0.02 ns after placement.
+
+The Liberty views at the address inputs
+---------------------------------------
+
+On m3's final database the nets of ``s_axi_araddr[8]``, ``[9]`` and ``[11]``
+run from their pins on the north edge to input buffers about 170 um south of
+them, and carry 99 to 151 fF (the views' pin capacitance; 146 fF of it wire
+at ``s_axi_araddr[9]``), where the other address inputs carry 47 to 68 fF.
+With the SDC's driving cell on a pin, the timer puts the whole net's delay in
+the driving cell's arc: at ``input1505/A`` the arrival is the pin's and the
+slew 0.538 ns (0.535 ns at the pin). The views were written with the driving
+cell taken off and the pin held at that slew, as the flat report gives it;
+from such a pin the timer gave the same net 21.6 ps of wire delay and a slew
+of 0.576 ns at the buffer, which then took 8 ps longer: 30 ps from the pin
+against the flat report's figure. On the shorter nets the same difference
+stayed within the comparison's limits. The corners were already written in
+sessions of their own, one corner loaded each.
+
+From ``b1639f6`` each data input keeps its driving cell in the view session
+as in the flat report (the clock ports lose theirs in both, since
+``write_timing_model`` counts it into every arc). Since ``write_timing_model``
+sets the ports' loads aside, and without its load the driving cell's delay at
+``s_axi_araddr[9]`` fell from 0.390 to 0.35 ns, the view session reads the
+parasitics with each data input's load added to its pin's node, in a copy of
+that corner's SPEF. The driving cell's arc delay at each pin, from the flat
+report's pass without derates, is then taken out of each setup and hold check
+of the view, since a view's arcs start at the pin. Written again this way
+from m3's final database, the six views compare with flat timing in all
+10,812 figures (``scripts/compare_liberty.py``); the largest difference left
+is -5.4 ps at output ``s_axi_rdata[29]``, under its limit, and no input check
+differs by more than its limit. The comparison's limits and the pins it
+compares are unchanged.

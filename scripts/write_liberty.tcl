@@ -74,16 +74,15 @@ foreach {kind file} [list database $database sdc $sdc spef $spef script $script 
 }
 
 # The clock ports lose their driving cell, since write_timing_model counts its delay into every
-# arc. The data ports keep theirs in the view session as in the flat report. The timer gives a
-# driven pin's net its delay inside the driving cell's arc; from a pin held only to the cell's
-# slew, as the views were once written, the same net got its wire delay and a slower slew at its
-# loads again, which on the long nets of three address inputs (150 fF) put each of their checks
-# 20 to 30 ps off flat timing. The driving cell must also see the same load as in the flat report:
-# write_timing_model sets the ports' loads aside, so in the view session each data input's load
-# is added to its pin's node in a copy of the parasitics instead. A view's arcs start at the pins,
-# where the chip's own drivers end, so the driving cell's arc delay at each data pin, which the
-# flat report gives, is taken out of the view's checks after write_timing_model. The flat report
-# times its paths from the pins. Output loads are kept for the flat report only.
+# arc. The data ports keep theirs in the view session, as in the flat report: the timer puts a
+# driven pin's net delay inside the driving cell's arc, while from a pin held only to a slew it
+# gives the same net a wire delay and a slower slew at its loads, tens of picoseconds apart on a
+# long pin net. write_timing_model sets the ports' loads aside, so the view session carries each
+# data input's load on its pin's node in a copy of the parasitics, and the driving cell sees the
+# flat report's load. A view's arcs start at the pins, where the chip's own drivers end, so each
+# data pin's driving-cell arc delay, which the flat report gives, is taken out of the view's
+# checks after write_timing_model. The flat report times its paths from the pins. Output loads
+# are kept for the flat report only.
 set port_loads [dict create]
 rename ::set_driving_cell ::views_set_driving_cell
 proc ::set_driving_cell {args} {
