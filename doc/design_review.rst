@@ -477,7 +477,7 @@ requests meet; Resets).
      - bench run ``test=overflow``: stalls that drop an odd and an even
        number of words
      - mended in the patched RTL, where the run passes; on the frozen RTL
-       it reads IRQ_STATUS 00 after the 16-word stall. Open in release 1.4 as delivered (run m3 signs off; two of the project's own checks still fail on it)
+       it reads IRQ_STATUS 00 after the 16-word stall. Open in release 1.4 as delivered: no layout of the patched RTL has yet both signed off and passed the project's own checks but for listed misses (record "The mends laid out from the RTL")
    * - C2
      - high
      - The same loss for the other events that can change more than once
@@ -492,7 +492,7 @@ requests meet; Resets).
        ``test=keystream`` (24 words dropped in one stall)
      - mended in the patched RTL, where both runs pass; on the frozen RTL
        IRQ_STATUS reads 01 after the two epoch ends and KS_DROPPED 16 short.
-       Open in release 1.4 as delivered (run m3 signs off; two of the project's own checks still fail on it)
+       Open in release 1.4 as delivered: no layout of the patched RTL has yet both signed off and passed the project's own checks but for listed misses (record "The mends laid out from the RTL")
    * - C3
      - high
      - The AXI ready outputs, ``ks_ready`` and ``ks_room`` fell between clock
@@ -507,7 +507,7 @@ requests meet; Resets).
        synchronisers' first stages; bench run ``test=resets_alone``
      - the crossings check passes on the patched synthesis and fails on
        the frozen one (9 crossings with no entry); the bench's edge monitor
-       fails on the frozen RTL. Open in release 1.4 as delivered (run m3 signs off; two of the project's own checks still fail on it)
+       fails on the frozen RTL. Open in release 1.4 as delivered: no layout of the patched RTL has yet both signed off and passed the project's own checks but for listed misses (record "The mends laid out from the RTL")
    * - C4
      - high
      - Registers of one domain sampled registers that another domain's raw
@@ -521,7 +521,7 @@ requests meet; Resets).
        synchroniser's first stage) in ``make signoff``; sign-off's crossings
        check does not trace through a register's asynchronous clear
      - passes on the patched synthesis, 16 failures on the frozen one.
-       Open in release 1.4 as delivered (run m3 signs off; two of the project's own checks still fail on it)
+       Open in release 1.4 as delivered: no layout of the patched RTL has yet both signed off and passed the project's own checks but for listed misses (record "The mends laid out from the RTL")
    * - C5
      - medium
      - An epoch strobe in the update cycle of a timer walk restarted the walk
@@ -534,7 +534,7 @@ requests meet; Resets).
      - bench run ``test=holdover``: a strobe in each cycle of a timer walk in
        holdover below GATE_MAX
      - mended in the patched RTL, where the run passes; on the frozen RTL
-       the strobe in cycle 21 leaves the gate one step too wide. Open in release 1.4 as delivered (run m3 signs off; two of the project's own checks still fail on it)
+       the strobe in cycle 21 leaves the gate one step too wide. Open in release 1.4 as delivered: no layout of the patched RTL has yet both signed off and passed the project's own checks but for listed misses (record "The mends laid out from the RTL")
    * - C6
      - medium
      - A timer walk that a strobe cancelled still shifted the lengths of the
@@ -550,4 +550,4 @@ requests meet; Resets).
        1,152 to 1,024 just after a walk, places the strobe in one cycle of
        the timer walk and stretches the next epoch to 3,850 core cycles
      - mended in the patched RTL, where the run passes; without the mend the
-       run fails at cycle 1 with a timer walk before the next strobe. Open in release 1.4 as delivered (run m3 signs off; two of the project's own checks still fail on it)
+       run fails at cycle 1 with a timer walk before the next strobe. Open in release 1.4 as delivered: no layout of the patched RTL has yet both signed off and passed the project's own checks but for listed misses (record "The mends laid out from the RTL")

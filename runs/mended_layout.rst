@@ -390,8 +390,9 @@ From ``538da56`` the flow's check after global placement
 synchroniser into the link's clock (sec_clk) whose source, whose source's
 other loads and whose second stage's loads are all the link's cells to the
 nearest place in the link's band, then its second stage beside it. On the
-mended netlist that is the counted-word synchroniser's four first stages; on
-the base's netlist one first stage. The wire that this lengthens is the
+mended netlist these are the counted-word synchroniser's four first stages
+and the sec_clk reset synchroniser's (``u_sec_reset``); on the base's netlist
+the link's core-reset synchroniser's (``u_core_reset_link``). The wire that this lengthens is the
 crossing's, which the constraints bound at 7 ns.
 
 Trial m4a moved every first stage of the link's synchronisers instead (21 of
@@ -435,3 +436,61 @@ from m3's final database, the six views compare with flat timing in all
 is -5.4 ps at output ``s_axi_rdata[29]``, under its limit, and no input check
 differs by more than its limit. The comparison's limits and the pins it
 compares are unchanged.
+
+Run m4
+------
+
+Run m4 is ``make place FLOW_VARIANT=mended NUM_CORES=14`` and ``make eco
+FLOW_VARIANT=mended NUM_CORES=14`` at ``538da56``, to be followed by ``make
+signoff NUM_CORES=14 SIGNOFF_ARGS=--record``: the patched RTL placed again
+with the counted-word synchroniser in the link's band, from the mended
+variant's synthesis and floorplan of run m3 (unchanged inputs) and the base's
+pin placement (the base's placement, run again on 4 threads beside it for
+the changed rule, wrote the same pin file; the base's plan check then reads
+the link at 67.1% and ``make early`` passes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - stage
+     - time
+     - result
+   * - placement
+     - 13:50 to 14:06
+     - the counted-word synchroniser's four first stages and the sec_clk
+       reset synchroniser's moved into the link's band (5 of 5); the link has
+       66.1% of its cell area in its band
+       (163 cells outside); worst setup slack -0.02 ns, total -0.03 ns after
+       placement (m3 -0.03 and -0.10), the worst from the epoch strobe to
+       lane 2
+   * - clock tree and the shift hold round
+     - 14:06 to 14:20
+     - setup met and hold +0.06 ns after its repair, with 978 hold
+       buffers, and 116 more in the shift round (m1: 987 and 146)
+   * - global route and its repair
+     - 14:20 to 14:43
+     - no overflow; worst setup slack -0.69 ns, total -7.01 ns (m1 -0.61
+       and -2.89), hold -0.02 ns; the worst path runs from the core-clock
+       dropped-word count (``u_rx_front.u_dropped_sync.count[1]``) to
+       ``ks_dropped[27]`` through an sg13g2_xnor2_1 driving 0.13 pF at a
+       1.71 ns slew (m1's worst path there was the register block's read
+       selection)
+   * - detailed routing, fill
+     - from 14:43, not ended
+     - markers 44,505 after pass 0 and 0 after pass 8 (52.6 min); antenna
+       repair for 66 violations, then routing from 2,434 markers to 47 after
+       pass 5, which stood through pass 6; passes 4 to 6 took 8 to 12 minutes
+       each at about one thread's work (Metal5 shorts and a spacing fault of
+       the lane dump bus ``dump[...]`` at the history macro's north edge,
+       near x 1,275 to 1,301 um and y 775 um); one marker from pass 7 on (a
+       Metal5 short at x 1,285 um, y 764 um), still one after pass 17 when the session
+       ended; the run was stopped there, before the repair rounds, the
+       finishing round, GDS and sign-off
+
+Run m4 has therefore not been signed off, and no own-check figure of its
+final layout exists. The next run of ``make signoff NUM_CORES=14
+SIGNOFF_ARGS=--record`` starts again from its global route, the last stage
+saved. Whether its detailed routing clears the last marker at the history
+macro's north edge is not known; the detailed routing of m1 to m3 ended
+at 0 markers.

@@ -921,6 +921,30 @@ any timing repair and is not comparable.
      - none
      - 0 markers
      - as m2; sign-off electrical 19 of 19
+   * - m4a
+     - an earlier form of ``538da56``'s placement rule, not committed
+     - 3
+     - placement with every first stage of the link's 21 synchronisers
+       moved into its band (mended variant); stopped in the clock tree
+     - -0.68 placed
+     - -13.45 placed
+     - not run
+     - not run
+     - not run
+     - link 82.1% of its band after placement
+   * - m4
+     - ``538da56``, ``make place`` and ``make eco FLOW_VARIANT=mended
+       NUM_CORES=14``
+     - 3
+     - the patched RTL placed with the counted-word synchroniser in the
+       link's band (mended variant); stopped in detailed routing, one
+       marker left in the antenna repair's routing
+     - -0.69 global route
+     - -7.01 global route
+     - -0.02 global route
+     - none
+     - 1 marker, not ended
+     - link 66.1% of its band after placement
 
 The records beside this table are "Lane count from the first synthesis",
 "Placement runs" (P1 to P7 and what each changed), "Clock tree and global route
@@ -929,4 +953,4 @@ trials ctsA, ctsB and T2 and the global-route trials), "Second full pass" (F2),
 "Sign-off run on F2, and the ECO stage" (F2's whole sign-off run, F2E, f3a, F3
 and F3B), "Run F4: bands sized from the units, and the clock tree" (F4a to
 F4d), "Run F5: the banded floorplan's global route" (f5a to f5k), "Run F6:
-placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1, release1, e4, sh1 and e5), "Release 1.2 and the ECO finishing round" (release2, fin1 to fin4 and f8f), "Release 1.3, the capacitance splits and release 1.4" (release3, fin5 and release4), "The reset and crossing ECO" (eco0 to eco15 and the trials side1, cornerA, cornerB and antB), "The mends laid out from the RTL" (m1, m2 and m3) and "Flow and plan checks on bad inputs".
+placement without the bands" (f6a to f6d, f6r, F7, F8, f8r and F8's ECO stage), "Release 1.0 and the ECO stage on F8" (F8's ECO runs 2 to 4, release0, e3, h1, release1, e4, sh1 and e5), "Release 1.2 and the ECO finishing round" (release2, fin1 to fin4 and f8f), "Release 1.3, the capacitance splits and release 1.4" (release3, fin5 and release4), "The reset and crossing ECO" (eco0 to eco15 and the trials side1, cornerA, cornerB and antB), "The mends laid out from the RTL" (m1, m2, m3, m4a and m4) and "Flow and plan checks on bad inputs".

@@ -21,13 +21,15 @@ run record.
 
 ## What is delivered
 
-The delivered layout, netlist and views are release 1.4's, the last layout
-that finished: release run release4 from commit `1d8f302` (`make
-signoff-base`), whose run ends `SIGNOFF PASS arran_ttr: 30 passed; not
-applicable: frozen, rebuilt, levels, record`. The design has one hardened
-level, so this flat timing is the sign-off timing itself. The frozen RTL in
-`rtl/`, the bench in `tb/` and the constraints in `constraints/` are release
-1.4's.
+A layout is delivered when its `signoff` run ends SIGNOFF PASS and our own
+checks (`scripts/signoff.sh`) pass or fail only on misses listed in
+`signoff/pending`, at or better than their listed figures. The delivered
+layout, netlist and views are release 1.4's, the last layout that met this:
+release run release4 from commit `1d8f302` (`make signoff-base`), whose run
+ends `SIGNOFF PASS arran_ttr: 30 passed; not applicable: frozen, rebuilt,
+levels, record`. The design has one hardened level, so this flat timing is
+the sign-off timing itself. The frozen RTL in `rtl/`, the bench in `tb/` and
+the constraints in `constraints/` are release 1.4's.
 
 Release 1.4's RTL has five faults that are open in what is delivered (design
 review, rows C1 to C6):
@@ -52,27 +54,33 @@ review, rows C1 to C6):
 Their mends are the functional ECO `eco/reset_crossings.patch`, which `make
 eco-src` applies to a copy of the RTL, bench and constraints under
 `build/eco/src`. The bench, coverage and mutants pass on that copy, and each
-fault's check fails without its mend (design review, rows C1 to C6). None of the mends is in what is delivered until the
-patched RTL is laid out and `make signoff` ends SIGNOFF PASS on
-`signoff/arran_ttr_eco.toml`, the ECO's sign-off configuration (the same
-locked limits, the base's outline, pins and ports held, and the reset
-crossing entry narrowed to the reset synchronisers' first stages).
+fault's check fails without its mend (design review, rows C1 to C6). The
+mends are in what is delivered once a layout of the patched RTL meets the
+condition above on `signoff/arran_ttr_eco.toml`, the ECO's sign-off
+configuration (the same locked limits, the base's outline, pins and ports
+held, and the reset crossing entry narrowed to the reset synchronisers' first
+stages).
 
 `make signoff` lays the patched RTL out from synthesis in the `mended`
 variant, with every stage of the base flow, the base's die and core and the
 base's pin placement, then runs the repair rounds, the finishing round, GDS,
 the whole `signoff` run on the ECO's configuration and our own checks. Run m3
-(`make signoff NUM_CORES=14` at `f21cfaa`, the repair rounds from an empty
-build folder; record "The mends laid out from the RTL") signs that layout
-off: `SIGNOFF PASS arran_ttr_eco: 31 passed; not applicable: rebuilt, levels, record`, with electrical 19 of 19, slack 42 of 42 (setup
-and hold met in both modes at every corner), DRC, LVS, IR drop, crossings,
-equivalence, gate-level simulation, mutants, faults, the frozen outline and
-pins and the bench. Our own checks on it still fail in two places, so the
-mends are not yet delivered: the plan check misses the link unit's band
-floor by 0.1 point (60.7% against 60.8%), and the Liberty views differ from
-flat timing at the `s_axi_araddr` inputs' setup and hold checks by up to 29
-ps (180 of 10,812 figures). The clock targets miss as listed. The record
-gives every check's result.
+(`make signoff NUM_CORES=14` at `f21cfaa`; record "The mends laid out from the
+RTL") ended `SIGNOFF PASS arran_ttr_eco: 31 passed; not applicable: rebuilt,
+levels, record`, but two of our own checks failed on it: the link unit had
+60.7% of its cell area in its band against its floor of 60.8%, and the Liberty
+views differed from flat timing at three address inputs' checks by up to 29 ps
+(180 of 10,812 figures). Both causes are mended: placement puts the
+counted-word synchroniser that the patch adds to the link in the link's band
+(`538da56`), and the views keep each data input's driving cell and load and
+take the cell's delay out of their checks (`b1639f6`), which on m3's layout
+brings all 10,812 figures within the comparison's limits. Run m4 lays the
+patched RTL out again with both; its placement gives the link 66.1% of its
+cell area in its band (worst setup slack -0.02 ns after placement) and its
+global route has no overflow, but its detailed routing, still at one marker
+after the antenna repair's seventeenth pass, did not end in this session, so
+it has reached neither the repair rounds nor sign-off. `make signoff
+NUM_CORES=14 SIGNOFF_ARGS=--record` takes it on from its last saved stage.
 
 The scripts that copied the patched logic into the routed base layout
 (`eco/cones.py`, `eco/apply.tcl`, `eco/functional.tcl`, `eco/netlist.tcl`)
@@ -124,10 +132,8 @@ integration notes.
 What is open, each with its figure in `signoff/pending` where it is a
 target:
 
-- the five faults above, until the mended layout signs off;
-- in run m3, the mended layout's link unit band floor (60.7% of 60.8%) and
-  the Liberty views' `s_axi_araddr` checks (180 of 10,812 figures off flat
-  timing);
+- the five faults above, until a layout of the patched RTL meets the
+  delivery condition: run m4 stopped in detailed routing;
 - every tree's insertion delay, core_clk's skew and sec_clk's skew at the
   slow corner (`clock_targets`); three attempts have missed them;
 - each unit's share of its floorplan band (16.6% to 69.1% in run f6a,
