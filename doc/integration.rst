@@ -17,7 +17,8 @@ The resets described below are those of the functional ECO on release 1.4
 through its own domain's synchroniser, so every port changes only on its own
 clock's edge. No layout of the ECO has yet both signed off and passed the
 project's own checks but for listed misses (run m3 signed off and failed two
-of them, whose causes are since mended; run m4 has not reached sign-off), so
+of them, whose causes are since mended; run m4 has not yet reached
+sign-off), so
 the delivered block is release 1.4 without it. In release 1.4 the AXI ready outputs,
 ``ks_ready`` and ``ks_room`` fall at once, between clock edges, when
 ``core_rst_n`` is asserted; a ring overflow, two epoch ticks or more than 15

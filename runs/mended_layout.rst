@@ -441,9 +441,10 @@ Run m4
 ------
 
 Run m4 is ``make place FLOW_VARIANT=mended NUM_CORES=14`` and ``make eco
-FLOW_VARIANT=mended NUM_CORES=14`` at ``538da56``, to be followed by ``make
-signoff NUM_CORES=14 SIGNOFF_ARGS=--record``: the patched RTL placed again
-with the counted-word synchroniser in the link's band, from the mended
+FLOW_VARIANT=mended NUM_CORES=14`` with the flow of ``538da56``, to be
+followed by ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record``: the patched
+RTL placed again with the counted-word synchroniser in the link's band, from
+the mended
 variant's synthesis and floorplan of run m3 (unchanged inputs) and the base's
 pin placement (the base's placement, run again on 4 threads beside it for
 the changed rule, wrote the same pin file; the base's plan check then reads
@@ -460,8 +461,7 @@ the link at 67.1% and ``make early`` passes).
      - 13:50 to 14:06
      - the counted-word synchroniser's four first stages and the sec_clk
        reset synchroniser's moved into the link's band (5 of 5); the link has
-       66.1% of its cell area in its band
-       (163 cells outside); worst setup slack -0.02 ns, total -0.03 ns after
+       66.1% of its cell area in its band (163 cells outside); worst setup slack -0.02 ns, total -0.03 ns after
        placement (m3 -0.03 and -0.10), the worst from the epoch strobe to
        lane 2
    * - clock tree and the shift hold round
@@ -477,20 +477,30 @@ the link at 67.1% and ``make early`` passes).
        1.71 ns slew (m1's worst path there was the register block's read
        selection)
    * - detailed routing, fill
-     - from 14:43, not ended
+     - 14:43 to 18:17
      - markers 44,505 after pass 0 and 0 after pass 8 (52.6 min); antenna
        repair for 66 violations, then routing from 2,434 markers to 47 after
        pass 5, which stood through pass 6; passes 4 to 6 took 8 to 12 minutes
        each at about one thread's work (Metal5 shorts and a spacing fault of
        the lane dump bus ``dump[...]`` at the history macro's north edge,
-       near x 1,275 to 1,301 um and y 775 um); one marker from pass 7 on (a
-       Metal5 short at x 1,285 um, y 764 um), still one after pass 17 when the session
-       ended; the run was stopped there, before the repair rounds, the
-       finishing round, GDS and sign-off
+       near x 1,275 to 1,301 um and y 775 um); one marker from pass 7 to
+       pass 24 but for three at passes 21 and 22 (in the reports of passes
+       10 and 15 a Metal5 short at the macro's north-west corner, x 1,285
+       um, y 764 um, between two nets that cross the macro: ``net21170``, a
+       buffered fanout net, and the output of delay cell ``hold33115``), at
+       about 3.5 minutes a pass; 0
+       after pass 25; a second antenna repair for 3 violations, then 0
+       markers after pass 5 and no antenna violation; 5,878 mm of wire,
+       715,511 vias
+   * - two repair rounds (``make eco``)
+     - from 18:18, stopped
+     - on its extraction before repair the routed layout reads setup
+       -0.696 ns, total -5.290 ns, hold -0.060 ns (m3: -0.749, -6.228 and
+       -0.084 ns); the rounds were under way when the session ended, and
+       the run was stopped there, before the finishing round, GDS and
+       sign-off
 
 Run m4 has therefore not been signed off, and no own-check figure of its
 final layout exists. The next run of ``make signoff NUM_CORES=14
-SIGNOFF_ARGS=--record`` starts again from its global route, the last stage
-saved. Whether its detailed routing clears the last marker at the history
-macro's north edge is not known; the detailed routing of m1 to m3 ended
-at 0 markers.
+SIGNOFF_ARGS=--record`` takes it on from its routed database, the last stage
+saved.

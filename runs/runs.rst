@@ -937,13 +937,12 @@ any timing repair and is not comparable.
        NUM_CORES=14``
      - 3
      - the patched RTL placed with the counted-word synchroniser in the
-       link's band (mended variant); stopped in detailed routing, one
-       marker left in the antenna repair's routing
-     - -0.69 global route
-     - -7.01 global route
-     - -0.02 global route
+       link's band (mended variant); routed, stopped in the repair rounds
+     - -0.696 routed
+     - -5.290 routed
+     - -0.060 routed
      - none
-     - 1 marker, not ended
+     - 0 markers
      - link 66.1% of its band after placement
 
 The records beside this table are "Lane count from the first synthesis",

@@ -76,11 +76,13 @@ counted-word synchroniser that the patch adds to the link in the link's band
 take the cell's delay out of their checks (`b1639f6`), which on m3's layout
 brings all 10,812 figures within the comparison's limits. Run m4 lays the
 patched RTL out again with both; its placement gives the link 66.1% of its
-cell area in its band (worst setup slack -0.02 ns after placement) and its
-global route has no overflow, but its detailed routing, still at one marker
-after the antenna repair's seventeenth pass, did not end in this session, so
-it has reached neither the repair rounds nor sign-off. `make signoff
-NUM_CORES=14 SIGNOFF_ARGS=--record` takes it on from its last saved stage.
+cell area in its band (worst setup slack -0.02 ns after placement), its
+detailed routing ended at 0 markers with no antenna violation, and its routed
+layout reads setup -0.696 ns and hold -0.060 ns on its extraction before
+repair (m3: -0.749 and -0.084 ns). Its repair rounds were under way when the
+session ended, so it has reached neither the finishing round nor sign-off.
+`make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` takes it on from its routed
+database.
 
 The scripts that copied the patched logic into the routed base layout
 (`eco/cones.py`, `eco/apply.tcl`, `eco/functional.tcl`, `eco/netlist.tcl`)
@@ -133,7 +135,7 @@ What is open, each with its figure in `signoff/pending` where it is a
 target:
 
 - the five faults above, until a layout of the patched RTL meets the
-  delivery condition: run m4 stopped in detailed routing;
+  delivery condition: run m4 stopped in its repair rounds;
 - every tree's insertion delay, core_clk's skew and sec_clk's skew at the
   slow corner (`clock_targets`); three attempts have missed them;
 - each unit's share of its floorplan band (16.6% to 69.1% in run f6a,
