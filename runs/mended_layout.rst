@@ -496,7 +496,8 @@ the link at 67.1% and ``make early`` passes).
      - from 18:18, stopped
      - on its extraction before repair the routed layout reads setup
        -0.696 ns, total -5.290 ns, hold -0.060 ns (m3: -0.749, -6.228 and
-       -0.084 ns); the rounds were under way when the session ended, and
+       -0.084 ns); the first round routed 595 nets again to 0 markers by
+       18:55; the rounds were under way when the session ended, and
        the run was stopped there, before the finishing round, GDS and
        sign-off
 
